@@ -243,8 +243,16 @@ def word(v):
     return saturate((v + 2) >> 2, 16)
 
 
+def _shift(v, i):
+    if i == 0:
+        return v
+    return (v + (1 << (i - 1))) >> i
+
+
+# shifts round to nearest. a plain arithmetic shift keeps -1 at -1, which biases every magnitude
+# upwards and lets an already diagonal matrix drift by about 1 LSB per rotation
 def _rot(x, y, d, i):
-    return x - d * (y >> i), y + d * (x >> i)
+    return x - d * _shift(y, i), y + d * _shift(x, i)
 
 
 def vectoring(x, y):
