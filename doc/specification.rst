@@ -1,0 +1,761 @@
+==============================
+Spatial mode selector (msel)
+==============================
+
+The spatial mode selector decides, for each of the 64 subbands of a 4x4
+line-of-sight MIMO backhaul link, whether the link carries four streams, two
+streams, diversity or a single stream. The channel estimator delivers a 4x4
+channel estimate and a null-pilot residual vector for every subband. The
+selector keeps exponentially averaged Gram and residual covariances per
+subband in SRAM, finds the eigenvalues of each averaged Gram matrix by cyclic
+complex Jacobi with CORDIC arithmetic, turns them into per-stream SINRs against
+the measured interference-plus-noise power, and applies programmable
+thresholds with hysteresis and a link-wide vote. Decisions leave on a
+valid/ready stream to the adaptive-modulation controller.
+
+The block is built in IHP SG13G2 at 137.5 MHz as one flat level ``msel`` with
+the top module ``msel_top``. It holds about 31,000 cells (an estimate that the
+first synthesis replaces) and 15 SRAM macros. One flat level is used because
+the whole block places in a few minutes, and because both revisions must share
+outline, pins and macro placement exactly.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document specifies the implementation, its arithmetic
+where it decides the output bit for bit, and the physical plan.
+
+
+Revisions
+=========
+
+========  =================================================  ==================
+revision  decision policy                                    delivered
+========  =================================================  ==================
+base      thresholds with hysteresis and a link-wide vote    first stepping
+rate      per-stream log2(1 + SINR) from a table, summed     second stepping
+          per mode, less a programmable implementation
+          loss per mode, highest rate wins
+========  =================================================  ==================
+
+The rate revision is the final RTL drop. It adds about 8% logic and keeps pins
+and register space. Its RTL and testbench changes are patches in ``eco/rate/``
+that the build applies to a copy of the frozen sources. It is synthesized,
+placed and routed again in the same outline with the same pin and macro
+placement scripts, and has its own sign-off variant ``msel-rate`` with the
+same limits, a frozen table of the base layout's pins and outline, and a
+utilization near 54%.
+
+The new selector is enabled by bit 0 of ``RATE_CTRL`` at address 0x100, which
+resets to 0. All rate registers lie in the block 0x100 to 0x1FC, which the base
+revision reserves (reads return 0, writes are ignored). Every new register
+resets to 0. While the enable is 0, every address of the block other than
+``RATE_CTRL`` reads 0, so that a loss value written before enabling cannot be
+seen. Registers keep their names between the revisions. With these rules the
+rate RTL is proved sequentially equivalent to the base RTL under the single
+assumption that the enable is never written with 1. For the same reason the
+``ID`` register reads the same in both revisions, and software tells them apart
+by writing the enable and reading it back.
+
+
+Units and pipeline
+==================
+
+Data flows west to east. Each unit is one module in its own file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - unit
+     - function
+     - rate
+   * - ``msel_ingest``
+     - valid/ready intake, checks the beat order, assembles four channel rows and one residual vector, two-set buffer
+     - 5 beats per subband
+   * - ``msel_cov``
+     - two complex multiply-accumulators (CMACs) form the Gram matrix and the residual outer product, schedules the banks, keeps the valid flags
+     - 25 cycles per subband
+   * - ``msel_cov_bank`` (x6)
+     - logic of one face-to-face macro pair: pin registers, fold of five whole values, BIST compare
+     - one read and one write per subband
+   * - ``msel_cov_column`` (x2)
+     - fold of the sixteenth value of a covariance
+     - one per subband
+   * - ``msel_eig``
+     - scheduler over the 64 subbands, block exponent, lane load and drain, updated flags
+     - one subband per 192/LANES cycles
+   * - ``msel_lane`` (x LANES)
+     - Jacobi loop over four interleaved subbands, two CORDIC vectoring passes and the rotation units
+     - one rotation issued every 8 cycles
+   * - ``msel_sinr``
+     - sort, log2, subtraction of the interference-plus-noise power, saturation
+     - one subband per 10 cycles or better
+   * - ``msel_decide``
+     - thresholds with hysteresis, decided flags, vote, SINR store, output register
+     - as produced
+   * - ``msel_regs``
+     - AXI4-Lite slave, configuration, status and counters
+     - 
+   * - ``msel_bist``
+     - March sequencer for all 15 macros
+     - memory test only
+
+The wrappers ``msel_sram_sp64x64``, ``msel_sram_tp256x32``,
+``msel_clock_gate``, ``msel_clock_div`` and ``msel_reset_sync`` hold every
+kit macro, clock gate and synchronizer.
+
+Between units the handshakes are valid/ready. When the decision output is
+stalled, the stall propagates back through ``msel_sinr`` and the lanes to the
+scheduler, which stops loading. No decision is dropped. The ingest buffer and
+the covariance update run independently of the eigen engine, because they only
+set updated flags for the scheduler to find.
+
+Each unit takes its configuration once per item of work, so that one item
+never sees a mix of old and new values. ``msel_cov`` samples ``k_gram`` and
+``k_res`` in the cycle it takes a set from the ingest buffer, ``msel_sinr``
+samples the noise floor once per subband, and ``msel_decide`` samples the
+thresholds and the hysteresis once per decision.
+
+
+Covariance update
+=================
+
+Products and scaling
+--------------------
+
+A set consists of the channel rows H[i][j] (row i from ``est_row``, column j
+from the sample position) and the residual vector r[j]. For each set
+``msel_cov`` forms::
+
+    G[j][k] = sum over i = 0..3 of conj(H[i][j]) * H[i][k]      j <= k
+    R[j][k] = r[j] * conj(r[k])                                  j <= k
+
+with conj(a) * b = (ar*br + ai*bi) + i(ar*bi - ai*br). Every real component is
+computed exactly and then scaled to x = S >>> 3, where >>> is an arithmetic
+shift right (floor division by a power of 2). Every scaled value fits 24 bits
+signed. The Gram matrix takes 40 complex products and the residual 10, so
+the two CMACs need 25 cycles per set. Each CMAC is a 12x12 complex multiplier
+in two pipeline stages followed by an accumulator.
+
+Both covariances use the same value order:
+
+=====  ========================  =====  ========================
+value  entry                     value  entry
+=====  ========================  =====  ========================
+v0     Re [0][0]                 v8     Re [0][3]
+v1     Re [1][1]                 v9     Im [0][3]
+v2     Re [2][2]                 v10    Re [1][2]
+v3     Re [3][3]                 v11    Im [1][2]
+v4     Re [0][1]                 v12    Re [1][3]
+v5     Im [0][1]                 v13    Im [1][3]
+v6     Re [0][2]                 v14    Re [2][3]
+v7     Im [0][2]                 v15    Im [2][3]
+=====  ========================  =====  ========================
+
+Packing into macro pairs
+------------------------
+
+Each covariance occupies one column of three face-to-face macro pairs (the
+Gram matrix the west column, banks 0 to 2, the residual the east column, banks
+3 to 5). The address of a pair is the subband. A pair word has 128 bits, the
+lower macro holding bits 63:0 and the upper macro bits 127:64. Pair j of a
+column holds v(5j) to v(5j+4) as 24-bit values, value 5j+m at bits
+24m+23:24m. That fills 120 bits and leaves one spare byte (bits 127:120) in
+each pair.
+
+Three pairs therefore hold 15 whole values. The sixteenth value v15 is spread
+over the spare bytes of its column, bits 7:0 in pair 0, bits 15:8 in pair 1 and
+bits 23:16 in pair 2. Because no single bank can fold a value whose borrow and
+carry cross three channels, each column has a column-end unit
+(``msel_cov_column``) that folds v15. Each bank sends its spare byte to the
+column-end unit over a registered 8-bit path and receives the folded byte back
+the same way before it writes the pair word.
+
+Dithered fold
+-------------
+
+Every value is folded into its exponential average by::
+
+    if the subband's valid flag is 0:   avg' = x
+    otherwise:                          avg' = avg + ((x - avg + dither) >>> k)
+
+The arithmetic is exact and cannot overflow 24 bits. The shift k is
+``k_gram`` for Gram values and ``k_res`` for residual values, 0 to 10. The
+dither is k bits from a linear feedback shift register. It makes the rounding
+unbiased, where an arithmetic shift alone lets a small average decay well below
+its input (a residual power of 200 LSB settles near 66 at k = 8).
+
+There are eight registers, one per bank (index b = 0 to 5) and one per
+column-end unit (index 6 for the Gram v15, 7 for the residual v15). Each is a
+32-bit Galois register shifting right::
+
+    step(s) = (s >> 1) xor (0x80200003 if bit 0 of s is 1, else 0)
+    seed(b) = 0x5EED0000 | (b + 1)
+
+For every set that is folded, in the order the sets were accepted, all eight
+registers first advance 16 steps. Bank b then uses, for its value m (m = 0 to
+4, value 5j+m of its column)::
+
+    dither = (s >> (5*m)) & ((1 << k) - 1)
+
+and a column-end unit uses ``s & ((1 << k) - 1)``. A register advances for
+every folded set, also when the fold takes x directly. All registers return to
+their seed at a core reset and at the end of memory test.
+
+Valid and updated flags
+-----------------------
+
+``msel_cov`` keeps 64 valid flags in flip-flops. A subband's flag is set when
+its fold has been written in all banks, and all flags are cleared by the core
+reset and at the end of memory test. A core reset can cut a macro write short,
+and the cleared flag then makes the next set of that subband overwrite the
+average instead of folding into a damaged one.
+
+``msel_eig`` keeps 64 updated flags. A flag is set by the pulse that reports a
+completed fold of its subband and cleared when the scheduler's load request for
+that subband is taken. A set in the same cycle wins. A load returns the 16 Gram
+values and the residual trace of one and the same update, never a mix from
+before and after a fold.
+
+
+Eigen engine
+============
+
+Scheduling and normalization
+----------------------------
+
+The scheduler picks subbands round robin. It starts after the subband picked
+last (subband 0 first after a core reset or memory test) and takes the next
+subband whose updated flag is set. Subbands without an update are skipped. The
+picked subband is loaded into a free slot of a lane, 16 values and the trace in
+16 consecutive cycles.
+
+The block exponent is taken from the largest diagonal value::
+
+    D = max(v0, v1, v2, v3)        negative values count as 0
+    e = smallest e >= 0 with (D >> e) < 8192
+
+A subband with D = 0 has no signal. It passes to ``msel_sinr`` with a
+no-signal flag, and its eigenvalues are not used. Otherwise every value is
+scaled to a working word w = saturate16(v >>> e). The working store holds the
+upper triangle only, as complex words (16-bit real and imaginary parts), the
+diagonal words with a zero imaginary part. An element a_kq with k > q is read
+as conj(a_qk) and written back conjugated. Because the eigenvalues are bounded
+by the trace, 4 x 8191 < 32768, and the words have two guard bits against
+overflow during the iteration.
+
+Jacobi sweeps
+-------------
+
+Each subband gets four sweeps over the index pairs in the order (0,1), (0,2),
+(0,3), (1,2), (1,3), (2,3), which is 24 rotations. The eigenvalues are the four
+diagonal words after the last rotation, lam_0 to lam_3 by index and unsorted.
+
+CORDIC arithmetic
+-----------------
+
+Internal values are 20-bit signed and carry two fraction bits, so a word w
+enters as 4w. Angles are in units of 2^-16 rad. The constants are::
+
+    ATAN[i] = round(atan(2^-i) * 2^16), i = 0..15
+            = 51472 30386 16055 8150 4091 2047 1024 512
+              256 128 64 32 16 8 4 2
+    HALFPI  = 102944
+    kinv(v) = (v * 39797 + 32768) >>> 16          removes the CORDIC gain
+    word(v) = saturate16((v + 2) >>> 2)           back to a working word
+
+The micro-rotation of step i with direction d (+1 or -1) is::
+
+    rot(x, y, d, i) = (x - d * (y >>> i),  y + d * (x >>> i))
+
+with both results computed from the old x and y.
+
+A vectoring pass on (x, y) first rotates the vector into the right half plane::
+
+    if x < 0 and y >= 0:   (x, y) = (y, -x),  z = +HALFPI,  pre = +1
+    if x < 0 and y < 0:    (x, y) = (-y, x),  z = -HALFPI,  pre = -1
+    if x >= 0:             z = 0,  pre = 0
+
+and then, for i = 0 to 15, takes d_i = -1 if y >= 0 and +1 otherwise, applies
+rot(x, y, d_i, i) and updates z = z - d_i * ATAN[i]. The pass yields the
+magnitude M = x, the angle z and the direction record (pre, d_0 .. d_15).
+
+A replay of a record on (x, y) applies the same pre-rotation (pre = +1 gives
+(y, -x), pre = -1 gives (-y, x)) and then the same d_i in order through rot().
+It rotates another vector by the angle that the vectoring pass removed, without
+any angle arithmetic.
+
+A rotation pass by angle t sets z = t and, for i = 0 to 15, takes d_i = +1 if
+z >= 0 and -1 otherwise, applies rot(x, y, d_i, i) and updates
+z = z - d_i * ATAN[i].
+
+One rotation
+------------
+
+A rotation on the pair (p, q), p < q, reads a = a_pp and c = a_qq (real) and
+w = a_pq (complex) and proceeds as follows.
+
+1. Pass 1 is a vectoring pass on (4 Re w, 4 Im w). It yields the magnitude M1
+   and the record P1. Its angle is not used, because the phase is applied by
+   replaying P1.
+2. b = kinv(M1), which is about 4|w|.
+3. Pass 2 is a vectoring pass on (2|c - a|, b). Since the first component is
+   never negative, no pre-rotation takes place. It yields M2 and z2, where z2 is
+   the angle 2 theta of the real 2x2 problem.
+4. h = kinv(M2) and s = +1 if c >= a, otherwise -1.
+5. The new diagonal words are a_pp = word(2(a + c) - s h) and
+   a_qq = word(2(a + c) + s h), and a_pq is written as 0 + 0j. The new
+   diagonal values come from the pass-2 magnitude without a rotation.
+6. The rotation angle is theta = s (z2 >>> 1). Pass 2 works on the doubled
+   angle, and halving its accumulated angle by a shift gives theta without a
+   second vectoring pass.
+7. For each k outside {p, q}, in ascending order, u = a_kp and v = a_kq are
+   read (conjugated from the stored element where k is the larger index).
+   The phase of w is removed from v by replaying P1 on (4 Re v, 4 Im v), giving
+   v', and v'' = (kinv(v'.x), kinv(v'.y)). A rotation pass by theta on
+   (4 Re u, v''.x) gives (xr, yr), and one on (4 Im u, v''.y) gives (xi, yi).
+   The new elements are a_kp = word(kinv(xr)) + i word(kinv(xi)) and
+   a_kq = word(kinv(yr)) + i word(kinv(yi)).
+
+All intermediate x and y values fit 20 bits signed. The pass-2 angle and the
+rotation angle fit 18 bits signed. Only ``word()`` saturates. Note that the
+zeroed a_pq must be written back, because a later pair reads it as an a_kq.
+
+Loop timing
+-----------
+
+A lane holds four subbands and issues one rotation every 8 cycles, for each
+subband in turn, so a subband's next rotation starts 32 cycles after its
+previous one. The loop of one rotation must therefore fit in 32 cycles, and
+the schedule below uses all of them.
+
+==========  ==========================================================
+cycle       step
+==========  ==========================================================
+0 to 3      working-store reads, a_pq first
+2 to 9      pass 1, two micro-rotations a cycle
+10 to 17    pass 2, and the replay of P1 on the two a_kq in parallel
+18 to 19    kinv, diagonal words, theta
+18 to 25    rotation passes on the four (re, im) pairs of a_kp, a_kq
+20, 21      diagonal words and the zero a_pq written
+26 to 29    kinv, word, and the registered fan-out of direction bits
+30, 31      the four rotated words written
+==========  ==========================================================
+
+The direction bits of pass 1 and of the rotation pass each fan out to every
+element of rows and columns p and q. They are registered in copies next to the
+rotation units, and the four cycles before the last writes absorb that
+pipeline.
+
+Working-store phase map
+-----------------------
+
+Each lane has one two-port working-store macro, which gives 16 port slots in
+the 8-cycle issue window. The accesses follow a fixed map over the window
+(phase = cycle mod 8), so that reads and writes never come in bursts. Reads
+fall only in phases 0 to 3 and writes only in phases 4 to 7, so no read meets a
+write in one cycle, and the two ports never write the same address in one
+cycle. In the table, k1 < k2 are the two indices outside {p, q}, R is the
+rotation issued in the current window, R-2 and R-3 the rotations issued two and
+three windows earlier (which belong to other subbands).
+
+=====  ======================  ======================
+phase  port A                  port B
+=====  ======================  ======================
+0      read a_pq (R)           read a_pp (R)
+1      read a_qq (R)           read a_k1q (R)
+2      read a_k2q (R)          read a_k1p (R)
+3      read a_k2p (R)          drain read
+4      write a_pp (R-2)        write a_qq (R-2)
+5      write a_pq = 0 (R-2)    load write
+6      write a_k1p (R-3)       write a_k1q (R-3)
+7      write a_k2p (R-3)       write a_k2q (R-3)
+=====  ======================  ======================
+
+The next rotation of a subband reads in the window after the last writes of
+its previous rotation, so it always sees the updated words. The drain and load
+slots give 192 accesses for every group of four subbands (24 rotations of 32
+cycles, 768 cycles), against 40 load writes and 16 drain reads needed. A
+subband's words for the next group are loaded while the current group runs.
+
+Lane count and throughput
+-------------------------
+
+The parameter ``LANES`` sets the number of lanes, 1 to 3, planned at 2. One
+lane finishes four subbands every 768 cycles, which is one subband per 192
+cycles. The first synthesis counts cells with 1, 2 and 3 lanes, and ``LANES``
+is set to the count that comes nearest 31,000 cells. Logic is never added to
+reach that size, nor function cut to stay under it. The throughput goal follows
+the chosen count and is fixed before RTL freeze.
+
+=====  ===================  ============================  ===================
+lanes  cycles per subband   one pass over 64 subbands     goal in the limits
+=====  ===================  ============================  ===================
+1      192                  12,288                        12,800
+2      96                   6,144                         6,400
+3      64                   4,096                         4,300
+=====  ===================  ============================  ===================
+
+The goals leave about 4% for loading, draining and the SINR and decision
+pipeline. The testbench's sustained workload, in which every subband is updated
+faster than the engine resolves it, reports the figure ``resolve_cycles``, the
+steady-state number of core cycles between two decisions for the same
+subband.
+
+With one lane both working-store macros serve that lane, so the macro count and
+the macro area do not change. With three lanes the two macros cannot carry the
+traffic, and the diagonal words are then held in flip-flops in the lanes.
+
+
+SINR and log2
+=============
+
+``msel_sinr`` sorts the four eigenvalues in descending order (signed compare,
+ties keep the lower index first), takes log2 of each and subtracts log2 of the
+per-antenna interference-plus-noise power, which is one quarter of the
+residual covariance's trace. The formula, the clamps and the saturation are
+given in the interface specification, section SINR.
+
+log2 is computed in units of 1/64 for an integer v >= 1 as::
+
+    n = floor(log2 v)                      position of the leading one
+    m = ((v << 8) >> n) & 0xFF             eight bits below the leading one
+    L(v) = 64 n + LOG2TAB[m]
+    LOG2TAB[m] = round(64 log2(1 + m/256)), m = 0..255, values 0 to 64
+
+The hardware uses two pipeline stages, a leading-one detector with a
+normalizing shift and then the 256-entry table with the final add.
+
+
+Decision and vote
+=================
+
+``msel_decide`` applies the thresholds with hysteresis, keeps the decided flags
+and the vote counters, writes the SINR store and drives the output register.
+The rules are given in the interface specification, section Decisions.
+
+The SINR store is one single-port 64x64 macro addressed by subband. Its word
+holds sinr_0 to sinr_3 at bits 47:0 (12 bits each, sinr_0 at the bottom) and
+the mode at bits 49:48, the other bits 0. The store is read for the previous
+mode only when the subband's decided flag is set. Its contents before the
+first write are never used, so it needs no initialization.
+
+The 64 decided flags are flip-flops, cleared by the core reset and at the end
+of memory test. The vote keeps four 7-bit counters n_0 to n_3 of decided
+subbands by their latest mode. A decision updates the counters, the decided
+flag and the SINR store when it enters the output register. ``DEC_COUNT``
+counts when the decision is transferred.
+
+
+Memories
+========
+
+All SRAMs are kit macros behind wrappers. ``A_DLY`` and ``B_DLY`` are tied to
+1, as the datasheet requires, and the byte masks are all ones for functional
+writes.
+
+======================================  =====  ================  ==================================
+macro                                   count  size (um)         use
+======================================  =====  ================  ==================================
+RM_IHPSG13_1P_64x64_c2_bm_bist          12     784.48 x 64.36    averaged covariances, 6 pairs
+RM_IHPSG13_2P_256x32_c2_bm_bist         2      702.83 x 136.97   working stores, one per lane
+RM_IHPSG13_1P_64x64_c2_bm_bist          1      784.48 x 64.36    SINR store
+======================================  =====  ================  ==================================
+
+The macro area is 13 x 50,489.1 + 2 x 96,266.6 = 848,892 um2.
+
+Read data leaves a macro 5.04 to 5.57 ns after its clock at the slow corner
+(the two-port macro is the slower), so every read port is registered next to
+the macro pins with no logic in between. A read issued in cycle t is
+available from that register in cycle t + 2. The macro inputs need up to
+1.38 ns of hold at the slow corner and 0.64 ns at the fast corner, and up to
+0.97 ns of setup (the enables), so every input path gets hold repair.
+
+Signal pins are on Metal2 along one long edge, in bit order, with the control
+and clock pins in the middle. The macros block Metal1 to Metal4, so only
+Metal5, which runs horizontally, crosses them. A macro is therefore a wall for
+north-south signals, and the floorplan keeps vertical channels for them.
+
+While memory test runs, the wrappers force the functional enables low. The
+compare against the March background sits in each wrapper, and only the fail
+flags travel to the sequencer.
+
+
+Clocks, resets and modes
+========================
+
+==========  ==========================================  =====================  ===========================
+clock       source                                      period                 setup / hold uncertainty
+==========  ==========================================  =====================  ===========================
+clk         port ``clk``, from the modem's clock root   7.2727 ns (func),      0.22 / 0.05 ns
+                                                        40 ns (shift)
+axi_clk     ``clk`` through ``msel_clock_div``          14.5454 ns (func)      0.44 / 0.05 ns
+==========  ==========================================  =====================  ===========================
+
+``msel_clock_div`` is a clock gate (``sg13g2_slgcp_1``) that passes the
+``clk`` pulse after each cycle in which ``axi_phase`` is high. The modem
+drives ``axi_phase`` high in every other core cycle, so ``axi_clk`` is the
+modem's AXI4-Lite clock at the boundary. Because ``axi_clk`` is a gated branch
+of the same tree, core and AXI registers form one timing domain, and every
+path between them is a single core cycle. The gate's test enable is
+``scan_en``, so in shift every flop sees each ``clk`` pulse and ``axi_clk`` is
+not defined.
+
+Each reset has its own ``msel_reset_sync`` (``rst_n`` on ``clk``,
+``s_axi_aresetn`` on ``axi_clk``) with two outputs.
+
+* ``arst_n`` asserts asynchronously with the pin and releases after two clock
+  edges. It clears the port handshake flops and all flops whose outputs stay
+  inside their own reset domain.
+* ``srst_n`` passes assertion and release through two flops. It is a
+  synchronous reset for every flop that the other reset domain reads, that is
+  the core status and counters read by the AXI side and the configuration
+  registers read by the core. Those paths are therefore timed, and the
+  defaults land on one clock edge in every far-end copy.
+
+In ``test_mode`` both outputs follow the pin. What each reset does alone and
+the minimum lengths are given in the interface specification, section Resets.
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1, ``clk`` at 25 MHz).
+
+
+Scan and memory test
+====================
+
+Flip-flops become ``sg13g2_sdfrbp`` cells after the floorplan. Eight chains,
+balanced by length, are stitched by location after global placement, with
+their ports at the south edge. Clock gates are ``sg13g2_slgcp_1`` with their
+test enable on ``scan_en``. A shift simulation through every chain checks the
+stitching. Memory contents are not preserved across scan.
+
+``msel_bist`` runs a March C- test at speed on every word of all 15 macros,
+both ports of the two-port macros included. Memory test is a mode change. When
+it starts, ``est_ready`` goes low and no new decision is offered, the
+covariance update and the scheduler stop issuing macro accesses and discard
+work in flight, and the lanes, ``msel_sinr`` and ``msel_decide`` flush. Every
+functional and BIST enable of a macro is low for one cycle on each side of
+each change of its BIST enable, as the datasheet requires. At the end every
+valid, updated and decided flag is cleared, the dither registers return to
+their seeds, the vote counters clear and the ingest waits for a row-0 beat, so
+the datapath restarts as after a core reset with the configuration kept. What
+the ports show is given in the interface specification, section Memory test.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline follows from the standard-cell area S after scan insertion, clock
+tree and hold repair. Utilization is S over the outline area less the macro
+area, 50% for the base revision, and the standard-cell rows fill the whole
+outline. About 31,000 logic cells at an average of 22 um2 give 0.68 mm2 after
+synthesis. Scan flops, the clock tree and the hold repair at the macro inputs
+add about 15%, so S is estimated at 0.78 mm2. The outline then needs
+0.78 / 0.5 + 0.85 = 2.41 mm2. The width is set by the two columns of covariance
+macros with their channels, and 1,900 x 1,275 um (2.42 mm2, aspect 1.49)
+gives::
+
+    (1,900 x 1,275 - 848,892) x 0.50 = 786,800 um2 of standard cells
+    (1,900 x 1,275 - 848,892) x 0.54 = 849,700 um2 for the rate revision
+
+The outline is fixed at RTL freeze from the first routed layout and is the same
+for both revisions.
+
+Macro placement
+---------------
+
+.. code-block:: text
+
+    north  +----------------------------------------------------------+
+           | WS lane 0 (R0, pins down)  AXI  WS lane 1 (R0, pins down) |
+           |  lane 0 logic        msel_regs        lane 1 logic        |
+           | ingest, cov, CMACs       lanes        SINR, decision      |
+    west   |                                      SINR store (MX)      |  east
+           | Gram pair 2                        residual pair 2        |
+           | Gram pair 1                        residual pair 1        |
+           | Gram pair 0           msel_bist    residual pair 0        |
+    south  +-------------------- scan, bist --------------------------+
+
+The twelve covariance macros stand in two columns of three face-to-face pairs
+at the south. The lower macro of a pair is flipped (MX) with its pins up, the
+upper macro is unflipped (R0) with its pins down, and the pair's
+``msel_cov_bank`` fills the channel between them. Pairs sit back to back with
+their pinless edges 10 um apart. Orientations are R0 and MX only, every macro
+sits on the manufacturing grid, and the pinless edges keep a halo of at least
+10 um.
+
+The working-store macros stand at the north edge, unflipped with their pins
+down, each above its lane's logic. The SINR store sits on top of the east
+column, flipped with its pins up, facing the SINR and decision logic.
+
+Lower-left corners before the placement script snaps them to the grid:
+
+===================  ======  =======  =======  ====================
+macro                orient  x (um)   y (um)   top edge (um)
+===================  ======  =======  =======  ====================
+Gram pair 0 lower    MX      125.52   10.00    74.36
+Gram pair 0 upper    R0      125.52   149.96   214.32
+Gram pair 1 lower    MX      125.52   224.32   288.68
+Gram pair 1 upper    R0      125.52   364.28   428.64
+Gram pair 2 lower    MX      125.52   438.64   503.00
+Gram pair 2 upper    R0      125.52   578.60   642.96
+residual pairs       MX, R0  990.00   as Gram  as Gram
+SINR store           MX      990.00   652.96   717.32
+working store 0      R0      10.00    1128.03  1265.00
+working store 1      R0      1187.17  1128.03  1265.00
+===================  ======  =======  =======  ====================
+
+The resulting channels and margins are:
+
+================================  ==========  ===============================================
+space                             size (um)   use
+================================  ==========  ===============================================
+pair channel                      75.6        bank logic, 20 rows, one per pair, 784 um long
+gap between the columns           80.0        vertical signals to the banks, clock to the
+                                              macro pins, ``msel_bist``, scan and BIST pins
+west and east strips              125.5       estimator side, clock trunk, vertical signals
+between pairs, south margin       10.0        halo
+middle band (west of centre)      485         ingest, CMACs, lanes
+middle band (east, above SINR)    411         SINR, decision
+gap between the working stores    474         ``msel_regs`` and the AXI4-Lite pins
+================================  ==========  ===============================================
+
+The bank logic (pin registers for 128 bits each way, one time-shared fold unit,
+the BIST compare and hold repair on about 150 macro inputs) is estimated at
+about 30,000 um2, so a pair channel (59,300 um2) is filled to about one half
+and offers 157 Metal3 tracks along the pin edges. Only the CMAC results and
+control, about 100 bits, travel from the middle band to the channels, through
+the column gap and the strips. No read-modify-write bus of the full pair width
+crosses the die.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 45 15
+
+   * - pins
+     - count
+     - position
+     - layer
+   * - ``clk``, ``rst_n``, ``axi_phase``
+     - 3
+     - west edge, within 60 um of the southwest corner
+     - Metal3
+   * - ``est_``
+     - 107
+     - west edge, along the middle band
+     - Metal3
+   * - ``dec_``
+     - 24
+     - east edge, along the middle band
+     - Metal3
+   * - ``s_axi_``
+     - 113
+     - north edge, between the working stores
+     - Metal2
+   * - ``scan_``, ``test_mode``, ``bist_``
+     - 21
+     - south edge, in the column gap
+     - Metal2
+
+The 113 AXI4-Lite pins in the 474 um gap stand at a pitch of about 4 um, and
+the 107 estimator pins along 485 um at about 4.5 um. Pin positions are the same
+in both revisions.
+
+
+Clock tree
+==========
+
+The ``clk`` pin is at the southwest corner, while most flops and every macro
+sit far from it. The trunk from the pin is therefore placed by script, on
+Metal4 and Metal5 with a non-default rule (double width and spacing), up the
+west strip and east along the middle band to a tap near the centre of the
+sinks, about 1.65 mm. The tree builder takes over below the tap and reaches
+about 1.4 mm further, down the column gap and through the channel ends to the
+covariance macros' clock pins, and north to the working stores. ``msel_clock_div``
+is placed at the tap, so that the AXI branch shares the trunk.
+
+With repeated Metal4 and Metal5 wire at about 0.6 to 0.8 ns/mm at the slow
+corner and three leaf levels, the insertion delay is estimated at 2.2 to
+2.7 ns against the limit of 3.0 ns. The skew limit is 0.6 ns over all flops
+and macro clock pins at every corner. Flops in the lowest west channel, close
+to the pin, are delayed to the common latency rather than served early. The
+project's clock script measures insertion delay and skew over every flop and
+every macro clock pin at each corner, because the sign-off figures count only
+the level's registers.
+
+
+Power grid
+==========
+
+The grid has three layers.
+
+==========  ==========  ==================================================================
+layer       direction   use
+==========  ==========  ==================================================================
+Metal1      horizontal  cell rails along the rows
+Metal5      horizontal  straps, placed per macro over its supply pins and at a pitch of
+                        75.6 um (20 rows) elsewhere
+TopMetal1   vertical    straps, one VDD and one VSS every 100 um, the block's supply pins
+==========  ==========  ==================================================================
+
+The macros have their supply pins on Metal4, VDD in the part next to the
+signal edge (38.8 um deep on the single-port, 47.0 um on the two-port macro),
+VDDARRAY in the far part and VSS over the whole height. A strap pitch alone
+would miss the VDDARRAY span of a single-port macro (18.9 um), so the grid
+script places one VDD strap over each VDD span, one over each VDDARRAY span and
+one VSS strap across every macro. The cell rails connect to the TopMetal1
+straps through via stacks where they cross.
+
+TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
+rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The
+drop is computed with feed points where the modem's TopMetal2 grid crosses the
+TopMetal1 straps, at the pitch stated in the integration notes, and not over
+the whole length of the straps. Signals stay on Metal1 to Metal5.
+
+
+Timing budget
+=============
+
+The slow corner (1.08 V, 125 C) sets setup, and hold is checked at the slow
+and fast corners, both with 5% OCV and extracted parasitics. Port budgets count
+from the mean clock arrival at the registers, with minimum input and output
+delays of 0. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+The estimator and decision interfaces are registered at the pins on both
+sides, and the ready outputs take their interface's budget.
+
+========================================  ================================  ============================================
+path                                      time inside the block             plan
+========================================  ================================  ============================================
+``est_`` inputs to pin registers          7.27 - 3.3 - 0.22 = 3.75 ns       registers within reach of the west pins
+``est_ready`` to the pin                  7.27 - 3.3 - 0.22 = 3.75 ns       registered output
+``dec_`` outputs                          7.27 - 2.9 - 0.22 = 4.15 ns       registered outputs
+``dec_ready`` to the output register      7.27 - 2.9 - 0.22 = 4.15 ns       one enable for the 23 output flops
+``s_axi_`` inputs                         14.55 - 6.5 - 0.44 = 7.61 ns      ``msel_regs`` next to the pins
+``s_axi_`` outputs                        14.55 - 5.8 - 0.44 = 8.31 ns      registered outputs
+``axi_phase`` to the clock gate           3.75 ns less the gate's early     gate at the trunk tap, about 1.7 mm from the
+                                          clock (about 1 ns)                pin at about 0.7 ns/mm
+``bist_start`` / ``bist_done``,           3.75 / 4.15 ns                    registered
+``bist_fail``
+scan ports in shift                       40 - 10 - 10 = 20 ns              no constraint of concern
+SRAM read to pin register                 7.27 - 0.22 - 1.05 x 5.57         register next to the pins, no logic
+                                          = 1.20 ns for wire and setup
+SRAM inputs                               setup up to 0.97 ns, hold up to   hold repair, about 1.4 ns of delay on every
+                                          1.38 ns (slow), 0.64 ns (fast)    input
+CORDIC stage                              7.05 ns                           two micro-rotations, two 20-bit add/subtract
+                                                                            in series with their sign decision
+CMAC                                      2 x 7.05 ns                       12x12 complex product in two stages
+log2                                      2 x 7.05 ns                       leading one and shift, then table and add
+direction-bit fan-out                     7.05 ns per stage                 registered copies next to the rotation units
+configuration to the units                one core cycle                    registered at the far end
+core to AXI and back                      one core cycle                    one timing domain
+========================================  ================================  ============================================
+
+The CORDIC, CMAC and log2 stage budgets are estimates from the adder depth
+and are confirmed by the placed timing. Placed timing at the slow corner, with
+scan flops, clock gates, OCV and uncertainty, must come within 5% of the period
+(a worst slack of -0.36 ns or better) before the RTL is frozen.
