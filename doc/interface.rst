@@ -1,0 +1,642 @@
+====================
+msel interface
+====================
+
+The selector takes channel estimates from the channel estimator on the west
+edge, offers one decision per resolved subband to the adaptive-modulation
+controller on the east edge, and is configured and observed through an
+AXI4-Lite slave on the north edge. Scan and memory test use the south edge.
+All ports are synchronous to ``clk`` except the AXI4-Lite ports, which are
+synchronous to ``axi_clk``. This document gives everything that is seen at
+the ports and registers. The arithmetic inside the covariance update and the
+eigen engine is given in the specification.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 137.5 MHz in func, 25 MHz in shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_phase``
+     - in
+     - 1
+     - clk
+     - high in the core cycle before each ``axi_clk`` edge
+   * - ``est_valid``
+     - in
+     - 1
+     - clk
+     - estimator beat valid
+   * - ``est_ready``
+     - out
+     - 1
+     - clk
+     - the ingest takes a beat
+   * - ``est_data``
+     - in
+     - 96
+     - clk
+     - four complex samples of one row
+   * - ``est_subband``
+     - in
+     - 6
+     - clk
+     - subband 0 to 63
+   * - ``est_pilot``
+     - in
+     - 1
+     - clk
+     - 0 for a channel row, 1 for the null-pilot residual vector
+   * - ``est_row``
+     - in
+     - 2
+     - clk
+     - row 0 to 3 of a channel beat, 0 for the residual beat
+   * - ``dec_valid``
+     - out
+     - 1
+     - clk
+     - decision valid
+   * - ``dec_ready``
+     - in
+     - 1
+     - clk
+     - the controller takes the decision
+   * - ``dec_subband``
+     - out
+     - 6
+     - clk
+     - subband of the decision
+   * - ``dec_mode``
+     - out
+     - 2
+     - clk
+     - mode chosen for the subband
+   * - ``dec_link_mode``
+     - out
+     - 2
+     - clk
+     - link-wide vote including this decision
+   * - ``dec_sinr``
+     - out
+     - 12
+     - clk
+     - SINR of the weakest stream that the chosen mode uses
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - async
+     - AXI reset, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``
+     - 
+     - 
+     - axi_clk
+     - write address channel (``awprot`` is ignored)
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     -
+     -
+     - axi_clk
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     -
+     -
+     - axi_clk
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``
+     -
+     -
+     - axi_clk
+     - read address channel (``arprot`` is ignored)
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     -
+     -
+     - axi_clk
+     - read data channel
+   * - ``scan_in``
+     - in
+     - 8
+     - clk
+     - scan chain inputs, used in shift
+   * - ``scan_out``
+     - out
+     - 8
+     - clk
+     - scan chain outputs, meaningful in shift only
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan enable, 0 in func
+   * - ``test_mode``
+     - in
+     - 1
+     - clk
+     - 1 in shift, bypasses the reset synchronizers
+   * - ``bist_start``
+     - in
+     - 1
+     - clk
+     - a 0-to-1 change starts memory test
+   * - ``bist_done``
+     - out
+     - 1
+     - clk
+     - memory test finished
+   * - ``bist_fail``
+     - out
+     - 1
+     - clk
+     - a macro word or port failed, valid while ``bist_done`` is 1
+
+On every valid/ready port a transfer takes place at a rising clock edge at
+which both valid and ready are 1. The estimator and decision ports are
+registered inside the block, so ``est_ready`` and ``dec_valid`` never depend
+combinationally on ``est_valid`` or ``dec_ready``.
+
+The modem drives ``axi_phase`` high in every other core cycle, starting at
+either phase, and keeps it running through both resets. ``axi_clk`` is the
+``clk`` pulse after each cycle in which ``axi_phase`` was high.
+
+
+Estimator input
+===============
+
+Beat format
+-----------
+
+``est_data`` holds the four samples of one row, sample j at bits 24j+23:24j.
+Each sample is complex with 12-bit two's complement parts, the real part at
+bits 24j+11:24j and the imaginary part at bits 24j+23:24j+12. For a channel
+beat, sample j of row i is the channel entry H[i][j]. For the residual beat,
+sample j is the residual r[j].
+
+Beat order and synchronization
+------------------------------
+
+A subband set is five beats with the same ``est_subband``: four channel beats
+(``est_pilot`` = 0) with ``est_row`` 0, 1, 2 and 3 in that order, followed by
+one residual beat (``est_pilot`` = 1, ``est_row`` = 0). Sets may arrive for the
+subbands in any order and may repeat a subband, but the beats of two sets must
+not be interleaved.
+
+The ingest checks every accepted beat against the order. When no set is open,
+it waits for a row-0 channel beat, which opens a set. Any other beat accepted
+while it waits is discarded and counted as a discarded beat. When a set is
+open, an accepted beat that does not fit (a wrong row, a wrong pilot type, a
+subband other than that of the set's row-0 beat, or a residual beat with
+``est_row`` not 0) discards the open set and counts one discarded set. If that
+beat is a row-0 channel beat it opens a new set, otherwise the ingest waits
+for the next row-0 channel beat. The beat that broke the set is not counted as
+a discarded beat.
+
+A set that is cut in half by a core reset or by the start of memory test is
+discarded without being counted. After a core reset and after memory test the
+ingest waits for a row-0 channel beat. Discarded sets and beats count in
+``DROP_COUNT``, and complete sets in ``SET_COUNT`` once their fold has been
+written.
+
+Flow control
+------------
+
+``est_ready`` is 1 unless the core is in reset, memory test runs, or the
+two-set buffer holds two complete sets that the covariance update has not
+taken yet. The covariance update takes one set every 25 core cycles at most,
+so the sustained input rate is one set per 25 cycles, while five consecutive
+beats of one set are taken at full rate.
+
+
+Formats
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - quantity
+     - format
+     - notes
+   * - sample
+     - 12-bit signed per part
+     - as delivered on ``est_data``
+   * - covariance average
+     - 24-bit signed
+     - products exact, scaled by 1/8 (arithmetic shift), see the
+       specification, section Covariance update
+   * - residual trace T
+     - 26-bit unsigned
+     - sum of the four diagonal residual averages, negative values as 0
+   * - block exponent e
+     - 0 to 10
+     - from the largest Gram diagonal average, see the specification,
+       section Eigen engine
+   * - eigenvalue
+     - 16-bit signed working word
+     - in units of 2^e average LSB
+   * - SINR
+     - 12-bit signed
+     - 1/64 log2 units, so 64 is a power ratio of 2 (3.01 dB), -2048 to 2047
+   * - threshold
+     - 12-bit signed
+     - same units as the SINR
+   * - hysteresis
+     - 11-bit unsigned
+     - same units as the SINR
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - mode code
+     - mode
+     - ``dec_sinr``
+   * - 0
+     - single stream
+     - sinr_0
+   * - 1
+     - diversity
+     - sinr_1
+   * - 2
+     - two streams
+     - sinr_1
+   * - 3
+     - four streams
+     - sinr_3
+
+The same codes are used for ``dec_mode``, ``dec_link_mode``, the ``STATUS``
+link mode and the ``VOTE`` counters.
+
+
+SINR
+====
+
+For each resolved subband the four eigenvalues are sorted in descending order
+into l_0 >= l_1 >= l_2 >= l_3, by signed compare, with ties keeping the lower
+index first. Each per-stream SINR is::
+
+    sinr_i = -2048                                  if the subband has no signal
+                                                    or l_i <= EIG_TOL
+    sinr_i = clamp(L(l_i) + 64 e + 128 - L(N), -2048, 2047)    otherwise
+
+    N = max(T, noise floor)
+
+L is the log2 approximation in 1/64 units from the specification, section
+SINR and log2. The term 128 is 64 log2 4, because the per-antenna noise power
+is T/4. The noise floor is the ``NOISE_FLOOR`` register, where 0 acts as 1. A
+subband has no signal when its largest Gram diagonal average is 0 or less.
+
+``EIG_TOL`` is 16 working LSB. The Jacobi solver's own error is below this
+bound, so an eigenvalue at or below it cannot be told from an absent stream
+and is given the minimum SINR. Without the bound a rank-1 channel on a strong
+link reports positive SINRs for its absent streams.
+
+
+Decisions
+=========
+
+Rules
+-----
+
+Each mode level L has a metric and a threshold:
+
+=====  ================  =================
+level  metric            threshold
+=====  ================  =================
+3      sinr_3            ``THR_FOUR``
+2      sinr_1            ``THR_TWO``
+1      sinr_1            ``THR_DIV``
+0      (always met)
+=====  ================  =================
+
+The new mode is the highest level L whose metric is at least its threshold
+less a margin, where the margin is the hysteresis H (``HYST``) if the subband
+is decided and L is at or below the subband's previous mode P, and 0
+otherwise::
+
+    metric_L >= threshold_L - (decided and L <= P ? H : 0)
+
+The comparison is exact (13 bits signed). A subband without signal gets mode 0
+whatever the thresholds.
+
+A subband is decided once a decision for it has been written since the last
+core reset or memory test. While it is not decided, the thresholds apply
+without hysteresis and the stored mode is not read. The first decision writes
+a fresh state and makes the subband decided.
+
+Vote
+----
+
+The vote counts the decided subbands by their latest mode, n_0 to n_3. When a
+decided subband changes mode, its old mode's count falls by one and the new
+one's rises. The link mode is the level with the largest count, ties going to
+the lower level, and 0 when no subband is decided. ``dec_link_mode`` is the
+vote with the decision on the port already counted. The vote and the decided
+flags are updated when a decision is offered on the port, and the counts read
+through ``VOTE`` and ``STATUS`` include an offered decision that has not been
+taken yet.
+
+Order and flow control
+----------------------
+
+Subbands are picked round robin among those with a new set, starting after the
+subband picked last (subband 0 first after a core reset or memory test).
+Decisions leave in the order their subbands finish, which need not be subband
+order, and each carries its subband. Two decisions of one subband leave in the
+order of their sets. A decision is built from the averages as they stood when
+its subband was picked, and a set that lands later makes the subband eligible
+again.
+
+Once ``dec_valid`` is 1, it stays 1 and the payload stays unchanged until the
+decision is taken, also when memory test starts. Only a core reset withdraws an
+offered decision. When ``dec_ready`` is low the selector stalls back to its
+scheduler and drops no decision. The covariance update keeps folding while the
+output is stalled, so a later decision of a subband reflects every set received
+meanwhile.
+
+
+Registers
+=========
+
+The AXI4-Lite slave has 32-bit data and a 12-bit byte address. Responses are
+OKAY (0) or SLVERR (2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 16 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D530100
+     - identification, the same in both revisions
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0x00000008
+     - [0] memory test busy, [1] memory test done, [2] memory test failed,
+       [3] ingest waiting for a row-0 beat, [14:8] decided subbands (0 to 64),
+       [17:16] link mode
+   * - 0x008
+     - ``AVG``
+     - RW
+     - 0x00000604
+     - [3:0] ``k_gram``, [11:8] ``k_res``, values above 10 act as 10
+   * - 0x00C
+     - ``NOISE_FLOOR``
+     - RW
+     - 0x00000010
+     - [23:0] noise floor in trace units, unsigned, 0 acts as 1
+   * - 0x010
+     - ``THR_FOUR``
+     - RW
+     - 0x00000500
+     - [11:0] four-stream threshold, signed (20.0)
+   * - 0x014
+     - ``THR_TWO``
+     - RW
+     - 0x00000300
+     - [11:0] two-stream threshold, signed (12.0)
+   * - 0x018
+     - ``THR_DIV``
+     - RW
+     - 0x00000100
+     - [11:0] diversity threshold, signed (4.0)
+   * - 0x01C
+     - ``HYST``
+     - RW
+     - 0x00000040
+     - [10:0] hysteresis, unsigned (1.0)
+   * - 0x020
+     - ``DEC_COUNT``
+     - RO
+     - 0
+     - decisions transferred on ``dec_``, wraps at 2^32
+   * - 0x024
+     - ``SET_COUNT``
+     - RO
+     - 0
+     - sets folded into the averages, wraps at 2^32
+   * - 0x028
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - [15:0] discarded sets, [31:16] discarded beats, each saturates at 0xFFFF
+   * - 0x02C
+     - ``VOTE``
+     - RO
+     - 0
+     - [6:0] n_0, [14:8] n_1, [22:16] n_2, [30:24] n_3
+   * - 0x100 to 0x1FC
+     - reserved
+     - 
+     - 0
+     - the rate revision's block, reads 0 and ignores writes, OKAY
+   * - others
+     - unmapped
+     -
+     -
+     - reads 0 and ignores writes, SLVERR
+
+Bits of a register outside its fields read 0 and ignore writes. ``WSTRB``
+selects the bytes written, and a byte whose strobe is 0 keeps its value. A
+write to a read-only register is ignored with OKAY. Register addresses are
+multiples of 4, and an address outside the reserved block with either of its
+two low bits set is unmapped. ``awprot`` and ``arprot`` are ignored.
+
+The configuration registers (``AVG`` to ``HYST``) are reset by
+``s_axi_aresetn`` and kept by a core reset. The status and counter registers
+are reset by ``rst_n`` and kept by an AXI reset. Each unit takes its
+configuration once per item of work, so a set folds with one pair of k values,
+and a decision uses one set of thresholds and hysteresis.
+
+In the rate revision the block 0x100 to 0x1FC holds the rate selector's
+registers. ``RATE_CTRL`` at 0x100 has the enable at bit 0, reset 0. While the
+enable is 0, every other address of the block reads 0, and the block behaves
+towards the controller as in the base revision except that ``RATE_CTRL``
+stores its enable.
+
+Transfers
+---------
+
+The slave takes one write and one read at a time. ``awready`` is 1 outside
+reset until a write address is accepted, and then 0 until the write response
+has been accepted. ``wready`` behaves the same for the write data and
+``arready`` for the read address, which it holds off until the read data has
+been accepted. The write address and data may come in either order or in the
+same cycle. A write takes effect at the ``axi_clk`` edge that accepts the
+later of the two, and the response follows after that edge. A read returns the
+register contents as they stood just before the edge that accepts its address.
+Read data and the write response stay unchanged until accepted.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - write address and write data in different cycles or the same cycle
+     - the write takes effect when the later one is accepted, in either order
+   * - read and write of one register accepted on the same edge
+     - the read returns the old value, the write takes effect
+   * - a counter increments on the edge that accepts a read of it
+     - the read returns the count before the increment, the increment is kept
+   * - a configuration write while a set is being folded or a subband
+       decided
+     - the set or decision in progress keeps the values it took, the next one
+       uses the new value
+   * - a second write or read while one is outstanding
+     - waits (ready 0) until the response of the first has been accepted
+   * - a beat arrives while both set buffers are full
+     - not accepted (``est_ready`` is 0), the estimator holds it
+   * - memory test starts while a set is half received
+     - the open set is discarded without a count, no beat is accepted during
+       the test, afterwards the ingest waits for a row-0 channel beat
+   * - memory test starts while a decision is offered
+     - the decision stays valid and unchanged until taken, and no new
+       decision is offered until the test ends and new sets have been
+       resolved
+   * - memory test starts while one is running
+     - ignored
+   * - ``rst_n`` asserted during a transfer on ``est_`` or ``dec_``
+     - the transfer does not take place, the open set is discarded, and an
+       offered decision is withdrawn
+   * - ``s_axi_aresetn`` asserted during an AXI4-Lite transfer
+     - the transfer is dropped without a response, and a write that has
+       already taken effect is overwritten by the defaults
+   * - ``rst_n`` asserted during an AXI4-Lite transfer
+     - the transfer completes, a read of a core status or counter returns its
+       reset value
+   * - ``rst_n`` and ``s_axi_aresetn`` together
+     - both parts reset as each does alone, in any order of assertion and
+       release
+
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released
+synchronously. Each has its own synchronizer, on ``clk`` for ``rst_n`` and on
+``axi_clk`` for ``s_axi_aresetn``, with two outputs. The first asserts
+asynchronously with the pin and releases after two clock edges. It clears the
+port handshake flops and every flop whose output stays inside its own reset
+domain. The second passes both assertion and release through two flops and
+resets synchronously every flop that the other domain reads (the core status
+and counters, and the configuration registers). Those flops therefore change
+only on clock edges, on timed paths, and every copy of a configuration value
+takes its default on the same edge. In ``test_mode`` both outputs follow the
+pin.
+
+Core reset alone
+----------------
+
+``rst_n`` clears the ingest (an open set is discarded), the covariance update,
+the valid, updated and decided flags, the dither registers, the scheduler,
+the lanes, the SINR and decision pipelines, the output register, the vote,
+the status and counter registers, and memory test (``bist_done`` and
+``bist_fail`` return to 0). ``est_ready`` and ``dec_valid`` go to 0 as soon as
+``rst_n`` is low. The configuration registers keep their values, and AXI4-Lite
+reads and writes keep working. While the core is in reset, reads of the status
+and counter registers return their reset values.
+
+AXI reset alone
+---------------
+
+``s_axi_aresetn`` clears ``awready``, ``wready``, ``arready``, ``bvalid`` and
+``rvalid`` as soon as it is low, which drops a transfer in flight. The
+configuration registers return to their defaults through the synchronous
+output, and the core carries on with the defaults from that edge. The core
+datapath, the averages, the flags and the counters are not touched, and the
+estimator and decision ports keep working.
+
+Length and release
+------------------
+
+==================  ==========================================
+reset               minimum time low
+==================  ==========================================
+``rst_n``           4 ``clk`` cycles
+``s_axi_aresetn``   4 ``axi_clk`` cycles (8 ``clk`` cycles)
+==================  ==========================================
+
+Four cycles of the reset's own clock are enough, because the synchronous
+output needs two edges for the assertion to pass its two flops and one more
+edge to reset its flops, and one edge covers an assertion that arrives too
+close to an edge to be seen by it. The pipelines and handshakes need no time
+of their own, since the asynchronous output clears them when the pin goes low.
+A longer reset has the same effect. During ``s_axi_aresetn`` the modem must
+keep ``clk`` and ``axi_phase`` running, so that ``axi_clk`` counts its cycles.
+
+No port accepts a transfer while the logic behind it is in reset.
+``est_ready`` stays 0 while ``rst_n`` is low and until two ``clk`` edges after
+it rises, and the AXI4-Lite ready signals stay 0 while ``s_axi_aresetn`` is low
+and until two ``axi_clk`` edges after it rises. A transfer offered in the first
+cycle after a reset ends is accepted when the ready rises, and a master that
+keeps its valid asserted loses nothing. The decision port offers nothing
+until a new set has been resolved.
+
+
+Memory test
+===========
+
+A 0-to-1 change of ``bist_start`` between two ``clk`` cycles starts memory
+test when no test runs and the core is out of reset. ``bist_start`` held high
+through a core reset starts nothing until it has been seen low. Memory test
+is a mode change of the whole datapath.
+
+* ``bist_done`` falls to 0 and ``STATUS`` bit 0 rises when the test starts.
+* ``est_ready`` is 0 for the whole test, and a half-received set is discarded
+  without a count.
+* Work in flight is discarded. No new decision is offered, while an offered
+  decision stays valid and unchanged until it is taken.
+* AXI4-Lite accesses keep working, and configuration writes are kept.
+* The test runs March C- on every word of all 15 macros at speed, both ports
+  of the two-port macros included, and ends within 20,000 core cycles.
+* At the end ``bist_done`` rises and ``bist_fail`` shows whether any macro
+  failed. Both hold until the next start or a core reset.
+* At the end the valid, updated and decided flags, the vote and the scheduler
+  restart as after a core reset, with the configuration, the counters and the
+  memory test result kept. The ingest then waits for a row-0 channel beat.
+
+A core reset during the test aborts it, and the AXI reset alone does not
+affect it.
+
+
+Modes
+=====
+
+=====  ===========  =============  ======================================
+mode   ``scan_en``  ``test_mode``  clock
+=====  ===========  =============  ======================================
+func   0            0              ``clk`` 137.5 MHz, ``axi_clk`` half
+shift  1            1              ``clk`` 25 MHz, ``axi_clk`` not used
+=====  ===========  =============  ======================================
+
+In shift the eight chains run from ``scan_in`` to ``scan_out`` and every flop
+is clocked by each ``clk`` pulse. The resets follow their pins without
+synchronization. The state after shift is undefined, and func operation starts
+again with both resets.
