@@ -529,8 +529,8 @@ Where requests meet
      - the transfer is dropped without a response, and a write that has
        already taken effect is overwritten by the defaults
    * - ``rst_n`` asserted during an AXI4-Lite transfer
-     - the transfer completes, a read of a core status or counter returns its
-       reset value
+     - the transfer completes, and a read of a status or counter register
+       returns its reset value once the synchronous reset has reached it
    * - ``rst_n`` and ``s_axi_aresetn`` together
      - both parts reset as each does alone, in any order of assertion and
        release
@@ -560,8 +560,10 @@ the lanes, the SINR and decision pipelines, the output register, the vote,
 the status and counter registers, and memory test (``bist_done`` and
 ``bist_fail`` return to 0). ``est_ready`` and ``dec_valid`` go to 0 as soon as
 ``rst_n`` is low. The configuration registers keep their values, and AXI4-Lite
-reads and writes keep working. While the core is in reset, reads of the status
-and counter registers return their reset values.
+reads and writes keep working. The status and counter registers take their
+reset values at the third ``clk`` edge after ``rst_n`` falls, when the
+synchronous reset reaches them, and a read accepted from then until ``rst_n``
+rises returns the reset values.
 
 AXI reset alone
 ---------------

@@ -1,0 +1,199 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pins against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept. The
+plan and the specification carry every fix. Rows R1 to R11 come from the first
+review, rows S1 to S4 from a second review of the revised plan.
+
+Severity is high where the selector gives a wrong decision or breaks a port
+protocol, medium where a budget or a rule fails without a wrong output in the
+normal case, and "not changed" where the finding was kept as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A residual power of 200 LSB, folded with k = 8 by a plain arithmetic
+       shift, settles near 66 LSB (17 at k = 9). Every SINR of the subband then
+       reads 4.8 dB high, and a two-stream subband is reported as four-stream.
+     - high
+     - The fold adds k bits of dither from a specified 32-bit LFSR before the
+       shift, and the model matches it bit for bit (specification, section
+       Dithered fold).
+     - ``tests/model_selftest.py`` (fold at k = 10), ``tests/cov``,
+       bench ``test=small_noise``
+   * - R2
+     - With reads only in loop cycles 0 and 1 and writes only in 30 and 31,
+       the 7 reads and 7 writes of a rotation get 4 port slots each. The
+       zeroed a_pq also has to be written, since a later pair reads it as an
+       a_kq.
+     - medium
+     - A fixed phase map over the 8-cycle issue window, reads in phases 0 to 3
+       with a_pq first, the diagonal and zero written after pass 2, rotated
+       words in phases 6 and 7, one load and one drain slot (specification,
+       section Working-store phase map).
+     - ``tests/lane`` at full issue rate with four subbands, port conflict
+       assertion, eigenvalues against the model
+   * - R3
+     - A pair word of 128 bits holds five 24-bit values and 8 spare bits, so
+       three pairs hold 15 of the 16 values of a covariance, and a value split
+       over three channels cannot carry borrow and shift locally.
+     - medium
+     - Five whole values per pair. The sixteenth is spread over the three
+       spare bytes and folded by a column-end unit over registered 8-bit paths.
+     - ``tests/cov``, bench ``test=workload`` compares all 32 stored averages
+       with the model
+   * - R4
+     - After power-up or a core reset the stored mode is arbitrary. A SINR
+       inside the hysteresis band keeps it, the vote counts it, and a gate
+       simulation from a random start cannot be predicted.
+     - high
+     - 64 decided flags, cleared by the core reset and at the end of memory
+       test. While a flag is clear the entry thresholds apply without
+       hysteresis, the stored mode is not read and the subband is not in the
+       vote.
+     - bench ``test=first_pass`` from random start states, ``test=resets``
+       with a reset in mid-traffic
+   * - R5
+     - If two lanes synthesize well above 31,000 cells, one lane comes
+       nearest, and a pass then takes about 12,300 cycles against a goal of
+       6,400.
+     - medium
+     - The goal follows the chosen lane count (6,400, 12,800 or 4,300) and is
+       fixed before RTL freeze. With one lane both working-store macros serve
+       it, so the macro area does not change.
+     - ``runs/trial_synthesis.rst`` at 1, 2 and 3 lanes, bench
+       ``test=workload`` reports ``resolve_cycles``
+   * - R6
+     - A rank-2 channel gives a 2x2 block with a_pp = a_qq = a_pq. The pass-2
+       magnitude comes out 2 LSB high, the new diagonal is -1 (0xFFFF), its
+       log2 is the largest, and four streams are chosen. An all-zero Gram or
+       residual reaches log2(0).
+     - high
+     - Signed eigenvalues, a minimum SINR for eigenvalues at or below
+       ``EIG_TOL`` (see S1), a programmable noise floor that acts as 1 when
+       0, saturated SINRs, and single stream when the largest diagonal is 0.
+     - ``tests/model_selftest.py``, bench ``test=extremes`` with rank-1,
+       rank-2, all-zero, zero-residual and scaled-identity channels
+   * - R7
+     - ``bist_start`` in mid-traffic raises BIST enables while functional
+       enables are high, which the datasheet forbids. Decisions built on March
+       data leave on ``dec_``, and stale valid flags make every average start
+       from the March background.
+     - high
+     - Memory test is a mode change. Ports held, pipeline stopped and
+       flushed, enables low one cycle on each side of a BIST enable change,
+       every valid and decided flag cleared at the end.
+     - bench ``test=memtest``, started in mid-traffic, checks the ports, the
+       flags and the first decisions after it
+   * - R8
+     - An AXI reset alone clears the configuration flops asynchronously, so
+       far-end copies take the default on different core edges, and one
+       subband can fold with mixed k values or be decided with mixed
+       thresholds.
+     - medium
+     - Configuration registers read by the core are reset synchronously from
+       the AXI reset synchronizer, on a timed path. Only the AXI handshake
+       flops clear asynchronously. Each unit also samples its configuration
+       once per set or decision.
+     - bench ``test=resets`` with the AXI reset alone in mid-traffic,
+       configuration read back and decisions checked
+   * - R9
+     - A loss value staged while the rate selector is disabled reads back on
+       the rate revision and as 0 on the base, so the revisions differ on
+       ``s_axi_rdata``. A new register with a non-zero default breaks the
+       equivalence too.
+     - medium
+     - New registers reset to 0, the rate block reads 0 while disabled except
+       the enable, and the proof assumes only that the enable is never
+       written with 1.
+     - sequential equivalence proof between the revisions (planned, with the
+       rate revision)
+   * - R10
+     - The limits hold ``cells`` at 62,000, so synthesis may hold up to
+       twice the planned 31,000 cells without a failure.
+     - not changed
+     - 31,000 is an estimate, and synthesis settings alone move the count by
+       half. The planned size is corrected from the first synthesis with the
+       lane count set. Logic is never added to reach a size, nor function cut
+       to stay under it.
+     - ``runs/trial_synthesis.rst``
+   * - R11
+     - The limits carry no goal on insertion delay or skew, so a tree with
+       3.3 ns insertion would pass the sign-off command.
+     - not changed
+     - The sign-off figures count only the level's registers, not the macro
+       clock pins, so the project's own script measures insertion delay (at
+       most 3.0 ns) and skew (at most 0.6 ns) over every flop and macro clock
+       pin at every corner, and ``make signoff`` fails when either is over.
+     - clock script on every routed layout (planned)
+   * - S1
+     - 16-bit Jacobi words turn absent streams into usable ones on a strong
+       link. With all 16 channel entries 1000+0j, every Gram product sum is
+       4,000,000 and every average 500,000, so e = 6 and every word is 7,812.
+       The rank-1 matrix has eigenvalues 31,248, 0, 0 and 0, and the solver
+       returns 31,248, 3, 0 and -2. With a residual trace of 200 the zeros,
+       clamped to 1 LSB, read +23 (1.1 dB) and the 3 LSB error reads +124
+       (5.8 dB). At a trace of 16 the same error reads +357 and passes the
+       default diversity threshold of 256, so a single-stream channel is
+       reported as diversity.
+     - high
+     - An eigenvalue at or below ``EIG_TOL`` (16 working LSB), which lies
+       above the solver's measured error, gets the minimum SINR of -2048.
+       Micro-rotation shifts round to nearest, which keeps a diagonal matrix
+       fixed and lowers the solver error.
+     - ``tests/model_selftest.py``, ``tests/measure_jacobi_error.py``, bench
+       ``test=extremes``
+   * - S2
+     - The asynchronous assertion of one reset reaches flops that the other
+       domain keeps reading. A core reset clears ``DROP_COUNT`` in the middle
+       of an ``axi_clk`` cycle in which a read captures it, on an untimed
+       path, and an AXI reset does the same to configuration that a fold is
+       using.
+     - high
+     - Each synchronizer has a second output that passes assertion as well as
+       release through two flops. It resets every flop read by the other
+       domain synchronously, so those paths are timed. Only the handshake
+       flops clear asynchronously.
+     - bench ``test=resets`` and ``test=reset_min`` (each reset alone and
+       together, at minimum length, from a random start, in each cycle of a
+       transfer between the clocks), and the sign-off clock-domain check
+   * - S3
+     - No rule covers a subband set cut in half by a core reset or by memory
+       test. When the estimator resumes with rows 2, 3 and the residual of the
+       cut set, the ingest can build a set from two different estimates or
+       lose its alignment for every later set.
+     - medium
+     - The beat order is specified. A beat that breaks the order discards the
+       open set, and the ingest resynchronizes on the next row-0 channel beat
+       (interface, section Beat order and synchronization).
+     - bench ``test=resync``, ``test=memtest`` and ``test=resets``
+   * - S4
+     - With ``dec_valid`` high and ``dec_ready`` low when memory test starts,
+       holding ``dec_valid`` low withdraws a decision without a transfer,
+       which the valid/ready rules forbid, and the controller may already
+       have acted on it.
+     - high
+     - An offered decision stays valid and unchanged until it is taken. Only
+       new decisions are held back during memory test.
+     - bench ``test=memtest`` with the output stalled at the start,
+       ``test=backpressure``
+
+The model self-test and the Jacobi error measurement exist and pass. The bench
+runs, the lane and covariance unit tests, the trial synthesis record, the
+equivalence proof and the clock script are planned, and each row stays open
+until its test has run.
+
+Two figures of the plan were corrected from the kit's Liberty files in the
+course of the review: read data leaves a macro up to 5.57 ns after its clock
+at the slow corner, and the macro inputs need up to 1.38 ns of hold.
