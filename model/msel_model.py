@@ -464,6 +464,7 @@ class Selector:
         self.dec_count = 0
         self.dropped_sets = 0
         self.dropped_beats = 0
+        self.bist_busy = False
         self.bist_done = False
         self.bist_fail = False
 
@@ -485,6 +486,8 @@ class Selector:
         self.expected = 1
 
     def accept_beat(self, data, subband, pilot, row):
+        if self.bist_busy:
+            raise RuntimeError("est_ready is low during memory test")
         samples = unpack_beat(data)
         subband &= 0x3F
         row &= 3
@@ -581,6 +584,7 @@ class Selector:
     def memory_test_start(self):
         self.hunting = True
         self.open_subband = None
+        self.bist_busy = True
         self.bist_done = False
 
     def memory_test_end(self, fail=False):
@@ -590,6 +594,7 @@ class Selector:
         self.decided = [False] * SUBBANDS
         self.votes = [0, 0, 0, 0]
         self.last_pick = SUBBANDS - 1
+        self.bist_busy = False
         self.bist_done = True
         self.bist_fail = bool(fail)
 
@@ -608,7 +613,7 @@ class Selector:
         if name == "ID":
             return ID_VALUE, OKAY
         if name == "STATUS":
-            value = (int(self.bist_done) << 1) | (int(self.bist_fail and self.bist_done) << 2)
+            value = int(self.bist_busy) | (int(self.bist_done) << 1) | (int(self.bist_fail and self.bist_done) << 2)
             value |= int(self.hunting) << 3
             value |= sum(self.decided) << 8
             value |= self.link_mode() << 16

@@ -75,6 +75,11 @@ def test_products(mm, rng):
     beat = [(-2048, 2047), (1, -1), (0, -2048), (2047, 0)]
     check("beat packing", mm.unpack_beat(mm.pack_beat(beat)) == beat)
 
+    check("cordic angle table", mm.ATAN == [int(round(math.atan(2.0 ** -i) * 65536)) for i in range(16)]
+          and mm.HALFPI == int(round(math.pi / 2 * 65536)))
+    gain = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(16))
+    check("cordic gain", abs(mm.KINV / 65536 * gain - 1) < 1e-5)
+
     check("log2 of powers of two", all(mm.log2_fixed(1 << n) == 64 * n for n in range(26)))
     worst = max(abs(mm.log2_fixed(v) - 64 * math.log2(v)) for v in range(1, 70000, 7))
     check("log2 accuracy", worst <= 1.0, "worst %.2f" % worst)
@@ -312,6 +317,13 @@ def test_vote(mm):
     check("sinr store word", selector.sinr_word(1) >> 48 == 3
           and (selector.sinr_word(1) & 0xFFF) == selector.sinr_store[1][0] & 0xFFF)
 
+    selector.memory_test_start()
+    check("memory test busy", selector.read_register(0x004)[0] & 0xF == 0x9)
+    try:
+        selector.accept_beat(quiet, 0, 0, 0)
+        check("no beats during memory test", False)
+    except RuntimeError:
+        check("no beats during memory test", True)
     selector.memory_test_end()
     check("memory test clears vote", selector.votes == [0] * 4 and not any(selector.decided)
           and selector.read_register(0x004)[0] & 0xE == 0xA)
