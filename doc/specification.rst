@@ -265,9 +265,15 @@ enters as 4w. Angles are in units of 2^-16 rad. The constants are::
 
 The micro-rotation of step i with direction d (+1 or -1) is::
 
-    rot(x, y, d, i) = (x - d * (y >>> i),  y + d * (x >>> i))
+    rs(v, 0) = v
+    rs(v, i) = (v + 2^(i-1)) >>> i                for i >= 1
+    rot(x, y, d, i) = (x - d * rs(y, i),  y + d * rs(x, i))
 
-with both results computed from the old x and y.
+with both results computed from the old x and y. The shift rounds to nearest,
+which in hardware is bit i-1 of v as the carry into the add or subtract. A
+plain arithmetic shift keeps -1 at -1 for every i, so each late vectoring step
+would add to the magnitude, and an already diagonal matrix would drift by about
+1 LSB per rotation.
 
 A vectoring pass on (x, y) first rotates the vector into the right half plane::
 
@@ -326,56 +332,68 @@ Loop timing
 A lane holds four subbands and issues one rotation every 8 cycles, for each
 subband in turn, so a subband's next rotation starts 32 cycles after its
 previous one. The loop of one rotation must therefore fit in 32 cycles, and
-the schedule below uses all of them.
+the schedule below uses all of them. Cycles count from the read of a_pq.
 
 ==========  ==========================================================
 cycle       step
 ==========  ==========================================================
-0 to 3      working-store reads, a_pq first
+0           a_pq read
+2 to 4      a_pp, a_qq and both a_kq read
 2 to 9      pass 1, two micro-rotations a cycle
-10 to 17    pass 2, and the replay of P1 on the two a_kq in parallel
-18 to 19    kinv, diagonal words, theta
-18 to 25    rotation passes on the four (re, im) pairs of a_kp, a_kq
-20, 21      diagonal words and the zero a_pq written
-26 to 29    kinv, word, and the registered fan-out of direction bits
+8           a_pq = 0 written
+10 to 17    pass 2, and the replay of P1 on both a_kq
+18, 19      both a_kp read
+18 to 20    h, the diagonal words and theta
+21          diagonal words written
+20 to 29    rotation passes on the four (re, im) pairs, kinv and word
 30, 31      the four rotated words written
 ==========  ==========================================================
 
-The direction bits of pass 1 and of the rotation pass each fan out to every
+The direction bits of pass 1 and of the rotation passes each fan out to every
 element of rows and columns p and q. They are registered in copies next to the
-rotation units, and the four cycles before the last writes absorb that
-pipeline.
+replay and rotation units. The a_kp words are read late so that they arrive
+when the rotation passes start and need no holding registers.
 
 Working-store phase map
 -----------------------
 
 Each lane has one two-port working-store macro, which gives 16 port slots in
 the 8-cycle issue window. The accesses follow a fixed map over the window
-(phase = cycle mod 8), so that reads and writes never come in bursts. Reads
-fall only in phases 0 to 3 and writes only in phases 4 to 7, so no read meets a
-write in one cycle, and the two ports never write the same address in one
-cycle. In the table, k1 < k2 are the two indices outside {p, q}, R is the
-rotation issued in the current window, R-2 and R-3 the rotations issued two and
-three windows earlier (which belong to other subbands).
+(phase = cycle mod 8), so that reads and writes never come in bursts. A window
+carries accesses of four rotations, one of each age (the number of windows
+since the rotation was issued), and therefore of four different subbands. In
+the table, k1 < k2 are the two indices outside {p, q}.
 
-=====  ======================  ======================
-phase  port A                  port B
-=====  ======================  ======================
-0      read a_pq (R)           read a_pp (R)
-1      read a_qq (R)           read a_k1q (R)
-2      read a_k2q (R)          read a_k1p (R)
-3      read a_k2p (R)          drain read
-4      write a_pp (R-2)        write a_qq (R-2)
-5      write a_pq = 0 (R-2)    load write
-6      write a_k1p (R-3)       write a_k1q (R-3)
-7      write a_k2p (R-3)       write a_k2q (R-3)
-=====  ======================  ======================
+=====  ===========================  ===========================
+phase  port A                       port B
+=====  ===========================  ===========================
+0      read a_pq (age 0)            write a_pq = 0 (age 1)
+1      load write or drain read     load write or drain read
+2      read a_k1p (age 2)           read a_pp (age 0)
+3      read a_k2p (age 2)           read a_qq (age 0)
+4      read a_k1q (age 0)           read a_k2q (age 0)
+5      write a_pp (age 2)           write a_qq (age 2)
+6      write a_k1p (age 3)          write a_k1q (age 3)
+7      write a_k2p (age 3)          write a_k2q (age 3)
+=====  ===========================  ===========================
 
-The next rotation of a subband reads in the window after the last writes of
-its previous rotation, so it always sees the updated words. The drain and load
-slots give 192 accesses for every group of four subbands (24 rotations of 32
-cycles, 768 cycles), against 40 load writes and 16 drain reads needed. A
-subband's words for the next group are loaded while the current group runs.
+Where a read and a write share a phase they belong to different subbands, so
+no address is read and written in one cycle, and the two ports never write one
+address together. The next rotation of a subband starts its reads in the
+window after the last writes of its previous rotation, so it always sees the
+updated words. Phase 1 serves loading and draining, two words a window with
+loading first. That is 192 accesses for every group of four subbands (24
+rotations of 32 cycles, 768 cycles), against 48 load writes and 16 drain reads
+needed, so a subband's words for the next group are loaded while the current
+group runs.
+
+Each lane slot has two regions of 16 words in the macro, one running and one
+being loaded, at address {0, region, slot, word}. A region holds the four
+diagonal words, the six off-diagonal words (01, 02, 03, 12, 13, 23, real part
+in bits 15:0 and imaginary part in bits 31:16), the residual trace and the
+subband with its block exponent. A conjugated element that is stored at its
+transposed place saturates after the negation, so -(-32768) is stored as
+32767.
 
 Lane count and throughput
 -------------------------
@@ -548,87 +566,95 @@ Outline
 -------
 
 The outline follows from the standard-cell area S after scan insertion, clock
-tree and hold repair. Utilization is S over the outline area less the macro
-area, 50% for the base revision, and the standard-cell rows fill the whole
-outline. About 31,000 logic cells at an average of 22 um2 give 0.68 mm2 after
-synthesis. Scan flops, the clock tree and the hold repair at the macro inputs
-add about 15%, so S is estimated at 0.78 mm2. The outline then needs
-0.78 / 0.5 + 0.85 = 2.41 mm2. The width is set by the two columns of covariance
-macros with their channels, and 1,900 x 1,275 um (2.42 mm2, aspect 1.49)
-gives::
+tree and hold repair. Utilization is S over the core area less the macro area,
+50% for the base revision. About 31,000 logic cells at an average of 22 um2
+give 0.68 mm2 after synthesis. Scan flops, the clock tree and the hold repair
+at the macro inputs add about 15%, so S is estimated at 0.78 mm2, and the core
+needs 0.78 / 0.5 + 0.85 = 2.41 mm2. The width is set by the two columns of
+covariance macros with their gap and strips, at least 2 x 784.48 + 80 +
+2 x 100 = 1,849 um, and is taken as 1,900 um. The height follows from the area
+and is at least 1,900 / 1.5 = 1,267 um, which gives a core of about
+1,900 x 1,275 um (2.42 mm2, aspect 1.49)::
 
     (1,900 x 1,275 - 848,892) x 0.50 = 786,800 um2 of standard cells
     (1,900 x 1,275 - 848,892) x 0.54 = 849,700 um2 for the rate revision
 
-The outline is fixed at RTL freeze from the first routed layout and is the same
-for both revisions.
+The die adds a margin of 21 sites (10.08 um) at the west and east edges and of
+3 rows (11.34 um) at the south and north edges for the pins, so the outline is
+about 1,920 x 1,298 um. The floorplan script computes both boxes from the
+synthesized netlist. The outline is fixed at RTL freeze from the first routed
+layout and is the same for both revisions.
 
 Macro placement
 ---------------
 
 .. code-block:: text
 
-    north  +----------------------------------------------------------+
-           | WS lane 0 (R0, pins down)  AXI  WS lane 1 (R0, pins down) |
-           |  lane 0 logic        msel_regs        lane 1 logic        |
-           | ingest, cov, CMACs       lanes        SINR, decision      |
-    west   |                                      SINR store (MX)      |  east
-           | Gram pair 2                        residual pair 2        |
-           | Gram pair 1                        residual pair 1        |
-           | Gram pair 0           msel_bist    residual pair 0        |
-    south  +-------------------- scan, bist --------------------------+
+    north  +-----------------------------------------------------------+
+           | WS lane 0 (R0, pins down)   AXI   WS lane 1 (R0, pins down) |
+           |  lane 0 logic          msel_regs        lane 1 logic        |
+           | ingest, cov, CMACs        lanes          SINR, decision     |
+    west   |                                       SINR store (MX)      |  east
+           | Gram bank 0 pair                      residual bank 3 pair |
+           | Gram bank 1 pair                      residual bank 4 pair |
+           | Gram bank 2 pair        msel_bist     residual bank 5 pair |
+    south  +-- clk ------------------ scan, bist ------------------------+
 
 The twelve covariance macros stand in two columns of three face-to-face pairs
-at the south. The lower macro of a pair is flipped (MX) with its pins up, the
-upper macro is unflipped (R0) with its pins down, and the pair's
-``msel_cov_bank`` fills the channel between them. Pairs sit back to back with
-their pinless edges 10 um apart. Orientations are R0 and MX only, every macro
-sits on the manufacturing grid, and the pinless edges keep a halo of at least
-10 um.
+at the south, banks 0 and 3 at the top of their columns, nearest the middle
+band. The lower macro of a pair is flipped (MX) with its pins up, the upper
+macro is unflipped (R0) with its pins down, and the pair's ``msel_cov_bank``
+fills the channel between them. Pairs sit back to back. The SINR store sits
+back to back on top of the east column, flipped with its pins up, facing the
+SINR and decision logic. The working-store macros stand in the north corners
+of the core, unflipped with their pins down, each above its lane's logic.
 
-The working-store macros stand at the north edge, unflipped with their pins
-down, each above its lane's logic. The SINR store sits on top of the east
-column, flipped with its pins up, facing the SINR and decision logic.
+Orientations are R0 and MX only, and every macro sits on the row and site
+grid. Rows keep 10 um from the pinless ends of every macro and 4 um from its
+long edges, and a 10 um blockage covers the pinless top edge of the west
+column.
 
-Lower-left corners before the placement script snaps them to the grid:
+Lower-left corners in core coordinates, for a core height H of about
+1,275 um:
 
-===================  ======  =======  =======  ====================
-macro                orient  x (um)   y (um)   top edge (um)
-===================  ======  =======  =======  ====================
-Gram pair 0 lower    MX      125.52   10.00    74.36
-Gram pair 0 upper    R0      125.52   149.96   214.32
-Gram pair 1 lower    MX      125.52   224.32   288.68
-Gram pair 1 upper    R0      125.52   364.28   428.64
-Gram pair 2 lower    MX      125.52   438.64   503.00
-Gram pair 2 upper    R0      125.52   578.60   642.96
-residual pairs       MX, R0  990.00   as Gram  as Gram
-SINR store           MX      990.00   652.96   717.32
-working store 0      R0      10.00    1128.03  1265.00
-working store 1      R0      1187.17  1128.03  1265.00
-===================  ======  =======  =======  ====================
+===================  ======  ========  ========  =============
+macro                orient  x (um)    y (um)    top (um)
+===================  ======  ========  ========  =============
+bank 2 lower         MX      125.28    0.00      64.36
+bank 2 upper         R0      125.28    139.86    204.22
+bank 1 lower         MX      125.28    215.46    279.82
+bank 1 upper         R0      125.28    355.32    419.68
+bank 0 lower         MX      125.28    430.92    495.28
+bank 0 upper         R0      125.28    570.78    635.14
+banks 5, 4, 3        as 2-0  989.76    as 2-0    as 2-0
+SINR store           MX      989.76    646.38    710.74
+working store 0      R0      0.00      H-136.97  H
+working store 1      R0      1197.17   H-136.97  H
+===================  ======  ========  ========  =============
 
 The resulting channels and margins are:
 
-================================  ==========  ===============================================
-space                             size (um)   use
-================================  ==========  ===============================================
-pair channel                      75.6        bank logic, 20 rows, one per pair, 784 um long
-gap between the columns           80.0        vertical signals to the banks, clock to the
-                                              macro pins, ``msel_bist``, scan and BIST pins
-west and east strips              125.5       estimator side, clock trunk, vertical signals
-between pairs, south margin       10.0        halo
-middle band (west of centre)      485         ingest, CMACs, lanes
-middle band (east, above SINR)    411         SINR, decision
-gap between the working stores    474         ``msel_regs`` and the AXI4-Lite pins
-================================  ==========  ===============================================
+==================================  ==========  ===============================================
+space                               size (um)   use
+==================================  ==========  ===============================================
+pair channel                        75.5        bank logic, 17 rows, 784 um long
+between pairs                       11.2        no rows
+gap between the columns             80.0        vertical signals to the banks, clock to the
+                                                macro pins, ``msel_bist``, scan and BIST pins
+west and east strips                125.3       vertical signals, clock trunk in the west (east
+                                                125.8)
+middle band over the Gram column    about 493   ingest, CMACs, lanes
+middle band over the SINR store     about 427   SINR, decision
+gap between the working stores      494         ``msel_regs`` and the AXI4-Lite pins
+==================================  ==========  ===============================================
 
 The bank logic (pin registers for 128 bits each way, one time-shared fold unit,
 the BIST compare and hold repair on about 150 macro inputs) is estimated at
-about 30,000 um2, so a pair channel (59,300 um2) is filled to about one half
-and offers 157 Metal3 tracks along the pin edges. Only the CMAC results and
-control, about 100 bits, travel from the middle band to the channels, through
-the column gap and the strips. No read-modify-write bus of the full pair width
-crosses the die.
+about 30,000 um2, so a pair channel (17 rows of 784 um, 50,400 um2) is filled
+to about 60% and offers 157 Metal3 tracks along the pin edges. Only the CMAC
+results and control, about 100 bits, travel from the middle band to the
+channels, through the column gap and the strips. No read-modify-write bus of
+the full pair width crosses the die.
 
 Pins
 ----
@@ -643,8 +669,8 @@ Pins
      - layer
    * - ``clk``, ``rst_n``, ``axi_phase``
      - 3
-     - west edge, within 60 um of the southwest corner
-     - Metal3
+     - south edge, 20 to 60 um from the southwest corner, in this order
+     - Metal2
    * - ``est_``
      - 107
      - west edge, along the middle band
@@ -655,16 +681,16 @@ Pins
      - Metal3
    * - ``s_axi_``
      - 113
-     - north edge, between the working stores
+     - north edge, between the working stores, 10 um clear of each
      - Metal2
    * - ``scan_``, ``test_mode``, ``bist_``
      - 21
      - south edge, in the column gap
      - Metal2
 
-The 113 AXI4-Lite pins in the 474 um gap stand at a pitch of about 4 um, and
-the 107 estimator pins along 485 um at about 4.5 um. Pin positions are the same
-in both revisions.
+The 113 AXI4-Lite pins in 474 um stand at a pitch of about 4 um, and the 107
+estimator pins along the middle band at about 4.5 um. Pin positions are the
+same in both revisions.
 
 
 Clock tree
@@ -692,24 +718,23 @@ the level's registers.
 Power grid
 ==========
 
-The grid has three layers.
-
 ==========  ==========  ==================================================================
 layer       direction   use
 ==========  ==========  ==================================================================
-Metal1      horizontal  cell rails along the rows
-Metal5      horizontal  straps, placed per macro over its supply pins and at a pitch of
-                        75.6 um (20 rows) elsewhere
-TopMetal1   vertical    straps, one VDD and one VSS every 100 um, the block's supply pins
+Metal1      horizontal  cell rails along the rows, 0.44 um
+Metal5      horizontal  straps over every macro, 2.0 um wide every 12 um
+TopMetal1   vertical    straps across the whole block, 2.2 um wide, a VDD and a VSS strap
+                        every 75.6 um, the block's supply pins
 ==========  ==========  ==================================================================
 
-The macros have their supply pins on Metal4, VDD in the part next to the
-signal edge (38.8 um deep on the single-port, 47.0 um on the two-port macro),
-VDDARRAY in the far part and VSS over the whole height. A strap pitch alone
-would miss the VDDARRAY span of a single-port macro (18.9 um), so the grid
-script places one VDD strap over each VDD span, one over each VDDARRAY span and
-one VSS strap across every macro. The cell rails connect to the TopMetal1
-straps through via stacks where they cross.
+The cell rails connect to the TopMetal1 straps through via stacks where they
+cross. The macros have their supply pins on Metal4, VDD in the part next to
+the signal edge (38.8 um deep on the single-port, 47.0 um on the two-port
+macro), VDDARRAY in the far part and VSS over the whole height. The narrowest
+span is the single-port macro's VDDARRAY, 18.9 um, so Metal5 straps every
+12 um cross every span of every macro with at least one strap of each net.
+The Metal5 straps connect down to the macro pins and up to the TopMetal1
+straps.
 
 TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
 rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The
