@@ -19,7 +19,9 @@ define equiv_recipe
 		--findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	cp $(BUILD)/5_place.v $(EQUIV_DIR)/inputs/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/inputs/stages
-	{ echo "input_paths: [['inputs/ref.v', 'inputs/ref.v.boxes'], ['inputs/net.v', 'inputs/ref.v.boxes']]"; \
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)'))]"; \
