@@ -1,0 +1,108 @@
+# block msel: synthesis through global placement, checks and CI
+
+TOP := msel_top
+LANES ?= 2
+THREADS ?= 8
+BUILD ?= build/msel
+PLACE_DENSITY ?= 0.60
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+PIN := taskset -c 0-$(shell expr $(THREADS) - 1)
+
+comma := ,
+space := $(subst ,, )
+
+# kit views: the flow platform's where it has them, so that layout and sign-off read the same technology
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2) $(KIT)/sg13g2_sram/$(1)/$(2)))
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef))
+SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib))
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC := constraints/func.sdc
+SIGNOFF := signoff/msel.toml
+
+export TOP LANES THREADS PLACE_DENSITY TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS PLATFORM_DIR
+export RTL_FILES SDC
+export FLOW_DIR := $(CURDIR)/flow
+export RESULTS_DIR := $(CURDIR)/$(BUILD)
+SYNTH_NETLIST := $(BUILD)/synth/synth.v
+export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan macros pins pdn place equiv early check-floorplan ci trial FORCE
+all: place
+
+# A stage reruns when the hash of its inputs changes, not their dates.
+# $(call inputs,stage,files,words)
+define inputs
+$(BUILD)/$(1).hash: $(filter $(BUILD)/%,$(2)) FORCE
+	@mkdir -p $$(@D)/logs
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/common.tcl
+VIEWS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+$(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(SDC),LANES=$(LANES) $(SYNTH_DONT_USE) $(VIEWS)))
+$(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC),$(VIEWS)))
+$(eval $(call inputs,macros,$(BUILD)/1_floorplan.odb flow/macros.tcl flow/check_macros.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,pins,$(BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(BUILD)/synth.hash
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) SDC_HELPER_DIR=/opt/signoff DONT_USE="$(SYNTH_DONT_USE)" \
+		$(PIN) $(SYNTH) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	$(PYTHON) flow/floorplan.py --netlist $@ --lef $(SC_LEF) $(MACRO_LEFS) --json $(BUILD)/synth/cells.json
+
+# layout stages, each saved as a database and a DEF
+define layout
+	$(PIN) $(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+floorplan: $(BUILD)/1_floorplan.odb
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.hash
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(MACRO_LEFS) --tcl $(BUILD)/outline.tcl --json $(BUILD)/outline.json
+	$(call layout,floorplan)
+
+macros: $(BUILD)/2_macros.odb
+$(BUILD)/2_macros.odb: $(BUILD)/macros.hash
+	$(call layout,macros)
+
+pins: $(BUILD)/3_pins.odb
+$(BUILD)/3_pins.odb: $(BUILD)/pins.hash
+	$(call layout,pins)
+
+pdn: $(BUILD)/4_pdn.odb
+$(BUILD)/4_pdn.odb: $(BUILD)/pdn.hash
+	$(call layout,pdn)
+
+place: $(BUILD)/5_place.odb
+$(BUILD)/5_place.odb: $(BUILD)/place.hash
+	$(call layout,place)
+
+# checks of the placed design
+equiv: $(BUILD)/5_place.odb
+	$(equiv_recipe)
+
+early: $(BUILD)/5_place.odb
+	signoff run $(SIGNOFF) --early $(BUILD)/5_place.def --out $(BUILD)/signoff-early
+
+check-floorplan: $(BUILD)/5_place.odb
+	openroad -python -exit -no_splash flow/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+		--def $(BUILD)/5_place.def > $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -v INFO $(BUILD)/logs/check_floorplan.log | tail -40; exit 1; }
+	grep -v INFO $(BUILD)/logs/check_floorplan.log | tail -4
+
+FORCE:

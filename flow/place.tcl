@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $results/4_pdn.odb
+read_constraints $::env(SDC)
+check_constraints
+
+# wires
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# electrical repair and legal places
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+set timing [open $results/5_place_timing.rpt w]
+foreach {label command} {
+    wns {report_wns}
+    tns {report_tns}
+    hold {report_worst_slack -min}
+    area {report_design_area}
+    paths {report_checks -path_delay max -group_path_count 20 -format end}
+    worst {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3}
+} {
+    with_output_to_variable text $command
+    puts $timing "== $label\n$text"
+}
+close $timing
+
+save_stage 5_place
+write_verilog $results/5_place.v
