@@ -215,11 +215,13 @@ written.
 Flow control
 ------------
 
-``est_ready`` is 1 unless the core is in reset, memory test runs, or the
-two-set buffer holds two complete sets that the covariance update has not
-taken yet. The covariance update takes one set every 25 core cycles at most,
-so the sustained input rate is one set per 25 cycles, while five consecutive
-beats of one set are taken at full rate.
+``est_ready`` is 0 while the core is in reset, during memory test and in the
+cycle after it ends. Otherwise it falls only when the two-set buffer is full,
+or one beat early when the beat being accepted may complete a set that has no
+free place, and it rises again once the covariance update has taken a set.
+The covariance update takes one set every 25 core cycles at most, so the
+sustained input rate is one set per 25 cycles, while the beats of one set are
+taken at full rate.
 
 
 Formats

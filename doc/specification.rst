@@ -225,9 +225,12 @@ Scheduling and normalization
 
 The scheduler picks subbands round robin. It starts after the subband picked
 last (subband 0 first after a core reset or memory test) and takes the next
-subband whose updated flag is set. Subbands without an update are skipped. The
-picked subband is loaded into a free slot of a lane, 16 values and the trace in
-16 consecutive cycles.
+subband whose updated flag is set. Subbands without an update are skipped, and
+so is a subband whose previous load is still in a lane, which keeps its
+updated flag. The engine therefore never holds two loads of one subband, and
+decisions of one subband leave in the order of their loads. The picked subband
+is loaded into a free slot of a lane, 16 values and the trace in 16
+consecutive cycles.
 
 The block exponent is taken from the largest diagonal value::
 
@@ -239,8 +242,8 @@ no-signal flag, and its eigenvalues are not used. Otherwise every value is
 scaled to a working word w = saturate16(v >>> e). The working store holds the
 upper triangle only, as complex words (16-bit real and imaginary parts), the
 diagonal words with a zero imaginary part. An element a_kq with k > q is read
-as conj(a_qk) and written back conjugated. Because the eigenvalues are bounded
-by the trace, 4 x 8191 < 32768, and the words have two guard bits against
+as conj(a_qk) and written back conjugated. The eigenvalues are bounded by the
+trace, at most 4 x 8191 = 32,764, so the words keep two guard bits against
 overflow during the iteration.
 
 Jacobi sweeps
@@ -323,7 +326,8 @@ w = a_pq (complex) and proceeds as follows.
    a_kq = word(kinv(yr)) + i word(kinv(yi)).
 
 All intermediate x and y values fit 20 bits signed. The pass-2 angle and the
-rotation angle fit 18 bits signed. Only ``word()`` saturates. Note that the
+rotation angle fit 18 bits signed. Apart from the initial scaling and the
+negation of a conjugated element, only ``word()`` saturates. Note that the
 zeroed a_pq must be written back, because a later pair reads it as an a_kq.
 
 Loop timing
@@ -766,7 +770,9 @@ path                                      time inside the block             plan
                                           clock (about 1 ns)                pin at about 0.7 ns/mm
 ``bist_start`` / ``bist_done``,           3.75 / 4.15 ns                    registered
 ``bist_fail``
-scan ports in shift                       40 - 10 - 10 = 20 ns              no constraint of concern
+scan ports in shift                       40 - 10 - 10 = 20 ns              chain ends next to the south pins
+``rst_n``, ``s_axi_aresetn`` to the       7.27 ns, no clock relation        bounded delay, asynchronous assertion
+clear pins and first synchronizer flops
 SRAM read to pin register                 7.27 - 0.22 - 1.05 x 5.57         register next to the pins, no logic
                                           = 1.20 ns for wire and setup
 SRAM inputs                               setup up to 0.97 ns, hold up to   hold repair, about 1.4 ns of delay on every
@@ -780,7 +786,7 @@ configuration to the units                one core cycle                    regi
 core to AXI and back                      one core cycle                    one timing domain
 ========================================  ================================  ============================================
 
-The CORDIC, CMAC and log2 stage budgets are estimates from the adder depth
-and are confirmed by the placed timing. Placed timing at the slow corner, with
+That the CORDIC, CMAC and log2 stages fit their budgets is an estimate from
+their adder depth until placed timing confirms it. Placed timing at the slow corner, with
 scan flops, clock gates, OCV and uncertainty, must come within 5% of the period
 (a worst slack of -0.36 ns or better) before the RTL is frozen.
