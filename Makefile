@@ -38,7 +38,7 @@ export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan macros pins pdn place equiv early check-floorplan ci trial FORCE
+.PHONY: all synth floorplan macros pins pdn place equiv early check-floorplan ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes, not their dates.
@@ -104,5 +104,17 @@ check-floorplan: $(BUILD)/5_place.odb
 	openroad -python -exit -no_splash flow/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 		--def $(BUILD)/5_place.def > $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -v INFO $(BUILD)/logs/check_floorplan.log | tail -40; exit 1; }
 	grep -v INFO $(BUILD)/logs/check_floorplan.log | tail -4
+
+# CI: sources against the specification's limits, unit tests, then the flow to a placed and checked layout
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-ci
+	$(PYTHON) tests/model_selftest.py
+	for test in tests/*/run tests/*/run.sh; do \
+		if [ -x $$test ]; then echo "== $$test"; BUILD=$(CURDIR)/$(BUILD)/tests/$$(basename $$(dirname $$test)) $$test || exit 1; fi; \
+	done
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 FORCE:
