@@ -63,6 +63,27 @@ def duplicated_rows(rng, rank):
     return quantize(scaled(matrix, rng)), rank
 
 
+def clustered(rng):
+    groups = rng.choice([(1, 1, 1e-3, 0), (1, 0.999, 0.5, 0.5), (1, 1, 1, 1), (1, 1e-2, 1e-2, 0), (1, 0.3, 0.3, 0.3)])
+    unitary, _ = np.linalg.qr(np.array([[sample(rng, 1.0) for _ in range(4)] for _ in range(4)]))
+    matrix = np.diag(np.sqrt(groups)) @ unitary.conj().T
+    return quantize(scaled(matrix.tolist(), rng))
+
+
+def full_scale_rank_one(rng):
+    column = [complex(rng.choice([-2048, 2047]), rng.choice([-2048, 2047])) for _ in range(4)]
+    return quantize([[column[i]] * 4 for i in range(4)]), 1
+
+
+def hermitian_words(rng):
+    store = {}
+    for j in range(4):
+        store[(j, j)] = (rng.randint(-1000, 8191), 0)
+        for k in range(j + 1, 4):
+            store[(j, k)] = (rng.randint(-4000, 4000), rng.randint(-4000, 4000))
+    return store
+
+
 def word_matrix(store):
     matrix = np.zeros((4, 4), dtype=complex)
     for (j, k), (re, im) in store.items():
@@ -92,6 +113,9 @@ class Figures:
         nosignal, e, store = mm.normalize(g16)
         if nosignal:
             return
+        self.add_words(name, store, e, rank)
+
+    def add_words(self, name, store, e=0, rank=None):
         lam = sorted(mm.jacobi_words(store), reverse=True)
         truth = np.sort(np.linalg.eigvalsh(word_matrix(store)))[::-1]
         error = float(np.max(np.abs(np.array(lam) - truth)))
@@ -109,6 +133,20 @@ class Figures:
                     self.absent_case = (name, lam, e)
 
 
+def watch_cordic():
+    peak = [0]
+    plain = mm._rot
+
+    def rot(x, y, d, i):
+        peak[0] = max(peak[0], abs(x), abs(y))
+        x, y = plain(x, y, d, i)
+        peak[0] = max(peak[0], abs(x), abs(y))
+        return x, y
+
+    mm._rot = rot
+    return peak
+
+
 def issue_case():
     return [[(1000, 0)] * 4 for _ in range(4)]
 
@@ -120,6 +158,7 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
     figures = Figures()
+    peak = watch_cordic()
 
     # reference cases
     figures.add("all entries 1000", issue_case(), 1)
@@ -130,6 +169,9 @@ def main():
     for _ in range(args.count):
         figures.add("full rank", full_rank(rng))
         figures.add("line of sight", line_of_sight(rng))
+        figures.add("clustered", clustered(rng))
+        figures.add("full-scale rank 1", *full_scale_rank_one(rng))
+        figures.add_words("hermitian words", hermitian_words(rng))
         for rank in (1, 2, 3):
             figures.add("rank %d" % rank, *rank_limited(rng, rank))
             figures.add("rank %d rows" % rank, *duplicated_rows(rng, rank))
@@ -140,6 +182,7 @@ def main():
     print("FIGURE jacobi_error_high_max_lsb %.2f" % figures.high)
     print("FIGURE jacobi_error_p99_lsb %.2f" % float(np.percentile(errors, 99)))
     print("FIGURE jacobi_error_p50_lsb %.2f" % float(np.percentile(errors, 50)))
+    print("FIGURE cordic_peak %d (20-bit signed limit %d)" % (peak[0], (1 << 19) - 1))
     print("FIGURE absent_streams %d" % figures.absent_count)
     print("FIGURE absent_eigenvalue_max_lsb %d" % figures.absent_peak)
     print("worst solver case: %s model %s reference %s" % figures.solver_case)
@@ -150,6 +193,9 @@ def main():
     print("EIG_TOL %d" % mm.EIG_TOL)
     if figures.absent_peak > mm.EIG_TOL:
         print("FAIL: an absent stream exceeds EIG_TOL")
+        return 1
+    if peak[0] >= 1 << 19:
+        print("FAIL: a CORDIC value leaves 20 bits")
         return 1
     return 0
 
