@@ -189,7 +189,11 @@ def main():
     print("worst absent stream: %s model %s exponent %d" % figures.absent_case)
 
     nosignal, e, lam = mm.jacobi(mm.gram_values(issue_case()))
-    print("all entries 1000: exponent %d eigenvalues %s" % (e, lam))
+    residual = [(40, 0)] * 4
+    trace = sum(mm.residual_values(residual)[:4])
+    sinr4 = mm.sinr(nosignal, e, lam, trace, 16)
+    print("all entries 1000: exponent %d eigenvalues %s, residual trace %d, sinr %s, mode %d"
+          % (e, lam, trace, sinr4, mm.decide(sinr4, nosignal, False, 0)))
     print("EIG_TOL %d" % mm.EIG_TOL)
     if figures.absent_peak > mm.EIG_TOL:
         print("FAIL: an absent stream exceeds EIG_TOL")
