@@ -26,10 +26,10 @@ LFSR_COUNT = 8
 REGISTER_DEFAULTS = {
     "AVG": 0x0604,
     "NOISE_FLOOR": 16,
-    "THR_FOUR": 0x500,
-    "THR_TWO": 0x300,
-    "THR_DIV": 0x100,
-    "HYST": 0x040,
+    "THR_FOUR": 0x200,
+    "THR_TWO": 0x140,
+    "THR_DIV": 0x0A0,
+    "HYST": 0x020,
 }
 
 REGISTER_ADDRESS = {
