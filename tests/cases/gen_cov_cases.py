@@ -10,7 +10,8 @@ Each script line is a 128-bit command with its opcode in bits 127:124:
   5 value     expected value 23:0
   6 mtest     memory test mode for 15:0 cycles, then the end pulse
   7 reset     core reset for 15:0 cycles
-  8 update    expected subband 5:0 of the next update pulse, in order
+  8 update    expected subband 5:0 of the next update pulse, in order; with bit 8 set, 17 value
+              lines follow (Gram v0-v15 and the trace after the update) for loads at random times
   9 store     subband 5:0, followed by 32 value lines (Gram v0-v15, residual v0-v15)
   a power     residual diagonal of subband 5:0 must lie in [23:0 at 35:12, 59:36]
   f end
@@ -30,8 +31,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 
 class Script:
-    def __init__(self, name, seed, k_gram=4, k_res=6):
+    def __init__(self, name, seed, k_gram=4, k_res=6, history=False):
         self.name = name
+        self.history = history
         self.rng = random.Random(seed)
         self.lines = []
         self.selector = model.Selector()
@@ -76,7 +78,11 @@ class Script:
         if done is not None:
             self.folded += 1
             self.written.add(done)
-            self.emit(8, done)
+            cov = self.selector.cov
+            self.emit(8, done | (int(self.history) << 8))
+            if self.history:
+                for v in cov.gram(done) + [cov.trace(done)]:
+                    self.emit(5, v & 0x3FFFFFF)
 
     def full_set(self, subband, h=None, r=None):
         h = h or [self.row() for _ in range(4)]
@@ -136,7 +142,7 @@ class Script:
 
 
 def sync_case(folder, corrupt):
-    s = Script("cov_sync.hex", seed=11)
+    s = Script("cov_sync.hex", seed=11, history=True)
     rng = s.rng
 
     # stray beats while hunting after reset

@@ -118,6 +118,11 @@ module tb_cov;
     return i;
   endfunction
 
+  // contents after each update, for loads at random times
+  localparam int VERSIONS = 4096;
+  logic [25:0] version_value [VERSIONS][17];
+  int          version_subband [VERSIONS];
+
   always @(posedge clk) begin
     if (rst_n && upd_valid) begin
       update_line = next_update(update_line);
@@ -125,6 +130,12 @@ module tb_cov;
         fail($sformatf("unexpected update of subband %0d", upd_subband));
       end else if (upd_subband != script[update_line][5:0]) begin
         fail($sformatf("update %0d: subband %0d, expected %0d", updates, upd_subband, script[update_line][5:0]));
+      end
+      if (script[update_line][8] && updates < VERSIONS) begin
+        version_subband[updates] = int'(script[update_line][5:0]);
+        for (int v = 0; v < 17; v++) begin
+          version_value[updates][v] = script[update_line + 1 + v][25:0];
+        end
       end
       update_line++;
       updates++;
@@ -146,6 +157,82 @@ module tb_cov;
     end
     mtest_seen <= mtest;
   end
+
+  // Loads at random times while sets are folded. The answer must be one whole update of the
+  // subband, the latest at the time the request was taken or a later one.
+  logic random_loads = 1'b0;
+  logic random_busy = 1'b0;
+  int   random_count = 0;
+
+  function automatic int latest_version(input int s, input int limit);
+    int found;
+    found = -1;
+    for (int i = 0; i < limit && i < VERSIONS; i++) begin
+      if (version_subband[i] == s) begin
+        found = i;
+      end
+    end
+    return found;
+  endfunction
+
+  initial begin
+    int s;
+    int oldest;
+    int beat;
+    int waited;
+    logic [25:0] answer [17];
+    logic match;
+    forever begin
+      @(negedge clk);
+      if (random_loads && rst_n && !mtest && updates > 0 && $urandom_range(15) == 0) begin
+        random_busy = 1'b1;
+        s = version_subband[$urandom_range(updates < VERSIONS ? updates - 1 : VERSIONS - 1)];
+        ld_subband = 6'(s);
+        ld_req = 1'b1;
+        while (!ld_ready) begin
+          @(negedge clk);
+        end
+        oldest = latest_version(s, updates);
+        @(negedge clk);
+        ld_req = 1'b0;
+        beat = 0;
+        waited = 0;
+        while (beat < 16 && waited < 100) begin
+          if (ld_valid) begin
+            answer[beat] = {2'd0, ld_value};
+            answer[16] = ld_trace;
+            beat++;
+          end
+          waited++;
+          @(negedge clk);
+        end
+        match = 1'b0;
+        for (int i = oldest; i < updates && i < VERSIONS; i++) begin
+          if (version_subband[i] == s) begin
+            logic same;
+            same = answer[16] == version_value[i][16];
+            for (int v = 0; v < 16; v++) begin
+              same = same && answer[v][23:0] == version_value[i][v][23:0];
+            end
+            match = match || same;
+          end
+        end
+        checks++;
+        random_count++;
+        if (beat != 16 || !match) begin
+          fail($sformatf("random load of subband %0d matches no update since update %0d", s, oldest));
+        end
+        random_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic quiet();
+    random_loads = 1'b0;
+    while (random_busy) begin
+      @(negedge clk);
+    end
+  endtask
 
   // load interface: 16 beats in index order after a request
   task automatic load(input int line);
@@ -298,10 +385,12 @@ module tb_cov;
           end
         end
         4: begin
+          quiet();
           load(line);
           line += 16;
         end
         6: begin
+          quiet();
           repeat (10) @(negedge clk);
           mtest = 1'b1;
           repeat (int'(command[15:0])) @(negedge clk);
@@ -311,6 +400,7 @@ module tb_cov;
           mtest_end = 1'b0;
         end
         7: begin
+          quiet();
           repeat (10) @(negedge clk);
           rst_n = 1'b0;
           repeat (int'(command[15:0])) @(negedge clk);
@@ -319,6 +409,10 @@ module tb_cov;
           beat_drops = 0;
         end
         8: begin
+          if (command[8]) begin
+            random_loads = 1'b1;
+            line += 17;
+          end
         end
         9: begin
           store(line);
@@ -336,13 +430,14 @@ module tb_cov;
       line++;
     end
 
+    quiet();
     if (updates == 0 || checks == 0) begin
       fail("nothing was checked");
     end
     if (errors != 0) begin
       $fatal(1, "%s: %0d errors, %0d updates, %0d checks", case_file, errors, updates, checks);
     end
-    $display("PASS %s: %0d updates, %0d checks", case_file, updates, checks);
+    $display("PASS %s: %0d updates, %0d checks, %0d loads at random times", case_file, updates, checks, random_count);
     $finish;
   end
 
