@@ -145,11 +145,12 @@ normal case, and "not changed" where the finding was kept as written.
        returns 31,248, 3, 0 and -2. With a residual trace of 200 the zeros,
        clamped to 1 LSB, read +23 (1.1 dB) and the 3 LSB error reads +124
        (5.8 dB). At a trace of 16 the same error reads +357 and passes the
-       default diversity threshold of 256, so a single-stream channel is
-       reported as diversity.
+       default two-stream threshold of 320, so a single-stream channel is
+       reported as two streams.
      - high
-     - An eigenvalue at or below ``EIG_TOL`` (16 working LSB), which lies
-       above the solver's measured error, gets the minimum SINR of -2048.
+     - An eigenvalue at or below ``EIG_TOL`` (16 working LSB) gets the
+       minimum SINR of -2048. The solver's measured error is at most 6.2 LSB,
+       and absent streams read at most 6 LSB.
        Micro-rotation shifts round to nearest, which keeps a diagonal matrix
        fixed and lowers the solver error.
      - ``tests/model_selftest.py``, ``tests/measure_jacobi_error.py``, bench

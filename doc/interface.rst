@@ -221,7 +221,8 @@ or one beat early when the beat being accepted may complete a set that has no
 free place, and it rises again once the covariance update has taken a set.
 The covariance update takes one set every 25 core cycles at most, so the
 sustained input rate is one set per 25 cycles, while the beats of one set are
-taken at full rate.
+taken at full rate. Only transferred beats count, so the estimator may change
+or withdraw a beat that has not been taken.
 
 
 Formats
@@ -303,10 +304,15 @@ SINR and log2. The term 128 is 64 log2 4, because the per-antenna noise power
 is T/4. The noise floor is the ``NOISE_FLOOR`` register, where 0 acts as 1. A
 subband has no signal when its largest Gram diagonal average is 0 or less.
 
-``EIG_TOL`` is 16 working LSB. The Jacobi solver's own error is below this
-bound, so an eigenvalue at or below it cannot be told from an absent stream
-and is given the minimum SINR. Without the bound a rank-1 channel on a strong
-link reports positive SINRs for its absent streams.
+``EIG_TOL`` is 16 working LSB. An eigenvalue at or below it cannot be told
+from an absent stream and is given the minimum SINR. The bound lies well above
+the solver's own error, which the Jacobi error measurement
+(``tests/measure_jacobi_error.py``, seeds 1 and 2 with 4,000 draws each, 88,006
+matrices) finds at most 6.2 working LSB against double-precision eigenvalues of
+the same working words, with a median of 1.8 LSB. The largest value it reports
+for an absent stream of an exactly rank-deficient channel is 6 LSB. Without
+the bound a rank-1 channel on a strong link reports positive SINRs for its
+absent streams.
 
 
 Decisions
@@ -412,23 +418,23 @@ OKAY (0) or SLVERR (2).
    * - 0x010
      - ``THR_FOUR``
      - RW
-     - 0x00000500
-     - [11:0] four-stream threshold, signed (20.0)
+     - 0x00000200
+     - [11:0] four-stream threshold, signed (8.0, 24 dB)
    * - 0x014
      - ``THR_TWO``
      - RW
-     - 0x00000300
-     - [11:0] two-stream threshold, signed (12.0)
+     - 0x00000140
+     - [11:0] two-stream threshold, signed (5.0, 15 dB)
    * - 0x018
      - ``THR_DIV``
      - RW
-     - 0x00000100
-     - [11:0] diversity threshold, signed (4.0)
+     - 0x000000A0
+     - [11:0] diversity threshold, signed (2.5, 7.5 dB)
    * - 0x01C
      - ``HYST``
      - RW
-     - 0x00000040
-     - [10:0] hysteresis, unsigned (1.0)
+     - 0x00000020
+     - [10:0] hysteresis, unsigned (0.5, 1.5 dB)
    * - 0x020
      - ``DEC_COUNT``
      - RO
