@@ -569,9 +569,9 @@ the status and counter registers, and memory test (``bist_done`` and
 ``bist_fail`` return to 0). ``est_ready`` and ``dec_valid`` go to 0 as soon as
 ``rst_n`` is low. The configuration registers keep their values, and AXI4-Lite
 reads and writes keep working. The status and counter registers take their
-reset values at the third ``clk`` edge after ``rst_n`` falls, when the
-synchronous reset reaches them, and a read accepted from then until ``rst_n``
-rises returns the reset values.
+reset values at the third ``clk`` edge after ``rst_n`` falls (the fourth if it
+falls too close to an edge), when the synchronous reset reaches them, and a
+read accepted from then until ``rst_n`` rises returns the reset values.
 
 AXI reset alone
 ---------------
@@ -579,7 +579,9 @@ AXI reset alone
 ``s_axi_aresetn`` clears ``awready``, ``wready``, ``arready``, ``bvalid`` and
 ``rvalid`` as soon as it is low, which drops a transfer in flight. The
 configuration registers return to their defaults through the synchronous
-output, and the core carries on with the defaults from that edge. The core
+output at the third ``axi_clk`` edge after the pin falls (the fourth if it
+falls too close to an edge), and the core carries on with the defaults from
+that edge. The core
 datapath, the averages, the flags and the counters are not touched, and the
 estimator and decision ports keep working.
 
@@ -618,9 +620,12 @@ test when no test runs and the core is out of reset. ``bist_start`` held high
 through a core reset starts nothing until it has been seen low. Memory test
 is a mode change of the whole datapath.
 
-* ``bist_done`` falls to 0 and ``STATUS`` bit 0 rises when the test starts.
-* ``est_ready`` is 0 for the whole test, and a half-received set is discarded
-  without a count.
+* The test takes effect at most three ``clk`` edges after the edge at which
+  ``bist_start`` is first sampled high. ``bist_done`` falls to 0 and
+  ``STATUS`` bit 0 rises at that edge.
+* A beat transferred from that edge on is discarded without a count, together
+  with a half-received set. ``est_ready`` falls one cycle later and stays 0
+  for the whole test.
 * Work in flight is discarded. No new decision is offered, while an offered
   decision stays valid and unchanged until it is taken.
 * AXI4-Lite accesses keep working, and configuration writes are kept.
