@@ -790,3 +790,19 @@ That the CORDIC, CMAC and log2 stages fit their budgets is an estimate from
 their adder depth until placed timing confirms it. Placed timing at the slow corner, with
 scan flops, clock gates, OCV and uncertainty, must come within 5% of the period
 (a worst slack of -0.36 ns or better) before the RTL is frozen.
+
+
+Names
+=====
+
+===============================  ===========================================
+item                             name
+===============================  ===========================================
+level and top module             ``msel``, ``msel_top``
+sign-off configuration           ``signoff/msel.toml``, ``signoff/msel.limits.toml``
+revisions                        ``base``, ``rate`` (sign-off variant ``msel-rate``)
+modes                            ``func``, ``shift``
+clocks                           ``clk``, ``axi_clk``
+throughput figure                ``resolve_cycles``
+sizing parameter                 ``LANES``
+===============================  ===========================================
