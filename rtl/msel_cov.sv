@@ -28,7 +28,7 @@ module msel_cov (
   output logic [11:0]  bist_fail_cov
 );
 
-  // frame of five windows by five steps; steps 0-3 are Gram rows, step 4 the residual
+  // frame of five windows by five steps
   logic [2:0] window;
   logic [2:0] step;
   logic       frame_start;
@@ -50,7 +50,9 @@ module msel_cov (
 
   assign frame_start = window == 3'd0 && step == 3'd0;
 
-  // frame phases, each named after the cycle its macro access or pulse is seen
+  // Frame phases are decoded two cycles ahead of the macro access they start (column bus and
+  // macro pin registers) and one cycle ahead of the update pulse. Every write of a set lands
+  // before both load reads of the next frame, so a load never mixes two updates.
   logic at_gram_read;
   logic at_res_read;
   logic at_gram_write;
@@ -67,7 +69,7 @@ module msel_cov (
   assign at_update = window == 3'd1 && step == 3'd4;
   assign at_frame_end = window == 3'd4 && step == 3'd4;
 
-  // set acceptance; live1 marks the set whose writes fall in this frame
+  // sets in flight: live0 in its product frame, live1 in the frame of its writes
   logic       accept;
   logic       live0;
   logic       live1;
@@ -332,7 +334,7 @@ module msel_cov (
     endcase
   end
 
-  // tags are {column, value}; CMAC 0 holds off-diagonal entries only
+  // tags are {column, value}, and CMAC 0 computes off-diagonal entries only
   logic [3:0] m0_entry;
   logic [3:0] m1_entry;
   logic       m1_complex;

@@ -55,7 +55,7 @@ module msel_cov_fold (
     stage_avg <= avg_used;
   end
 
-  // shift and add back; the sum always fits 24 bits
+  // shift and add back (the sum always fits 24 bits)
   logic [23:0] shifted;
 
   assign shifted = 24'(stage_difference >>> k);
