@@ -1,0 +1,71 @@
+# block msel: scan stitching, clock tree, routing, GDS and the project's own layout checks
+
+include tools/backend.mk
+
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_fast_1p32V_m55C.lib))
+MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_typ_1p20V_25C.lib))
+SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds))
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+SHIFT_SDC := constraints/shift.sdc
+export FAST_LIB TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS SHIFT_SDC
+
+BACKEND_VIEWS := $(FAST_LIB) $(TYP_LIB) $(MACRO_FAST_LIBS) $(MACRO_TYP_LIBS)
+$(eval $(call inputs,stitch,$(BUILD)/5_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC)))
+$(eval $(call inputs,cts,$(BUILD)/5_1_stitch.odb flow/cts.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC),$(BACKEND_VIEWS)))
+$(eval $(call inputs,route,$(BUILD)/5_2_cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC)))
+$(eval $(call inputs,finish,$(BUILD)/5_3_route.odb flow/finish.tcl flow/gds.py $(FLOW_COMMON) $(SDC),$(SC_GDS) $(MACRO_GDS)))
+
+.PHONY: stitch cts route finish gds check-clock check-tm2 check-util scan-sim signoff
+
+stitch: $(BUILD)/5_1_stitch.odb
+$(BUILD)/5_1_stitch.odb: $(BUILD)/stitch.hash
+	$(call layout,scan_stitch)
+	grep '^scan:' $(BUILD)/logs/scan_stitch.log
+
+cts: $(BUILD)/5_2_cts.odb
+$(BUILD)/5_2_cts.odb: $(BUILD)/cts.hash
+	$(call layout,cts)
+	grep -A3 '^== ' $(BUILD)/5_2_cts_timing.rpt | head -40
+
+route: $(BUILD)/5_3_route.odb
+$(BUILD)/5_3_route.odb: $(BUILD)/route.hash
+	$(call layout,route)
+	grep -A3 '^== ' $(BUILD)/5_3_route_timing.rpt | head -40
+
+# final database, netlist and GDS
+finish gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/finish.hash
+	$(call layout,finish)
+	$(GDS_MERGE) flow/gds.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+		--gds $(SC_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(BUILD)/logs/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	ln -sf 6_final.gds $(BUILD)/final.gds
+	ln -sf 6_final.v $(BUILD)/final.v
+	tail -3 $(BUILD)/logs/gds.log
+
+# own checks of the routed layout
+check-clock: $(BUILD)/6_final.gds
+	$(PIN) $(LAYOUT) flow/check_clock.tcl > $(BUILD)/logs/check_clock.log 2>&1 \
+		|| { grep -E '^(clock|FAIL)' $(BUILD)/logs/check_clock.log | tail -40; tail -5 $(BUILD)/logs/check_clock.log; exit 1; }
+	grep -E '^clock' $(BUILD)/logs/check_clock.log
+
+check-tm2: $(BUILD)/6_final.gds
+	$(GDS_MERGE) flow/check_topmetal2.py $(BUILD)/6_final.gds
+
+check-util: $(BUILD)/6_final.gds
+	$(PYTHON) flow/check_utilization.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+scan-sim: $(BUILD)/6_final.gds
+	BUILD=$(CURDIR)/$(BUILD) tests/scan/run $(BUILD)/6_final.v $(BUILD)/scan_chains.json
+
+# The full sign-off takes tens of minutes. Its verdict is kept until the own checks have run, and make -k runs them all.
+.PHONY: signoff-command
+signoff-command: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF) --out build/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	tail -20 $(BUILD)/logs/signoff.log
+
+signoff: signoff-command check-clock check-tm2 check-util scan-sim
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed, see build/signoff-full"; exit 1; }

@@ -1,0 +1,248 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $results/5_place.odb
+read_constraints $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chains 8
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# clock branch of a flop: the cell that drives its clock pin, behind buffers
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return unknown
+}
+
+# scan flops and their places
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lassign [center $inst] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+set total [llength $flops]
+if {$total < $chains} {
+    error "scan: only $total scan flops"
+}
+
+# A chain must not end on a reset synchronizer, whose first stage would then drive a port, nor on the gated branch.
+foreach flop $flops {
+    set inst [lindex $flop 0]
+    set source [clock_source $inst]
+    dict incr branches $source
+    set name [string map {\\ ""} [$inst getName]]
+    set may_end($inst) [expr {![regexp {(async|sync)_stage\[\d+\]} $name]}]
+    set branch($inst) $source
+}
+set core_source [lindex [lsort -stride 2 -index 1 -integer -decreasing $branches] 0]
+foreach flop $flops {
+    set inst [lindex $flop 0]
+    if {$branch($inst) ne $core_source} {
+        set may_end($inst) 0
+    }
+}
+puts "scan: $total flops on clock branches $branches"
+
+# chains by location: eight upright strips of equal count, each run north on its west half and back south on its east half
+set by_x [lsort -integer -index 1 $flops]
+set base [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set start 0
+set order {}
+set row [expr {round(3.78 * 8 * $dbu)}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set strip [lrange $by_x $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {$length / 2}]
+    set north {}
+    set south {}
+    foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {north south} {
+        # serpentine within bands of eight rows
+        set bands {}
+        foreach flop $part {
+            dict lappend bands [expr {[lindex $flop 2] / $row}] $flop
+        }
+        set keys [lsort -integer [dict keys $bands]]
+        if {$direction eq "south"} {
+            set keys [lreverse $keys]
+        }
+        set flip 0
+        foreach key $keys {
+            set band [lsort -integer -index 1 [dict get $bands $key]]
+            if {$flip} {
+                set band [lreverse $band]
+            }
+            set flip [expr {!$flip}]
+            foreach flop $band {
+                lappend $direction [lindex $flop 0]
+            }
+        }
+    }
+    set list [concat $north $south]
+
+    # the flop that may end the chain and is nearest its tail moves to the end
+    for {set index [expr {[llength $list] - 1}]} {$index >= 0} {incr index -1} {
+        if {$may_end([lindex $list $index])} {
+            break
+        }
+    }
+    if {$index < 0} {
+        error "scan: chain $chain has no flop that may end it"
+    }
+    set last [lindex $list $index]
+    set list [concat [lreplace $list $index $index] [list $last]]
+    lappend order $list
+}
+
+# remove the tie cells and buffers that held a scan output low
+proc drop_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        $iterm disconnect
+        set loads 0
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            continue
+        }
+        set inputs {}
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend inputs [$other getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+                drop_driver $input
+                odb::dbNet_destroy $input
+            }
+        }
+    }
+}
+
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $q connect $net
+    }
+    return $net
+}
+
+# stitch
+set port_buffer [$db findMaster sg13g2_buf_4]
+set json [open $results/scan_chains.json w]
+puts $json "\{\n  \"chains\": \["
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set list [lindex $order $chain]
+    set in_net [$block findNet "scan_in\[$chain\]"]
+    set out_net [$block findNet "scan_out\[$chain\]"]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} {
+        error "scan: ports scan_in\[$chain\] and scan_out\[$chain\] are missing"
+    }
+    set previous $in_net
+    foreach inst $list {
+        set data [$inst findITerm SCD]
+        $data disconnect
+        $data connect $previous
+        set previous [output_net $inst]
+    }
+
+    drop_driver $out_net
+    set port [lindex [$out_net getBTerms] 0]
+    set box [$port getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + round(10 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out_net
+
+    set names [lmap inst $list {string map {\\ ""} [$inst getName]}]
+    set quoted [lmap name $names {format "\"%s\"" $name}]
+    puts $json "    \{\"scan_in\": \"scan_in\[$chain\]\", \"scan_out\": \"scan_out\[$chain\]\", \"length\": [llength $list],"
+    puts $json "     \"flops\": \[[join $quoted {, }]\]\}[expr {$chain < $chains - 1 ? {,} : {}}]"
+    puts "scan: chain $chain has [llength $list] flops, ends on [lindex $names end]"
+}
+puts $json "  \]\n\}"
+close $json
+global_connect
+
+# buffers on the new long nets, and legal places
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+check_supplies
+
+# scan enable tree: depth and widest fanout
+set net [$block findNet scan_en]
+set level [list $net]
+set depth 0
+set widest 0
+set reached 0
+while {[llength $level]} {
+    set next {}
+    foreach net $level {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+                incr reached
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    set level $next
+    incr depth
+}
+puts "scan: scan_en reaches $reached scan enables in $depth levels, widest fanout $widest"
+if {$reached < $total} {
+    error "scan: scan_en reaches only $reached of $total flops through buffers"
+}
+
+save_stage 5_1_stitch
+write_verilog $results/5_1_stitch.v
