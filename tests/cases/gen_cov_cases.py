@@ -8,8 +8,9 @@ Each script line is a 128-bit command with its opcode in bits 127:124:
   3 sync      wait for the folded set count 15:0, then compare dropped sets 31:16 and beats 47:32
   4 load      subband 5:0, residual trace 37:12, followed by 16 value lines
   5 value     expected value 23:0
-  6 mtest     memory test mode for 15:0 cycles, then the end pulse
-  7 reset     core reset for 15:0 cycles
+  6 mtest     memory test mode for 15:0 cycles, then the end pulse; with bit 16 set it starts in traffic,
+              and the bench takes the folded set count 47:32 as its own, because sets in flight are dropped
+  7 reset     core reset for 15:0 cycles; bit 16 and the count 47:32 as for mtest
   8 update    expected subband 5:0 of the next update pulse, in order; with bit 8 set, 17 value
               lines follow (Gram v0-v15 and the trace after the update) for loads at random times
   9 store     subband 5:0, followed by 32 value lines (Gram v0-v15, residual v0-v15)
@@ -110,10 +111,28 @@ class Script:
         self.selector.memory_test_start()
         self.selector.memory_test_end()
 
+    def memory_test_in_traffic(self, cycles=60):
+        # sets that were still buffered or folding are lost, so every average is written afresh afterwards
+        self.emit(6, cycles | (1 << 16) | (self.folded << 32))
+        self.selector.memory_test_start()
+        self.selector.memory_test_end()
+        subbands = sorted(self.written)
+        self.rng.shuffle(subbands)
+        for subband in subbands:
+            self.full_set(subband)
+
     def reset(self, cycles=4):
         self.sync()
         self.emit(7, cycles)
         self.selector.reset_core()
+
+    def reset_in_traffic(self, cycles=4):
+        self.emit(7, cycles | (1 << 16) | (self.folded << 32))
+        self.selector.reset_core()
+        subbands = sorted(self.written)
+        self.rng.shuffle(subbands)
+        for subband in subbands:
+            self.full_set(subband)
 
     def power(self, subband, low, high):
         self.emit(10, subband | (low << 12) | (high << 36))
@@ -233,6 +252,18 @@ def sync_case(folder, corrupt):
             s.beat(h[i], subband, 0, i, gap=0)
         s.beat(r, subband, 1, 0, gap=0)
     s.load(5)
+    s.load(6)
+
+    # memory test while the buffer is full and sets are folding
+    for _ in range(6):
+        s.full_set(rng.choice([5, 6, 17]))
+    s.memory_test_in_traffic()
+    s.load(17)
+
+    # core reset of minimum length while sets are folding
+    for _ in range(6):
+        s.full_set(rng.choice([5, 6, 17]))
+    s.reset_in_traffic()
     s.load(6)
 
     s.finish()

@@ -163,11 +163,12 @@ module tb_cov;
   logic random_loads = 1'b0;
   logic random_busy = 1'b0;
   int   random_count = 0;
+  int   version_floor = 0;
 
   function automatic int latest_version(input int s, input int limit);
     int found;
     found = -1;
-    for (int i = 0; i < limit && i < VERSIONS; i++) begin
+    for (int i = version_floor; i < limit && i < VERSIONS; i++) begin
       if (version_subband[i] == s) begin
         found = i;
       end
@@ -184,9 +185,9 @@ module tb_cov;
     logic match;
     forever begin
       @(negedge clk);
-      if (random_loads && rst_n && !mtest && updates > 0 && $urandom_range(15) == 0) begin
+      if (random_loads && rst_n && !mtest && updates > version_floor && updates < VERSIONS && $urandom_range(15) == 0) begin
         random_busy = 1'b1;
-        s = version_subband[$urandom_range(updates < VERSIONS ? updates - 1 : VERSIONS - 1)];
+        s = version_subband[$urandom_range(updates - 1, version_floor)];
         ld_subband = 6'(s);
         ld_req = 1'b1;
         while (!ld_ready) begin
@@ -398,6 +399,14 @@ module tb_cov;
           mtest_end = 1'b1;
           @(negedge clk);
           mtest_end = 1'b0;
+          if (command[16]) begin
+            if (updates == int'(command[47:32])) begin
+              fail("memory test in traffic dropped no set");
+            end
+            updates = int'(command[47:32]);
+            update_line = line + 1;
+            version_floor = updates;
+          end
         end
         7: begin
           quiet();
@@ -407,6 +416,14 @@ module tb_cov;
           rst_n = 1'b1;
           set_drops = 0;
           beat_drops = 0;
+          if (command[16]) begin
+            if (updates == int'(command[47:32])) begin
+              fail("core reset in traffic dropped no set");
+            end
+            updates = int'(command[47:32]);
+            update_line = line + 1;
+            version_floor = updates;
+          end
         end
         8: begin
           if (command[8]) begin
