@@ -117,4 +117,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# stages after placement
+-include flow/backend.mk
+
 FORCE:

@@ -12,8 +12,8 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # roles by instance name
 # covariance banks 0 to 2 hold the Gram matrix (west column), 3 to 5 the residual (east column);
 # the macro of word bits 63:0 is the lower one of its pair
-set covariance_pattern {^g_bank\[(\d)\]\.u_bank\.u_(lo|hi)\.macro$}
-set working_pattern {^g_lane\[(\d)\]\.u_store\.macro$}
+set covariance_pattern {banks\[(\d)\]\.bank\.(lower|upper)\.macro$}
+set working_pattern {store\[(\d)\]\.macro\.macro$}
 set sinr_pattern {^u_sinr_store\.macro$}
 
 set covariance {}
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set plain [string map {\\ ""} $name]
     if {[regexp $covariance_pattern $plain -> bank half]} {
-        dict set covariance $bank [expr {$half eq "lo" ? "lower" : "upper"}] $name
+        dict set covariance $bank $half $name
     } elseif {[regexp $working_pattern $plain -> lane]} {
         dict set working $lane $name
     } elseif {[regexp $sinr_pattern $plain]} {
