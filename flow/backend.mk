@@ -47,10 +47,14 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.hash
 	tail -3 $(BUILD)/logs/gds.log
 
 # own checks of the routed layout
+# one session for each mode and corner
 check-clock: $(BUILD)/6_final.gds
-	$(PIN) $(LAYOUT) flow/check_clock.tcl > $(BUILD)/logs/check_clock.log 2>&1 \
-		|| { grep -E '^(clock|FAIL)' $(BUILD)/logs/check_clock.log | tail -40; tail -5 $(BUILD)/logs/check_clock.log; exit 1; }
-	grep -E '^clock' $(BUILD)/logs/check_clock.log
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
+		log=$(BUILD)/logs/check_clock_$${mode}_$$corner.log; \
+		CLOCK_MODE=$$mode CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=$$corner \
+			$(PIN) $(LAYOUT) flow/check_clock.tcl > $$log 2>&1 || { status=1; tail -3 $$log; }; \
+		grep -E '^(clock|FAIL)' $$log; \
+	done; done; exit $$status
 
 check-tm2: $(BUILD)/6_final.gds
 	$(GDS_MERGE) flow/check_topmetal2.py $(BUILD)/6_final.gds

@@ -1,0 +1,191 @@
+# One corner a session, so that a generated clock's latency is not mixed from several corners.
+set corner $::env(CLOCK_CORNER)
+set views [dict create $::env(SLOW_LIB) [dict create slow $::env(SLOW_LIB) typ $::env(TYP_LIB) fast $::env(FAST_LIB)]]
+foreach slow $::env(MACRO_SLOW_LIBS) typ $::env(MACRO_TYP_LIBS) fast $::env(MACRO_FAST_LIBS) {
+    dict set views $slow [dict create slow $slow typ $typ fast $fast]
+}
+rename read_liberty read_liberty_file
+proc read_liberty {file} {
+    read_liberty_file [dict get $::views $file $::corner]
+}
+source $::env(FLOW_DIR)/common.tcl
+rename read_liberty {}
+rename read_liberty_file read_liberty
+
+set layout [expr {[info exists ::env(CLOCK_LAYOUT)] ? $::env(CLOCK_LAYOUT) : "$results/6_final.odb"}]
+set mode $::env(CLOCK_MODE)
+set sdc $::env(CLOCK_SDC)
+set insertion_limit 3.0
+set skew_limit 0.6
+
+read_db $layout
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# routed wires are extracted, placed ones estimated
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+    set parasitics estimated
+}
+
+# every register and macro clock pin
+set pins [all_registers -clock_pins]
+set macros 0
+set macro_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macros
+        dict set macro_cells [[$inst getMaster] getName] 1
+    }
+}
+# memory test clocks of the macros have no timing checks, so all_registers leaves them out
+set names [lmap pin $pins {get_full_name $pin}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            set pin [get_pins $name]
+            if {[get_full_name $pin] ni $names} {
+                lappend pins $pin
+            }
+        }
+    }
+}
+if {[llength $pins] == 0 || $macros == 0} {
+    puts "FAIL clock $mode: no register or macro clock pins found"
+    exit 1
+}
+
+# late arrival of the active edge at a pin, for the clock of that pin
+proc arrival {pin} {
+    with_output_to_variable text {report_arrival -digits 5 $pin}
+    set worst ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+            if {$worst eq "" || $late > $worst} {
+                set worst $late
+            }
+        }
+    }
+    return $worst
+}
+
+# The SDC may bound the slew on clock paths; each pin of the tree is then held to it.
+set slew_limit ""
+set text [read [open $sdc]]
+if {[regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $text -> slew_limit] \
+    || [regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> slew_limit]} {
+    puts "clock $mode: clock-path slew limit $slew_limit ns from $sdc"
+} else {
+    puts "clock $mode: $sdc sets no clock-path slew limit, so clock slew is not judged here"
+}
+
+# pins of the clock network, from the clock port through buffers, inverters and gates
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set seen {}
+    set level [list [[$block findBTerm clk] getNet]]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                lappend seen "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {[regexp {^sg13g2_(buf|inv|.*lgcp|mux2)_} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set level [lsort -unique $next]
+    }
+    return [lsort -unique $seen]
+}
+
+set failed 0
+set latest ""
+set earliest ""
+set measured 0
+set macro_pins 0
+foreach pin $pins {
+    set time [arrival $pin]
+    if {$time eq ""} {
+        continue
+    }
+    incr measured
+    if {[dict exists $macro_cells [get_name [[$pin instance] cell]]]} {
+        incr macro_pins
+    }
+    if {$latest eq "" || $time > [lindex $latest 0]} {
+        set latest [list $time [get_full_name $pin]]
+    }
+    if {$earliest eq "" || $time < [lindex $earliest 0]} {
+        set earliest [list $time [get_full_name $pin]]
+    }
+}
+if {$measured < [llength $pins] || $macro_pins == 0} {
+    puts "FAIL clock $mode $corner: only $measured of [llength $pins] clock pins have an arrival, $macro_pins on macros"
+    exit 1
+}
+set insertion [lindex $latest 0]
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+puts [format "clock %s %s: insertion %.3f ns at %s, skew %.3f ns down to %s, %d pins (%d on macros), %s" \
+    $mode $corner $insertion [lindex $latest 1] $skew [lindex $earliest 1] $measured $macro_pins $parasitics]
+if {$insertion > $insertion_limit} {
+    puts [format "FAIL clock %s %s: insertion %.3f ns over %.1f" $mode $corner $insertion $insertion_limit]
+    set failed 1
+}
+if {$skew > $skew_limit} {
+    puts [format "FAIL clock %s %s: skew %.3f ns over %.1f" $mode $corner $skew $skew_limit]
+    set failed 1
+}
+
+if {$slew_limit ne ""} {
+    set worst 0
+    set over 0
+    set network [clock_network]
+    foreach name $network {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $slew_limit} {
+            incr over
+            if {$over <= 10} {
+                puts [format "FAIL clock %s %s: slew %.3f ns at %s" $mode $corner $slew $name]
+            }
+        }
+    }
+    puts [format "clock %s %s: clock-path slew at most %.3f ns over %d pins, %d over %.3f" \
+        $mode $corner $worst [llength $network] $over $slew_limit]
+    if {$over} {
+        set failed 1
+    }
+}
+if {$failed} {
+    exit 1
+}

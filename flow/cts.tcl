@@ -1,0 +1,339 @@
+# slow and fast corners: common.tcl reads the slow views, and each gets its fast twin
+define_corners slow fast
+set fast_views [dict create $::env(SLOW_LIB) $::env(FAST_LIB)]
+foreach slow $::env(MACRO_SLOW_LIBS) fast $::env(MACRO_FAST_LIBS) {
+    dict set fast_views $slow $fast
+}
+rename read_liberty read_liberty_of_corner
+proc read_liberty {file} {
+    read_liberty_of_corner -corner slow $file
+    read_liberty_of_corner -corner fast [dict get $::fast_views $file]
+}
+source $::env(FLOW_DIR)/common.tcl
+rename read_liberty {}
+rename read_liberty_of_corner read_liberty
+
+read_db $results/5_1_stitch.odb
+read_constraints $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+proc units {value} {
+    expr {round($value * $::dbu)}
+}
+
+# clock sinks
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set flop_pins {}
+set macro_pins {}
+set other_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend flop_pins $iterm
+    } else {
+        lappend other_pins $iterm
+    }
+}
+set gates {}
+foreach iterm $other_pins {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        error "clock: [$inst getName] on clk is neither a register, a macro nor a clock gate"
+    }
+    lappend gates $inst
+}
+puts "clock: clk drives [llength $flop_pins] registers, [llength $macro_pins] macro clock pins, [llength $gates] clock gates"
+
+# tap at the middle of all sinks, held in the middle band between the macro rows
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [concat $flop_pins $macro_pins] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+}
+foreach gate $gates {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [$load getAvgXY] found x y
+            if {$found} {
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+    }
+}
+set tap_x [microns [expr {$sum_x / $count}]]
+set tap_y [microns [expr {$sum_y / $count}]]
+set die [$block getDieArea]
+set south_top 0
+set north_bottom [microns [$die yMax]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[microns [$box yMin]] < [microns [$die yMax]] / 2} {
+        set south_top [expr {max($south_top, [microns [$box yMax]])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+    }
+}
+set tap_y [expr {min(max($tap_y, $south_top + 30), $north_bottom - 30)}]
+puts [format "clock: tap at (%.1f, %.1f) um" $tap_x $tap_y]
+
+# Trunk from the south-west pin: north along the west strip, then east to the tap, one strong buffer every 250 um.
+# Its nets get double width and spacing on Metal4 and Metal5, and the tree builder only works below the tap.
+set pin_box [$clock_port getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core [$block getCoreArea]
+set start_y [expr {[microns [$core yMin]] + 15}]
+set climb_x [expr {max($pin_x, [microns [$core xMin]] + 15)}]
+set spacing 250.0
+set path_length [expr {($tap_y - $start_y) + abs($tap_x - $climb_x)}]
+set stages [expr {int(ceil($path_length / $spacing))}]
+set trunk_cell [$db findMaster sg13g2_buf_16]
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+
+set driven $clock_net
+set trunk_nets [list [$clock_net getName]]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    set along [expr {min($stage * $path_length / $stages, $path_length)}]
+    if {$along <= $tap_y - $start_y} {
+        set x $climb_x
+        set y [expr {$start_y + $along}]
+    } else {
+        set x [expr {$climb_x + ($tap_x > $climb_x ? 1 : -1) * ($along - ($tap_y - $start_y))}]
+        set y $tap_y
+    }
+    set buffer [odb::dbInst_create $block $trunk_cell "clock_trunk_$stage"]
+    $buffer setLocation [units $x] [units $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driven
+    set driven [odb::dbNet_create $block "clock_trunk_$stage"]
+    $driven setSigType CLOCK
+    [$buffer findITerm X] connect $driven
+    lappend trunk_nets [$driven getName]
+}
+set tap_net $driven
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $trunk_nets]
+global_connect
+puts "clock: trunk of [expr {$stages + 1}] buffers over [format %.0f $path_length] um"
+
+# The AXI clock gate sits at the tap, so that its branch shares the trunk.
+set gated_nets {}
+foreach gate $gates {
+    $gate setLocation [units [expr {$tap_x + 10}]] [units $tap_y]
+    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+
+# Macro clock pins leave the clock before the tree is built, or the builder gives them a tree of their own.
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+foreach iterm [concat $flop_pins $other_pins] {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+detailed_placement
+
+# tree below the tap and behind the gate; IHP's fanout limit of 8 binds the leaves too
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $gated_nets [list [$tap_net getName]]] \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 7 -max_skew 0.25 -max_slew 0.25 -apply_ndr none
+
+# each macro clock pin joins the nearest leaf net that has room, so that it is clocked with the registers
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaves [$net getName] [llength [$net getITerms]]
+        }
+    }
+}
+foreach iterm $macro_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set nearest inf
+    dict for {name size} $leaves {
+        if {$size > 8} {
+            continue
+        }
+        set net [$block findNet $name]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                lassign [$pin getAvgXY] ok driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set best $net
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no leaf net has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    dict incr leaves [$best getName]
+    puts [format "clock: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [microns $nearest]]
+}
+
+# Port budgets follow the tree: the constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The builder takes a clock gate for a plain leaf, so the registers behind it would come late by the gate and its whole tree.
+# Each gate moves up its path towards the tap to the net where its registers best meet the mean of the others, at the slow corner.
+proc late_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 5 $pin}
+    set worst ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+            if {$worst eq "" || $late > $worst} {
+                set worst $late
+            }
+        }
+    }
+    return $worst
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc mean_arrival {iterms} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set time [late_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$time ne ""} {
+            set sum [expr {$sum + $time}]
+            incr count
+        }
+    }
+    expr {$count ? $sum / $count : 0.0}
+}
+proc registers_behind {net} {
+    set found {}
+    set level [list $net]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                    lappend found $iterm
+                } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    return $found
+}
+set main_mean [mean_arrival [registers_behind $tap_net]]
+foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set here [late_arrival [get_pins "[$gate getName]/CLK"]]
+    set branch [expr {[mean_arrival [registers_behind [[$gate findITerm GCLK] getNet]]] - $here}]
+    set best [$clock_pin getNet]
+    set best_error [expr {abs($here + $branch - $main_mean)}]
+    set net $best
+    while {$net ne $tap_net} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        set upstream [driver_of $net]
+        set time [late_arrival [get_pins "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"]]
+        if {abs($time + $branch - $main_mean) < $best_error} {
+            set best $net
+            set best_error [expr {abs($time + $branch - $main_mean)}]
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "clock: %s on %s, its branch %.3f ns, registers %.3f ns off the mean %.3f ns at the slow corner" \
+        [$gate getName] [$best getName] $branch $best_error $main_mean]
+}
+estimate_parasitics -placement
+repair_clock_tree -max_skew 0.25
+
+# Scan enable is left free here, so that the shift paths between neighbours in a chain get their hold repair too.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+check_supplies
+
+# timing after the tree, each corner
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set timing [open $results/5_2_cts_timing.rpt w]
+foreach {label command} {
+    setup_slow {report_checks -path_delay max -scenes slow -format slack_only}
+    hold_slow {report_checks -path_delay min -scenes slow -format slack_only}
+    setup_fast {report_checks -path_delay max -scenes fast -format slack_only}
+    hold_fast {report_checks -path_delay min -scenes fast -format slack_only}
+    tns {report_tns}
+    skew {report_clock_skew}
+    latency {report_clock_latency}
+    area {report_design_area}
+    worst {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3}
+    hold {report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3}
+} {
+    with_output_to_variable text $command
+    puts $timing "== $label\n$text"
+}
+close $timing
+
+save_stage 5_2_cts
