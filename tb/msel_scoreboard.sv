@@ -39,6 +39,7 @@ module msel_scoreboard (
   int segment;
   int beats_accepted;
   int transfers;
+  int decisions;
   int segment_transfers;
   longint last_accept_cycle;
   longint last_transfer_cycle;
@@ -86,6 +87,7 @@ module msel_scoreboard (
     segment = 0;
     beats_accepted = 0;
     transfers = 0;
+    decisions = 0;
     segment_transfers = 0;
     last_accept_cycle = 0;
     last_transfer_cycle = 0;
@@ -405,6 +407,7 @@ module msel_scoreboard (
     decision_count[s]++;
 
     transfers++;
+    decisions++;
     segment_transfers++;
     last_transfer_cycle = cycle;
   endfunction

@@ -478,13 +478,21 @@ module msel_tb;
   logic [11:0] phase_read_address;
   logic [31:0] phase_read_expected;
 
-  task automatic start_transfers(input int phase);
+  int phase_count_low;
+  int phase_count_high;
+
+  task automatic start_transfers(input int phase, input bit core_status);
     longint accepted;
     longint effect;
     phase_read_done = 1'b1;
     phase_write_done = 1'b1;
     phase_read_address = 12'(AVG + 4 * random(6));
-    phase_read_expected = config_value[config_index(phase_read_address)];
+    phase_count_low = scoreboard.transfers;
+    phase_count_high = scoreboard.transfers;
+    if (core_status && random(2) == 0) begin
+      phase_read_address = DEC_COUNT;
+    end
+    phase_read_expected = phase_read_address == DEC_COUNT ? 0 : config_value[config_index(phase_read_address)];
     phase_write_data = 32'h080 + random(32'h100);
     phase_read_started = phase == 2 || phase == 3 || phase == 5;
     phase_write_started = phase == 1 || phase == 4 || phase == 5;
@@ -538,6 +546,11 @@ module msel_tb;
     if (dropped) begin
       return;
     end
+    // a decision count read across the reset holds the count before it or the cleared count
+    if (phase_read_started && phase_read_address == DEC_COUNT && phase_read_ok && phase_read_response == OKAY
+        && int'(phase_read_data) >= phase_count_low && int'(phase_read_data) <= phase_count_high) begin
+      phase_read_expected = phase_read_data;
+    end
     if (phase_read_started && (!phase_read_ok || phase_read_response != OKAY || phase_read_data !== phase_read_expected)) begin
       fail($sformatf("read of 0x%03h across a core reset gave 0x%08h (%0d), expected 0x%08h",
                      phase_read_address, phase_read_data, phase_read_response, phase_read_expected));
@@ -574,8 +587,9 @@ module msel_tb;
       scramble_config();
     end
 
-    start_transfers(phase);
+    start_transfers(phase, !both);
     reset_point(align, offset);
+    phase_count_high = scoreboard.transfers;
     core_assert();
     est.event_offer = 1'b1;
     if (both) begin
@@ -649,7 +663,7 @@ module msel_tb;
     if (test == "reset_min") begin
       scramble_config();
     end
-    start_transfers(phase);
+    start_transfers(phase, 1'b0);
     reset_point(align, offset);
     axi_assert(2 * length + 24);
     wait_axi_edges(length);
@@ -977,8 +991,8 @@ module msel_tb;
   task automatic finish_run();
     int total;
     total = errors + axi.errors + est.errors + monitor.errors + scoreboard.errors;
-    $display("run %s seed %0d: %0d beats, %0d decisions, %0d register polls, longest dec_ready stall %0d cycles",
-             test, seed, scoreboard.beats_accepted, scoreboard.transfers, polls, monitor.longest_stall);
+    $display("run %s seed %0d: %0d cycles, %0d beats, %0d decisions, %0d register polls, longest dec_ready stall %0d cycles",
+             test, seed, cycle, scoreboard.beats_accepted, scoreboard.decisions, polls, monitor.longest_stall);
     if (scoreboard.tolerance > 0) begin
       $display("largest SINR deviation from the input power: %0d of %0d allowed", scoreboard.worst_deviation,
                scoreboard.tolerance);
@@ -1023,10 +1037,11 @@ module msel_tb;
     #(1.0);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
-    repeat (2) @(posedge clk);
+    // from a random start an asynchronous clear acts only at the first edge of its clock
+    repeat (6) @(posedge clk);
     checks_armed = 1'b1;
     axi.checks_enabled = 1;
-    repeat (10) @(posedge clk);
+    repeat (6) @(posedge clk);
     release_point();
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
