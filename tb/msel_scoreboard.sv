@@ -22,7 +22,7 @@ module msel_scoreboard (
   localparam int INFO_IDEAL = 400;
 
   // a decision may have been made with any configuration in force this many cycles before it was offered
-  localparam int DECIDE_WINDOW = 100;
+  localparam int DECIDE_WINDOW = 400;
 
   logic [127:0] fold_table [0:MAX_FOLDS-1];
   logic [31:0] info [0:INFO_WORDS-1];
