@@ -30,8 +30,8 @@ normal case, and "not changed" where the finding was kept as written.
      - The fold adds k bits of dither from a specified 32-bit LFSR before the
        shift, and the model matches it bit for bit (specification, section
        Dithered fold).
-     - ``tests/model_selftest.py`` (fold at k = 10), ``tests/cov``,
-       bench ``test=small_noise``
+     - ``tests/model_selftest.py`` (fold at k = 10), ``tests/cov``
+       (dithered fold at k = 10), bench ``test=noise``
    * - R2
      - With reads only in loop cycles 0 and 1 and writes only in 30 and 31,
        the 7 reads and 7 writes of a rotation get 4 port slots each. The
@@ -62,8 +62,8 @@ normal case, and "not changed" where the finding was kept as written.
        test. While a flag is clear the entry thresholds apply without
        hysteresis, the stored mode is not read and the subband is not in the
        vote.
-     - bench ``test=first_pass`` from random start states, ``test=resets``
-       with a reset in mid-traffic
+     - bench ``test=random_start`` from random start states,
+       ``test=reset_core`` with a reset in mid-traffic
    * - R5
      - If two lanes synthesize well above 31,000 cells, one lane comes
        nearest, and a pass then takes about 12,300 cycles against a goal of
@@ -94,8 +94,8 @@ normal case, and "not changed" where the finding was kept as written.
      - Memory test is a mode change. Ports held, pipeline stopped and
        flushed, enables low one cycle on each side of a BIST enable change,
        every valid and decided flag cleared at the end.
-     - bench ``test=memtest``, started in mid-traffic, checks the ports, the
-       flags and the first decisions after it
+     - bench ``test=memory_test``, started in mid-traffic, checks the
+       ports, the flags and the first decisions after it
    * - R8
      - An AXI reset alone clears the configuration flops asynchronously, so
        far-end copies take the default on different core edges, and one
@@ -106,7 +106,7 @@ normal case, and "not changed" where the finding was kept as written.
        the AXI reset synchronizer, on a timed path. Only the AXI handshake
        flops clear asynchronously. Each unit also samples its configuration
        once per set or decision.
-     - bench ``test=resets`` with the AXI reset alone in mid-traffic,
+     - bench ``test=reset_axi`` with the AXI reset alone in mid-traffic,
        configuration read back and decisions checked
    * - R9
      - A loss value staged while the rate selector is disabled reads back on
@@ -136,7 +136,7 @@ normal case, and "not changed" where the finding was kept as written.
        clock pins, so the project's own script measures insertion delay (at
        most 3.0 ns) and skew (at most 0.6 ns) over every flop and macro clock
        pin at every corner, and ``make signoff`` fails when either is over.
-     - clock script on every routed layout (planned)
+     - ``flow/check_clock.tcl`` on every routed layout
    * - S1
      - 16-bit Jacobi words turn absent streams into usable ones on a strong
        link. With all 16 channel entries 1000+0j, every Gram product sum is
@@ -166,9 +166,10 @@ normal case, and "not changed" where the finding was kept as written.
        release through two flops. It resets every flop read by the other
        domain synchronously, so those paths are timed. Only the handshake
        flops clear asynchronously.
-     - bench ``test=resets`` and ``test=reset_min`` (each reset alone and
-       together, at minimum length, from a random start, in each cycle of a
-       transfer between the clocks), and the sign-off clock-domain check
+     - bench ``test=reset_core``, ``test=reset_axi`` and ``test=reset_min``
+       (each reset alone and together, at minimum length, from a random
+       start, in each cycle of a transfer between the clocks), and the
+       sign-off clock-domain check
    * - S3
      - No rule covers a subband set cut in half by a core reset or by memory
        test. When the estimator resumes with rows 2, 3 and the residual of the
@@ -178,7 +179,8 @@ normal case, and "not changed" where the finding was kept as written.
      - The beat order is specified. A beat that breaks the order discards the
        open set, and the ingest resynchronizes on the next row-0 channel beat
        (interface, section Beat order and synchronization).
-     - bench ``test=resync``, ``test=memtest`` and ``test=resets``
+     - bench ``test=resync``, ``test=memory_test`` and ``test=reset_core``,
+       ``tests/cov`` (memory test and reset in the middle of a set)
    * - S4
      - With ``dec_valid`` high and ``dec_ready`` low when memory test starts,
        holding ``dec_valid`` low withdraws a decision without a transfer,
@@ -187,13 +189,14 @@ normal case, and "not changed" where the finding was kept as written.
      - high
      - An offered decision stays valid and unchanged until it is taken. Only
        new decisions are held back during memory test.
-     - bench ``test=memtest`` with the output stalled at the start,
+     - bench ``test=memory_test`` with the output stalled at the start,
        ``test=backpressure``
 
-The model self-test and the Jacobi error measurement exist and pass. The bench
-runs, the lane and covariance unit tests, the trial synthesis record, the
-equivalence proof and the clock script are planned, and each row stays open
-until its test has run.
+The model self-test, the Jacobi error measurement and the lane and covariance
+unit tests exist and pass. The eleven bench runs exist and wait for the
+complete RTL, the clock script waits for the first routed layout, and the
+trial synthesis record and the equivalence proof between the revisions are
+planned. Each row stays open until its test has run and passed.
 
 Two figures of the plan were corrected from the kit's Liberty files in the
 course of the review: read data leaves a macro up to 5.57 ns after its clock

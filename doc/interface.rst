@@ -207,7 +207,9 @@ for the next row-0 channel beat. The beat that broke the set is not counted as
 a discarded beat.
 
 A set that is cut in half by a core reset or by the start of memory test is
-discarded without being counted. After a core reset and after memory test the
+discarded without being counted. So is a complete set that is still in the
+ingest buffer or in the covariance update at that moment, because
+``SET_COUNT`` counts only sets whose fold has been written. After a core reset and after memory test the
 ingest waits for a row-0 channel beat. Discarded sets and beats count in
 ``DROP_COUNT``, and complete sets in ``SET_COUNT`` once their fold has been
 written.
