@@ -10,6 +10,7 @@ SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds))
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 SHIFT_SDC := constraints/shift.sdc
+PICTURE ?= build/backend/layout.png
 export FAST_LIB TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS SHIFT_SDC
 
 BACKEND_VIEWS := $(FAST_LIB) $(TYP_LIB) $(MACRO_FAST_LIBS) $(MACRO_TYP_LIBS)
@@ -38,13 +39,16 @@ $(BUILD)/5_3_route.odb: $(BUILD)/route.hash
 # final database, netlist and GDS
 finish gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/finish.hash
+	@mkdir -p $(dir $(PICTURE))
 	$(call layout,finish)
 	$(GDS_MERGE) flow/gds.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-		--gds $(SC_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(BUILD)/logs/gds.log 2>&1 \
+		--gds $(SC_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ \
+		--png $(PICTURE) --layers $(PLATFORM_DIR)/sg13g2.lyp > $(BUILD)/logs/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	ln -sf 6_final.gds $(BUILD)/final.gds
 	ln -sf 6_final.v $(BUILD)/final.v
-	tail -3 $(BUILD)/logs/gds.log
+	grep "^finish:" $(BUILD)/logs/finish.log
+	tail -2 $(BUILD)/logs/gds.log
 
 # own checks of the routed layout
 # one session for each mode and corner

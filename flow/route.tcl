@@ -1,0 +1,78 @@
+# slow and fast corners: common.tcl reads the slow views, and each gets its fast twin
+define_corners slow fast
+set fast_views [dict create $::env(SLOW_LIB) $::env(FAST_LIB)]
+foreach slow $::env(MACRO_SLOW_LIBS) fast $::env(MACRO_FAST_LIBS) {
+    dict set fast_views $slow $fast
+}
+rename read_liberty read_liberty_of_corner
+proc read_liberty {file} {
+    read_liberty_of_corner -corner slow $file
+    read_liberty_of_corner -corner fast [dict get $::fast_views $file]
+}
+source $::env(FLOW_DIR)/common.tcl
+rename read_liberty {}
+rename read_liberty_of_corner read_liberty
+
+read_db $results/5_2_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set block [ord::get_db_block]
+
+# signals on Metal2 to Metal5, the clock trunk on Metal4 and Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set trunk {}
+foreach net [$block getNets] {
+    if {[string match clock_trunk_* [$net getName]]} {
+        lappend trunk [$net getName]
+    }
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $trunk]
+
+# Metal2 carries the pin access of the dense rows, so it is held back most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $results/5_3_congestion.rpt -verbose
+
+# repair on global routes, shift paths included
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.03
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports scan_en]
+
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas
+
+# Fill goes in before detailed routing, and none of it is decap, whose Metal1 breaks spacing rules beside wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+check_supplies
+
+detailed_route -output_drc $results/5_3_route_drc.rpt -verbose 1
+
+# timing on the global routes of the routed design
+estimate_parasitics -global_routing
+set timing [open $results/5_3_route_timing.rpt w]
+foreach {label command} {
+    setup_slow {report_checks -path_delay max -scenes slow -format slack_only}
+    hold_fast {report_checks -path_delay min -scenes fast -format slack_only}
+    tns {report_tns}
+    antennas {check_antennas}
+    area {report_design_area}
+    worst {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3}
+} {
+    with_output_to_variable text $command
+    puts $timing "== $label\n$text"
+}
+close $timing
+
+save_stage 5_3_route
