@@ -64,7 +64,9 @@ check-tm2: $(BUILD)/6_final.gds
 	$(GDS_MERGE) flow/check_topmetal2.py $(BUILD)/6_final.gds
 
 check-util: $(BUILD)/6_final.gds
-	$(PYTHON) flow/check_utilization.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	@openroad -python -exit -no_splash flow/check_utilization.py --def $(BUILD)/6_final.def \
+		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) > $(BUILD)/logs/check_utilization.log 2>&1; \
+		status=$$?; grep -E '^(utilization|FAIL)' $(BUILD)/logs/check_utilization.log || tail -5 $(BUILD)/logs/check_utilization.log; exit $$status
 
 scan-sim: $(BUILD)/6_final.gds
 	BUILD=$(CURDIR)/$(BUILD) tests/scan/run $(BUILD)/6_final.v $(BUILD)/scan_chains.json
