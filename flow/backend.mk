@@ -69,7 +69,7 @@ check-util: $(BUILD)/6_final.gds
 		status=$$?; grep -E '^(utilization|FAIL)' $(BUILD)/logs/check_utilization.log || tail -5 $(BUILD)/logs/check_utilization.log; exit $$status
 
 scan-sim: $(BUILD)/6_final.gds
-	BUILD=$(CURDIR)/$(BUILD) tests/scan/run $(BUILD)/6_final.v $(BUILD)/scan_chains.json
+	BUILD=$(CURDIR)/$(BUILD) SCAN_SIM="$(SCAN_SIM)" tests/scan/flush $(BUILD)/6_final.v $(BUILD)/scan_chains.json
 
 # The full sign-off takes tens of minutes. Its verdict is kept until the own checks have run, and make -k runs them all.
 .PHONY: signoff-command

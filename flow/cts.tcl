@@ -125,7 +125,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
         set x [expr {$climb_x + ($tap_x > $climb_x ? 1 : -1) * ($along - ($tap_y - $start_y))}]
         set y $tap_y
     }
-    set buffer [odb::dbInst_create $block $trunk_cell "clock_trunk_$stage"]
+    set buffer [odb::dbInst_create $block $trunk_cell "clock_trunk_buffer_$stage"]
     $buffer setLocation [units $x] [units $y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $driven
