@@ -163,7 +163,7 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $gated_nets [list [$tap_net getName]]] \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 7 -max_skew 0.25 -max_slew 0.25 -apply_ndr none
+    -sink_clustering_size 6 -max_skew 0.25 -max_slew 0.2 -apply_ndr none
 
 # each macro clock pin joins the nearest leaf net that has room, so that it is clocked with the registers
 set leaves {}
