@@ -51,7 +51,7 @@ foreach {label command} {
     tns {report_tns}
     skew {report_clock_skew}
     area {report_design_area}
-    worst {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3}
+    worst {report_checks -path_delay max -path_group clk -group_path_count 5 -fields {fanout cap slew} -digits 3}
     hold {report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3}
 } {
     with_output_to_variable text $command

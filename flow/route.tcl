@@ -43,7 +43,20 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.03
-repair_timing -hold -hold_margin 0.1
+# Hold into the macros keeps 0.1 ns more in hand than the 0.03 ns elsewhere, since their inputs need up to 1.4 ns of hold.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend macro_clocks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+set_clock_uncertainty -hold 0.15 [get_pins $macro_clocks]
+repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold [get_pins $macro_clocks]
 detailed_placement
 global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
@@ -68,7 +81,7 @@ foreach {label command} {
     tns {report_tns}
     antennas {check_antennas}
     area {report_design_area}
-    worst {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3}
+    worst {report_checks -path_delay max -path_group clk -group_path_count 5 -fields {fanout cap slew} -digits 3}
 } {
     with_output_to_variable text $command
     puts $timing "== $label\n$text"
