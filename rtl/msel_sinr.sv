@@ -141,6 +141,13 @@ module msel_sinr #(
     end
   end
 
+  // far-end copy of the noise floor
+  logic [23:0] noise_floor;
+
+  always_ff @(posedge clk) begin
+    noise_floor <= cfg_noise_floor;
+  end
+
   // stage 2: sort descending, floors
   logic signed [15:0] layer1 [4];
   logic signed [15:0] layer2 [4];
@@ -165,7 +172,7 @@ module msel_sinr #(
     sorted[3] = layer2[3];
   end
 
-  assign floor_extended = {2'b00, cfg_noise_floor};
+  assign floor_extended = {2'b00, noise_floor};
   assign noise = s1_trace > floor_extended ? s1_trace : floor_extended;
 
   logic              s2_valid;

@@ -6,3 +6,6 @@ lint_off -file "*/libs.ref/sg13g2_stdcell/verilog/*"
 
 // the reset pin feeds the asynchronous and the synchronous synchronizer on purpose
 lint_off -rule SYNCASYNCNET -file "*msel_reset_sync.sv"
+
+// the decision reads back only the stored mode, the SINR fields are kept for the store word format
+lint_off -rule UNUSEDSIGNAL -file "*msel_decide.sv" -match "*store_dout*"
