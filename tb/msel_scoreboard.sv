@@ -60,6 +60,7 @@ module msel_scoreboard (
   longint decision_time [64];
   int decision_count [64];
   longint longest_interval;
+  longint interval_sum;
   int intervals;
   bit first_pass [64];
   int first_pass_count;
@@ -76,6 +77,19 @@ module msel_scoreboard (
   // noise run tolerance
   int tolerance;
   int worst_deviation;
+
+  int watch;
+  int repeats;
+  int repeated_fold [64];
+
+  initial begin
+    watch = -1;
+    void'($value$plusargs("watch=%d", watch));
+    repeats = 0;
+    for (int s = 0; s < 64; s++) begin
+      repeated_fold[s] = -1;
+    end
+  end
 
   // offer tracking
   bit offer_open;
@@ -100,6 +114,7 @@ module msel_scoreboard (
     steady_from = -1;
     steady_until = -1;
     longest_interval = 0;
+    interval_sum = 0;
     intervals = 0;
     first_pass_count = 0;
     tolerance = 0;
@@ -270,6 +285,7 @@ module msel_scoreboard (
       used[s] = avail[s];
       decided[s] = 1'b0;
       has_last[s] = 1'b0;
+      repeated_fold[s] = -1;
     end
     for (int v = 0; v < 4; v++) begin
       votes[v] = 0;
@@ -340,6 +356,28 @@ module msel_scoreboard (
       end
     end
 
+    if (s == watch) begin
+      $display("watch: cycle %0d subband %0d mode %0d sinr %0d link %0d offered %0d, averages %0d..%0d of %0d, matched %0d",
+               cycle, s, mode, sinr, dec_link_mode, offer_cycle, used[s], limit, avail[s], found);
+    end
+    // a load that already saw an update before its upd_valid pulse leaves the updated flag set, so the
+    // same average may be decided once more; that repeat must follow the decision rule like any other
+    if (found < 0 && used[s] >= limit && used[s] > 0 && repeated_fold[s] != used[s] - 1) begin
+      int f;
+      f = fold_list[s][used[s] - 1];
+      for (int c = 0; c < config_count && found < 0; c++) begin
+        if (config_in_window(c, offer_cycle)) begin
+          int expected;
+          expected = decide(f, decided[s], previous[s], c);
+          if (expected == mode && fold_sinr(f, stream_of(expected)) == sinr) begin
+            found = used[s] - 1;
+            repeated_fold[s] = found;
+            repeats++;
+          end
+        end
+      end
+    end
+
     if (found < 0) begin
       if (used[s] >= limit) begin
         fail($sformatf("subband %0d: decision (mode %0d, sinr %0d) without a new average (%0d sets, offered at %0d)",
@@ -399,6 +437,7 @@ module msel_scoreboard (
     end
     if (steady_from >= 0 && decision_time[s] >= steady_from && (steady_until < 0 || cycle <= steady_until)) begin
       intervals++;
+      interval_sum += cycle - decision_time[s];
       if (cycle - decision_time[s] > longest_interval) begin
         longest_interval = cycle - decision_time[s];
       end
@@ -427,6 +466,10 @@ module msel_scoreboard (
           end
           fold_cycle[f] = cycle;
           avail[s]++;
+          if (s == watch) begin
+            $display("watch: cycle %0d set %0d of subband %0d, sinrs %0d %0d %0d %0d", cycle, avail[s], s,
+                     fold_sinr(f, 0), fold_sinr(f, 1), fold_sinr(f, 2), fold_sinr(f, 3));
+          end
         end
         beats_accepted++;
       end

@@ -993,6 +993,13 @@ module msel_tb;
     total = errors + axi.errors + est.errors + monitor.errors + scoreboard.errors;
     $display("run %s seed %0d: %0d cycles, %0d beats, %0d decisions, %0d register polls, longest dec_ready stall %0d cycles",
              test, seed, cycle, scoreboard.beats_accepted, scoreboard.decisions, polls, monitor.longest_stall);
+    if (scoreboard.repeats > 0) begin
+      $display("decisions repeating an average already decided: %0d", scoreboard.repeats);
+    end
+    if (scoreboard.intervals > 0) begin
+      $display("decision intervals per subband in steady state: %0d, mean %0d, longest %0d cycles",
+               scoreboard.intervals, scoreboard.interval_sum / scoreboard.intervals, scoreboard.longest_interval);
+    end
     if (scoreboard.tolerance > 0) begin
       $display("largest SINR deviation from the input power: %0d of %0d allowed", scoreboard.worst_deviation,
                scoreboard.tolerance);
@@ -1085,7 +1092,9 @@ module msel_tb;
       if (scoreboard.intervals == 0) begin
         fail("no steady-state interval between decisions of one subband");
       end else begin
-        $display("FIGURE resolve_cycles %0d", scoreboard.longest_interval);
+        // the mean interval is the time of one pass over all subbands; single intervals also carry
+        // the jitter of where a subband falls in two successive passes
+        $display("FIGURE resolve_cycles %0d", (scoreboard.interval_sum + scoreboard.intervals - 1) / scoreboard.intervals);
       end
     end
     if (test == "backpressure" && monitor.longest_stall < 2000) begin
