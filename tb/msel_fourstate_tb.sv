@@ -38,6 +38,7 @@ module msel_fourstate_tb;
   logic        bist_fail;
   int          unknown;
   int          checked;
+  int          decisions;
   bit          checking;
 
   msel_top dut (
@@ -106,6 +107,7 @@ module msel_fourstate_tb;
   always @(posedge clk) begin
     if (checking) begin
       checked++;
+      decisions += int'(dec_valid === 1'b1);
       if ($isunknown({est_ready, dec_valid, awready, wready, bvalid, arready, rvalid, bist_done, bist_fail})) begin
         unknown++;
         if (unknown <= 10) begin
@@ -119,6 +121,7 @@ module msel_fourstate_tb;
   initial begin
     unknown = 0;
     checked = 0;
+    decisions = 0;
     checking = 1'b0;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -179,7 +182,7 @@ module msel_fourstate_tb;
     if (unknown != 0) begin
       $error("%0d of %0d cycles with an unknown control output", unknown, checked);
     end else begin
-      $display("no unknown control output in %0d cycles after reset", checked);
+      $display("no unknown control output in %0d cycles after reset, %0d decisions", checked, decisions);
     end
     $finish;
   end
