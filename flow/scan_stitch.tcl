@@ -173,7 +173,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$in_net eq "NULL" || $out_net eq "NULL"} {
         error "scan: ports scan_in\[$chain\] and scan_out\[$chain\] are missing"
     }
-    set previous $in_net
+    set port [lindex [$in_net getBTerms] 0]
+    set box [$port getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + round(10 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $in_net
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $previous
     foreach inst $list {
         set data [$inst findITerm SCD]
         $data disconnect
@@ -198,6 +205,44 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts $json "  \]\n\}"
 close $json
+
+# A buffer at every port that switches. Inputs under case analysis are left out by buffer_ports, so they get one each.
+proc open_ports {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {![llength $iterms]} {
+            continue
+        }
+        set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+        if {[llength $iterms] == 1 && [regexp {^sg13g2_buf_} [lindex $masters 0]]} {
+            continue
+        }
+        if {[regexp {^sg13g2_tie} [lindex $masters 0]] && [llength $iterms] == 1} {
+            continue
+        }
+        lappend found $bterm
+    }
+    return $found
+}
+set open [open_ports]
+if {[llength $open] > 10} {
+    buffer_ports -buffer_cell sg13g2_buf_4
+    set open [open_ports]
+}
+foreach bterm $open {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name port_buffer -net_name port_net
+}
+set open [open_ports]
+if {[llength $open]} {
+    error "scan: [llength $open] ports have no buffer, such as [[lindex $open 0] getName]"
+}
 global_connect
 
 # buffers on the new long nets, and legal places
