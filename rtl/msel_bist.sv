@@ -149,6 +149,20 @@ module msel_bist (
   logic expect_delayed;
   logic port_b_delayed;
 
+  // the pass that issued a read is tracked with it, because a compare can fall in the next pass's first cycles
+  logic pass_is_sp_bundle;
+  logic pass_is_sp_delayed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_is_sp_bundle <= 1'b0;
+      pass_is_sp_delayed <= 1'b0;
+    end else begin
+      pass_is_sp_bundle <= pass == PASS_SP;
+      pass_is_sp_delayed <= pass_is_sp_bundle;
+    end
+  end
+
   // registered bundles
   logic       next_en;
   logic       next_data;
@@ -160,6 +174,16 @@ module msel_bist (
   // the kit allows no access in the cycle before and after a change of the BIST enable, so two quiet cycles sit on each side
   assign next_en = state == ENTER_SETTLE || state == ENTER_WAIT || state == MARCH || state == DRAIN || state == EXIT_QUIET;
   assign clear_now = state == ENTER_QUIET;
+
+  assign compare_now = read_delayed;
+  assign compare_expect = expect_delayed;
+  assign compare_port_b = port_b_delayed;
+
+  // a compare and a write never fall in the same cycle, so the shared data bit serves both
+  logic write_bit;
+
+  assign write_bit = element == 3'd1 || element == 3'd3;
+  assign next_data = compare_now ? compare_expect : write_bit;
 
   logic bundle_read;
   logic bundle_expect;
@@ -212,30 +236,6 @@ module msel_bist (
       bist_tp[26] <= clear_now;
     end
   end
-
-  // the pass that issued a read is tracked with it, because a compare can fall in the next pass's first cycles
-  logic pass_is_sp_bundle;
-  logic pass_is_sp_delayed;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_is_sp_bundle <= 1'b0;
-      pass_is_sp_delayed <= 1'b0;
-    end else begin
-      pass_is_sp_bundle <= pass == PASS_SP;
-      pass_is_sp_delayed <= pass_is_sp_bundle;
-    end
-  end
-
-  assign compare_now = read_delayed;
-  assign compare_expect = expect_delayed;
-  assign compare_port_b = port_b_delayed;
-
-  // a compare and a write never fall in the same cycle, so the shared data bit serves both
-  logic write_bit;
-
-  assign write_bit = element == 3'd1 || element == 3'd3;
-  assign next_data = compare_now ? compare_expect : write_bit;
 
   // result and status, read by the register side
   logic fail_any;
