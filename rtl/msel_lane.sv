@@ -146,6 +146,15 @@ module msel_lane #(
   logic       drain_found;
   logic [1:0] drain_pick_slot;
   logic       drain_pick_region;
+  logic       drain_issue;
+  logic       drain_issue_last;
+  logic [1:0] drain_issue_pointer;
+  logic       drain_wait;
+  logic       drain_wait_last;
+  logic [1:0] drain_wait_pointer;
+  logic       drain_capture;
+  logic       drain_capture_last;
+  logic [1:0] drain_capture_pointer;
 
   assign transfer_window = SLOT_MASK[window] && (phase == 3'd0);
   assign load_go = transfer_window && loading;
@@ -200,15 +209,6 @@ module msel_lane #(
   assign load_pull = load_go;
   assign load_pair = load_pointer;
 
-  logic drain_capture;
-  logic drain_capture_last;
-  logic [1:0] drain_capture_pointer;
-  logic drain_issue;
-  logic drain_wait;
-  logic drain_wait_last;
-  logic [1:0] drain_wait_pointer;
-  logic drain_issue_last;
-  logic [1:0] drain_issue_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -448,8 +448,8 @@ module msel_lane #(
     conj_k2q = (pair <= 3'd1) || (pair == 3'd3);
   endfunction
 
-  function automatic logic [7:0] place(input tag_t tag, input logic [3:0] word);
-    place = {1'b0, tag.region, tag.slot, word};
+  function automatic logic [7:0] place(input logic region, input logic [1:0] slot, input logic [3:0] word);
+    place = {1'b0, region, slot, word};
   endfunction
 
   // conjugate on write; -(-32768) saturates
@@ -466,7 +466,7 @@ module msel_lane #(
     widen_imag = conj ? (17'd0 - {value[15], value}) : {value[15], value};
   endfunction
 
-  function automatic logic [15:0] saturate_word(input logic [20:0] value);
+  function automatic logic [15:0] saturate_word(input logic [20:2] value);
     if ((value[20:17] == 4'b0000) || (value[20:17] == 4'b1111)) begin
       saturate_word = value[17:2];
     end else if (value[20]) begin
@@ -501,7 +501,6 @@ module msel_lane #(
   logic        pass1_first_up;
   logic        pass1_second_up;
   logic [19:0] pass1_x;
-  logic [19:0] pass1_y;
 
   assign pass1_step = phase - 3'd2;
   assign pq_re = widen(ws_a_dout[15:0]);
@@ -534,7 +533,7 @@ module msel_lane #(
     .first_up_used   (pass1_first_up),
     .second_up_used  (pass1_second_up),
     .x               (pass1_x),
-    .y               (pass1_y)
+    .y               ()
   );
 
   // direction record of pass 1, four cycles to the replay
@@ -661,6 +660,7 @@ module msel_lane #(
   );
 
   // kinv of M1 in cycle 10 and of M2 in cycle 19
+  logic [19:0] pass2_x;
   logic [20:0] magnitude_high_sum;
   logic [20:0] magnitude_high_carry;
   logic        magnitude_low_carry;
@@ -676,16 +676,14 @@ module msel_lane #(
 
   // pass 2, cycles 11..18; micro-rotation 0 has y = b >= 0 and is folded into the kinv sum
   logic [2:0]  pass2_step;
-  logic [20:0] pass2_x_in;
-  logic [20:0] pass2_y_in;
+  logic [19:0] pass2_x_in;
+  logic [19:0] pass2_y_in;
   logic        pass2_second_up;
   logic        pass2_first_up;
-  logic [19:0] pass2_x;
-  logic [19:0] pass2_y;
 
   assign pass2_step = phase - 3'd3;
-  assign pass2_x_in = magnitude_high_sum + magnitude_high_carry + {20'd0, magnitude_low_carry} + {1'b0, pass2_x2};
-  assign pass2_y_in = magnitude_high_sum + magnitude_high_carry + {20'd0, magnitude_low_carry} - {1'b0, pass2_x2};
+  assign pass2_x_in = magnitude_high_sum[19:0] + magnitude_high_carry[19:0] + {19'd0, magnitude_low_carry} + pass2_x2;
+  assign pass2_y_in = magnitude_high_sum[19:0] + magnitude_high_carry[19:0] + {19'd0, magnitude_low_carry} - pass2_x2;
 
   msel_lane_xy #(
     .VECTOR (1'b1)
@@ -694,14 +692,14 @@ module msel_lane #(
     .step            (pass2_step),
     .load            (pass2_step == 3'd0),
     .load_skip_first (1'b1),
-    .x_in            (pass2_x_in[19:0]),
-    .y_in            (pass2_y_in[19:0]),
+    .x_in            (pass2_x_in),
+    .y_in            (pass2_y_in),
     .first_up        (1'b0),
     .second_up       (1'b0),
     .first_up_used   (pass2_first_up),
     .second_up_used  (pass2_second_up),
     .x               (pass2_x),
-    .y               (pass2_y)
+    .y               ()
   );
 
   // pass 2 angle, kept as s*z2 (+1 for s = -1) so that theta is a plain shift
@@ -736,8 +734,8 @@ module msel_lane #(
   assign half_difference = magnitude_high_sum + magnitude_high_carry + {20'd0, magnitude_low_carry};
   assign diag_plus = {{3{diag_sum_hold[17]}}, diag_sum_hold} + 21'd2 + half_difference;
   assign diag_minus = {{3{diag_sum_hold[17]}}, diag_sum_hold} + 21'd2 - half_difference;
-  assign diag_p_new = diag_sign_hold ? saturate_word(diag_minus) : saturate_word(diag_plus);
-  assign diag_q_new = diag_sign_hold ? saturate_word(diag_plus) : saturate_word(diag_minus);
+  assign diag_p_new = diag_sign_hold ? saturate_word(diag_minus[20:2]) : saturate_word(diag_plus[20:2]);
+  assign diag_q_new = diag_sign_hold ? saturate_word(diag_plus[20:2]) : saturate_word(diag_minus[20:2]);
 
   // rotation angle, cycles 19..26, one cycle ahead of the element rotations
   logic [2:0]  angle_step;
@@ -935,10 +933,10 @@ module msel_lane #(
   logic [31:0] new_kp_word;
   logic [31:0] new_kq_word;
 
-  assign new_kp_re = saturate_word(scale_result[0]);
-  assign new_kq_re = saturate_word(scale_result[1]);
-  assign new_kp_im = saturate_word(scale_result[2]);
-  assign new_kq_im = saturate_word(scale_result[3]);
+  assign new_kp_re = saturate_word(scale_result[0][20:2]);
+  assign new_kq_re = saturate_word(scale_result[1][20:2]);
+  assign new_kp_im = saturate_word(scale_result[2][20:2]);
+  assign new_kq_im = saturate_word(scale_result[3][20:2]);
   assign new_kp_conj = (phase == 3'd5) ? conj_k1p(age3.pair) : conj_k2p(age3.pair);
   assign new_kq_conj = (phase == 3'd5) ? conj_k1q(age3.pair) : conj_k2q(age3.pair);
   assign new_kp_word = {new_kp_conj ? negate_word(new_kp_im) : new_kp_im, new_kp_re};
@@ -972,10 +970,10 @@ module msel_lane #(
     case (phase + 3'd1)
       3'd0: begin
         a_men_next = view0.valid;
-        a_addr_next = place(view0, word_pq(view0.pair));
+        a_addr_next = place(view0.region, view0.slot, word_pq(view0.pair));
         b_men_next = view1.valid;
         b_wen_next = 1'b1;
-        b_addr_next = place(view1, word_pq(view1.pair));
+        b_addr_next = place(view1.region, view1.slot, word_pq(view1.pair));
       end
       3'd1: begin
         if (load_go) begin
@@ -996,50 +994,50 @@ module msel_lane #(
       end
       3'd2: begin
         a_men_next = view2.valid;
-        a_addr_next = place(view2, word_k1p(view2.pair));
+        a_addr_next = place(view2.region, view2.slot, word_k1p(view2.pair));
         b_men_next = view0.valid;
-        b_addr_next = place(view0, word_pp(view0.pair));
+        b_addr_next = place(view0.region, view0.slot, word_pp(view0.pair));
       end
       3'd3: begin
         a_men_next = view2.valid;
-        a_addr_next = place(view2, word_k2p(view2.pair));
+        a_addr_next = place(view2.region, view2.slot, word_k2p(view2.pair));
         b_men_next = view0.valid;
-        b_addr_next = place(view0, word_qq(view0.pair));
+        b_addr_next = place(view0.region, view0.slot, word_qq(view0.pair));
       end
       3'd4: begin
         a_men_next = view0.valid;
-        a_addr_next = place(view0, word_k1q(view0.pair));
+        a_addr_next = place(view0.region, view0.slot, word_k1q(view0.pair));
         b_men_next = view0.valid;
-        b_addr_next = place(view0, word_k2q(view0.pair));
+        b_addr_next = place(view0.region, view0.slot, word_k2q(view0.pair));
       end
       3'd5: begin
         a_men_next = view2.valid;
         a_wen_next = 1'b1;
-        a_addr_next = place(view2, word_pp(view2.pair));
+        a_addr_next = place(view2.region, view2.slot, word_pp(view2.pair));
         a_din_next = {16'd0, diag_p_new};
         b_men_next = view2.valid;
         b_wen_next = 1'b1;
-        b_addr_next = place(view2, word_qq(view2.pair));
+        b_addr_next = place(view2.region, view2.slot, word_qq(view2.pair));
         b_din_next = {16'd0, diag_q_new};
       end
       3'd6: begin
         a_men_next = view3.valid;
         a_wen_next = 1'b1;
-        a_addr_next = place(view3, word_k1p(view3.pair));
+        a_addr_next = place(view3.region, view3.slot, word_k1p(view3.pair));
         a_din_next = new_kp_word;
         b_men_next = view3.valid;
         b_wen_next = 1'b1;
-        b_addr_next = place(view3, word_k1q(view3.pair));
+        b_addr_next = place(view3.region, view3.slot, word_k1q(view3.pair));
         b_din_next = new_kq_word;
       end
       default: begin
         a_men_next = view3.valid;
         a_wen_next = 1'b1;
-        a_addr_next = place(view3, word_k2p(view3.pair));
+        a_addr_next = place(view3.region, view3.slot, word_k2p(view3.pair));
         a_din_next = new_kp_word;
         b_men_next = view3.valid;
         b_wen_next = 1'b1;
-        b_addr_next = place(view3, word_k2q(view3.pair));
+        b_addr_next = place(view3.region, view3.slot, word_k2q(view3.pair));
         b_din_next = new_kq_word;
       end
     endcase
@@ -1071,6 +1069,6 @@ module msel_lane #(
   end
 
   // the two ports never meet on one address when either writes
-  port_conflict : assert property (@(posedge clk) disable iff (!rst_n) (ws_a_men && ws_b_men && (ws_a_wen || ws_b_wen)) |-> (ws_a_addr != ws_b_addr));
+  port_conflict : assert property (@(posedge clk) disable iff (!rst_n) !(ws_a_men && ws_b_men && (ws_a_wen || ws_b_wen) && (ws_a_addr == ws_b_addr)));
 
 endmodule
