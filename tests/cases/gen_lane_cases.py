@@ -100,6 +100,26 @@ def case_words(index, g16):
     return words
 
 
+def engine_words(index, g16):
+    nosignal, e, lam = mm.jacobi(g16)
+    words = [v & 0xFFFFFF for v in g16]
+    words.append(index)
+    words.append((int(nosignal) << 4) | e)
+    words.append((lam[0] & 0xFFFF) | ((lam[1] & 0xFFFF) << 16))
+    words.append((lam[2] & 0xFFFF) | ((lam[3] & 0xFFFF) << 16))
+    return words
+
+
+def write(path, rows, width):
+    lines = [HEADER]
+    for words in rows:
+        lines.append(" ".join("%08x" % w for w in words))
+    # end marker
+    lines.append(" ".join(["ffffffff"] * width))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=20261225)
@@ -109,19 +129,20 @@ def main():
 
     rng = random.Random(args.seed)
     grams = structured(rng) + random_grams(rng, args.count) + wild(rng, args.count // 4)
-    lines = [HEADER]
-    index = 0
+    rows = []
     for g16 in grams:
-        words = case_words(index, g16)
-        if words is None:
-            continue
-        lines.append(" ".join("%08x" % w for w in words))
-        index += 1
-    # end marker
-    lines.append(" ".join(["ffffffff"] * 14))
-    with open(args.output, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print("%d cases written to %s" % (index, args.output))
+        words = case_words(len(rows), g16)
+        if words is not None:
+            rows.append(words)
+    write(args.output, rows, 14)
+    print("%d cases written to %s" % (len(rows), args.output))
+
+    # one Gram matrix per subband for the engine test, no-signal ones included
+    engine = grams[:52] + [[0] * 16, [-5, 0, -1, 0] + [7] * 12] + random_grams(rng, 10)
+    rows = [engine_words(s, g16) for s, g16 in enumerate(engine[:64])]
+    path = os.path.join(os.path.dirname(args.output), "lane_engine_cases.hex")
+    write(path, rows, 20)
+    print("%d subbands written to %s" % (len(rows), path))
 
 
 if __name__ == "__main__":
