@@ -44,15 +44,22 @@ module msel_bist (
   logic       slot;
   logic [1:0] drain_count;
 
-  // start on a rising edge of the pin; the sampling flop runs through reset so that an edge right after it is seen
+  // start on a rising edge of the registered pin; both samples reset to 1, so a pin held high through a reset starts nothing
   logic start_sampled;
+  logic start_previous;
   logic start_edge;
 
-  always_ff @(posedge clk) begin
-    start_sampled <= bist_start;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_sampled <= 1'b1;
+      start_previous <= 1'b1;
+    end else begin
+      start_sampled <= bist_start;
+      start_previous <= start_sampled;
+    end
   end
 
-  assign start_edge = bist_start && !start_sampled;
+  assign start_edge = start_sampled && !start_previous;
 
   // element decode: M0 w0, M1 up r0 w1, M2 up r1 w0, M3 down r0 w1, M4 down r1 w0, M5 r0
   logic       element_reads;

@@ -107,13 +107,27 @@ module msel_regs (
     end
   end
 
-  // write channels
+  // write channels; the write takes effect on the edge that accepts the later of AW and W
   logic        aw_full;
   logic        w_full;
+  logic [11:0] held_addr;
+  logic [31:0] held_data;
+  logic [3:0]  held_strb;
+  logic        aw_fire;
+  logic        w_fire;
+  logic        write_now;
   logic [11:0] write_addr;
   logic [31:0] write_data;
   logic [3:0]  write_strb;
-  logic        write_now;
+
+  assign s_axi_awready = alive && !aw_full && !s_axi_bvalid;
+  assign s_axi_wready = alive && !w_full && !s_axi_bvalid;
+  assign aw_fire = s_axi_awvalid && s_axi_awready;
+  assign w_fire = s_axi_wvalid && s_axi_wready;
+  assign write_now = (aw_full || aw_fire) && (w_full || w_fire);
+  assign write_addr = aw_full ? held_addr : s_axi_awaddr;
+  assign write_data = w_full ? held_data : s_axi_wdata;
+  assign write_strb = w_full ? held_strb : s_axi_wstrb;
 
   // write decode
   logic        write_reserved;
@@ -126,43 +140,37 @@ module msel_regs (
   assign write_known = write_reserved || write_mapped;
   assign byte_mask = {{8{write_strb[3]}}, {8{write_strb[2]}}, {8{write_strb[1]}}, {8{write_strb[0]}}};
 
-  assign s_axi_awready = alive && !aw_full && !s_axi_bvalid;
-  assign s_axi_wready = alive && !w_full && !s_axi_bvalid;
-  assign write_now = aw_full && w_full;
-
   always_ff @(posedge axi_clk or negedge axi_arst_n) begin
     if (!axi_arst_n) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
+    end else if (write_now) begin
+      aw_full <= 1'b0;
+      w_full <= 1'b0;
+      s_axi_bvalid <= 1'b1;
+      s_axi_bresp <= write_known ? OKAY : SLVERR;
     end else begin
-      if (write_now) begin
-        aw_full <= 1'b0;
-        w_full <= 1'b0;
-        s_axi_bvalid <= 1'b1;
-        s_axi_bresp <= write_known ? OKAY : SLVERR;
-      end else begin
-        if (s_axi_awvalid && s_axi_awready) begin
-          aw_full <= 1'b1;
-        end
-        if (s_axi_wvalid && s_axi_wready) begin
-          w_full <= 1'b1;
-        end
-        if (s_axi_bready) begin
-          s_axi_bvalid <= 1'b0;
-        end
+      if (aw_fire) begin
+        aw_full <= 1'b1;
+      end
+      if (w_fire) begin
+        w_full <= 1'b1;
+      end
+      if (s_axi_bready) begin
+        s_axi_bvalid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_awvalid && s_axi_awready) begin
-      write_addr <= s_axi_awaddr;
+    if (aw_fire) begin
+      held_addr <= s_axi_awaddr;
     end
-    if (s_axi_wvalid && s_axi_wready) begin
-      write_data <= s_axi_wdata;
-      write_strb <= s_axi_wstrb;
+    if (w_fire) begin
+      held_data <= s_axi_wdata;
+      held_strb <= s_axi_wstrb;
     end
   end
 
@@ -178,10 +186,10 @@ module msel_regs (
     if (!axi_srst_n) begin
       avg <= 32'h0000_0604;
       noise_floor <= 32'd16;
-      thr_four <= 32'h0000_0500;
-      thr_two <= 32'h0000_0300;
-      thr_div <= 32'h0000_0100;
-      hyst <= 32'h0000_0040;
+      thr_four <= 32'h0000_0200;
+      thr_two <= 32'h0000_0140;
+      thr_div <= 32'h0000_00A0;
+      hyst <= 32'h0000_0020;
     end else if (write_now) begin
       case (write_addr)
         ADDR_AVG: avg <= ((avg & ~byte_mask) | (write_data & byte_mask)) & 32'h0000_0F0F;
