@@ -38,10 +38,10 @@ normal case, and "not changed" where the finding was kept as written.
        zeroed a_pq also has to be written, since a later pair reads it as an
        a_kq.
      - medium
-     - A fixed phase map over the 8-cycle issue window, reads in phases 0 to 3
-       with a_pq first, the diagonal and zero written after pass 2, rotated
-       words in phases 6 and 7, one load and one drain slot (specification,
-       section Working-store phase map).
+     - A fixed phase map over the 8-cycle issue window, with a_pq read first,
+       the zero written one window later, the diagonal as soon as pass 2 ends,
+       the rotated words in phases 6 and 7 and one phase of both ports for
+       load and drain (specification, section Working-store phase map).
      - ``tests/lane`` at full issue rate with four subbands, port conflict
        assertion, eigenvalues against the model
    * - R3

@@ -606,9 +606,10 @@ A longer reset has the same effect. During ``s_axi_aresetn`` the modem must
 keep ``clk`` and ``axi_phase`` running, so that ``axi_clk`` counts its cycles.
 
 No port accepts a transfer while the logic behind it is in reset.
-``est_ready`` stays 0 while ``rst_n`` is low and until two ``clk`` edges after
-it rises, and the AXI4-Lite ready signals stay 0 while ``s_axi_aresetn`` is low
-and until two ``axi_clk`` edges after it rises. A transfer offered in the first
+``est_ready`` stays 0 while ``rst_n`` is low and rises at the third ``clk``
+edge after ``rst_n`` rises. The AXI4-Lite ready signals stay 0 while
+``s_axi_aresetn`` is low and rise at the third ``axi_clk`` edge after it
+rises. Either takes one edge more if the pin rises too close to an edge. A transfer offered in the first
 cycle after a reset ends is accepted when the ready rises, and a master that
 keeps its valid asserted loses nothing. The decision port offers nothing
 until a new set has been resolved.

@@ -211,10 +211,12 @@ and the cleared flag then makes the next set of that subband overwrite the
 average instead of folding into a damaged one.
 
 ``msel_eig`` keeps 64 updated flags. A flag is set by the pulse that reports a
-completed fold of its subband and cleared when the scheduler's load request for
-that subband is taken. A set in the same cycle wins. A load returns the 16 Gram
-values and the residual trace of one and the same update, never a mix from
-before and after a fold.
+completed fold of its subband and cleared by the first value of a load of that
+subband. A set in the same cycle wins. A load returns the 16 Gram values and
+the residual trace of one and the same update, never a mix from before and
+after a fold. ``msel_cov`` fixes a load's snapshot before it pulses the fold
+report, and the pulse comes at least 6 cycles before the first value, so
+every average is loaded exactly once.
 
 
 Eigen engine
@@ -226,19 +228,21 @@ Scheduling and normalization
 The scheduler picks subbands round robin. It starts after the subband picked
 last (subband 0 first after a core reset or memory test) and takes the next
 subband whose updated flag is set. Subbands without an update are skipped, and
-so is a subband whose previous load is still in a lane, which keeps its
-updated flag. The engine therefore never holds two loads of one subband, and
-decisions of one subband leave in the order of their loads. The picked subband
-is loaded into a free slot of a lane, 16 values and the trace in 16
-consecutive cycles.
+so is a subband that is still in the engine (from its load request until its
+eigenvalues have been passed to ``msel_sinr``), which keeps its updated flag.
+The engine therefore never holds two loads of one subband, and decisions of
+one subband leave in the order of their loads. The scheduler requests a load
+only when a lane has a free region, and the values arrive in 16 consecutive
+cycles, each with the trace.
 
 The block exponent is taken from the largest diagonal value::
 
     D = max(v0, v1, v2, v3)        negative values count as 0
     e = smallest e >= 0 with (D >> e) < 8192
 
-A subband with D = 0 has no signal. It passes to ``msel_sinr`` with a
-no-signal flag, and its eigenvalues are not used. Otherwise every value is
+A subband with D = 0 has no signal. It never enters a lane and passes to
+``msel_sinr`` with a no-signal flag, a block exponent of 0 and eigenvalues of
+0, which are not used. Otherwise every value is
 scaled to a working word w = saturate16(v >>> e). The working store holds the
 upper triangle only, as complex words (16-bit real and imaginary parts), the
 diagonal words with a zero imaginary part. An element a_kq with k > q is read
@@ -345,11 +349,13 @@ cycle       step
 2 to 4      a_pp, a_qq and both a_kq read
 2 to 9      pass 1, two micro-rotations a cycle
 8           a_pq = 0 written
-10 to 17    pass 2, and the replay of P1 on both a_kq
+10 to 18    pass 2, its first micro-rotation fused with kinv of M1,
+            and the replay of P1 on both a_kq
 18, 19      both a_kp read
-18 to 20    h, the diagonal words and theta
+19 to 26    rotation angle theta
+20 to 28    rotation passes on the four (re, im) pairs
 21          diagonal words written
-20 to 29    rotation passes on the four (re, im) pairs, kinv and word
+29          kinv and word
 30, 31      the four rotated words written
 ==========  ==========================================================
 
@@ -387,7 +393,7 @@ address together. The next rotation of a subband starts its reads in the
 window after the last writes of its previous rotation, so it always sees the
 updated words. Phase 1 serves loading and draining, two words a window with
 loading first. That is 192 accesses for every group of four subbands (24
-rotations of 32 cycles, 768 cycles), against 48 load writes and 16 drain reads
+rotations of 32 cycles, 768 cycles), against 48 load writes and 24 drain reads
 needed, so a subband's words for the next group are loaded while the current
 group runs.
 
@@ -420,12 +426,17 @@ lanes  cycles per subband   one pass over 64 subbands     goal in the limits
 The goals leave about 4% for loading, draining and the SINR and decision
 pipeline. The testbench's sustained workload, in which every subband is updated
 faster than the engine resolves it, reports the figure ``resolve_cycles``, the
-steady-state number of core cycles between two decisions for the same
-subband.
+mean number of core cycles between two decisions of one subband, over all
+subbands from the end of the first complete pass.
 
-With one lane both working-store macros serve that lane, so the macro count and
-the macro area do not change. With three lanes the two macros cannot carry the
-traffic, and the diagonal words are then held in flip-flops in the lanes.
+With one lane both working-store macros serve that lane, slots 0 and 1 in the
+first and slots 2 and 3 in the second, so the macro count and the macro area
+do not change. With three lanes the two macros cannot carry the traffic at
+full rate. A full-rate third lane would hold the diagonal words in flip-flops
+in the lanes (about 512 flops per lane with their multiplexers). The RTL
+builds three lanes only for the cell count of the trial synthesis, with lane 0
+on the first macro and lanes 1 and 2 sharing the second at half rate each, so
+its throughput is that of two lanes.
 
 
 SINR and log2
@@ -555,8 +566,13 @@ both ports of the two-port macros included. Memory test is a mode change. When
 it starts, ``est_ready`` goes low and no new decision is offered, the
 covariance update and the scheduler stop issuing macro accesses and discard
 work in flight, and the lanes, ``msel_sinr`` and ``msel_decide`` flush. Every
-functional and BIST enable of a macro is low for one cycle on each side of
-each change of its BIST enable, as the datasheet requires. At the end every
+functional and BIST enable of a macro is low for two cycles on each side of
+each change of its BIST enable, where the datasheet requires one. The March
+runs first on the 13 single-port macros in parallel, then on port A and then
+port B of both working stores. March C- takes 10 operations a word, so the
+passes take 640 and twice 2,560 cycles, and the test ends after about 5,800
+cycles (an estimate from the operation count, within the interface's bound of
+20,000). At the end every
 valid, updated and decided flag is cleared, the dither registers return to
 their seeds, the vote counters clear and the ingest waits for a row-0 beat, so
 the datapath restarts as after a core reset with the configuration kept. What
