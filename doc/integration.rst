@@ -82,7 +82,7 @@ clock pin. The insertion delay from the pin is at most 3.0 ns at every corner
 both measured by the project's clock script on the routed layout. The modem
 balances its tree against the insertion delay that the Liberty model gives.
 
-``axi_clk`` is made inside the block by a clock gate at the trunk tap, which
+``axi_clk`` is made inside the block by a clock gate at the end of the trunk, which
 passes the ``clk`` pulse after each cycle in which ``axi_phase`` is high. The
 modem's clock control drives ``axi_phase`` in the core domain, high in every
 other core cycle, so that ``axi_clk`` is in phase with the modem's 68.75 MHz

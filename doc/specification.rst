@@ -718,12 +718,16 @@ Clock tree
 
 The ``clk`` pin is at the southwest corner, while most flops and every macro
 sit far from it. The trunk from the pin is therefore placed by script, on
-Metal4 and Metal5 with a non-default rule (double width and spacing), up the
-west strip and east along the middle band to a tap near the centre of the
-sinks, about 1.65 mm. The tree builder takes over below the tap and reaches
-about 1.4 mm further, down the column gap and through the channel ends to the
-covariance macros' clock pins, and north to the working stores. ``msel_clock_div``
-is placed at the tap, so that the AXI branch shares the trunk.
+Metal4 and Metal5 with a non-default rule (double width and spacing) and a
+strong buffer every 250 um, up the west strip and east along the middle band to
+a tap near the centre of the sinks, about 1.65 mm. The tree builder takes over
+below the tap and reaches about 1.4 mm further, down the column gap and
+through the channel ends to the covariance macros, and north to the working
+stores. Each macro clock pin joins the nearest register leaf, so that it is
+clocked with the registers rather than by a tree of its own. The AXI clock
+gate hangs on the clock path where its registers meet the common latency,
+which is the end of the trunk in the trials, so the AXI branch shares the
+trunk.
 
 With repeated Metal4 and Metal5 wire at about 0.6 to 0.8 ns/mm at the slow
 corner and three leaf levels, the insertion delay is estimated at 2.2 to
@@ -782,8 +786,8 @@ path                                      time inside the block             plan
 ``dec_ready`` to the output register      7.27 - 2.9 - 0.22 = 4.15 ns       one enable for the 23 output flops
 ``s_axi_`` inputs                         14.55 - 6.5 - 0.44 = 7.61 ns      ``msel_regs`` next to the pins
 ``s_axi_`` outputs                        14.55 - 5.8 - 0.44 = 8.31 ns      registered outputs
-``axi_phase`` to the clock gate           3.75 ns less the gate's early     gate at the trunk tap, about 1.7 mm from the
-                                          clock (about 1 ns)                pin at about 0.7 ns/mm
+``axi_phase`` to the clock gate           3.75 ns less the gate's early     gate at the end of the trunk, about 1.7 mm from
+                                          clock (about 1 ns)                the pin at about 0.7 ns/mm
 ``bist_start`` / ``bist_done``,           3.75 / 4.15 ns                    registered
 ``bist_fail``
 scan ports in shift                       40 - 10 - 10 = 20 ns              chain ends next to the south pins
