@@ -153,9 +153,9 @@ module msel_decide (
   assign previous_mode = was_decided ? store_dout[49:48] : 2'd0;
   assign sinr_1 = 13'(signed'(sinr[23:12]));
   assign sinr_3 = 13'(signed'(sinr[47:36]));
-  assign margin_four = was_decided && previous_mode == 2'd3 ? $signed({2'b00, hyst}) : 13'sd0;
-  assign margin_two = was_decided && previous_mode >= 2'd2 ? $signed({2'b00, hyst}) : 13'sd0;
-  assign margin_div = was_decided && previous_mode >= 2'd1 ? $signed({2'b00, hyst}) : 13'sd0;
+  assign margin_four = was_decided && previous_mode == 2'd3 ? signed'({2'b00, hyst}) : 13'sd0;
+  assign margin_two = was_decided && previous_mode >= 2'd2 ? signed'({2'b00, hyst}) : 13'sd0;
+  assign margin_div = was_decided && previous_mode >= 2'd1 ? signed'({2'b00, hyst}) : 13'sd0;
   assign pass_four = sinr_3 >= 13'(thr_four) - margin_four;
   assign pass_two = sinr_1 >= 13'(thr_two) - margin_two;
   assign pass_div = sinr_1 >= 13'(thr_div) - margin_div;

@@ -269,7 +269,7 @@ module msel_sinr #(
     noise_log = {s3_noise_lead, 6'd0} + {4'd0, log2_fraction(s3_noise_mantissa)};
   end
 
-  assign offset = $signed({3'b000, s3_exp, 6'd0}) + 13'sd128 - $signed({2'b00, noise_log});
+  assign offset = signed'({3'b000, s3_exp, 6'd0}) + 13'sd128 - signed'({2'b00, noise_log});
 
   logic               s4_valid;
   logic [5:0]         s4_subband;
@@ -306,7 +306,7 @@ module msel_sinr #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      level[i] = $signed({2'b00, s4_lam_log[i]}) + s4_offset;
+      level[i] = signed'({2'b00, s4_lam_log[i]}) + s4_offset;
       if (s4_weak[i] || level[i] < SINR_MIN) begin
         clamped[i] = SINR_MIN[11:0];
       end else if (level[i] > SINR_MAX) begin
