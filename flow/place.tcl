@@ -10,9 +10,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# electrical repair and legal places
+# electrical and setup repair before the tree, then legal places
 estimate_parasitics -placement
 repair_design
+with_output_to_variable before_repair {
+    report_worst_slack -max
+    report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -unique_paths_to_endpoint -format end
+}
+repair_timing -setup
 detailed_placement
 check_placement
 check_supplies
@@ -22,7 +27,9 @@ check_power_grid -net VSS
 # placed timing at the slow corner, ideal clocks
 estimate_parasitics -placement
 set timing [open $results/5_place_timing.rpt w]
+puts $timing "== setup before timing repair\n$before_repair"
 foreach {label command} {
+    setup {report_worst_slack -max}
     wns {report_wns}
     tns {report_tns}
     hold {report_worst_slack -min}
