@@ -156,7 +156,7 @@ module msel_bist (
   logic expect_delayed;
   logic port_b_delayed;
 
-  // the pass that issued a read is tracked with it, because a compare can fall in the next pass's first cycles
+  // pass and port travel with each read to its compare
   logic pass_is_sp_bundle;
   logic pass_is_sp_delayed;
 

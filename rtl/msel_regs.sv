@@ -175,42 +175,79 @@ module msel_regs (
   end
 
   // configuration, reset synchronously so that every far-end copy changes on one edge
-  logic [31:0] avg;
-  logic [31:0] noise_floor;
-  logic [31:0] thr_four;
-  logic [31:0] thr_two;
-  logic [31:0] thr_div;
-  logic [31:0] hyst;
+  logic [3:0]  k_gram;
+  logic [3:0]  k_res;
+  logic [23:0] noise_floor;
+  logic [11:0] thr_four;
+  logic [11:0] thr_two;
+  logic [11:0] thr_div;
+  logic [10:0] hyst;
+
+  logic [31:0] avg_word;
+  logic [31:0] noise_floor_word;
+  logic [31:0] thr_four_word;
+  logic [31:0] thr_two_word;
+  logic [31:0] thr_div_word;
+  logic [31:0] hyst_word;
+
+  assign avg_word = {20'd0, k_res, 4'd0, k_gram};
+  assign noise_floor_word = {8'd0, noise_floor};
+  assign thr_four_word = {20'd0, thr_four};
+  assign thr_two_word = {20'd0, thr_two};
+  assign thr_div_word = {20'd0, thr_div};
+  assign hyst_word = {21'd0, hyst};
+
+  // byte lanes merged into the addressed register
+  logic [31:0] current_word;
+  logic [31:0] merged;
+
+  always_comb begin
+    case (write_addr)
+      ADDR_AVG: current_word = avg_word;
+      ADDR_NOISE_FLOOR: current_word = noise_floor_word;
+      ADDR_THR_FOUR: current_word = thr_four_word;
+      ADDR_THR_TWO: current_word = thr_two_word;
+      ADDR_THR_DIV: current_word = thr_div_word;
+      ADDR_HYST: current_word = hyst_word;
+      default: current_word = 32'd0;
+    endcase
+  end
+
+  assign merged = (current_word & ~byte_mask) | (write_data & byte_mask);
 
   always_ff @(posedge axi_clk) begin
     if (!axi_srst_n) begin
-      avg <= 32'h0000_0604;
-      noise_floor <= 32'd16;
-      thr_four <= 32'h0000_0200;
-      thr_two <= 32'h0000_0140;
-      thr_div <= 32'h0000_00A0;
-      hyst <= 32'h0000_0020;
+      k_gram <= 4'd4;
+      k_res <= 4'd6;
+      noise_floor <= 24'd16;
+      thr_four <= 12'h200;
+      thr_two <= 12'h140;
+      thr_div <= 12'h0A0;
+      hyst <= 11'h020;
     end else if (write_now) begin
       case (write_addr)
-        ADDR_AVG: avg <= ((avg & ~byte_mask) | (write_data & byte_mask)) & 32'h0000_0F0F;
-        ADDR_NOISE_FLOOR: noise_floor <= ((noise_floor & ~byte_mask) | (write_data & byte_mask)) & 32'h00FF_FFFF;
-        ADDR_THR_FOUR: thr_four <= ((thr_four & ~byte_mask) | (write_data & byte_mask)) & 32'h0000_0FFF;
-        ADDR_THR_TWO: thr_two <= ((thr_two & ~byte_mask) | (write_data & byte_mask)) & 32'h0000_0FFF;
-        ADDR_THR_DIV: thr_div <= ((thr_div & ~byte_mask) | (write_data & byte_mask)) & 32'h0000_0FFF;
-        ADDR_HYST: hyst <= ((hyst & ~byte_mask) | (write_data & byte_mask)) & 32'h0000_07FF;
+        ADDR_AVG: begin
+          k_gram <= merged[3:0];
+          k_res <= merged[11:8];
+        end
+        ADDR_NOISE_FLOOR: noise_floor <= merged[23:0];
+        ADDR_THR_FOUR: thr_four <= merged[11:0];
+        ADDR_THR_TWO: thr_two <= merged[11:0];
+        ADDR_THR_DIV: thr_div <= merged[11:0];
+        ADDR_HYST: hyst <= merged[10:0];
         default: ;
       endcase
     end
   end
 
   // clamped configuration for the core
-  assign cfg_k_gram = avg[3:0] > 4'd10 ? 4'd10 : avg[3:0];
-  assign cfg_k_res = avg[11:8] > 4'd10 ? 4'd10 : avg[11:8];
-  assign cfg_noise_floor = noise_floor[23:0] == 24'd0 ? 24'd1 : noise_floor[23:0];
-  assign cfg_thr_four = thr_four[11:0];
-  assign cfg_thr_two = thr_two[11:0];
-  assign cfg_thr_div = thr_div[11:0];
-  assign cfg_hyst = hyst[10:0];
+  assign cfg_k_gram = k_gram > 4'd10 ? 4'd10 : k_gram;
+  assign cfg_k_res = k_res > 4'd10 ? 4'd10 : k_res;
+  assign cfg_noise_floor = noise_floor == 24'd0 ? 24'd1 : noise_floor;
+  assign cfg_thr_four = thr_four;
+  assign cfg_thr_two = thr_two;
+  assign cfg_thr_div = thr_div;
+  assign cfg_hyst = hyst;
 
   // read channel
   logic [31:0] status;
@@ -224,12 +261,12 @@ module msel_regs (
     case (s_axi_araddr)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_STATUS: read_value = status;
-      ADDR_AVG: read_value = avg;
-      ADDR_NOISE_FLOOR: read_value = noise_floor;
-      ADDR_THR_FOUR: read_value = thr_four;
-      ADDR_THR_TWO: read_value = thr_two;
-      ADDR_THR_DIV: read_value = thr_div;
-      ADDR_HYST: read_value = hyst;
+      ADDR_AVG: read_value = avg_word;
+      ADDR_NOISE_FLOOR: read_value = noise_floor_word;
+      ADDR_THR_FOUR: read_value = thr_four_word;
+      ADDR_THR_TWO: read_value = thr_two_word;
+      ADDR_THR_DIV: read_value = thr_div_word;
+      ADDR_HYST: read_value = hyst_word;
       ADDR_DEC_COUNT: read_value = dec_count;
       ADDR_SET_COUNT: read_value = set_count;
       ADDR_DROP_COUNT: read_value = {beat_drop_count, set_drop_count};

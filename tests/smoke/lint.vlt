@@ -14,3 +14,6 @@ lint_off -rule UNUSEDSIGNAL -file "*msel_decide.sv" -match "*store_dout*"
 lint_off -rule UNUSEDSIGNAL -file "*msel_top.sv" -match "*s_axi_awprot*"
 lint_off -rule UNUSEDSIGNAL -file "*msel_top.sv" -match "*s_axi_arprot*"
 lint_off -rule UNUSEDSIGNAL -file "*msel_top.sv" -match "*scan_in*"
+
+// no register has a field in byte 3
+lint_off -rule UNUSEDSIGNAL -file "*msel_regs.sv" -match "*'merged'*"
