@@ -48,8 +48,15 @@ module msel_eig #(
   logic        request_taken;
   logic        output_taken;
 
+  logic        load_first_beat;
+
   assign request_taken = ld_req && ld_ready;
   assign output_taken = eg_valid && eg_ready;
+
+  // The covariance side fixes a load's snapshot after the request is taken and pulses upd_valid
+  // before the first beat, so the flag is cleared on that beat. Clearing it at the request would
+  // let the pulse of an update that the load already holds set it again and load one average twice.
+  assign load_first_beat = (loader == BEATS) && ld_valid && (ld_index == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,7 +67,7 @@ module msel_eig #(
       for (int s = 0; s < 64; s++) begin
         if (upd_valid && (upd_subband == 6'(s))) begin
           updated[s] <= 1'b1;
-        end else if (request_taken && (ld_subband == 6'(s))) begin
+        end else if (load_first_beat && (ld_subband == 6'(s))) begin
           updated[s] <= 1'b0;
         end
       end
