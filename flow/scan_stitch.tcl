@@ -245,6 +245,125 @@ if {[llength $open]} {
 }
 global_connect
 
+# Scan enable tree. The placement's repairs leave scan_en behind chains of buffers some 30 deep, so the buffers
+# are taken out and a tree of at most eight loads a buffer is built by splitting the loads by place.
+set scan_net [$block findNet scan_en]
+set old_buffers {}
+set loads {}
+set inverted_loads {}
+set level [list $scan_net 0]
+while {[llength $level]} {
+    set next {}
+    foreach {net parity} $level {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master kind]} {
+                lappend old_buffers $inst
+                set output [lindex [lmap other [$inst getITerms] {
+                    expr {[$other isOutputSignal] ? [$other getNet] : [continue]}
+                }] 0]
+                lappend next $output [expr {[string match *inv* $kind] ? !$parity : $parity}]
+            } elseif {$parity} {
+                lappend inverted_loads $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    set level $next
+}
+foreach iterm [concat $loads $inverted_loads] {
+    $iterm disconnect
+}
+foreach inst $old_buffers {
+    set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? [$other getNet] : [continue]}}]
+    odb::dbInst_destroy $inst
+    foreach output $outputs {
+        if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [center [$iterm getInst]] x y
+    }
+    list $x $y
+}
+proc split_by_place {items count} {
+    if {$count == 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+    set first [expr {$count / 2}]
+    set cut [expr {[llength $sorted] * $first / $count}]
+    concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_by_place [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+set tree_buffers 0
+proc build_tree {items} {
+    global block
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set x [expr {$sum_x / [llength $items]}]
+    set y [expr {$sum_y / [llength $items]}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_enable_buffer_$::tree_buffers"]
+    set net [odb::dbNet_create $block "scan_enable_$::tree_buffers"]
+    incr ::tree_buffers
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    if {[llength $items] <= 8} {
+        foreach item $items {
+            [lindex $item 0] connect $net
+        }
+    } else {
+        # as few children as hold the loads, eight to a leaf
+        set capacity 8
+        while {8 * $capacity < [llength $items]} {
+            set capacity [expr {8 * $capacity}]
+        }
+        set count [expr {([llength $items] + $capacity - 1) / $capacity}]
+        foreach group [split_by_place $items $count] {
+            [build_tree $group] connect $net
+        }
+    }
+    return [$buffer findITerm A]
+}
+set port_box [[lindex [$scan_net getBTerms] 0] getBBox]
+set items [lmap iterm $loads {concat [list $iterm] [pin_place $iterm]}]
+set root [build_tree $items]
+$root connect $scan_net
+[$root getInst] setLocation [$port_box xMin] [expr {[$port_box yMin] + round(10 * $dbu)}]
+
+# loads that took scan_en inverted get a tree behind one inverter at the pin
+if {[llength $inverted_loads]} {
+    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] scan_enable_inverter]
+    $inverter setLocation [$port_box xMin] [expr {[$port_box yMin] + round(20 * $dbu)}]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $scan_net
+    set inverted_net [odb::dbNet_create $block scan_enable_inverted]
+    [$inverter findITerm Y] connect $inverted_net
+    set items [lmap iterm $inverted_loads {concat [list $iterm] [pin_place $iterm]}]
+    [build_tree $items] connect $inverted_net
+}
+puts "scan: scan_en tree rebuilt with $tree_buffers buffers for [llength $loads] loads and [llength $inverted_loads] inverted ones, [llength $old_buffers] buffers and inverters removed"
+global_connect
+
 # buffers on the new long nets, and legal places
 estimate_parasitics -placement
 repair_design
