@@ -1,10 +1,22 @@
 {
   "top": "msel_top",
   "files": [
+    "rtl/msel_bist.sv",
     "rtl/msel_clock_div.sv",
     "rtl/msel_clock_gate.sv",
+    "rtl/msel_cov.sv",
+    "rtl/msel_cov_bank.sv",
+    "rtl/msel_cov_column.sv",
     "rtl/msel_cov_fold.sv",
     "rtl/msel_cov_lfsr.sv",
+    "rtl/msel_decide.sv",
+    "rtl/msel_eig.sv",
+    "rtl/msel_ingest.sv",
+    "rtl/msel_lane.sv",
+    "rtl/msel_lane_kinv.sv",
+    "rtl/msel_lane_prestep.sv",
+    "rtl/msel_lane_xy.sv",
+    "rtl/msel_regs.sv",
     "rtl/msel_reset_sync.sv",
     "rtl/msel_sinr.sv",
     "rtl/msel_sram_sp64x64.sv",
@@ -31,7 +43,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "msel_tb",
+    "files": [
+      "tb/msel_axi_master.sv",
+      "tb/msel_est_driver.sv",
+      "tb/msel_dec_monitor.sv",
+      "tb/msel_scoreboard.sv",
+      "tb/msel_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core +seed=2",
+      "+test=reset_axi +seed=3",
+      "+test=reset_min +seed=4 +verilator+rand+reset+2",
+      "+test=axi_regs +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=memory_test +seed=7",
+      "+test=extremes +seed=8",
+      "+test=noise +seed=9",
+      "+test=random_start +seed=10 +verilator+rand+reset+2",
+      "+test=resync +seed=11"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/msel_model.py",
   "macros": [
