@@ -18,6 +18,7 @@ module msel_est_driver (
   localparam int GAP_NONE = 0;
   localparam int GAP_SHORT = 1;
   localparam int GAP_LONG = 2;
+  localparam int GAP_SET = 3;
 
   logic [127:0] stream [0:MAX_BEATS-1];
   int beats;
@@ -25,6 +26,7 @@ module msel_est_driver (
   int accepted;
   int errors;
   int gap_mode;
+  int set_gap;
   bit running;
   bit done;
 
@@ -44,6 +46,7 @@ module msel_est_driver (
     accepted = 0;
     errors = 0;
     gap_mode = GAP_NONE;
+    set_gap = 0;
     running = 1'b0;
     done = 1'b0;
     event_pending = 1'b0;
@@ -87,8 +90,9 @@ module msel_est_driver (
     end
   endfunction
 
-  function automatic int gap();
+  function automatic int gap(logic [127:0] word);
     case (gap_mode)
+      GAP_SET: return word[104:102] == 3'd0 ? set_gap : 0;
       GAP_SHORT: return random(4) == 0 ? 1 + random(4) : 0;
       GAP_LONG: begin
         if (random(200) == 0) begin
@@ -125,7 +129,7 @@ module msel_est_driver (
         end
       end
 
-      idle = gap();
+      idle = gap(word);
       if (idle > 0) begin
         est_valid = 1'b0;
         repeat (idle) @(negedge clk);

@@ -1026,8 +1026,10 @@ module msel_tb;
 
     // estimator and decision policies
     case (test)
+      // a set every 65 cycles keeps every subband updated between its reads at any lane count
       "workload": begin
-        est.gap_mode = 0;
+        est.gap_mode = 3;
+        est.set_gap = 40;
         monitor.mode = 0;
       end
       "backpressure": begin
