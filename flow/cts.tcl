@@ -305,6 +305,41 @@ foreach gate $gates {
 estimate_parasitics -placement
 repair_clock_tree -max_skew 0.25
 
+# Macro inputs need up to 1.4 ns of hold. Where a net feeds logic besides macro pins, the macro pins get a buffer
+# of their own, so that hold repair delays their branch alone and leaves the logic's setup as it is.
+set shared {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net getName] in $gated_nets} {
+            continue
+        }
+        dict lappend shared [$net getName] $iterm
+    }
+}
+set split 0
+dict for {name pins} $shared {
+    set net [$block findNet $name]
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            incr others
+        }
+    }
+    if {!$others} {
+        continue
+    }
+    set loads [lmap iterm $pins {
+        get_pins "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"
+    }]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name macro_input -net_name macro_input
+    incr split
+}
+puts "clock: $split nets into macros also feed logic, and their macro pins got a buffer of their own"
+
 # Scan enable is left free here, so that the shift paths between neighbours in a chain get their hold repair too.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
