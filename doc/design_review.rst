@@ -71,7 +71,8 @@ normal case, and "not changed" where the finding was kept as written.
      - medium
      - The goal follows the chosen lane count (6,400, 12,800 or 4,300) and is
        fixed before RTL freeze. With one lane both working-store macros serve
-       it, so the macro area does not change.
+       it, so the macro area does not change. The trial synthesis chose one
+       lane, with a goal of 12,800 cycles.
      - ``runs/trial_synthesis.rst`` at 1, 2 and 3 lanes, bench
        ``test=workload`` reports ``resolve_cycles``
    * - R6
@@ -126,7 +127,8 @@ normal case, and "not changed" where the finding was kept as written.
      - 31,000 is an estimate, and synthesis settings alone move the count by
        half. The planned size is corrected from the first synthesis with the
        lane count set. Logic is never added to reach a size, nor function cut
-       to stay under it.
+       to stay under it. With one lane the trial synthesis counts 56,179 logic
+       cells, within the limit.
      - ``runs/trial_synthesis.rst``
    * - R11
      - The limits carry no goal on insertion delay or skew, so a tree with
@@ -192,11 +194,12 @@ normal case, and "not changed" where the finding was kept as written.
      - bench ``test=memory_test`` with the output stalled at the start,
        ``test=backpressure``
 
-The model self-test, the Jacobi error measurement and the lane and covariance
-unit tests exist and pass. The eleven bench runs exist and wait for the
-complete RTL, the clock script waits for the first routed layout, and the
-trial synthesis record and the equivalence proof between the revisions are
-planned. Each row stays open until its test has run and passed.
+The model self-test, the Jacobi error measurement, the lane and covariance unit
+tests and the eleven bench runs (on the complete RTL with one lane) exist and
+pass, and the trial synthesis record is written. The clock script waits for
+the first routed layout, and the equivalence proof between the revisions
+waits for the rate revision. Each row stays open until its test has run and
+passed.
 
 Two figures of the plan were corrected from the kit's Liberty files in the
 course of the review: read data leaves a macro up to 5.57 ns after its clock

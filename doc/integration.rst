@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The selector is a hard block of the modem, about 1,920 x 1,298 um (fixed at
+The selector is a hard block of the modem, about 1,920 x 1,625 um (fixed at
 RTL freeze), delivered in two revisions (base and rate) with the same outline,
 pins and macro placement. It takes its clock from the modem's clock root at the southwest corner, its
 supply from the modem's TopMetal2 grid, and leaves TopMetal2 free for the

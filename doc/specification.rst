@@ -14,8 +14,9 @@ thresholds with hysteresis and a link-wide vote. Decisions leave on a
 valid/ready stream to the adaptive-modulation controller.
 
 The block is built in IHP SG13G2 at 137.5 MHz as one flat level ``msel`` with
-the top module ``msel_top``. It holds about 31,000 cells (an estimate that the
-first synthesis replaces) and 15 SRAM macros. One flat level is used because
+the top module ``msel_top``. It holds 15 SRAM macros and, with the single
+rotation lane chosen by the trial synthesis, about 58,000 cells, against the
+31,000 that the plan first estimated. One flat level is used because
 the whole block places in a few minutes, and because both revisions must share
 outline, pins and macro placement exactly.
 
@@ -367,12 +368,14 @@ when the rotation passes start and need no holding registers.
 Working-store phase map
 -----------------------
 
-Each lane has one two-port working-store macro, which gives 16 port slots in
-the 8-cycle issue window. The accesses follow a fixed map over the window
+A two-port working-store macro gives 16 port slots in the 8-cycle issue
+window. The accesses follow a fixed map over the window
 (phase = cycle mod 8), so that reads and writes never come in bursts. A window
 carries accesses of four rotations, one of each age (the number of windows
 since the rotation was issued), and therefore of four different subbands. In
-the table, k1 < k2 are the two indices outside {p, q}.
+the table, k1 < k2 are the two indices outside {p, q}. With one lane, slots 0
+and 1 live in the first macro and slots 2 and 3 in the second, and each access
+of the map goes to the macro of its slot.
 
 =====  ===========================  ===========================
 phase  port A                       port B
@@ -408,15 +411,19 @@ transposed place saturates after the negation, so -(-32768) is stored as
 Lane count and throughput
 -------------------------
 
-The parameter ``LANES`` sets the number of lanes, 1 to 3, planned at 2. One
-lane finishes four subbands every 768 cycles, which is one subband per 192
-cycles. The first synthesis counts cells with 1, 2 and 3 lanes, and ``LANES``
-is set to the count that comes nearest 31,000 cells. Logic is never added to
-reach that size, nor function cut to stay under it. The throughput goal follows
-the chosen count and is fixed before RTL freeze.
+The parameter ``LANES`` sets the number of lanes, 1 to 3. One lane finishes
+four subbands every 768 cycles, which is one subband per 192 cycles. The rule
+is to take the count whose cell figure comes nearest the planned 31,000
+cells, and to fix the throughput goal from it before RTL freeze. Logic is
+never added to reach that size, nor function cut to stay under it. The trial
+synthesis (``runs/trial_synthesis.rst``) counted 58,328 cells with one lane,
+77,827 with two and 97,715 with three, so ``LANES`` is 1 and the throughput
+goal is 12,800 cycles for a pass over the 64 subbands. The sign-off limits
+were locked with the two-lane goal of 6,400 cycles, which one lane cannot
+meet.
 
 =====  ===================  ============================  ===================
-lanes  cycles per subband   one pass over 64 subbands     goal in the limits
+lanes  cycles per subband   one pass over 64 subbands     goal
 =====  ===================  ============================  ===================
 1      192                  12,288                        12,800
 2      96                   6,144                         6,400
@@ -431,7 +438,7 @@ subbands from the end of the first complete pass.
 
 With one lane both working-store macros serve that lane, slots 0 and 1 in the
 first and slots 2 and 3 in the second, so the macro count and the macro area
-do not change. With three lanes the two macros cannot carry the traffic at
+do not change, and the floorplan keeps both macros at the north corners. With three lanes the two macros cannot carry the traffic at
 full rate. A full-rate third lane would hold the diagonal words in flip-flops
 in the lanes (about 512 flops per lane with their multiplexers). The RTL
 builds three lanes only for the cell count of the trial synthesis, with lane 0
@@ -587,23 +594,25 @@ Outline
 
 The outline follows from the standard-cell area S after scan insertion, clock
 tree and hold repair. Utilization is S over the core area less the macro area,
-50% for the base revision. About 31,000 logic cells at an average of 22 um2
-give 0.68 mm2 after synthesis. Scan flops, the clock tree and the hold repair
-at the macro inputs add about 15%, so S is estimated at 0.78 mm2, and the core
-needs 0.78 / 0.5 + 0.85 = 2.41 mm2. The width is set by the two columns of
+50% for the base revision. The trial synthesis with one lane
+(``runs/trial_synthesis.rst``) gives a logic area of 844,000 um2. Scan flops
+add about 111,000 um2, and the clock tree and the hold repair at the macro
+inputs are allowed 15%, so S is 1.10 mm2 and the core needs
+1.10 / 0.5 + 0.85 = 3.05 mm2. The width is set by the two columns of
 covariance macros with their gap and strips, at least 2 x 784.48 + 80 +
-2 x 100 = 1,849 um, and is taken as 1,900 um. The height follows from the area
-and is at least 1,900 / 1.5 = 1,267 um, which gives a core of about
-1,900 x 1,275 um (2.42 mm2, aspect 1.49)::
+2 x 100 = 1,849 um, and is taken as 1,900 um (1,900.3 um on the site grid).
+The height follows from the area, which gives a core of 1,900.3 x 1,602.7 um
+(3.05 mm2, aspect 1.19, within the limit of 1.5)::
 
-    (1,900 x 1,275 - 848,892) x 0.50 = 786,800 um2 of standard cells
-    (1,900 x 1,275 - 848,892) x 0.54 = 849,700 um2 for the rate revision
+    (1,900.3 x 1,602.7 - 848,892) x 0.50 = 1,098,400 um2 of standard cells
+    (1,900.3 x 1,602.7 - 848,892) x 0.54 = 1,186,200 um2 for the rate revision
 
-The die adds a margin of 21 sites (10.08 um) at the west and east edges and of
-3 rows (11.34 um) at the south and north edges for the pins, so the outline is
-about 1,920 x 1,298 um. The floorplan script computes both boxes from the
-synthesized netlist. The outline is fixed at RTL freeze from the first routed
-layout and is the same for both revisions.
+The plan's estimate of 31,000 cells would have given a core of about
+1,900 x 1,275 um. The die adds a margin of 21 sites (10.08 um) at the west and
+east edges and of 3 rows (11.34 um) at the south and north edges for the pins,
+so the outline is about 1,920 x 1,625 um. The floorplan script computes both
+boxes from the synthesized netlist. The outline is fixed at RTL freeze from
+the first routed layout and is the same for both revisions.
 
 Macro placement
 ---------------
@@ -634,8 +643,7 @@ grid. Rows keep 10 um from the pinless ends of every macro and 4 um from its
 long edges, and a 10 um blockage covers the pinless top edge of the west
 column.
 
-Lower-left corners in core coordinates, for a core height H of about
-1,275 um:
+Lower-left corners in core coordinates, for a core height H of 1,602.7 um:
 
 ===================  ======  ========  ========  =============
 macro                orient  x (um)    y (um)    top (um)
@@ -663,8 +671,8 @@ gap between the columns             80.0        vertical signals to the banks, c
                                                 macro pins, ``msel_bist``, scan and BIST pins
 west and east strips                125.3       vertical signals, clock trunk in the west (east
                                                 125.8)
-middle band over the Gram column    about 493   ingest, CMACs, lanes
-middle band over the SINR store     about 427   SINR, decision
+middle band over the Gram column    about 821   ingest, CMACs, lane
+middle band over the SINR store     about 755   SINR, decision
 gap between the working stores      494         ``msel_regs`` and the AXI4-Lite pins
 ==================================  ==========  ===============================================
 
@@ -709,7 +717,7 @@ Pins
      - Metal2
 
 The 113 AXI4-Lite pins in 474 um stand at a pitch of about 4 um, and the 107
-estimator pins along the middle band at about 4.5 um. Pin positions are the
+estimator pins along the middle band at about 7.5 um. Pin positions are the
 same in both revisions.
 
 
@@ -719,24 +727,25 @@ Clock tree
 The ``clk`` pin is at the southwest corner, while most flops and every macro
 sit far from it. The trunk from the pin is therefore placed by script, on
 Metal4 and Metal5 with a non-default rule (double width and spacing) and a
-strong buffer every 250 um, up the west strip and east along the middle band to
-a tap near the centre of the sinks, about 1.65 mm. The tree builder takes over
-below the tap and reaches about 1.4 mm further, down the column gap and
-through the channel ends to the covariance macros, and north to the working
-stores. Each macro clock pin joins the nearest register leaf, so that it is
-clocked with the registers rather than by a tree of its own. The AXI clock
-gate hangs on the clock path where its registers meet the common latency,
-which is the end of the trunk in the trials, so the AXI branch shares the
-trunk.
+strong buffer every 250 um, up the west strip and east along the middle band
+to a tap near the centre of the sinks, about 2.0 mm with the one-lane outline.
+The tree builder takes over below the tap and reaches about 1.4 mm further,
+down the column gap and through the channel ends to the covariance macros, and
+north to the working stores. Each macro clock pin joins the nearest register
+leaf, so that it is clocked with the registers rather than by a tree of its
+own. The AXI clock gate hangs on the clock path where its registers meet the
+common latency, which is the end of the trunk in the trials, so the AXI branch
+shares the trunk.
 
 With repeated Metal4 and Metal5 wire at about 0.6 to 0.8 ns/mm at the slow
-corner and three leaf levels, the insertion delay is estimated at 2.2 to
-2.7 ns against the limit of 3.0 ns. The skew limit is 0.6 ns over all flops
-and macro clock pins at every corner. Flops in the lowest west channel, close
-to the pin, are delayed to the common latency rather than served early. The
-project's clock script measures insertion delay and skew over every flop and
-every macro clock pin at each corner, because the sign-off figures count only
-the level's registers.
+corner and three leaf levels, the insertion delay is estimated at 2.3 to
+3.0 ns against the limit of 3.0 ns, so the trunk buffering must keep to the
+fast end of that range. The plan's outline of 1,275 um height gave 2.2 to
+2.7 ns. The skew limit is 0.6 ns over all flops and macro clock pins at every
+corner. Flops in the lowest west channel, close to the pin, are delayed to the
+common latency rather than served early. The project's clock script measures
+insertion delay and skew over every flop and every macro clock pin at each
+corner, because the sign-off figures count only the level's registers.
 
 
 Power grid
