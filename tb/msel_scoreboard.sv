@@ -385,12 +385,13 @@ module msel_scoreboard (
       end else begin
         int f;
         int c;
+        string note;
         f = fold_list[s][limit - 1];
         c = config_count - 1;
+        note = fold_table[f][32] ? " (no signal)" : "";
         fail($sformatf("subband %0d: decision mode %0d sinr %0d matches none of %0d averages; latest gives mode %0d sinrs %0d %0d %0d %0d%s",
                        s, mode, sinr, limit - used[s], decide(f, decided[s], previous[s], c),
-                       fold_sinr(f, 0), fold_sinr(f, 1), fold_sinr(f, 2), fold_sinr(f, 3),
-                       fold_table[f][32] ? " no-signal" : ""));
+                       fold_sinr(f, 0), fold_sinr(f, 1), fold_sinr(f, 2), fold_sinr(f, 3), note));
       end
     end else begin
       used[s] = found + 1;

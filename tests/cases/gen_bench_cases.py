@@ -295,7 +295,9 @@ def info_words(case, folds, checkpoints):
 
 # cases
 
-WORKLOAD_CONFIG = {"THR_FOUR": 0x300, "THR_TWO": 0x200, "THR_DIV": 0x100, "HYST": 0x40}
+# thresholds near the workload's SINRs, with their low bits set; the other runs take round values
+WORKLOAD_CONFIG = {"THR_FOUR": 0x2FF, "THR_TWO": 0x2BF, "THR_DIV": 0x0FF, "HYST": 0x03F}
+PLAIN_CONFIG = {"THR_FOUR": 0x300, "THR_TWO": 0x200, "THR_DIV": 0x100, "HYST": 0x40}
 
 
 def case_workload(rng):
@@ -305,13 +307,13 @@ def case_workload(rng):
 
 
 def case_backpressure(rng):
-    case = Case("backpressure", dict(WORKLOAD_CONFIG, AVG=0x0503))
+    case = Case("backpressure", dict(PLAIN_CONFIG, AVG=0x0503))
     traffic(case, rng, workload_channels(rng), rounds=7)
     return case
 
 
 def case_reset_core(rng):
-    case = Case("reset_core", dict(WORKLOAD_CONFIG, AVG=0x0705, NOISE_FLOOR=20, HYST=0x30))
+    case = Case("reset_core", dict(PLAIN_CONFIG, AVG=0x0705, NOISE_FLOOR=20, HYST=0x30))
     table = workload_channels(rng)
     traffic(case, rng, table, rounds=3)
     # cut one set after rows 0 and 1, reset, then offer the rest of it
@@ -338,7 +340,7 @@ def case_reset_axi(rng):
 
 
 def case_reset_min(rng):
-    case = Case("reset_min", WORKLOAD_CONFIG)
+    case = Case("reset_min", PLAIN_CONFIG)
     table = [(channel(rng, PROFILES[s % 9][0]), 70) for s in range(64)]
     group = list(range(8))
     number = 0
@@ -361,13 +363,13 @@ def case_reset_min(rng):
 
 
 def case_axi_regs(rng):
-    case = Case("axi_regs", WORKLOAD_CONFIG)
+    case = Case("axi_regs", PLAIN_CONFIG)
     traffic(case, rng, workload_channels(rng), rounds=1, subbands=range(12))
     return case
 
 
 def case_memory_test(rng):
-    case = Case("memory_test", dict(WORKLOAD_CONFIG, AVG=0x0503))
+    case = Case("memory_test", dict(PLAIN_CONFIG, AVG=0x0503))
     table = workload_channels(rng)
     events = {100: [(EV_MEMORY_TEST, MT_HOLD_DECISION | MT_OFFER_BEAT)]}
     traffic(case, rng, table, rounds=3, events=events)
@@ -391,7 +393,7 @@ def rank_one(rng, amplitude):
 
 
 def case_extremes(rng):
-    case = Case("extremes", dict(WORKLOAD_CONFIG, NOISE_FLOOR=16))
+    case = Case("extremes", dict(PLAIN_CONFIG, NOISE_FLOOR=16))
     same = [[(1000, 0)] * 4 for _ in range(4)]
     tied = np.zeros((4, 4), dtype=complex)
     column = (rng.normal(size=4) + 1j * rng.normal(size=4)) * 500
@@ -435,7 +437,7 @@ def case_extremes(rng):
     for n, sigma in enumerate((8, 9, 10, 11)):
         case.set(16 + n, quantize(hysteresis[n]), noise_vector(rng, sigma + 6))
     # largest register values: k fields above 10 act as 10, a noise floor of 0 acts as 1
-    case.config(dict(WORKLOAD_CONFIG, AVG=0x0F0B, NOISE_FLOOR=0))
+    case.config(dict(PLAIN_CONFIG, AVG=0x0F0B, NOISE_FLOOR=0))
     for s, (h, r) in enumerate(cases):
         case.set(s + 32, h, r)
     for s, (h, r) in enumerate(cases):
@@ -444,7 +446,7 @@ def case_extremes(rng):
 
 
 def case_noise(rng):
-    case = Case("noise", dict(WORKLOAD_CONFIG, AVG=0x0A0A))
+    case = Case("noise", dict(PLAIN_CONFIG, AVG=0x0A0A))
     subbands = [3, 22, 41, 60]
     sigma = np.sqrt((200 + 7 / 16) * 8 / 2)
     channels = {s: quantize(channel(rng, [1500, 1100, 700, 300])) for s in subbands}
@@ -477,11 +479,16 @@ def case_random_start(rng):
     case.event(EV_CORE_RESET, reset_param(8, 0, 0))
     case.set(40, perturb(rng, h, 2), noise_vector(rng, sigma), rows=(3, 4))
     traffic(case, rng, table, rounds=1)
+    # lone updates: each must be decided while no other subband is waiting
+    for s in (0, 21, 42, 54, 63, 7):
+        h, sigma = table[s]
+        case.event(EV_QUIESCE)
+        case.set(s, perturb(rng, h, 2), noise_vector(rng, sigma))
     return case
 
 
 def case_resync(rng):
-    case = Case("resync", WORKLOAD_CONFIG)
+    case = Case("resync", PLAIN_CONFIG)
     table = workload_channels(rng)
 
     def full(s):
