@@ -4,7 +4,7 @@ TOP := msel_top
 LANES ?= 2
 THREADS ?= 8
 BUILD ?= build/msel
-PLACE_DENSITY ?= 0.60
+PLACE_DENSITY ?= 0.50
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow

@@ -3,3 +3,6 @@ place_before_setup_repair,2,placement,75220,-0.91,-5.88,-0.70,,,3634704
 trial_lanes1,1,placement,56179,-0.47,-1.87,-0.70,,,3045681
 trial_lanes2,2,placement,75315,0.10,0.00,-0.71,,,3620338
 trial_lanes3,3,placement,94618,0.08,0.00,-0.71,,,4209361
+density050_lanes1,1,placement,56179,0.26,0.00,-0.70,,,3045681
+density050_lanes2,2,placement,75315,0.22,0.00,-0.70,,,3620338
+density050_lanes3,3,placement,94618,0.23,0.00,-0.72,,,4209361

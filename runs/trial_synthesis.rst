@@ -50,23 +50,41 @@ flops, the AXI4-Lite clock gate, 5% derates and the setup uncertainty in. Hold i
 not repaired before the clock tree, so the hold column shows the SRAM inputs'
 requirement and is not a result.
 
+The first round placed at a target density of 0.60. The slack of the worst path
+then moved by up to 0.7 ns with the target density alone, so each count was
+placed at 0.50, 0.60 and 0.70:
+
+======  ==============  ==============  ==============
+LANES   density 0.50    density 0.60    density 0.70
+======  ==============  ==============  ==============
+1       +0.26 ns        -0.47 ns        +0.23 ns
+2       +0.22 ns        +0.10 ns        +0.30 ns
+3       +0.23 ns        +0.08 ns        -0.51 ns
+======  ==============  ==============  ==============
+
+Only 0.50, which equals the planned utilization and spreads the logic evenly
+over the free area, meets the target of 5% of the period (-0.36 ns) at every
+lane count, and it is now the flow's setting. At 0.50 the runs read:
+
 ======  =====================  ==============  ========  ==============
 LANES   worst before repair    worst setup     TNS       utilization
 ======  =====================  ==============  ========  ==============
-1       -1.66 ns               -0.47 ns        -1.87 ns  46.1%
-2       -1.54 ns               +0.10 ns        0         45.6%
-3       -0.72 ns               +0.08 ns        0         45.4%
+1       -0.79 ns               +0.26 ns        0         46.3%
+2       -0.84 ns               +0.22 ns        0         45.8%
+3       -1.79 ns               +0.23 ns        0         45.6%
 ======  =====================  ==============  ========  ==============
 
-Two lanes and three lanes meet the placed target of 5% of the period
-(-0.36 ns). One lane misses it by 0.11 ns, on the same path that the other two
-meet narrowly, so the miss reflects the placement of one bank rather than the
-lane count.
+After repair the worst paths of one and two lanes are the read of a covariance
+macro into its pin register (``cov.banks[0].bank.upper.macro`` to
+``cov.banks[0].bank.upper.dout[31]``), which the macro's access time sets. With
+three lanes it is the accumulator of the covariance update
+(``cov.prod_valid`` to ``cov.m1_acc_im[26]``).
 
 Worst paths
 -----------
 
-The worst path of all three runs ends in the fold unit of a covariance bank::
+At a density of 0.60 the worst path of all three runs ended in the fold unit of
+a covariance bank, and it is the path that moves most between placements::
 
     cov.banks[1].bank.x_field[2] -> cov.banks[1].bank.fold.stage_difference[24]   -0.474 ns (one lane)
     cov.banks[4].bank.x_field[1] -> cov.banks[4].bank.fold.stage_difference[24]   +0.095 ns (two lanes)
@@ -95,6 +113,7 @@ What was not checked
 --------------------
 
 The slacks rest on placement estimates without a clock tree or routing. Hold is
-left to the stages after the tree. Repeated placements of the two-lane RTL as
-it changed moved the fold path by about 0.5 ns, so slacks within that margin of
-the target do not rank the lane counts.
+left to the stages after the tree. The fold path moves by about 0.7 ns between
+placements, so slacks within that margin of the target do not rank the lane
+counts, and the path should be shortened in the RTL before the outline is
+frozen.
