@@ -319,8 +319,9 @@ def _read(store, row, col):
 
 def _write(store, row, col, value, written):
     re, im = value
+    # the transposed place keeps the conjugate, saturated like any word
     if row > col:
-        row, col, im = col, row, -im
+        row, col, im = col, row, saturate(-im, 16)
     store[(row, col)] = (re, im)
     written.append((row, col, re, im))
 
