@@ -14,7 +14,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # the macro of word bits 63:0 is the lower one of its pair
 set covariance_pattern {banks\[(\d)\]\.bank\.(lower|upper)\.macro$}
 set working_pattern {store\[(\d)\]\.macro\.macro$}
-set sinr_pattern {^u_sinr_store\.macro$}
+set sinr_pattern {decide\.store\.macro$}
 
 set covariance {}
 set working {}
