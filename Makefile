@@ -1,7 +1,7 @@
 # block msel: synthesis through global placement, checks and CI
 
 TOP := msel_top
-LANES ?= 2
+LANES ?= 1
 THREADS ?= 8
 BUILD ?= build/msel
 PLACE_DENSITY ?= 0.50

@@ -29,6 +29,10 @@ Every count lies well above the planned 31,000 cells. One lane comes nearest,
 at 1.8 times the estimate. The limit of 62,000 cells allows synthesis up to
 93,000 logic cells, which one and two lanes meet and three lanes miss by 1.7%.
 
+By the rule, one lane was chosen, and the flow now builds ``LANES = 1`` unless
+told otherwise. The throughput goal moves with it to 12,800 cycles for a pass
+over the 64 subbands, and both working-store macros serve the one lane.
+
 The outline follows from the placed area by ``flow/floorplan.py`` at 50%
 utilization of the core less the macros. The width stays at 1,900 um, set by
 the two covariance columns, and the height grows with the lane count:
