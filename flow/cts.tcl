@@ -305,8 +305,9 @@ foreach gate $gates {
 estimate_parasitics -placement
 repair_clock_tree -max_skew 0.25
 
-# Macro inputs need up to 1.4 ns of hold. Where a net feeds logic besides macro pins, the macro pins get a buffer
-# of their own, so that hold repair delays their branch alone and leaves the logic's setup as it is.
+# Macro inputs need up to 1.4 ns of hold. Where a net runs to several macros and feeds logic as well (the memory
+# test buses), the macro pins get a buffer of their own, so that hold repair delays their branch alone and leaves
+# the logic's setup as it is. Nets of one macro stay as they are, since their buffers would crowd its channel.
 set shared {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -323,6 +324,9 @@ foreach inst [$block getInsts] {
 set split 0
 dict for {name pins} $shared {
     set net [$block findNet $name]
+    if {[llength [lsort -unique [lmap iterm $pins {$iterm getInst}]]] < 2} {
+        continue
+    }
     set others 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
@@ -338,7 +342,7 @@ dict for {name pins} $shared {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name macro_input -net_name macro_input
     incr split
 }
-puts "clock: $split nets into macros also feed logic, and their macro pins got a buffer of their own"
+puts "clock: $split nets into several macros also feed logic, and their macro pins got a buffer of their own"
 
 # Scan enable is left free here, so that the shift paths between neighbours in a chain get their hold repair too.
 unset_case_analysis [get_ports scan_en]
