@@ -109,6 +109,7 @@ check-floorplan: $(BUILD)/5_place.odb
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-ci
 	$(PYTHON) tests/model_selftest.py
+	tools/fourstate.sh $(RTL_FILES)
 	for test in tests/*/run tests/*/run.sh; do \
 		if [ -x $$test ]; then echo "== $$test"; BUILD=$(CURDIR)/$(BUILD)/tests/$$(basename $$(dirname $$test)) $$test || exit 1; fi; \
 	done
