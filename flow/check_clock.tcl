@@ -137,6 +137,13 @@ foreach pin $pins {
     incr measured
     if {[dict exists $macro_cells [get_name [[$pin instance] cell]]]} {
         incr macro_pins
+        # a macro runs on the core clock itself, never on a gated branch that passes every other pulse
+        with_output_to_variable text {report_arrival $pin}
+        set clocks [lsort -unique [regexp -all -inline {\((\S+) \^\)} $text]]
+        if {[llength [lsort -unique [lmap {whole clock} $clocks {set clock}]]] != 1 || ![regexp {\(clk \^\)} $text]} {
+            puts "FAIL clock $mode $corner: [get_full_name $pin] is clocked by [lmap {whole clock} $clocks {set clock}]"
+            set failed 1
+        }
     }
     if {$latest eq "" || $time > [lindex $latest 0]} {
         set latest [list $time [get_full_name $pin]]

@@ -165,21 +165,39 @@ clock_tree_synthesis -clk_nets [concat $gated_nets [list [$tap_net getName]]] \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_size 6 -max_skew 0.25 -max_slew 0.2 -apply_ndr none
 
-# each macro clock pin joins the nearest leaf net that has room, so that it is clocked with the registers
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict set leaves [$net getName] [llength [$net getITerms]]
+proc registers_behind {net} {
+    set found {}
+    set level [list $net]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                    lappend found $iterm
+                } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
         }
+        set level $next
     }
+    return $found
+}
+
+# Each macro clock pin joins the nearest leaf net of the tap's own tree that has room, so that it is clocked with
+# the registers. Leaves behind the AXI gate are left out, as they pass every other pulse only.
+set leaves {}
+foreach iterm [registers_behind $tap_net] {
+    set net [$iterm getNet]
+    dict set leaves [$net getName] [llength [$net getITerms]]
 }
 foreach iterm $macro_pins {
     lassign [$iterm getAvgXY] found x y
@@ -249,32 +267,6 @@ proc mean_arrival {iterms} {
         }
     }
     expr {$count ? $sum / $count : 0.0}
-}
-proc registers_behind {net} {
-    set found {}
-    set level [list $net]
-    while {[llength $level]} {
-        set next {}
-        foreach net $level {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-                    lappend found $iterm
-                } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set level $next
-    }
-    return $found
 }
 set main_mean [mean_arrival [registers_behind $tap_net]]
 foreach gate $gates {
