@@ -34,6 +34,7 @@ $(BUILD)/5_2_cts.odb: $(BUILD)/cts.hash
 route: $(BUILD)/5_3_route.odb
 $(BUILD)/5_3_route.odb: $(BUILD)/route.hash
 	$(call layout,route)
+	grep -E '^Total|Tightest' $(BUILD)/logs/route.log | head -2
 	grep -A3 '^== ' $(BUILD)/5_3_route_timing.rpt | head -40
 
 # final database, netlist and GDS
