@@ -1,4 +1,3 @@
-# run as: gatesyn tools/synth.tcl; settings come from the environment (see tools.mk)
 set top $::env(TOP)
 set out $::env(SYNTH_DIR)
 

@@ -1,5 +1,3 @@
-# tool commands of the flow; the Makefile includes this file
-
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
