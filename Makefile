@@ -1,5 +1,3 @@
-# block msel: synthesis through global placement, checks and CI
-
 TOP := msel_top
 LANES ?= 1
 THREADS ?= 8
@@ -41,7 +39,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan macros pins pdn place equiv early check-floorplan ci FORCE
 all: place
 
-# A stage reruns when the hash of its inputs changes, not their dates.
+# a stage reruns when the hash of its inputs changes, not their dates
 # $(call inputs,stage,files,words)
 define inputs
 $(BUILD)/$(1).hash: $(filter $(BUILD)/%,$(2)) FORCE

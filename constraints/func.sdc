@@ -1,21 +1,19 @@
-# functional mode: core clock and the divided AXI4-Lite clock
-
 # clk
 create_clock -name clk -period 7.2727 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # axi_clk
-# The gate passes the clk pulse after each cycle in which axi_phase is high, so every other rising edge of clk.
-# The gate cell has only the CLK to GCLK arc, so the latency is traced through the tree and not through the enable.
+# the gate passes the clk pulse after each cycle in which axi_phase is high, every other rising edge of clk;
+# its cell has only the CLK to GCLK arc, so the latency follows the tree and not the enable
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_pins {clock_div.gate.icg/GCLK}]
 set_clock_uncertainty -setup 0.44 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 
 # mode
-# scan shift and the reset bypass are off in functional mode
+# no scan shift in functional mode, so the AXI clock gate follows axi_phase
 set_case_analysis 0 [get_ports scan_en]
-# scan shift and the reset bypass are off in functional mode
+# the reset synchronizers are in use in functional mode, not bypassed by their pins
 set_case_analysis 0 [get_ports test_mode]
 
 # boundary
@@ -64,8 +62,8 @@ set_output_delay {*}$core -max 2.9 $south_outputs
 set_output_delay {*}$core -min 0.0 $south_outputs
 
 # resets
-# Both resets assert asynchronously and release through their synchronizers, so the pins carry no input delay.
-# Their paths to the clear pins and the first synchronizer stages are bounded to one core period instead.
+# both resets assert asynchronously and release through their synchronizers, so the pins carry no input delay;
+# their paths to the clear pins and the first synchronizer stages are bounded to one core period instead
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
 # a reset pin has no hold relation to the clock: the bound above replaces it
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

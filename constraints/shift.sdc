@@ -1,5 +1,3 @@
-# scan shift: every flop on clk at 25 MHz, axi_clk not defined
-
 # clk
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
@@ -33,8 +31,8 @@ set_output_delay {*}$core -max 10.0 [all_outputs]
 set_output_delay {*}$core -min 0.0 [all_outputs]
 
 # resets
-# With the synchronizers bypassed the reset pins reach the clear pins directly and are held inactive while shifting.
-# They stay asynchronous, bounded to one core period.
+# with the synchronizers bypassed the reset pins reach the clear pins directly and are held inactive while shifting;
+# they stay asynchronous, bounded to one core period
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
 # a reset pin has no hold relation to the clock: the bound above replaces it
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

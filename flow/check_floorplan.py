@@ -1,5 +1,3 @@
-"""Holds a placed layout and the flow's settings to the floorplan and scan targets; exits 1 on any fault."""
-
 import argparse
 import re
 import sys

@@ -12,7 +12,7 @@ foreach lib $::env(MACRO_SLOW_LIBS) {
     read_liberty $lib
 }
 
-# Object queries in the constraints fail instead of warning, so that a constraint that matches nothing stops the flow.
+# object queries in the constraints fail instead of warning, so that a constraint that matches nothing stops the flow
 proc read_constraints {file} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
@@ -40,7 +40,7 @@ proc read_constraints {file} {
     }
 }
 
-# A port or endpoint that check_setup lists is accepted only where a max delay bound still times it (the resets).
+# a port or endpoint that check_setup lists passes only where a max delay bound still times it (the resets)
 proc check_constraints {} {
     with_output_to_variable text {check_setup -verbose}
     set bad {}

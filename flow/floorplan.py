@@ -1,5 +1,3 @@
-"""Outline of the block from the synthesized netlist: writes the die and core boxes as Tcl."""
-
 import argparse
 import json
 import re
