@@ -13,6 +13,7 @@ CHANNEL = (70.0, 80.0)
 CORNER_PINS = 100.0
 CHAINS = 8
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+FILLER = re.compile(r"sg13g2_(fill|decap)_\d+")
 SCAN_FLOPS = re.compile(r"sg13g2_sdfrbpq?_\d")
 PLAIN_FLOPS = re.compile(r"sg13g2_dfrbpq?_\d")
 COVARIANCE = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -136,7 +137,7 @@ def buffer_sources(block):
     source = {}
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        for prefix, output, flip in (("sg13g2_buf_", "X", False), ("sg13g2_inv_", "Y", True)):
+        for prefix, output, flip in (("sg13g2_buf_", "X", False), ("sg13g2_dlygate", "X", False), ("sg13g2_inv_", "Y", True)):
             if master.startswith(prefix):
                 driven, given = inst.findITerm(output).getNet(), inst.findITerm("A").getNet()
                 if driven is not None and given is not None:
@@ -181,6 +182,7 @@ def check_scan(block):
             length += 1
             net = following.pop(net).findITerm("Q").getNet().getName()
         lengths.append(length)
+    print(f"scan: {flops} scan flops on {CHAINS} chains of {min(lengths)} to {max(lengths)}")
     if following:
         fault(f"{len(following)} stitched flops are on no chain from scan_in")
     if sum(lengths) != flops or max(lengths) - min(lengths) > 1:
@@ -235,7 +237,7 @@ def main():
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)
-    cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in cells)
+    cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in cells if not FILLER.fullmatch(c["master"]))
     utilization = cell_area / (core_area - macro_area)
     print(f"utilization: {utilization:.3f} of the core less the macros ({cell_area:.0f} um2 in {core_area - macro_area:.0f} um2)")
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
