@@ -36,7 +36,7 @@ export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan macros pins pdn place equiv early check-floorplan ci FORCE
+.PHONY: all synth floorplan macros pins pdn place equiv early check-floorplan picture ci FORCE
 all: place
 
 # a stage reruns when the hash of its inputs changes, not their dates
@@ -104,12 +104,20 @@ check-floorplan: $(BUILD)/5_place.odb
 	grep -v INFO $(BUILD)/logs/check_floorplan.log | tail -4
 
 # CI: sources against the specification's limits, unit tests, then the flow to a placed and checked layout
+# layout picture of the placed design for the README
+picture: $(BUILD)/5_place.odb
+	PICTURE_DEF=$(BUILD)/5_place.def PICTURE_PNG=doc/figures/msel_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
+
+# unit tests of the RTL; each must exist and pass
+UNIT_TESTS := cov lane smoke
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(PYTHON) tests/model_selftest.py
 	tools/fourstate.sh $(RTL_FILES)
-	for test in tests/*/run tests/*/run.sh; do \
-		if [ -x $$test ]; then echo "== $$test"; BUILD=$(CURDIR)/$(BUILD)/tests/$$(basename $$(dirname $$test)) $$test || exit 1; fi; \
+	for unit in $(UNIT_TESTS); do \
+		echo "== tests/$$unit"; BUILD=$(CURDIR)/$(BUILD)/tests/$$unit bash tests/$$unit/run.sh || exit 1; \
 	done
 	$(MAKE) place
 	$(MAKE) equiv
