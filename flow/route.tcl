@@ -66,16 +66,25 @@ set_case_analysis 0 [get_ports scan_en]
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas
 
-# Fill goes in before detailed routing, and none of it is decap, whose Metal1 breaks spacing rules beside wires.
+detailed_route -output_drc $results/5_3_route_drc.rpt -verbose 1
+
+# repair on extracted wires, with the routes mended after each round; shift paths and the macros' hold margin as before
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+unset_case_analysis [get_ports scan_en]
+set_clock_uncertainty -hold 0.15 [get_pins $macro_clocks]
+repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 0.03
+unset_clock_uncertainty -hold [get_pins $macro_clocks]
+set_case_analysis 0 [get_ports scan_en]
+
+# Fill goes in last, and none of it is decap, whose Metal1 breaks spacing rules beside wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 check_supplies
+save_stage 5_3_route
 
-detailed_route -output_drc $results/5_3_route_drc.rpt -verbose 1
-
-# timing on the global routes of the routed design
-estimate_parasitics -global_routing
+# timing on extracted wires, after the database is written since extraction drops the router's patches
+extract_parasitics -ext_model_file $rules -for_timing
 set timing [open $results/5_3_route_timing.rpt w]
 foreach {label command} {
     setup_slow {report_checks -path_delay max -scenes slow -format slack_only}
@@ -89,5 +98,3 @@ foreach {label command} {
     puts $timing "== $label\n$text"
 }
 close $timing
-
-save_stage 5_3_route
