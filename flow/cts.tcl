@@ -192,30 +192,22 @@ proc registers_behind {net} {
     return $found
 }
 
-# Each macro clock pin joins the tap's own tree one level above the register leaves, on the nearest net that has
-# room. It is then clocked about one buffer early, which the read path (5.5 ns of the period in the macro) and the
-# hold into the macro inputs (up to 1.4 ns) both gain. Nets behind the AXI gate are left out, as they pass every
-# other pulse only.
+# Each macro clock pin joins the nearest leaf net of the tap's own tree that has room, so that it is clocked with
+# the registers. Leaves behind the AXI gate are left out, as they pass every other pulse only.
 set leaves {}
-set parents {}
 foreach iterm [registers_behind $tap_net] {
     set net [$iterm getNet]
     dict set leaves [$net getName] [llength [$net getITerms]]
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal] && [regexp {^sg13g2_buf_} [[[$pin getInst] getMaster] getName]]} {
-            set parent [[[$pin getInst] findITerm A] getNet]
-            dict set parents [$parent getName] [llength [$parent getITerms]]
-        }
-    }
 }
-proc nearest_with_room {candidates x y} {
+foreach iterm $macro_pins {
+    lassign [$iterm getAvgXY] found x y
     set best ""
     set nearest inf
-    dict for {name size} $candidates {
+    dict for {name size} $leaves {
         if {$size > 8} {
             continue
         }
-        set net [[ord::get_db_block] findNet $name]
+        set net [$block findNet $name]
         foreach pin [$net getITerms] {
             if {[$pin isOutputSignal]} {
                 lassign [$pin getAvgXY] ok driver_x driver_y
@@ -227,21 +219,11 @@ proc nearest_with_room {candidates x y} {
             }
         }
     }
-    list $best $nearest
-}
-foreach iterm $macro_pins {
-    lassign [$iterm getAvgXY] found x y
-    lassign [nearest_with_room $parents $x $y] best nearest
-    if {$best eq "" || [microns $nearest] > 300} {
-        lassign [nearest_with_room $leaves $x $y] best nearest
-        if {$best eq ""} {
-            error "clock: no net of the tree has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        dict incr leaves [$best getName]
-    } else {
-        dict incr parents [$best getName]
+    if {$best eq ""} {
+        error "clock: no leaf net has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     $iterm connect $best
+    dict incr leaves [$best getName]
     puts [format "clock: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] [microns $nearest]]
 }
