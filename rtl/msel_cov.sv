@@ -352,37 +352,37 @@ module msel_cov (
   assign m1_complex = emit_window == 3'd4;
   assign m1_entry = m1_complex ? 4'd12 : {1'b0, emit_window};
 
-  logic        lane_a_valid;
-  logic [4:0]  lane_a_tag;
-  logic [23:0] lane_a_value;
   logic        lane_early_valid;
   logic [4:0]  lane_early_tag;
   logic [23:0] lane_early_value;
-  logic        lane_b_valid;
-  logic [4:0]  lane_b_tag;
+  logic [23:0] lane_a_value;
   logic [23:0] lane_b_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_a_valid <= 1'b0;
       lane_early_valid <= 1'b0;
-      lane_b_valid <= 1'b0;
     end else begin
-      lane_a_valid <= emit && !mtest;
       lane_early_valid <= emit && !mtest && (!emit_slot[0] || m1_complex);
-      lane_b_valid <= lane_early_valid && !mtest;
     end
   end
 
   // lane B runs one cycle behind lane A so that no bank takes two values at once
   always_ff @(posedge clk) begin
-    lane_a_tag <= {emit_slot[1], m0_entry | {3'd0, emit_slot[0]}};
     lane_a_value <= m0_value;
     lane_early_tag <= {emit_slot[1], m1_entry | {3'd0, emit_slot[0]}};
     lane_early_value <= m1_value;
-    lane_b_tag <= lane_early_tag;
     lane_b_value <= lane_early_value;
   end
+
+  // The tags go out a cycle ahead of their values, so that every bank can select its stored
+  // average in the cycle before the fold.
+  logic       next_a_valid;
+  logic [4:0] next_a_tag;
+  logic       next_b_valid;
+
+  assign next_a_valid = emit && !mtest;
+  assign next_a_tag = {emit_slot[1], m0_entry | {3'd0, emit_slot[0]}};
+  assign next_b_valid = lane_early_valid && !mtest;
 
   // load requests from the eigen engine
   logic       ld_pending;
@@ -507,11 +507,11 @@ module msel_cov (
       .col_k          (RES ? set_k_res : set_k_gram),
       .col_beat_valid (RES ? res_beat_valid : gram_beat_valid),
       .col_beat       (RES ? res_beat : gram_beat),
-      .lane_a_valid   (lane_a_valid),
-      .lane_a_tag     (lane_a_tag),
+      .next_a_valid   (next_a_valid),
+      .next_a_tag     (next_a_tag),
       .lane_a_value   (lane_a_value),
-      .lane_b_valid   (lane_b_valid),
-      .lane_b_tag     (lane_b_tag),
+      .next_b_valid   (next_b_valid),
+      .next_b_tag     (lane_early_tag),
       .lane_b_value   (lane_b_value),
       .spare_avg      (bank_spare[b]),
       .spare_load     (spare_load[b / 3]),
@@ -533,11 +533,11 @@ module msel_cov (
       .col_rd       (c == 1 ? res_rd : gram_rd),
       .col_fresh    (set_fresh),
       .col_k        (c == 1 ? set_k_res : set_k_gram),
-      .lane_a_valid (lane_a_valid),
-      .lane_a_tag   (lane_a_tag),
+      .next_a_valid (next_a_valid),
+      .next_a_tag   (next_a_tag),
       .lane_a_value (lane_a_value),
-      .lane_b_valid (lane_b_valid),
-      .lane_b_tag   (lane_b_tag),
+      .next_b_valid (next_b_valid),
+      .next_b_tag   (lane_early_tag),
       .lane_b_value (lane_b_value),
       .spare_avg    ({bank_spare[3 * c + 2], bank_spare[3 * c + 1], bank_spare[3 * c]}),
       .spare_load   (spare_load[c]),

@@ -16,11 +16,11 @@ module msel_cov_bank #(
   input  logic        col_beat_valid,
   input  logic [3:0]  col_beat,
 
-  input  logic        lane_a_valid,
-  input  logic [4:0]  lane_a_tag,
+  input  logic        next_a_valid,
+  input  logic [4:0]  next_a_tag,
   input  logic [23:0] lane_a_value,
-  input  logic        lane_b_valid,
-  input  logic [4:0]  lane_b_tag,
+  input  logic        next_b_valid,
+  input  logic [4:0]  next_b_tag,
   input  logic [23:0] lane_b_value,
 
   output logic [7:0]  spare_avg,
@@ -37,6 +37,7 @@ module msel_cov_bank #(
   localparam int POSITION = INDEX % 3;
   localparam int FIRST = 5 * POSITION;
   localparam bit LOAD = INDEX < 4;
+  localparam bit BYPASS = POSITION == 0;
   localparam logic [31:0] SEED = 32'h5EED0000 | 32'(INDEX + 1);
 
   // macro pin registers
@@ -94,21 +95,28 @@ module msel_cov_bank #(
     .bist_fail (bist_fail[1])
   );
 
-  // fold read returns three cycles after the strobe
+  // Fold read returns three cycles after the strobe. The keep flag holds for the whole set, so
+  // the word copy is decided a cycle early and the far flag stays off the 128-bit select.
   logic [2:0] fold_read;
   logic       copy;
+  logic       take_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fold_read <= 3'd0;
+      take_read <= 1'b0;
     end else if (mtest) begin
       fold_read <= 3'd0;
+      take_read <= 1'b0;
     end else begin
       fold_read <= {fold_read[1:0], col_rd};
+      take_read <= fold_read[1] && !col_keep;
     end
   end
 
   assign copy = fold_read[2];
+
+  keep_steady : assert property (@(posedge clk) disable iff (!rst_n) take_read == (copy && !col_keep));
 
   // per set controls
   logic       fresh;
@@ -136,16 +144,33 @@ module msel_cov_bank #(
     .dither  (dither_state)
   );
 
-  // values of this bank from the lanes
+  // values of this bank on the lanes in the next cycle
   logic       a_hit;
   logic       b_hit;
   logic [4:0] a_field;
   logic [4:0] b_field;
 
-  assign a_field = {1'b0, lane_a_tag[3:0]} - 5'(FIRST);
-  assign b_field = {1'b0, lane_b_tag[3:0]} - 5'(FIRST);
-  assign a_hit = lane_a_valid && lane_a_tag[4] == 1'(COLUMN) && a_field < 5'd5;
-  assign b_hit = lane_b_valid && lane_b_tag[4] == 1'(COLUMN) && b_field < 5'd5;
+  assign a_field = {1'b0, next_a_tag[3:0]} - 5'(FIRST);
+  assign b_field = {1'b0, next_b_tag[3:0]} - 5'(FIRST);
+  assign a_hit = next_a_valid && next_a_tag[4] == 1'(COLUMN) && a_field < 5'd5;
+  assign b_hit = next_b_valid && next_b_tag[4] == 1'(COLUMN) && b_field < 5'd5;
+
+  logic       lane_hit;
+  logic       lane_b_hit;
+  logic [2:0] lane_field;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_hit <= 1'b0;
+    end else begin
+      lane_hit <= a_hit || b_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_b_hit <= b_hit;
+    lane_field <= b_hit ? b_field[2:0] : a_field[2:0];
+  end
 
   logic        x_valid;
   logic [2:0]  x_field;
@@ -156,30 +181,39 @@ module msel_cov_bank #(
     if (!rst_n) begin
       x_valid <= 1'b0;
     end else begin
-      x_valid <= (a_hit || b_hit) && !mtest;
+      x_valid <= lane_hit && !mtest;
     end
   end
 
   always_ff @(posedge clk) begin
-    x_field <= b_hit ? b_field[2:0] : a_field[2:0];
-    x_value <= b_hit ? lane_b_value : lane_a_value;
+    x_field <= lane_field;
+    x_value <= lane_b_hit ? lane_b_value : lane_a_value;
     fold_field <= x_field;
   end
 
-  // time-shared fold
-  logic [23:0] avg;
+  // average of the value on the lanes, taken a cycle ahead of the fold
+  logic [23:0] next_avg;
   logic        fold_valid;
   logic [23:0] fold_result;
 
   always_comb begin
-    case (x_field)
-      3'd1: avg = word[47:24];
-      3'd2: avg = word[71:48];
-      3'd3: avg = word[95:72];
-      3'd4: avg = word[119:96];
-      default: avg = word[23:0];
+    case (lane_field)
+      3'd1: next_avg = word[47:24];
+      3'd2: next_avg = word[71:48];
+      3'd3: next_avg = word[95:72];
+      3'd4: next_avg = word[119:96];
+      default: next_avg = word[23:0];
     endcase
+    if (BYPASS && take_read) begin
+      next_avg = dout[119:96];
+    end
   end
+
+  // The first value of a set (entry 4 of the first window) is on the lanes in the cycle that
+  // copies the read word, so the first bank of a column takes that average from the read data.
+  // No other value of a bank can meet the copy, and no fold writes the field read next.
+  read_bypass : assert property (@(posedge clk) disable iff (!rst_n) !(take_read && lane_hit && !(BYPASS && lane_field == 3'd4)));
+  write_clear : assert property (@(posedge clk) disable iff (!rst_n) !(fold_valid && lane_hit && fold_field == lane_field));
 
   msel_cov_fold fold (
     .clk           (clk),
@@ -188,7 +222,7 @@ module msel_cov_bank #(
     .in_valid      (x_valid),
     .in_field      (x_field),
     .x             (x_value),
-    .avg           (avg),
+    .next_avg      (next_avg),
     .dither_source (dither_state),
     .fresh         (fresh),
     .k             (k),
@@ -198,7 +232,7 @@ module msel_cov_bank #(
 
   // write register: read word unless the pair still holds this subband
   always_ff @(posedge clk) begin
-    if (copy && !col_keep) begin
+    if (take_read) begin
       word <= dout;
     end else begin
       for (int m = 0; m < 5; m++) begin

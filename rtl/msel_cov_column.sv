@@ -10,11 +10,11 @@ module msel_cov_column #(
   input  logic        col_fresh,
   input  logic [3:0]  col_k,
 
-  input  logic        lane_a_valid,
-  input  logic [4:0]  lane_a_tag,
+  input  logic        next_a_valid,
+  input  logic [4:0]  next_a_tag,
   input  logic [23:0] lane_a_value,
-  input  logic        lane_b_valid,
-  input  logic [4:0]  lane_b_tag,
+  input  logic        next_b_valid,
+  input  logic [4:0]  next_b_tag,
   input  logic [23:0] lane_b_value,
 
   input  logic [23:0] spare_avg,
@@ -67,27 +67,44 @@ module msel_cov_column #(
     .dither  (dither_state)
   );
 
-  // sixteenth value from the lanes
+  // sixteenth value on the lanes in the next cycle
   logic        a_hit;
   logic        b_hit;
+  logic        lane_hit;
+  logic        lane_b_hit;
+
+  assign a_hit = next_a_valid && next_a_tag == TAG;
+  assign b_hit = next_b_valid && next_b_tag == TAG;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_hit <= 1'b0;
+    end else begin
+      lane_hit <= a_hit || b_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_b_hit <= b_hit;
+  end
+
   logic        x_valid;
   logic [23:0] x_value;
-
-  assign a_hit = lane_a_valid && lane_a_tag == TAG;
-  assign b_hit = lane_b_valid && lane_b_tag == TAG;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
     end else begin
-      x_valid <= (a_hit || b_hit) && !mtest;
+      x_valid <= lane_hit && !mtest;
     end
   end
 
   always_ff @(posedge clk) begin
-    x_value <= b_hit ? lane_b_value : lane_a_value;
+    x_value <= lane_b_hit ? lane_b_value : lane_a_value;
   end
 
+  // The spare bytes hold still from the read copy to the last fold of a set, so the average
+  // register of the fold takes them a cycle early and ends the path from the banks.
   logic        fold_valid;
   logic [23:0] fold_result;
 
@@ -98,7 +115,7 @@ module msel_cov_column #(
     .in_valid      (x_valid),
     .in_field      (3'd0),
     .x             (x_value),
-    .avg           (spare_avg),
+    .next_avg      (spare_avg),
     .dither_source (dither_state),
     .fresh         (fresh),
     .k             (k),

@@ -5,13 +5,21 @@ module msel_cov_fold (
   input  logic        in_valid,
   input  logic [2:0]  in_field,
   input  logic [23:0] x,
-  input  logic [23:0] avg,
+  input  logic [23:0] next_avg,
   input  logic [29:0] dither_source,
   input  logic        fresh,
   input  logic [3:0]  k,
   output logic        out_valid,
   output logic [23:0] result
 );
+
+  // The average of the next input is registered here, because its select runs across the
+  // macro pair and leaves no time for the difference in the same cycle.
+  logic [23:0] avg;
+
+  always_ff @(posedge clk) begin
+    avg <= next_avg;
+  end
 
   // dither bits of the field
   logic [9:0] dither_raw;
