@@ -75,8 +75,8 @@ scan-sim: $(BUILD)/6_final.gds
 # The full sign-off takes tens of minutes. Its verdict is kept until the own checks have run, and make -k runs them all.
 .PHONY: signoff-command
 signoff-command: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF) --out build/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -20 $(BUILD)/logs/signoff.log
 
 signoff: signoff-command check-clock check-tm2 check-util scan-sim
-	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed, see build/signoff-full"; exit 1; }
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed, see $(BUILD)/signoff-full"; exit 1; }

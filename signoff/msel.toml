@@ -1,10 +1,14 @@
 include = "signoff/msel.limits.toml"
 design = "design.json"
 
+# layout folder of the flow; another build is judged with -D build=FOLDER
+[vars]
+build = "build/msel"
+
 [files]
-synth = "build/msel/synth/synth.v"
-def = "build/msel/6_final.def"
-gds = "build/msel/6_final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
