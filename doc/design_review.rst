@@ -51,8 +51,9 @@ normal case, and "not changed" where the finding was kept as written.
      - medium
      - Five whole values per pair. The sixteenth is spread over the three
        spare bytes and folded by a column-end unit over registered 8-bit paths.
-     - ``tests/cov``, bench ``test=workload`` compares all 32 stored averages
-       with the model
+     - ``tests/cov`` reads all 32 stored averages of every subband from the
+       macros and compares them with the model. The top-level bench sees the
+       averages only through SINRs and modes, since no port shows them.
    * - R4
      - After power-up or a core reset the stored mode is arbitrary. A SINR
        inside the hysteresis band keeps it, the vote counts it, and a gate
@@ -170,8 +171,9 @@ normal case, and "not changed" where the finding was kept as written.
        flops clear asynchronously.
      - bench ``test=reset_core``, ``test=reset_axi`` and ``test=reset_min``
        (each reset alone and together, at minimum length, from a random
-       start, in each cycle of a transfer between the clocks), and the
-       sign-off clock-domain check
+       start, in each cycle of a transfer between the clocks). Simulation
+       cannot show the metastable case itself; the fix makes those paths
+       ordinary timed paths, which the sign-off timing run checks.
    * - S3
      - No rule covers a subband set cut in half by a core reset or by memory
        test. When the estimator resumes with rows 2, 3 and the residual of the
