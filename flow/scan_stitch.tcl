@@ -36,6 +36,63 @@ proc clock_source {inst} {
     return unknown
 }
 
+# Read registers go next to their macro pins. Read data leaves a macro 5.5 ns into the period, yet the placer
+# puts some of these registers on the far side of the macro, and their wires then go round it.
+set pulled 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        # just outside the pin edge, on the side that faces the pin
+        if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+            set below 1
+        } else {
+            set below 0
+        }
+        # the register and the buffers that repairs put between it and the pin
+        set level [list $net]
+        set cells {}
+        for {set depth 0} {$depth < 4 && [llength $level]} {incr depth} {
+            set next {}
+            foreach net $level {
+                foreach load [$net getITerms] {
+                    set inst [$load getInst]
+                    set master [[$inst getMaster] getName]
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    if {[string match sg13g2_*df* $master]} {
+                        lappend cells $inst
+                        incr pulled
+                    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                        lappend cells $inst
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set level $next
+        }
+        foreach inst $cells {
+            set height [[$inst getMaster] getHeight]
+            set y [expr {$below ? [$box yMin] - round(5 * $dbu) - $height : [$box yMax] + round(5 * $dbu)}]
+            $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+        }
+    }
+}
+detailed_placement
+puts "scan: $pulled read registers moved next to their macro pins"
+
 # scan flops and their places
 set flops {}
 foreach inst [$block getInsts] {
