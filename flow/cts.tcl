@@ -339,22 +339,51 @@ puts "clock: $split nets into several macros also feed logic, and their macro pi
 # Scan enable is left free here, so that the shift paths between neighbours in a chain get their hold repair too.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.05
-# Hold into the macros keeps 0.1 ns more in hand than the 0.03 ns elsewhere, since their inputs need up to 1.4 ns of hold.
-set macro_clocks {}
+# Hold into the macros keeps 0.1 ns more in hand than the 0.03 ns elsewhere, since their inputs need up to 1.4 ns
+# of hold. So does the first flop of each chain, whose scan input counts from the shift clock's own mean arrival.
+set guarded_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         foreach iterm [$inst getITerms] {
             if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                lappend macro_clocks "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend guarded_clocks "[$inst getName]/[[$iterm getMTerm] getName]"
             }
         }
     }
 }
-set_clock_uncertainty -hold 0.15 [get_pins $macro_clocks]
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set level [list [$bterm getNet]]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[string match sg13g2_sdf* $master]} {
+                    lappend guarded_clocks "[$inst getName]/CLK"
+                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+}
+set_clock_uncertainty -hold 0.15 [get_pins $guarded_clocks]
 repair_timing -hold -hold_margin 0.03
-unset_clock_uncertainty -hold [get_pins $macro_clocks]
+unset_clock_uncertainty -hold [get_pins $guarded_clocks]
 detailed_placement
 check_placement
 check_supplies

@@ -423,7 +423,7 @@ global_connect
 
 # buffers on the new long nets, and legal places
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 15 -slew_margin 10
 detailed_placement
 check_placement
 check_supplies
