@@ -106,6 +106,9 @@ repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 0.
 unset_clock_uncertainty -hold [get_pins $guarded_clocks]
 set_case_analysis 0 [get_ports scan_en]
 
+# Clock wires that detour round the crowded channel mouths skew the tree; it is evened out on its routes.
+repair_clock_tree -max_skew 0.3 -extract_args [list -ext_model_file $rules]
+
 # Fill goes in last, and none of it is decap, whose Metal1 breaks spacing rules beside wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
