@@ -48,6 +48,24 @@ it:
 
 Leaves are now taken from the registers of the tap's own tree only.
 
+Macro clock one level up
+------------------------
+
+A trial hung the macro clock pins one level above the register leaves, so that
+the read path, which spends 5.5 ns of the period in the macro, and the hold into
+the macro inputs would both gain a buffer delay. Hold cells after the tree fell
+from 1,841 to 1,589, but the macros became the earliest sinks and the worst
+slack did not improve, so the pins went back onto the leaves:
+
+==============================  ============  ===============
+Routed one-lane layout          on leaves     one level up
+==============================  ============  ===============
+worst setup, slow (ns)          -0.20         -0.55
+total negative slack (ns)       -1.87         -1.45
+skew, slow (ns)                 0.50          0.56
+hold, fast (ns)                 0.09          0.08
+==============================  ============  ===============
+
 Results
 -------
 

@@ -6,3 +6,7 @@ trial_lanes3,3,placement,94618,0.08,0.00,-0.71,,,4209361
 density050_lanes1,1,placement,56179,0.26,0.00,-0.70,,,3045681
 density050_lanes2,2,placement,75315,0.22,0.00,-0.70,,,3620338
 density050_lanes3,3,placement,94618,0.23,0.00,-0.72,,,4209361
+cts_lanes1,1,clock tree,56594,0.05,0.00,0.04,,,3095963
+route_lanes1,1,route,56594,-0.73,-3.87,0.04,16309,0,3095963
+route_read_registers_lanes1,1,route,56594,-0.13,-0.49,0.06,16336,0,3095963
+route_margins_lanes1,1,route,56594,0.14,0.00,0.05,16791,0,3095963
