@@ -127,4 +127,11 @@ ci:
 # stages after placement
 -include flow/backend.mk
 
+# IR feed points at the modem's TopMetal2 crossings; the committed list must match the layout
+.PHONY: feeds
+feeds: $(BUILD)/6_final.gds
+	$(PYTHON) flow/feed_points.py --def $(BUILD)/6_final.def --out $(BUILD)/feeds.toml
+	@cmp -s $(BUILD)/feeds.toml signoff/msel.feeds.toml || { echo "feed points differ from signoff/msel.feeds.toml: commit $(BUILD)/feeds.toml there"; exit 1; }
+signoff-command: feeds
+
 FORCE:

@@ -103,8 +103,11 @@ The modem supplies the block through its own TopMetal2 grid. The block's
 static IR analysis assumes horizontal TopMetal2 straps of each net every
 100 um across the block, with a via at every crossing of a TopMetal2 strap and
 a TopMetal1 strap of the same net, and takes those crossings as its feed
-points. A coarser grid or missing vias move the feed points apart and raise
-the drop inside the block above its analysed figure.
+points. The analysis places the VDD straps 50 um above the die's south edge
+and every 100 um from there, and the VSS straps midway between them. The list
+of feed points is generated from the routed layout by ``flow/feed_points.py``
+into ``signoff/msel.feeds.toml``. A coarser grid or missing vias move the feed
+points apart and raise the drop inside the block above its analysed figure.
 
 The block keeps its static drop within 3% of the supply per rail (36 mV at
 1.2 V) from those feed points, at the typical corner with the workload's

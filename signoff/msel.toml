@@ -1,4 +1,4 @@
-include = "signoff/msel.limits.toml"
+include = ["signoff/msel.limits.toml", "signoff/msel.feeds.toml"]
 design = "design.json"
 
 # layout folder of the flow; another build is judged with -D build=FOLDER
