@@ -19,6 +19,10 @@ LEAST_STRIP = 100.0
 CORE_WIDTH = 1900.0
 MAX_ASPECT = 1.5
 
+# Outline fixed at RTL freeze from the base netlist (1,900.32 x 1,617.84 um core). Both revisions
+# use it, so the derivation below only reports what the netlist alone would ask for.
+FROZEN_CORE = (1900.32, 1617.84)
+
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 21 * SITE_WIDTH
@@ -70,8 +74,9 @@ def main():
     core_area = placed_area / UTILIZATION + macro_area
 
     least_width = 2 * COVARIANCE_MACRO_WIDTH + COLUMN_GAP + 2 * LEAST_STRIP
-    width = snap(max(CORE_WIDTH, least_width), SITE_WIDTH)
-    height = snap(max(core_area / width, width / MAX_ASPECT), ROW_HEIGHT)
+    derived_width = snap(max(CORE_WIDTH, least_width), SITE_WIDTH)
+    derived_height = snap(max(core_area / derived_width, derived_width / MAX_ASPECT), ROW_HEIGHT)
+    width, height = FROZEN_CORE
 
     die = (0.0, 0.0, round(width + 2 * MARGIN_X, 3), round(height + 2 * MARGIN_Y, 3))
     core = (MARGIN_X, MARGIN_Y, round(MARGIN_X + width, 3), round(MARGIN_Y + height, 3))
@@ -87,6 +92,7 @@ def main():
         "macro_area_um2": round(macro_area), "core_area_um2": round(width * height),
         "core_width_um": width, "core_height_um": height, "aspect": round(width / height, 3),
         "planned_utilization": round(placed_area / (width * height - macro_area), 3),
+        "derived_core_um": [derived_width, derived_height],
     }
     Path(args.json).write_text(json.dumps(figures, indent=1) + "\n")
     print(json.dumps(figures))
