@@ -602,18 +602,19 @@ inputs are allowed 15%, so S is 1.10 mm2 and the core needs
 1.10 / 0.5 + 0.85 = 3.05 mm2. The width is set by the two columns of
 covariance macros with their gap and strips, at least 2 x 784.48 + 80 +
 2 x 100 = 1,849 um, and is taken as 1,900 um (1,900.3 um on the site grid).
-The height follows from the area, which gives a core of 1,900.3 x 1,602.7 um
-(3.05 mm2, aspect 1.19, within the limit of 1.5)::
+The height follows from the area. With the RTL as frozen, the floorplan script
+derives a core of 1,900.32 x 1,617.84 um (3.07 mm2, aspect 1.17, within the
+limit of 1.5), and that outline is now fixed for both revisions::
 
-    (1,900.3 x 1,602.7 - 848,892) x 0.50 = 1,098,400 um2 of standard cells
-    (1,900.3 x 1,602.7 - 848,892) x 0.54 = 1,186,200 um2 for the rate revision
+    (1,900.32 x 1,617.84 - 848,892) x 0.50 = 1,112,800 um2 of standard cells
+    (1,900.32 x 1,617.84 - 848,892) x 0.54 = 1,201,800 um2 for the rate revision
 
 The plan's estimate of 31,000 cells would have given a core of about
 1,900 x 1,275 um. The die adds a margin of 21 sites (10.08 um) at the west and
 east edges and of 3 rows (11.34 um) at the south and north edges for the pins,
-so the outline is about 1,920 x 1,625 um. The floorplan script computes both
-boxes from the synthesized netlist. The outline is fixed at RTL freeze from
-the first routed layout and is the same for both revisions.
+so the die is 1,920.48 x 1,640.52 um. The floorplan script still derives the
+core from the synthesized netlist and reports it beside the fixed outline, so
+a later netlist shows how far it moved from the frozen area.
 
 Macro placement
 ---------------
@@ -621,9 +622,9 @@ Macro placement
 .. code-block:: text
 
     north  +-----------------------------------------------------------+
-           | WS lane 0 (R0, pins down)   AXI   WS lane 1 (R0, pins down) |
-           |  lane 0 logic          msel_regs        lane 1 logic        |
-           | ingest, cov, CMACs        lanes          SINR, decision     |
+           | WS store 0 (R0, pins down)  AXI  WS store 1 (R0, pins down) |
+           |  eigen engine          msel_regs        eigen engine        |
+           | ingest, cov, CMACs        lane           SINR, decision     |
     west   |                                       SINR store (MX)      |  east
            | Gram bank 0 pair                      residual bank 3 pair |
            | Gram bank 1 pair                      residual bank 4 pair |
@@ -637,7 +638,8 @@ macro is unflipped (R0) with its pins down, and the pair's ``msel_cov_bank``
 fills the channel between them. Pairs sit back to back. The SINR store sits
 back to back on top of the east column, flipped with its pins up, facing the
 SINR and decision logic. The working-store macros stand in the north corners
-of the core, unflipped with their pins down, each above its lane's logic.
+of the core, unflipped with their pins down, above the lane logic that they serve (slots 0 and 1 in store 0, slots 2 and 3
+in store 1).
 
 Orientations are R0 and MX only, and every macro sits on the row and site
 grid. Rows keep 10 um from the pinless ends of every macro and 4 um from its
