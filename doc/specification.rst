@@ -638,8 +638,8 @@ macro is unflipped (R0) with its pins down, and the pair's ``msel_cov_bank``
 fills the channel between them. Pairs sit back to back. The SINR store sits
 back to back on top of the east column, flipped with its pins up, facing the
 SINR and decision logic. The working-store macros stand in the north corners
-of the core, unflipped with their pins down, above the lane logic that they serve (slots 0 and 1 in store 0, slots 2 and 3
-in store 1).
+of the core, unflipped with their pins down, above the lane logic that they
+serve (slots 0 and 1 in store 0, slots 2 and 3 in store 1).
 
 Orientations are R0 and MX only, and every macro sits on the row and site
 grid. Rows keep 10 um from the pinless ends of every macro and 4 um from its
