@@ -73,9 +73,10 @@ scan-sim: $(BUILD)/6_final.gds
 	BUILD=$(CURDIR)/$(BUILD) SCAN_SIM="$(SCAN_SIM)" tests/scan/flush $(BUILD)/6_final.v $(BUILD)/scan_chains.json
 
 # The full sign-off takes tens of minutes. Its verdict is kept until the own checks have run, and make -k runs them all.
+# RECORD=1 writes its figures to runs/signoff.csv for the check record.
 .PHONY: signoff-command
 signoff-command: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	signoff run $(SIGNOFF) -D build=$(BUILD) $(if $(RECORD),--record) --out $(BUILD)/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -20 $(BUILD)/logs/signoff.log
 
 signoff: signoff-command check-clock check-tm2 check-util scan-sim
