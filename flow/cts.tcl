@@ -159,11 +159,12 @@ foreach iterm [concat $flop_pins $other_pins] {
 }
 detailed_placement
 
-# tree below the tap and behind the gate; IHP's fanout limit of 8 binds the leaves too
+# Tree below the tap and behind the gate. IHP's fanout limit of 8 binds the leaves too, and a leaf spans at most
+# 50 um, less than a macro's height, so that no leaf net has to go round a macro.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $gated_nets [list [$tap_net getName]]] \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 6 -max_skew 0.25 -max_slew 0.2 -apply_ndr none
+    -sink_clustering_size 6 -sink_clustering_max_diameter 50 -max_skew 0.25 -max_slew 0.2 -apply_ndr none
 
 proc registers_behind {net} {
     set found {}
@@ -336,13 +337,14 @@ dict for {name pins} $shared {
 }
 puts "clock: $split nets into several macros also feed logic, and their macro pins got a buffer of their own"
 
-# Scan enable is left free here, so that the shift paths between neighbours in a chain get their hold repair too.
-unset_case_analysis [get_ports scan_en]
+# Scan enable and test mode are left free here, so that the shift paths (neighbours in a chain, the reset bypass)
+# get their repair too.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.05
 # Hold into the macros keeps 0.1 ns more in hand than the 0.03 ns elsewhere, since their inputs need up to 1.4 ns
-# of hold. So does the first flop of each chain, whose scan input counts from the shift clock's own mean arrival.
+# of hold. So do the registers at the input ports, whose budgets count from each mode's own mean arrival.
 set guarded_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -354,7 +356,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk rst_n s_axi_aresetn scan_en test_mode}} {
         continue
     }
     set level [list [$bterm getNet]]
@@ -389,7 +391,7 @@ check_placement
 check_supplies
 
 # timing after the tree, each corner
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set timing [open $results/5_2_cts_timing.rpt w]
 foreach {label command} {

@@ -40,13 +40,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $results/5_3_congestion.rpt -verbose -allow_congestion
 
 # repair on global routes, shift paths included
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.03
 # Hold into the macros keeps 0.1 ns more in hand than the 0.03 ns elsewhere, since their inputs need up to 1.4 ns
-# of hold. So does the first flop of each chain, whose scan input counts from the shift clock's own mean arrival.
+# of hold. So do the registers at the input ports, whose budgets count from each mode's own mean arrival.
 set guarded_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk rst_n s_axi_aresetn scan_en test_mode}} {
         continue
     }
     set level [list [$bterm getNet]]
@@ -90,7 +90,7 @@ repair_timing -hold -hold_margin 0.03
 unset_clock_uncertainty -hold [get_pins $guarded_clocks]
 detailed_placement
 global_route -end_incremental
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas
@@ -99,12 +99,14 @@ detailed_route -output_drc $results/5_3_route_drc.rpt -verbose 1
 
 # repair on extracted wires, with the routes mended after each round; shift paths and the macros' hold margin as before
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_clock_uncertainty -hold 0.15 [get_pins $guarded_clocks]
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 0.03 \
+# Sign-off reads these rules with 12% more capacitance at the slow corner and 12% less at the fast one, which the
+# margins stand in for: long nets lost up to 0.35 ns of setup there.
+repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin 0.25 -hold_margin 0.05 \
     -design_args {-cap_margin 15 -slew_margin 10}
 unset_clock_uncertainty -hold [get_pins $guarded_clocks]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Clock wires that detour round the crowded channel mouths skew the tree; it is evened out on its routes.
 repair_clock_tree -max_skew 0.3 -extract_args [list -ext_model_file $rules]
