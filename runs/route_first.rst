@@ -125,3 +125,46 @@ flop of each chain answer the first three. The slow clock edge is a leaf in the
 channel of bank 0, whose wires detour round the crowded channel mouths. The
 overflow there and the placement of the bank logic around its channel stay open
 for the placement.
+
+Whole flow from the current RTL
+-------------------------------
+
+The flow was then run from synthesis to GDS in one make call on the committed
+RTL, with the stages as committed, and judged by the sign-off command in full
+(``-D build=`` a build folder of its own). It passed 26 checks, DRC and LVS
+among them, and failed three:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.2973 ns, bist.bist_sp[10]$_DFF_PP0_/Q
+        to cov.banks[1].bank.upper.fail_flag$_DFFE_PP_/D; 2 of 17678 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.011982 ns, est_data[66] to ingest.beat_data[66]$_DFF_P_/D
+   fail recovery/shift/slow_1p08V_125C: -0.00319 ns, rst_n to cov.banks[1].bank.pin_men$_DFF_PP0_/RESET_B
+   fail slew/func/typ_1p20V_25C: 478.17 ps (at most 150), cov.banks[0].bank.upper.fail_flag$_DFFE_PP_/CLK
+
+The record check fails for want of the run table that it reads. The repairs
+now leave test mode free as well, so that the reset bypass of shift is timed,
+keep 0.1 ns more hold at every register behind an input port, and aim 0.25 ns of
+setup and 0.05 ns of hold beyond zero on extracted wires, for sign-off's RC
+corners. Leaves span at most 50 um, less than a macro is tall, since the slow
+clock edge came from a leaf whose wire went round a macro. With these, sign-off
+of timing, clocks and electrical limits leaves one failure:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.17559 ns, cov.banks[2].bank.dither_source.state[1]$_DFFE_PP1P_/Q
+        to cov.banks[2].bank.dither_source.state[21]$_DFFE_PP1P_/D; 30 of 17678 endpoints miss
+
+That path is the 16-step advance of a dither LFSR, 16 XOR cells in a row, each
+of the only size the kit has. The repair on extracted wires ended short of its
+margin there. It needs a shallower advance in the RTL or in synthesis.
+
+=====================================  ==========  ==========  ==========  ==========
+Whole flow                             overflow    violations  setup (ns)  hold (ns)
+=====================================  ==========  ==========  ==========  ==========
+first, flow's own report               16,003      0           0.05        0.06
+first, sign-off                        16,003      0           -0.30       -0.012
+margins and leaves, flow's report      15,086      0           0.04        0.12
+margins and leaves, sign-off           15,086      0           -0.18       0.00 (met)
+=====================================  ==========  ==========  ==========  ==========
+
