@@ -147,8 +147,9 @@ now leave test mode free as well, so that the reset bypass of shift is timed,
 keep 0.1 ns more hold at every register behind an input port, and aim 0.25 ns of
 setup and 0.05 ns of hold beyond zero on extracted wires, for sign-off's RC
 corners. Leaves span at most 50 um, less than a macro is tall, since the slow
-clock edge came from a leaf whose wire went round a macro. With these, sign-off
-of timing, clocks and electrical limits leaves one failure:
+clock edge came from a leaf whose wire went round a macro. With these, the whole
+sign-off passes 27 checks, DRC, LVS, static IR drop, clocks and electrical limits
+among them, and leaves one failure besides the record:
 
 .. code-block:: text
 
@@ -165,6 +166,6 @@ Whole flow                             overflow    violations  setup (ns)  hold 
 first, flow's own report               16,003      0           0.05        0.06
 first, sign-off                        16,003      0           -0.30       -0.012
 margins and leaves, flow's report      15,086      0           0.04        0.12
-margins and leaves, sign-off           15,086      0           -0.18       0.00 (met)
+margins and leaves, sign-off           15,086      0           -0.18       0.07
 =====================================  ==========  ==========  ==========  ==========
 
