@@ -134,4 +134,24 @@ feeds: $(BUILD)/6_final.gds
 	@cmp -s $(BUILD)/feeds.toml signoff/msel.feeds.toml || { echo "feed points differ from signoff/msel.feeds.toml: commit $(BUILD)/feeds.toml there"; exit 1; }
 signoff-command: feeds
 
+# Timing ECO on the routed layout against the parasitics of its sign-off run: repairs, routes the touched nets
+# again and writes a layout of its own in $(BUILD)/eco, which make eco-signoff judges with the same checks.
+ECO := $(BUILD)/eco
+.PHONY: eco eco-signoff
+eco: $(ECO)/6_final.gds
+$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BUILD)/signoff-full/parasitics/slow_1p08V_125C.spef flow/eco.tcl
+	@mkdir -p $(ECO)/logs
+	ln -sfn ../synth $(ECO)/synth
+	cp $(BUILD)/scan_chains.json $(ECO)/scan_chains.json
+	RESULTS_DIR=$(CURDIR)/$(ECO) ECO_FROM=$(CURDIR)/$(BUILD) ECO_SPEF_DIR=$(CURDIR)/$(BUILD)/signoff-full/parasitics \
+		$(PIN) $(LAYOUT) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -20 $(ECO)/logs/eco.log; exit 1; }
+	grep "^eco:" $(ECO)/logs/eco.log
+	$(GDS_MERGE) flow/gds.py --def $(ECO)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+		--gds $(SC_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ \
+		--png $(ECO)/layout.png --layers $(PLATFORM_DIR)/sg13g2.lyp > $(ECO)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/gds.log; exit 1; }
+
+eco-signoff: $(ECO)/6_final.gds
+	$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) signoff
+
 FORCE:
