@@ -36,7 +36,7 @@ export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan macros pins pdn place equiv early check-floorplan picture ci FORCE
+.PHONY: all synth floorplan macros pins pdn place equiv early check-floorplan ci FORCE
 all: place
 
 # a stage reruns when the hash of its inputs changes, not their dates
@@ -104,11 +104,6 @@ check-floorplan: $(BUILD)/5_place.odb
 	grep -v INFO $(BUILD)/logs/check_floorplan.log | tail -4
 
 # CI: sources against the specification's limits, unit tests, then the flow to a placed and checked layout
-# layout picture of the placed design for the README
-picture: $(BUILD)/5_place.odb
-	PICTURE_DEF=$(BUILD)/5_place.def PICTURE_PNG=doc/figures/msel_place.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
-
 # unit tests of the RTL; each must exist and pass
 UNIT_TESTS := cov lane smoke
 
@@ -150,6 +145,11 @@ $(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BUILD)/signoff-full/parasitics/slow_1
 		--gds $(SC_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ \
 		--png $(ECO)/layout.png --layers $(PLATFORM_DIR)/sg13g2.lyp > $(ECO)/logs/gds.log 2>&1 \
 		|| { tail -20 $(ECO)/logs/gds.log; exit 1; }
+
+# layout picture for the README, drawn by the GDS merge of the ECO layout
+.PHONY: picture
+picture: $(ECO)/6_final.gds
+	cp $(ECO)/layout.png doc/figures/msel_layout.png
 
 eco-signoff: $(ECO)/6_final.gds
 	$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) signoff
