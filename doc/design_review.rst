@@ -198,10 +198,10 @@ normal case, and "not changed" where the finding was kept as written.
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
 tests and the eleven bench runs (on the complete RTL with one lane) exist and
-pass, and the trial synthesis record is written. The clock script waits for
-the first routed layout, and the equivalence proof between the revisions
-waits for the rate revision. Each row stays open until its test has run and
-passed.
+pass, and the trial synthesis record is written. The clock script has run on
+the routed layout after its timing ECO, with 2.30 ns of insertion and 0.25 ns
+of skew at the slow corner (``runs/signoff_first.rst``). The equivalence proof
+between the revisions waits for the rate revision, so R9 stays open.
 
 Two figures of the plan were corrected from the kit's Liberty files in the
 course of the review: read data leaves a macro up to 5.57 ns after its clock

@@ -37,7 +37,9 @@ rate      per-stream log2(1 + SINR) from a table, summed     second stepping
           loss per mode, highest rate wins
 ========  =================================================  ==================
 
-The rate revision is the final RTL drop. It adds about 8% logic and keeps pins
+The RTL of the base revision is frozen, together with the outline derived in
+section Floorplan. A later change to it needs a reason from a report, a review
+or a failing test. The rate revision is the final RTL drop. It adds about 8% logic and keeps pins
 and register space. Its RTL and testbench changes are patches in ``eco/rate/``
 that the build applies to a copy of the frozen sources. It is synthesized,
 placed and routed again in the same outline with the same pin and macro

@@ -12,3 +12,6 @@ route_read_registers_lanes1,1,route,56594,-0.13,-0.49,0.06,16336,0,3095963
 route_margins_lanes1,1,route,56594,0.14,0.00,0.05,16791,0,3095963
 whole_flow_lanes1,1,route,56197,-0.30,-0.48,-0.01,16003,0,3074414
 whole_flow_margins_lanes1,1,route,56197,-0.18,-1.21,0.07,15086,0,3074414
+signoff_run1_lanes1,1,signoff,56197,-0.18,-1.21,0.07,15086,0,3074414
+signoff_run2_lanes1,1,signoff,56155,-0.06,-0.06,0.05,13712,0,3074414
+signoff_eco_lanes1,1,signoff,56155,0.00,0.00,0.06,13712,0,3074414
