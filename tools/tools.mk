@@ -6,8 +6,9 @@ EQUIV_TOOL := eqcheck
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-# layout stages: OpenROAD scripts run by the layout tool
+# layout stages: OpenROAD scripts run by the layout tool, with the procedures that stand on its own commands
 LAYOUT = $(LAYOUT_TOOL) -exit
+export LAYOUT_PROCS := $(CURDIR)/tools/layout.tcl
 
 # equivalence of the placed netlist with the RTL; the checker refuses paths through links, so it runs in the real folder
 EQUIV_DIR = $(realpath $(BUILD))/equiv
