@@ -2,7 +2,7 @@ TOP := msel_top
 LANES ?= 1
 THREADS ?= 8
 BUILD ?= build/msel
-PLACE_DENSITY ?= 0.50
+PLACE_DENSITY ?= 0.65
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -48,14 +48,14 @@ $(BUILD)/$(1).hash: $(filter $(BUILD)/%,$(2)) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl tools/layout.tcl
 VIEWS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 $(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(SDC),LANES=$(LANES) $(SYNTH_DONT_USE) $(VIEWS)))
 $(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC),$(VIEWS)))
 $(eval $(call inputs,macros,$(BUILD)/1_floorplan.odb flow/macros.tcl flow/check_macros.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,pins,$(BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
+$(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl flow/bank_regions.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
 
 # synthesis
 synth: $(SYNTH_NETLIST)

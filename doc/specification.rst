@@ -602,8 +602,8 @@ tree and hold repair. Utilization is S over the core area less the macro area,
 add about 111,000 um2, and the clock tree and the hold repair at the macro
 inputs are allowed 15%, so S is 1.10 mm2 and the core needs
 1.10 / 0.5 + 0.85 = 3.05 mm2. The width is set by the two columns of
-covariance macros with their gap and strips, at least 2 x 784.48 + 80 +
-2 x 100 = 1,849 um, and is taken as 1,900 um (1,900.3 um on the site grid).
+covariance macros with their gap and strips, at least 2 x 784.48 + 120 +
+2 x 100 = 1,889 um, and is taken as 1,900 um (1,900.3 um on the site grid).
 The height follows from the area. With the RTL as frozen, the floorplan script
 derives a core of 1,900.32 x 1,617.84 um (3.07 mm2, aspect 1.17, within the
 limit of 1.5), and that outline is now fixed for both revisions::
@@ -648,19 +648,19 @@ grid. Rows keep 10 um from the pinless ends of every macro and 4 um from its
 long edges, and a 10 um blockage covers the pinless top edge of the west
 column.
 
-Lower-left corners in core coordinates, for a core height H of 1,602.7 um:
+Lower-left corners in core coordinates, for the core height H of 1,617.84 um:
 
 ===================  ======  ========  ========  =============
 macro                orient  x (um)    y (um)    top (um)
 ===================  ======  ========  ========  =============
-bank 2 lower         MX      125.28    0.00      64.36
-bank 2 upper         R0      125.28    139.86    204.22
-bank 1 lower         MX      125.28    215.46    279.82
-bank 1 upper         R0      125.28    355.32    419.68
-bank 0 lower         MX      125.28    430.92    495.28
-bank 0 upper         R0      125.28    570.78    635.14
-banks 5, 4, 3        as 2-0  989.76    as 2-0    as 2-0
-SINR store           MX      989.76    646.38    710.74
+bank 2 lower         MX      105.60    0.00      64.36
+bank 2 upper         R0      105.60    162.54    226.90
+bank 1 lower         MX      105.60    238.14    302.50
+bank 1 upper         R0      105.60    400.68    465.04
+bank 0 lower         MX      105.60    476.28    540.64
+bank 0 upper         R0      105.60    638.82    703.18
+banks 5, 4, 3        as 2-0  1010.40   as 2-0    as 2-0
+SINR store           MX      1010.40   714.42    778.78
 working store 0      R0      0.00      H-136.97  H
 working store 1      R0      1197.17   H-136.97  H
 ===================  ======  ========  ========  =============
@@ -670,24 +670,34 @@ The resulting channels and margins are:
 ==================================  ==========  ===============================================
 space                               size (um)   use
 ==================================  ==========  ===============================================
-pair channel                        75.5        bank logic, 17 rows, 784 um long
+pair channel                        98.2        bank logic, 23 rows, 784 um long
 between pairs                       11.2        no rows
-gap between the columns             80.0        vertical signals to the banks, clock to the
+gap between the columns             120.3       vertical signals to the banks, clock to the
                                                 macro pins, ``msel_bist``, scan and BIST pins
-west and east strips                125.3       vertical signals, clock trunk in the west (east
-                                                125.8)
-middle band over the Gram column    about 821   ingest, CMACs, lane
-middle band over the SINR store     about 755   SINR, decision
+west and east strips                105.6       vertical signals, clock trunk in the west (east
+                                                105.4)
+middle band over the Gram column    about 768   ingest, CMACs, lane
+middle band over the SINR store     about 702   SINR, decision
 gap between the working stores      494         ``msel_regs`` and the AXI4-Lite pins
 ==================================  ==========  ===============================================
 
 The bank logic (pin registers for 128 bits each way, one time-shared fold unit,
-the BIST compare and hold repair on about 150 macro inputs) is estimated at
-about 30,000 um2, so a pair channel (17 rows of 784 um, 50,400 um2) is filled
-to about 60% and offers 157 Metal3 tracks along the pin edges. Only the CMAC
-results and control, about 100 bits, travel from the middle band to the
-channels, through the column gap and the strips. No read-modify-write bus of
-the full pair width crosses the die.
+the BIST compare, the dither source and the load register) was estimated at
+about 30,000 um2; the synthesized netlist gives 2,000 to 2,100 cells and
+42,500 to 44,000 um2 a bank with scan. The placement keeps each bank's cells in
+a region over its channel that reaches from the core edge to the middle of the
+gap (``flow/bank_regions.tcl``), 80,700 um2 of rows filled to 53 to 55%, and no
+other logic enters it. The first floorplan's channel of 75 um (17 rows) could
+have held such a bank only at 83%: the placer spread up to 40% of banks 0 and 3
+over the middle band, their macro buses crossed the macro rows through the
+channel mouths, and the global route overflowed there
+(``runs/route_overflow.rst``). The channel is therefore 95 um before snapping
+to the rows (98.2 um placed, 22 rows), and offers about 230 tracks on each of
+Metal3 and Metal5 along the pin edges. The gap carries the load values of all
+six banks (6 x 24 bits) and the CMAC lanes, and is 120 um wide for them; with
+80 um or 100 um the global route still overflowed at its top. Only the CMAC
+results and control, about 100 bits a bank, travel from the middle band to the
+channels. No read-modify-write bus of the full pair width crosses the die.
 
 Pins
 ----

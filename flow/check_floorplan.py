@@ -8,8 +8,8 @@ from openroad import Design, Tech
 UTILIZATION = (0.40, 0.58)
 HALO = 10.0
 STRIP = 100.0
-COLUMN_GAP = (70.0, 90.0)
-CHANNEL = (70.0, 80.0)
+COLUMN_GAP = (110.0, 130.0)
+CHANNEL = (90.0, 100.0)
 CORNER_PINS = 100.0
 CHAINS = 8
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}

@@ -1,5 +1,6 @@
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_PROCS)
 
 # libraries
 read_lef $::env(TECH_LEF)
@@ -89,4 +90,23 @@ proc save_stage {name} {
     global results
     write_db $results/$name.odb
     write_def $results/$name.def
+}
+
+# A whole global route, which stops the stage unless its congestion table is there and shows no overflow. The
+# router itself goes on past edges that are full by its adjusted count while tracks are left.
+proc global_route_clean {report} {
+    file delete -force $report
+    with_output_to_variable text {global_route -congestion_report_file $report -verbose}
+    puts $text
+    set total ""
+    foreach line [split $text "\n"] {
+        regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total
+    }
+    if {$total eq ""} {
+        error "the global route printed no congestion table"
+    }
+    if {$total != 0} {
+        error "the global route overflows by $total tracks: $report"
+    }
+    puts "route: global route without overflow"
 }

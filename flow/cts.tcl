@@ -138,7 +138,7 @@ set tap_net $driven
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $trunk_nets]
+route_nets_on Metal4-Metal5 [get_nets $trunk_nets]
 global_connect
 puts "clock: trunk of [expr {$stages + 1}] buffers over [format %.0f $path_length] um"
 
@@ -296,7 +296,7 @@ foreach gate $gates {
         [$gate getName] [$best getName] $branch $best_error $main_mean]
 }
 estimate_parasitics -placement
-repair_clock_tree -max_skew 0.25
+even_clock_tree -max_skew 0.25
 
 # Macro inputs need up to 1.4 ns of hold. Where a net runs to several macros and feeds logic as well (the memory
 # test buses), the macro pins get a buffer of their own, so that hold repair delays their branch alone and leaves

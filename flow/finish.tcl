@@ -27,7 +27,7 @@ write_verilog $results/6_final.v
 check_placement
 check_supplies
 set antennas [check_antennas]
-set faults [check_wiring]
+set faults [wiring_faults]
 drt::check_drc -output_file $results/6_final_drc.rpt
 set violations 0
 set report [open $results/6_final_drc.rpt]

@@ -52,8 +52,11 @@ proc snap_down {value origin step} {
 # south band: two columns of three face-to-face pairs, bank 0 and bank 3 nearest the middle of the block
 set covariance_width 784.48
 set covariance_height 64.36
-set channel 75.0
-set column_gap 80.0
+# Each bank's logic (about 43,700 um2 with scan) stays in its channel, so the channel is 95 um tall, not the 75 um
+# of the first floorplan. All six banks reach the middle band mostly through the gap, so it is 120 um wide, not 80;
+# the strips keep 105.7 um. Narrower ones left the global route overflowing (runs/route_overflow.rst).
+set channel 95.0
+set column_gap 120.0
 set back_gap 10.0
 set strip [expr {($core_x1 - $core_x0 - 2 * $covariance_width - $column_gap) / 2}]
 set west_x [snap_down [expr {$core_x0 + $strip}] $core_x0 $site_width]

@@ -8,7 +8,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 
+source $::env(FLOW_DIR)/bank_regions.tcl
+bank_regions
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+bank_regions_release
 
 # electrical and setup repair before the tree, then legal places
 estimate_parasitics -placement

@@ -29,15 +29,16 @@ foreach net [$block getNets] {
         lappend trunk [$net getName]
     }
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $trunk]
+route_nets_on Metal4-Metal5 [get_nets $trunk]
 
-# Metal2 carries the pin access of the dense rows, so it is held back most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-# The global router counts too few tracks at the mouths of the bank channels, where the detailed router still
-# closes without a violation, so its overflow is reported and the route goes on. Its figure is in the route report.
-global_route -congestion_report_file $results/5_3_congestion.rpt -verbose -allow_congestion
+# Capacity held back for pin access and detailed routing: a fifth on Metal2 and Metal3, a twentieth above. With
+# the bank logic kept in its channels (flow/bank_regions.tcl) and the wider gap between the columns, the global
+# route ends without overflow at these settings (runs/route_overflow.rst).
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+
+global_route_clean $results/5_3_congestion.rpt
 
 # repair on global routes, shift paths included
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -90,6 +91,9 @@ repair_timing -hold -hold_margin 0.03
 unset_clock_uncertainty -hold [get_pins $guarded_clocks]
 detailed_placement
 global_route -end_incremental
+# The incremental update reroutes only the repaired nets and can leave a few edges over capacity: a whole route
+# again removes that before detailed routing, and stops the stage if it cannot.
+global_route_clean $results/5_3_congestion_repaired.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -103,13 +107,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_clock_uncertainty -hold 0.15 [get_pins $guarded_clocks]
 # Sign-off reads these rules with 12% more capacitance at the slow corner and 12% less at the fast one, which the
 # margins stand in for: long nets lost up to 0.35 ns of setup there.
-repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin 0.25 -hold_margin 0.05 \
+repair_on_extracted_wires -extract_args [list -ext_model_file $rules] -setup_margin 0.25 -hold_margin 0.05 \
     -design_args {-cap_margin 15 -slew_margin 10}
 unset_clock_uncertainty -hold [get_pins $guarded_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Clock wires that detour round the crowded channel mouths skew the tree; it is evened out on its routes.
-repair_clock_tree -max_skew 0.3 -extract_args [list -ext_model_file $rules]
+even_clock_tree -max_skew 0.3 -extract_args [list -ext_model_file $rules]
 
 # Fill goes in last, and none of it is decap, whose Metal1 breaks spacing rules beside wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

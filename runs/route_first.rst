@@ -37,13 +37,9 @@ fell to -2.98 ns. Now only the nets that reach several macros are split (38 to
 Overflow at the bank channels
 -----------------------------
 
-On the one-lane placement the global router stopped:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 1272 nets must cross the edge of the area from (136.8, 496.8)
-   to (1584.0, 583.2) um, but at these settings the router counts 861 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+On the one-lane placement the global router stopped with congestion. By its
+count, 1,272 nets had to cross the edge of the area from (136.8, 496.8) to
+(1584.0, 583.2) um, where it counted 861 tracks at the settings of the run.
 
 The area is the channel row of the top pairs (banks 0 and 3), and the hot spot,
 150 to 210% of the free tracks, is the top of the gap between the columns. About

@@ -15,3 +15,9 @@ whole_flow_margins_lanes1,1,route,56197,-0.18,-1.21,0.07,15086,0,3074414
 signoff_run1_lanes1,1,signoff,56197,-0.18,-1.21,0.07,15086,0,3074414
 signoff_run2_lanes1,1,signoff,56155,-0.06,-0.06,0.05,13712,0,3074414
 signoff_eco_lanes1,1,signoff,56155,0.00,0.00,0.06,13712,0,3074414
+route_density065_lanes1,1,cts,56155,0.05,,,8187,,3074414
+route_bank_regions_pair_lanes1,1,cts,56155,0.33,,,11083,,3074414
+route_channel95_gap80_lanes1,1,cts,56155,0.03,,,3063,,3074414
+route_channel95_gap100_lanes1,1,cts,56155,0.03,,,1040,,3074414
+route_channel95_gap120_lanes1,1,cts,56155,0.08,,,1006,,3074414
+route_regions_gap120_adj020_lanes1,1,route,56155,0.30,0.00,0.11,0,0,3074414
