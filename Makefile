@@ -129,16 +129,26 @@ feeds: $(BUILD)/6_final.gds
 	@cmp -s $(BUILD)/feeds.toml signoff/msel.feeds.toml || { echo "feed points differ from signoff/msel.feeds.toml: commit $(BUILD)/feeds.toml there"; exit 1; }
 signoff-command: feeds
 
-# Timing ECO on the routed layout against the parasitics of its sign-off run: repairs, routes the touched nets
-# again and writes a layout of its own in $(BUILD)/eco, which make eco-signoff judges with the same checks.
+# Timing ECO on the routed layout against sign-off's own parasitics of it. The timing checks alone are run on
+# the routed layout first (signoff-base, a few minutes), since they write the parasitics; their verdict there is
+# only read by the ECO, which repairs, routes the touched nets again and writes a layout of its own in
+# $(BUILD)/eco. make signoff then judges that layout with every check.
 ECO := $(BUILD)/eco
-.PHONY: eco eco-signoff
+BASE_SPEF := $(BUILD)/signoff-base/parasitics
+.PHONY: eco signoff-base
+signoff-base: $(BASE_SPEF)/slow_1p08V_125C.spef
+$(BASE_SPEF)/slow_1p08V_125C.spef: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF) -D build=$(BUILD) --only parasitics,slack --out $(BUILD)/signoff-base \
+		> $(BUILD)/logs/signoff-base.log 2>&1 || true
+	grep -E '^(fail|SIGNOFF)' $(BUILD)/logs/signoff-base.log || { tail -20 $(BUILD)/logs/signoff-base.log; exit 1; }
+	test -s $(BASE_SPEF)/slow_1p08V_125C.spef && test -s $(BASE_SPEF)/fast_1p32V_m40C.spef
+
 eco: $(ECO)/6_final.gds
-$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BUILD)/signoff-full/parasitics/slow_1p08V_125C.spef flow/eco.tcl
+$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/eco.tcl
 	@mkdir -p $(ECO)/logs
 	ln -sfn ../synth $(ECO)/synth
 	cp $(BUILD)/scan_chains.json $(ECO)/scan_chains.json
-	RESULTS_DIR=$(CURDIR)/$(ECO) ECO_FROM=$(CURDIR)/$(BUILD) ECO_SPEF_DIR=$(CURDIR)/$(BUILD)/signoff-full/parasitics \
+	RESULTS_DIR=$(CURDIR)/$(ECO) ECO_FROM=$(CURDIR)/$(BUILD) ECO_SPEF_DIR=$(CURDIR)/$(BASE_SPEF) \
 		$(PIN) $(LAYOUT) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -20 $(ECO)/logs/eco.log; exit 1; }
 	grep "^eco:" $(ECO)/logs/eco.log
 	$(GDS_MERGE) flow/gds.py --def $(ECO)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
@@ -151,7 +161,10 @@ $(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BUILD)/signoff-full/parasitics/slow_1
 picture: $(ECO)/6_final.gds
 	cp $(ECO)/layout.png doc/figures/msel_layout.png
 
-eco-signoff: $(ECO)/6_final.gds
-	$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) signoff
+# The whole sign-off from a clean checkout: layout, ECO, then the sign-off command and the own checks on the ECO
+# layout, in one call. make judge runs the same checks on $(BUILD) as it stands.
+.PHONY: signoff
+signoff: $(ECO)/6_final.gds
+	$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge
 
 FORCE:

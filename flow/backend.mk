@@ -19,7 +19,7 @@ $(eval $(call inputs,cts,$(BUILD)/5_1_stitch.odb flow/cts.tcl $(FLOW_COMMON) $(S
 $(eval $(call inputs,route,$(BUILD)/5_2_cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC)))
 $(eval $(call inputs,finish,$(BUILD)/5_3_route.odb flow/finish.tcl flow/gds.py $(FLOW_COMMON) $(SDC),$(SC_GDS) $(MACRO_GDS)))
 
-.PHONY: stitch cts route finish gds check-clock check-tm2 check-util scan-sim signoff
+.PHONY: stitch cts route finish gds check-clock check-tm2 check-util scan-sim judge
 
 stitch: $(BUILD)/5_1_stitch.odb
 $(BUILD)/5_1_stitch.odb: $(BUILD)/stitch.hash
@@ -79,5 +79,5 @@ signoff-command: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF) -D build=$(BUILD) $(if $(RECORD),--record) --out $(BUILD)/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -20 $(BUILD)/logs/signoff.log
 
-signoff: signoff-command check-clock check-tm2 check-util scan-sim
+judge: signoff-command check-clock check-tm2 check-util scan-sim
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed, see $(BUILD)/signoff-full"; exit 1; }
