@@ -48,7 +48,7 @@ $(BUILD)/$(1).hash: $(filter $(BUILD)/%,$(2)) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl tools/layout.tcl
+FLOW_COMMON := flow/common.tcl flow/corners.tcl tools/layout.tcl
 VIEWS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 $(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(SDC),LANES=$(LANES) $(SYNTH_DONT_USE) $(VIEWS)))
 $(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC),$(VIEWS)))
@@ -144,7 +144,7 @@ $(BASE_SPEF)/slow_1p08V_125C.spef: $(BUILD)/6_final.gds
 	test -s $(BASE_SPEF)/slow_1p08V_125C.spef && test -s $(BASE_SPEF)/fast_1p32V_m40C.spef
 
 eco: $(ECO)/6_final.gds
-$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/eco.tcl
+$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO)/logs
 	ln -sfn ../synth $(ECO)/synth
 	cp $(BUILD)/scan_chains.json $(ECO)/scan_chains.json

@@ -110,3 +110,49 @@ proc global_route_clean {report} {
     }
     puts "route: global route without overflow"
 }
+
+# Clock pins that hold repair guards with extra uncertainty: every macro clock pin, and the clock pin of each scan
+# flop that an input port reaches through buffers, inverters and delay cells (not the clock, resets, scan enable
+# or test mode).
+proc guarded_clock_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk rst_n s_axi_aresetn scan_en test_mode}} {
+            continue
+        }
+        set level [list [$bterm getNet]]
+        while {[llength $level]} {
+            set next {}
+            foreach net $level {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    if {[string match sg13g2_sdf* $master]} {
+                        lappend pins "[$inst getName]/CLK"
+                    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set level $next
+        }
+    }
+    return $pins
+}

@@ -1,18 +1,4 @@
-# slow and fast corners: common.tcl reads the slow views, and each gets its fast twin
-define_corners slow fast
-set fast_views [dict create $::env(SLOW_LIB) $::env(FAST_LIB)]
-foreach slow $::env(MACRO_SLOW_LIBS) fast $::env(MACRO_FAST_LIBS) {
-    dict set fast_views $slow $fast
-}
-rename read_liberty read_liberty_of_corner
-proc read_liberty {file} {
-    read_liberty_of_corner -corner slow $file
-    read_liberty_of_corner -corner fast [dict get $::fast_views $file]
-}
-source $::env(FLOW_DIR)/common.tcl
-rename read_liberty {}
-rename read_liberty_of_corner read_liberty
-
+source $::env(FLOW_DIR)/corners.tcl
 read_db $results/5_1_stitch.odb
 read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -345,44 +331,7 @@ repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.05
 # Hold into the macros keeps 0.1 ns more in hand than the 0.03 ns elsewhere, since their inputs need up to 1.4 ns
 # of hold. So do the registers at the input ports, whose budgets count from each mode's own mean arrival.
-set guarded_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                lappend guarded_clocks "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk rst_n s_axi_aresetn scan_en test_mode}} {
-        continue
-    }
-    set level [list [$bterm getNet]]
-    while {[llength $level]} {
-        set next {}
-        foreach net $level {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                if {[string match sg13g2_sdf* $master]} {
-                    lappend guarded_clocks "[$inst getName]/CLK"
-                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set level $next
-    }
-}
+set guarded_clocks [guarded_clock_pins]
 set_clock_uncertainty -hold 0.15 [get_pins $guarded_clocks]
 repair_timing -hold -hold_margin 0.03
 unset_clock_uncertainty -hold [get_pins $guarded_clocks]

@@ -1,18 +1,4 @@
-# slow and fast corners: common.tcl reads the slow views, and each gets its fast twin
-define_corners slow fast
-set fast_views [dict create $::env(SLOW_LIB) $::env(FAST_LIB)]
-foreach slow $::env(MACRO_SLOW_LIBS) fast $::env(MACRO_FAST_LIBS) {
-    dict set fast_views $slow $fast
-}
-rename read_liberty read_liberty_of_corner
-proc read_liberty {file} {
-    read_liberty_of_corner -corner slow $file
-    read_liberty_of_corner -corner fast [dict get $::fast_views $file]
-}
-source $::env(FLOW_DIR)/common.tcl
-rename read_liberty {}
-rename read_liberty_of_corner read_liberty
-
+source $::env(FLOW_DIR)/corners.tcl
 # the routed layout and the parasitics that sign-off extracted from it
 read_db $::env(ECO_FROM)/6_final.odb
 set ::clock_tree_built 1
