@@ -1,15 +1,15 @@
 name,figure,value
 msel,bench_resolve_cycles,12289
-msel,cell_area_um2,1.10973e+06
+msel,cell_area_um2,1.08946e+06
 msel,core_area_um2,3.07441e+06
 msel,die_area_um2,3.15059e+06
 msel,excepted_endpoints,2902
 msel,exceptions,8
-msel,hold_slack_ns,0.061072
+msel,hold_slack_ns,0.065514
 msel,max_delays_ns,7.2727
 msel,period_ns,7.2727
-msel,power_mw,81.1722
-msel,setup_slack_ns,0.003243
+msel,power_mw,78.1679
+msel,setup_slack_ns,0.145682
 msel,synth_cells,58432
 msel,timed_endpoints,37820
-msel,wire_length_um,4.83165e+06
+msel,wire_length_um,4.08624e+06
