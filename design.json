@@ -68,7 +68,8 @@
       "+test=extremes +seed=8",
       "+test=noise +seed=9",
       "+test=random_start +seed=10 +verilator+rand+reset+2",
-      "+test=resync +seed=11"
+      "+test=resync +seed=11",
+      "+test=stall +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,7 @@ module msel_tb;
   localparam int EV_AXI_RESET_IDLE = 6;
   localparam int EV_BOTH_RESET = 7;
   localparam int EV_IDLE = 8;
+  localparam int EV_STALL = 9;
 
   // register map
   localparam logic [11:0] ID = 12'h000;
@@ -746,6 +747,18 @@ module msel_tb;
     expect_read(VOTE, 0, "after memory test");
   endtask
 
+  // dec_ready held low while the beats after the event go on; a decision must be waiting at the end
+  task automatic stall_event(input int length);
+    monitor.hold = 1'b1;
+    est.event_offer = 1'b1;
+    repeat (length) @(posedge clk);
+    if (!dec_valid) begin
+      fail("no decision waiting at the end of a dec_ready stall");
+    end
+    @(negedge clk);
+    monitor.hold = 1'b0;
+  endtask
+
   // wait until every accepted set has had time to reach a decision, then compare
   task automatic quiesce();
     int saved;
@@ -984,6 +997,7 @@ module msel_tb;
         axi_reset_event(param, 1'b1);
       end
       EV_IDLE: repeat (param) @(posedge clk);
+      EV_STALL: stall_event(param);
       default: fail($sformatf("unknown stimulus event %0d", code));
     endcase
   endtask

@@ -22,6 +22,7 @@ EV_CONFIG = 5
 EV_AXI_RESET_IDLE = 6
 EV_BOTH_RESET = 7
 EV_IDLE = 8
+EV_STALL = 9
 
 # memory test event options
 MT_HOLD_DECISION = 1
@@ -37,6 +38,9 @@ MAX_CHECKPOINTS = 64
 # noise run: the trace average must stay within this fraction of the input power
 NOISE_TRACE_TOLERANCE = 0.05
 NOISE_SINR_TOLERANCE = 6
+
+# decision stall of the stall run, long enough to take a whole round of sets
+STALL_CYCLES = 5000
 
 # reset run with random thresholds: the bench writes noise floors up to this value
 RESET_NOISE_FLOOR_MAX = 400
@@ -487,6 +491,35 @@ def case_random_start(rng):
     return case
 
 
+def case_stall(rng):
+    case = Case("stall", PLAIN_CONFIG)
+    table = workload_channels(rng)
+    silent = [[(0, 0)] * 4 for _ in range(4)]
+
+    def full(s):
+        h, sigma = table[s]
+        if s % 8 == 5:
+            return silent, noise_vector(rng, sigma)
+        return perturb(rng, h, 2.0), noise_vector(rng, sigma)
+
+    order = list(range(64))
+    rng.shuffle(order)
+    for s in order[:-1]:
+        case.set(s, *full(s))
+    case.event(EV_QUIESCE)
+    case.set(order[-1], *full(order[-1]))
+    # The last round is folded and resolved while dec_ready is held low. Its no-signal subbands
+    # come first, so that they reach an output path that the decision stage already blocks.
+    first = [s for s in range(64) if s % 8 == 5]
+    rest = [s for s in range(64) if s % 8 != 5]
+    rng.shuffle(first)
+    rng.shuffle(rest)
+    case.event(EV_STALL, STALL_CYCLES)
+    for s in first + rest:
+        case.set(s, *full(s))
+    return case
+
+
 def case_resync(rng):
     case = Case("resync", PLAIN_CONFIG)
     table = workload_channels(rng)
@@ -556,6 +589,7 @@ CASES = {
     "noise": case_noise,
     "random_start": case_random_start,
     "resync": case_resync,
+    "stall": case_stall,
 }
 
 
@@ -600,7 +634,15 @@ def check_reset_min(case, folds):
     return "smallest trace %d" % low
 
 
-CHECKS = {"extremes": check_extremes, "noise": check_noise, "reset_min": check_reset_min}
+def check_stall(case, folds):
+    stalled = [f for f in folds if f["beat"] >= len(case.beats) // 2]
+    nosignal = sorted({f["subband"] for f in stalled if f["nosignal"]})
+    if not nosignal:
+        raise ValueError("stall: no no-signal subband in the stalled round")
+    return "%d sets in the stall, no-signal subbands %s" % (len(stalled), nosignal)
+
+
+CHECKS = {"extremes": check_extremes, "noise": check_noise, "reset_min": check_reset_min, "stall": check_stall}
 
 
 def main():
