@@ -110,8 +110,15 @@ module msel_lane_tb;
   int          next_case;
   int          loading_case;
   logic        load_busy;
+  int          load_limit;
+  bit          flush_phase;
 
-  assign load_start = load_free && !load_busy && (next_case < case_count) && rst_n;
+  initial begin
+    load_limit = MAX_CASES;
+    flush_phase = 1'b0;
+  end
+
+  assign load_start = load_free && !load_busy && (next_case < case_count) && (next_case < load_limit) && rst_n;
   assign load_data = {cases[loading_case * CASE_WORDS + 2 * load_pair + 1], cases[loading_case * CASE_WORDS + 2 * load_pair]};
 
   always_ff @(posedge clk) begin
@@ -163,7 +170,7 @@ module msel_lane_tb;
   end
 
   always @(posedge clk) begin
-    if (rst_n && res_valid && res_ready) begin
+    if (rst_n && res_valid && res_ready && !flush_phase) begin
       index = int'(res_trace);
       if ((index >= case_count) || seen[index]) begin
         $display("FAIL result with unexpected tag %0d", index);
@@ -184,6 +191,54 @@ module msel_lane_tb;
     end
   end
 
+  // one-cycle flushes around the drain of a lone result
+
+  task automatic lone_case(input int flush_at, output longint result_at, output bit late);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    result_at = -1;
+    late = 1'b0;
+    for (int n = 0; n < 1000; n++) begin
+      if (n == flush_at) begin
+        mtest = 1'b1;
+      end else begin
+        mtest = 1'b0;
+      end
+      @(posedge clk);
+      @(negedge clk);
+      if (res_valid && result_at < 0) begin
+        result_at = n;
+        late = flush_at >= 0 && n > flush_at;
+      end
+    end
+    mtest = 1'b0;
+  endtask
+
+  task automatic flush_trials();
+    longint reference;
+    longint result_at;
+    bit late;
+    flush_phase = 1'b1;
+    load_limit = 1;
+    lone_case(-1, reference, late);
+    if (reference < 0) begin
+      $display("FAIL flush: no result from a lone case");
+      failures++;
+      return;
+    end
+    // a flush must discard the result at any point of the drain
+    for (longint at = reference - 24; at <= reference; at++) begin
+      lone_case(int'(at), result_at, late);
+      if (late) begin
+        $display("FAIL flush at cycle %0d: result at cycle %0d, %0d cycles after the flush", at, result_at, result_at - at);
+        failures++;
+      end
+    end
+    $display("flush: lone result at cycle %0d, one-cycle flushes at cycles %0d to %0d", reference, reference - 24, reference);
+  endtask
+
   initial begin
     results = 0;
     failures = 0;
@@ -199,7 +254,9 @@ module msel_lane_tb;
         failures++;
       end
     join_any
+    disable fork;
     repeat (10) @(posedge clk);
+    flush_trials();
     $display("lane: %0d cases, %0d cycles from first to last result, %0d cycles per subband", case_count, last_result_cycle - first_result_cycle, (last_result_cycle - first_result_cycle) / (case_count - 1));
     $display("%0d passed, %0d failed", case_count - failures, failures);
     if (failures != 0) begin
