@@ -194,13 +194,13 @@ normal case, and "not changed" where the finding was kept as written.
      - An offered decision stays valid and unchanged until it is taken. Only
        new decisions are held back during memory test.
      - bench ``test=memory_test`` with the output stalled at the start,
-       ``test=backpressure``
+       ``test=backpressure``, ``test=stall``
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
-tests and the eleven bench runs (on the complete RTL with one lane) exist and
+tests and the twelve bench runs (on the complete RTL with one lane) exist and
 pass, and the trial synthesis record is written. The clock script has run on
-the routed layout after its timing ECO, with 2.30 ns of insertion and 0.25 ns
-of skew at the slow corner (``runs/signoff_first.rst``). The equivalence proof
+the routed layout after its timing ECO, with 2.22 ns of insertion and 0.25 ns
+of skew at the slow corner (``runs/signoff_second.rst``). The equivalence proof
 between the revisions waits for the rate revision, so R9 stays open.
 
 Two figures of the plan were corrected from the kit's Liberty files in the

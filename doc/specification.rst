@@ -108,7 +108,8 @@ kit macro, clock gate and synchronizer.
 
 Between units the handshakes are valid/ready. When the decision output is
 stalled, the stall propagates back through ``msel_sinr`` and the lanes to the
-scheduler, which stops loading. No decision is dropped. The ingest buffer and
+scheduler, which stops loading. No decision is dropped, and no eigen or SINR
+result either, no-signal results included. The ingest buffer and
 the covariance update run independently of the eigen engine, because they only
 set updated flags for the scheduler to find.
 

@@ -70,6 +70,9 @@ control mutants caught (10 redrawn by its own rule). Six survived:
    104 (control) msel_cov.sv:440    cov.gram_ld_rd stuck at 1
    105 (control) msel_lane.sv:310   '!mtest' stuck at 1 in eig.lane[0].unit.drain_wait
 
+``runs/mutant_survivors.rst`` follows them up. The testbench's stall run now
+catches 2 and 96, which leaves 97% and 85% caught.
+
 The constraints set no clock-path slew limit, so the own clock check does not
 judge clock slew; sign-off's clocks check read 88 ps at its worst clock pin.
 
