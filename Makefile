@@ -122,6 +122,12 @@ ci:
 # stages after placement
 -include flow/backend.mk
 
+# hand-off views of a routed layout
+-include flow/views.mk
+
+# rate revision: patched copy of the sources, laid out in the base outline
+-include flow/rate.mk
+
 # IR feed points at the modem's TopMetal2 crossings; the committed list must match the layout
 .PHONY: feeds
 feeds: $(BUILD)/6_final.gds
