@@ -78,9 +78,27 @@ Clocking
 Metal5 runs from the pin up the west side and along the middle to a tap near
 the centre of the sinks, and a tree below it serves every flop and macro
 clock pin. The insertion delay from the pin is at most 3.0 ns at every corner
-(estimated at 2.2 to 2.7 ns at the slow corner) and the skew at most 0.6 ns,
-both measured by the project's clock script on the routed layout. The modem
-balances its tree against the insertion delay that the Liberty model gives.
+and mode, and the skew at most 0.6 ns. Both are measured by the project's clock
+script on the routed layout after its timing ECO, over every flop and every
+macro clock pin (7,783 pins, 34 of them on macros), with extracted parasitics.
+The figures below come from ``make signoff`` in a clean checkout of commit
+9993fea, whose routed and ECO layouts the later commits rebuild unchanged.
+
+======  ====================  ==========  ====================  ==========
+corner  func insertion (ns)   func skew   shift insertion (ns)  shift skew
+                              (ns)                              (ns)
+======  ====================  ==========  ====================  ==========
+slow    2.216                 0.252       2.216                 0.252
+typ     1.412                 0.158       1.412                 0.158
+fast    0.981                 0.125       0.981                 0.125
+======  ====================  ==========  ====================  ==========
+
+Every figure is inside the limits of 3.0 ns and 0.6 ns, with 0.78 ns of
+insertion and 0.35 ns of skew in hand at the slow corner. The two modes share
+the tree and its timing, so they give the same figures.
+The latest pin is a bit of a covariance bank's write register (``word``) and
+the earliest a CMAC product register (``cov.m1_ii``). The modem's clock tree
+is balanced against these insertion delays.
 
 ``axi_clk`` is made inside the block by a clock gate at the end of the trunk, which
 passes the ``clk`` pulse after each cycle in which ``axi_phase`` is high. The
