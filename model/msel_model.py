@@ -20,6 +20,10 @@ DIVERSITY = 1
 TWO_STREAM = 2
 FOUR_STREAM = 3
 
+# rate of a stream: D[t] = round(64 log2(1 + 2^(-t/64))), 0 from t = 512
+RATE_ENTRIES = 512
+RATE_TABLE = [int(math.floor(64 * math.log2(1 + 2.0 ** (-t / 64)) + 0.5)) for t in range(RATE_ENTRIES)]
+
 LFSR_TAPS = 0x80200003
 LFSR_COUNT = 8
 
@@ -30,6 +34,11 @@ REGISTER_DEFAULTS = {
     "THR_TWO": 0x140,
     "THR_DIV": 0x0A0,
     "HYST": 0x020,
+    "RATE_CTRL": 0,
+    "LOSS_SINGLE": 0,
+    "LOSS_DIV": 0,
+    "LOSS_TWO": 0,
+    "LOSS_FOUR": 0,
 }
 
 REGISTER_ADDRESS = {
@@ -47,6 +56,17 @@ REGISTER_ADDRESS = {
     "VOTE": 0x02C,
 }
 
+RATE_ADDRESS = {
+    "RATE_CTRL": 0x100,
+    "LOSS_SINGLE": 0x104,
+    "LOSS_DIV": 0x108,
+    "LOSS_TWO": 0x10C,
+    "LOSS_FOUR": 0x110,
+}
+LOSS_NAMES = ["LOSS_SINGLE", "LOSS_DIV", "LOSS_TWO", "LOSS_FOUR"]
+RATE_BLOCK_FIRST = 0x100
+RATE_BLOCK_LAST = 0x1FC
+
 REGISTER_MASK = {
     "AVG": 0x0F0F,
     "NOISE_FLOOR": 0xFFFFFF,
@@ -54,6 +74,11 @@ REGISTER_MASK = {
     "THR_TWO": 0xFFF,
     "THR_DIV": 0xFFF,
     "HYST": 0x7FF,
+    "RATE_CTRL": 0x1,
+    "LOSS_SINGLE": 0xFFF,
+    "LOSS_DIV": 0xFFF,
+    "LOSS_TWO": 0xFFF,
+    "LOSS_FOUR": 0xFFF,
 }
 
 ID_VALUE = 0x4D530100
@@ -90,6 +115,8 @@ def decode_config(cfg=None):
         "thr_two": signed(regs["THR_TWO"], 12),
         "thr_div": signed(regs["THR_DIV"], 12),
         "hyst": regs["HYST"],
+        "rate_enable": regs["RATE_CTRL"] & 1,
+        "loss": [regs[name] for name in LOSS_NAMES],
     }
 
 
@@ -405,12 +432,52 @@ def sinr(nosignal, e, lam, trace, noise_floor, eig_tol=EIG_TOL):
     return result
 
 
+# rate policy, in 1/64 bit/s/Hz
+
+def rate_delta(t):
+    return RATE_TABLE[t] if t < RATE_ENTRIES else 0
+
+
+def stream_rate(s):
+    return max(s, 0) + rate_delta(abs(s))
+
+
+def diversity_sinr(s0, s1):
+    return max(s0, s1) + rate_delta(abs(s0 - s1))
+
+
+def mode_rates(sinr4):
+    c = [stream_rate(s) for s in sinr4]
+    return [c[0], stream_rate(diversity_sinr(sinr4[0], sinr4[1])), c[0] + c[1], sum(c)]
+
+
+def rate_scores(sinr4, decided, prev_mode, config):
+    scores = []
+    for level, rate in enumerate(mode_rates(sinr4)):
+        bonus = config["hyst"] if decided and level == prev_mode else 0
+        scores.append(rate - config["loss"][level] + bonus)
+    return scores
+
+
+def decide_rate(sinr4, nosignal, decided, prev_mode, cfg=None):
+    if nosignal:
+        return SINGLE
+    scores = rate_scores(sinr4, decided, prev_mode, decode_config(cfg))
+    best = SINGLE
+    for level in range(1, 4):
+        if scores[level] > scores[best]:
+            best = level
+    return best
+
+
 # decision
 
 def decide(sinr4, nosignal, decided, prev_mode, cfg=None):
     if nosignal:
         return SINGLE
     config = decode_config(cfg)
+    if config["rate_enable"]:
+        return decide_rate(sinr4, nosignal, decided, prev_mode, cfg)
     tests = [
         (FOUR_STREAM, sinr4[3], config["thr_four"]),
         (TWO_STREAM, sinr4[1], config["thr_two"]),
@@ -603,8 +670,8 @@ class Selector:
 
     def read_register(self, address):
         address &= 0xFFF
-        if 0x100 <= address <= 0x1FC:
-            return 0, OKAY
+        if RATE_BLOCK_FIRST <= address <= RATE_BLOCK_LAST:
+            return self._read_rate_block(address), OKAY
         names = {a: n for n, a in REGISTER_ADDRESS.items()}
         name = names.get(address & ~3) if address & 3 == 0 else None
         if name is None:
@@ -632,17 +699,35 @@ class Selector:
 
     def write_register(self, address, data, strobe=0xF):
         address &= 0xFFF
-        if 0x100 <= address <= 0x1FC:
+        if RATE_BLOCK_FIRST <= address <= RATE_BLOCK_LAST:
+            names = {a: n for n, a in RATE_ADDRESS.items()}
+            name = names.get(address)
+            if name is not None:
+                self._write_field(name, data, strobe)
             return OKAY
         names = {a: n for n, a in REGISTER_ADDRESS.items()}
         name = names.get(address) if address & 3 == 0 else None
         if name is None:
             return SLVERR
         if name in REGISTER_MASK:
-            byte_mask = 0
-            for byte in range(4):
-                if strobe >> byte & 1:
-                    byte_mask |= 0xFF << (8 * byte)
-            value = (self.cfg[name] & ~byte_mask) | (data & byte_mask)
-            self.cfg[name] = value & REGISTER_MASK[name]
+            self._write_field(name, data, strobe)
         return OKAY
+
+    def _write_field(self, name, data, strobe):
+        byte_mask = 0
+        for byte in range(4):
+            if strobe >> byte & 1:
+                byte_mask |= 0xFF << (8 * byte)
+        value = (self.cfg[name] & ~byte_mask) | (data & byte_mask)
+        self.cfg[name] = value & REGISTER_MASK[name]
+
+    # losses read 0 while the enable is 0, so that the block reads as in the base revision
+    def _read_rate_block(self, address):
+        names = {a: n for n, a in RATE_ADDRESS.items()}
+        name = names.get(address)
+        if name is None:
+            return 0
+        enable = self.cfg["RATE_CTRL"] & 1
+        if name == "RATE_CTRL":
+            return enable
+        return self.cfg[name] & REGISTER_MASK[name] if enable else 0

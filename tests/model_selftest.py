@@ -4,11 +4,13 @@ import importlib.util
 import math
 import os
 import random
+import re
 import sys
 
 import numpy as np
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+RATE_TABLE_SV = os.path.join(ROOT, "eco", "rate", "msel_rate_table.sv")
 
 EIG_ERROR_LIMIT = 8
 FOLD_TOLERANCE = 0.02
@@ -405,9 +407,203 @@ def test_registers(mm):
     check("axi reset restores config", selector.read_register(0x008)[0] == 0x0604)
 
 
+# rate policy
+
+RATE_ON = {"RATE_CTRL": 1}
+
+
+def rate_cfg(hyst=None, **losses):
+    cfg = dict(RATE_ON)
+    if hyst is not None:
+        cfg["HYST"] = hyst
+    for name, value in losses.items():
+        cfg["LOSS_" + name.upper()] = value
+    return cfg
+
+
+def read_sv_table(path):
+    entries = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*9'd(\d+):\s*value\s*=\s*7'd(\d+);", line)
+            if match:
+                entries[int(match.group(1))] = int(match.group(2))
+    return [entries.get(t) for t in range(512)], len(entries)
+
+
+def test_rate_table(mm, table_path):
+    table = mm.RATE_TABLE
+    check("rate table size", len(table) == 512)
+    check("rate table ends", table[0] == 64 and table[481] == 1 and table[482] == 0 and table[511] == 0,
+          str((table[0], table[481], table[482], table[511])))
+    check("rate table falls", all(a >= b for a, b in zip(table, table[1:])))
+    check("rate table beyond 511", mm.rate_delta(512) == 0 and mm.rate_delta(2111) == 0)
+    sv, count = read_sv_table(table_path)
+    check("rate table matches the generated RTL", count == 512 and sv == table,
+          "%d entries, first difference at %s" % (count, next((t for t in range(512) if sv[t] != table[t]), None)))
+
+    worst = max(abs(mm.stream_rate(s) - 64 * math.log2(1 + 2.0 ** (s / 64))) for s in range(-2048, 2112))
+    check("stream rate within 0.5", worst <= 0.5, "worst %.4f" % worst)
+    check("stream rate points", (mm.stream_rate(-2048), mm.stream_rate(0), mm.stream_rate(2047)) == (0, 64, 2047))
+    check("diversity sinr top", mm.diversity_sinr(2047, 2047) == 2111 and mm.stream_rate(2111) == 2111)
+    check("diversity sinr of one stream", all(mm.diversity_sinr(s, -2048) == s for s in range(-1566, 2048))
+          and mm.diversity_sinr(-1567, -2048) == -1566)
+    check("mode rates", mm.mode_rates([2047] * 4) == [2047, 2111, 4094, 8188]
+          and mm.mode_rates([-2048] * 4) == [0, 0, 0, 0]
+          and mm.mode_rates([0, 0, -2048, -2048]) == [64, 101, 128, 128])
+
+    # a_L must fit 15 bits signed at both extremes
+    config = mm.decode_config(dict(RATE_ON, HYST=0x7FF, LOSS_SINGLE=0xFFF, LOSS_DIV=0xFFF, LOSS_TWO=0xFFF,
+                                   LOSS_FOUR=0xFFF))
+    top = mm.rate_scores([2047] * 4, True, 3, dict(config, loss=[0] * 4))
+    bottom = mm.rate_scores([-2048] * 4, False, 0, config)
+    check("score range", max(top) == 10235 and min(bottom) == -4095 and -(1 << 14) <= min(bottom)
+          and max(top) < 1 << 14)
+
+
+def test_rate_decide(mm):
+    cases = [
+        ([600, -2048, -2048, -2048], rate_cfg(div=1, two=1, four=1), False, 0, mm.SINGLE, "single wins"),
+        ([0, 0, -2048, -2048], rate_cfg(two=40, four=40), False, 0, mm.DIVERSITY, "diversity wins"),
+        ([300, 280, -100, -300], rate_cfg(four=32), False, 0, mm.TWO_STREAM, "two streams win"),
+        ([1000, 900, 200, 100], rate_cfg(), False, 0, mm.FOUR_STREAM, "four streams win"),
+        ([600, -2048, -2048, -2048], rate_cfg(), False, 0, mm.SINGLE, "four-way tie to single"),
+        ([0, 0, -2048, -2048], rate_cfg(two=27, four=27), False, 0, mm.DIVERSITY, "tie of diversity and two"),
+        ([0, 0, -2048, -2048], rate_cfg(two=26, four=26), False, 0, mm.TWO_STREAM, "tie of two and four"),
+        ([300, 280, -100, -300], rate_cfg(four=31), False, 0, mm.TWO_STREAM, "tie at the four-stream loss"),
+        ([300, 280, -100, -300], rate_cfg(four=30), False, 0, mm.FOUR_STREAM, "one below the tie"),
+        ([1000, 900, 200, 100], rate_cfg(four=336), False, 0, mm.FOUR_STREAM, "loss below the margin"),
+        ([1000, 900, 200, 100], rate_cfg(four=337), False, 0, mm.TWO_STREAM, "loss reverses four to two"),
+        ([1000, 900, 200, 100], rate_cfg(single=0, div=0, two=2000, four=2000), False, 0, mm.DIVERSITY,
+         "losses reverse to diversity"),
+        ([300, 280, -100, -300], rate_cfg(four=40, hyst=10), False, 3, mm.TWO_STREAM, "fresh state ignores the mode"),
+        ([300, 280, -100, -300], rate_cfg(four=40, hyst=9), True, 3, mm.TWO_STREAM, "hysteresis reaches a tie"),
+        ([300, 280, -100, -300], rate_cfg(four=40, hyst=10), True, 3, mm.FOUR_STREAM, "hysteresis holds four"),
+        ([300, 280, -100, -300], rate_cfg(four=40, hyst=231), True, 1, mm.DIVERSITY, "hysteresis holds diversity"),
+        ([300, 280, -100, -300], rate_cfg(four=40, hyst=230), True, 1, mm.TWO_STREAM, "diversity left by one"),
+        ([300, 280, -100, -300], rate_cfg(four=300, hyst=2047), True, 3, mm.FOUR_STREAM, "only the stored level"),
+        ([300, 280, -100, -300], rate_cfg(four=300, hyst=2047), True, 0, mm.SINGLE, "single held from below"),
+        ([-2048] * 4, rate_cfg(), True, 2, mm.TWO_STREAM, "absent streams held by hysteresis"),
+        ([-2048] * 4, rate_cfg(hyst=0), True, 2, mm.SINGLE, "absent streams without hysteresis"),
+    ]
+    for sinr4, cfg, decided, prev_mode, expected, name in cases:
+        got = mm.decide(sinr4, False, decided, prev_mode, cfg)
+        check("rate: " + name, got == expected, "got %d expected %d" % (got, expected))
+
+    check("rate: hysteresis only on the stored level",
+          mm.rate_scores([300, 280, -100, -300], True, 3, mm.decode_config(rate_cfg(four=300, hyst=2047)))
+          == [304, 357, 588, 619 - 300 + 2047])
+    check("rate: no signal", mm.decide([2047] * 4, True, True, 3, rate_cfg()) == mm.SINGLE
+          and mm.decide_rate([2047] * 4, True, False, 0, rate_cfg()) == mm.SINGLE)
+
+    # enable at 0: the thresholds decide, whatever the losses
+    rng = random.Random(5)
+    same = True
+    for _ in range(2000):
+        sinr4 = sorted((rng.randint(-2048, 2047) for _ in range(4)), reverse=True)
+        base = {"THR_FOUR": rng.randint(0, 0xFFF), "THR_TWO": rng.randint(0, 0xFFF), "THR_DIV": rng.randint(0, 0xFFF),
+                "HYST": rng.randint(0, 0x7FF)}
+        losses = {name: rng.randint(0, 0xFFF) for name in mm.LOSS_NAMES}
+        decided = rng.random() < 0.5
+        prev_mode = rng.randint(0, 3)
+        got = mm.decide(sinr4, False, decided, prev_mode, dict(base, RATE_CTRL=0xFFFFFFFE, **losses))
+        same &= got == mm.decide(sinr4, False, decided, prev_mode, base)
+    check("rate: enable 0 keeps the thresholds", same)
+
+
+def test_rate_registers(mm):
+    selector = mm.Selector()
+    block = range(0x100, 0x1FD)
+    check("rate block reads 0 after reset", all(selector.read_register(a) == (0, mm.OKAY) for a in block))
+    check("rate block ends", selector.read_register(0x1FD) == (0, mm.SLVERR) and selector.read_register(0x0FF)
+          == (0, mm.SLVERR))
+
+    for name, value in (("LOSS_SINGLE", 0x123), ("LOSS_DIV", 0x456), ("LOSS_TWO", 0x789), ("LOSS_FOUR", 0xABC)):
+        check("loss write while disabled", selector.write_register(mm.RATE_ADDRESS[name], 0xFFFFF000 | value)
+              == mm.OKAY)
+    check("losses hidden while disabled", all(selector.read_register(a) == (0, mm.OKAY) for a in block))
+    check("losses stored while disabled", [selector.cfg[name] for name in mm.LOSS_NAMES] == [0x123, 0x456, 0x789, 0xABC])
+
+    expected = {0x100: 1, 0x104: 0x123, 0x108: 0x456, 0x10C: 0x789, 0x110: 0xABC}
+    selector.write_register(0x100, 0xFFFFFFFF)
+    got = {a: selector.read_register(a) for a in block}
+    check("rate block with the enable at 1", all(got[a] == (expected.get(a, 0), mm.OKAY) for a in block),
+          str({hex(a): v for a, v in got.items() if v != (expected.get(a, 0), mm.OKAY)}))
+
+    selector.write_register(0x104, 0x00000FFF, 0x2)
+    check("loss byte 1 alone", selector.read_register(0x104)[0] == 0xF23)
+    selector.write_register(0x104, 0x00000055, 0x1)
+    check("loss byte 0 alone", selector.read_register(0x104)[0] == 0xF55)
+    selector.write_register(0x104, 0xFFFFFFFF, 0xC)
+    check("loss upper bytes", selector.read_register(0x104)[0] == 0xF55)
+    selector.write_register(0x100, 0, 0xE)
+    check("enable kept without byte 0", selector.read_register(0x100)[0] == 1)
+    check("unaligned write ignored", selector.write_register(0x109, 0xFFFFFFFF) == mm.OKAY
+          and selector.write_register(0x1FE, 0xFFFFFFFF) == mm.SLVERR
+          and selector.read_register(0x108)[0] == 0x456 and selector.read_register(0x109) == (0, mm.OKAY))
+    check("unused write ignored", selector.write_register(0x114, 0xFFF) == mm.OKAY
+          and selector.read_register(0x114) == (0, mm.OKAY))
+
+    selector.write_register(0x100, 0)
+    check("disable hides losses again", selector.read_register(0x104) == (0, mm.OKAY)
+          and selector.cfg["LOSS_SINGLE"] == 0xF55)
+    selector.write_register(0x100, 1)
+    selector.reset_core()
+    check("core reset keeps the rate registers", selector.read_register(0x100)[0] == 1
+          and selector.read_register(0x110)[0] == 0xABC)
+    selector.reset_axi()
+    check("axi reset clears the rate registers", selector.cfg["RATE_CTRL"] == 0
+          and all(selector.cfg[name] == 0 for name in mm.LOSS_NAMES))
+    check("base registers keep their reads", selector.read_register(0x000) == (0x4D530100, mm.OKAY)
+          and selector.read_register(0x01C) == (0x020, mm.OKAY))
+
+
+def test_rate_selector(mm):
+    quiet = [(1, 1)] * 4
+    strong = [[(2047 if i == j else 0, 0) for j in range(4)] for i in range(4)]
+    losses = {"LOSS_DIV": 0, "LOSS_TWO": 1300, "LOSS_FOUR": 0xFFF}
+
+    selector = mm.Selector({"NOISE_FLOOR": 1})
+    selector.accept_set(0, strong, quiet)
+    first = selector.resolve(0)
+    sinr4 = selector.sinr_store[0]
+    check("selector thresholds first", first[1] == mm.FOUR_STREAM, str(first))
+
+    for name, value in losses.items():
+        selector.write_register(mm.RATE_ADDRESS[name], value)
+    selector.accept_set(0, strong, quiet)
+    check("selector ignores losses while disabled", selector.resolve(0)[1] == mm.FOUR_STREAM)
+
+    # the stored mode came from the thresholds and takes the rate rule's hysteresis
+    selector.write_register(0x100, 1)
+    selector.accept_set(0, strong, quiet)
+    second = selector.resolve(0)
+    check("selector rate rule per decision", second[1] == mm.DIVERSITY
+          and second[1] == mm.decide_rate(selector.sinr_store[0], False, True, 3, selector.cfg), str(second))
+    check("selector vote after rate decision", selector.votes == [0, 1, 0, 0] and second[3] == sinr4[1])
+
+    selector.write_register(0x01C, 0x7FF)
+    selector.accept_set(0, strong, quiet)
+    selector.resolve(0)
+    selector.write_register(0x100, 0)
+    selector.accept_set(0, strong, quiet)
+    check("selector back to thresholds", selector.resolve(0)[1] == mm.FOUR_STREAM)
+    selector.write_register(0x100, 1)
+    selector.accept_set(0, strong, quiet)
+    check("selector hysteresis on a threshold mode", selector.resolve(0)[1] == mm.FOUR_STREAM)
+
+    selector.reset_core()
+    selector.accept_set(0, strong, quiet)
+    check("selector fresh after core reset", selector.resolve(0)[1] == mm.DIVERSITY)
+    selector.reset_axi()
+    selector.accept_set(0, strong, quiet)
+    check("selector thresholds after axi reset", selector.resolve(0)[1] == mm.FOUR_STREAM)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", default=os.path.join(ROOT, "model", "msel_model.py"))
+    parser.add_argument("--rate-table", default=RATE_TABLE_SV)
     args = parser.parse_args()
     mm = load_model(args.model)
     rng = random.Random(2)
@@ -423,6 +619,10 @@ def main():
         lambda: test_vote(mm),
         lambda: test_ingest(mm, rng),
         lambda: test_registers(mm),
+        lambda: test_rate_table(mm, args.rate_table),
+        lambda: test_rate_decide(mm),
+        lambda: test_rate_registers(mm),
+        lambda: test_rate_selector(mm),
     ]
     for test in tests:
         try:
