@@ -39,13 +39,13 @@ rate      per-stream log2(1 + SINR) from a table, summed     second stepping
 
 The RTL of the base revision is frozen, together with the outline derived in
 section Floorplan. A later change to it needs a reason from a report, a review
-or a failing test. The rate revision is the final RTL drop. It adds about 8% logic and keeps pins
+or a failing test. The rate revision is the final RTL drop. It adds about 5% logic and keeps pins
 and register space. Its RTL and testbench changes are patches in ``eco/rate/``
-that the build applies to a copy of the frozen sources. It is synthesized,
-placed and routed again in the same outline with the same pin and macro
-placement scripts, and has its own sign-off variant ``msel-rate`` with the
-same limits, a frozen table of the base layout's pins and outline, and a
-utilization near 54%.
+that the build applies to a copy of the frozen sources (section Rate
+selection). It is synthesized, placed and routed again in the same outline
+with the same pin and macro placement scripts, and has its own sign-off variant
+``msel-rate`` with the same limits, a frozen table of the base layout's pins
+and outline, and a utilization of about 51%, within the 54% allowed for it.
 
 The new selector is enabled by bit 0 of ``RATE_CTRL`` at address 0x100, which
 resets to 0. All rate registers lie in the block 0x100 to 0x1FC, which the base
@@ -487,6 +487,131 @@ of memory test. The vote keeps four 7-bit counters n_0 to n_3 of decided
 subbands by their latest mode. A decision updates the counters, the decided
 flag and the SINR store when it enters the output register. ``DEC_COUNT``
 counts when the decision is transferred.
+
+
+Rate selection
+==============
+
+In the rate revision ``msel_decide`` can choose the mode by the rate that each
+mode would carry, less a programmable implementation loss per mode, instead of
+by thresholds. Bit 0 of ``RATE_CTRL`` selects the policy for every decision.
+The decided flags, the stored mode, the vote, the SINR store, ``DEC_COUNT`` and
+``dec_sinr`` work as in section Decision and vote under either policy, and
+with the enable at 0 the block behaves as the base revision. The decision rule
+and the timing of a register change are given in the interface specification,
+section Rate decisions, and the registers in its section Registers.
+
+Stream rate
+-----------
+
+Rates are in units of 1/64 bit/s/Hz and SINRs in the 1/64 log2 units of
+section SINR and log2. Because ``log2(1 + 2^x) = max(x, 0) + log2(1 + 2^-|x|)``,
+the rate of a stream with SINR s needs only one table, D, indexed by the
+magnitude of s::
+
+    D[t] = floor(64 log2(1 + 2^(-t/64)) + 0.5)      t = 0..511
+    D[t] = 0                                       t >= 512
+    C(s) = max(s, 0) + D[min(|s|, 512)]
+
+The table has 512 entries on a 9-bit index, one entry per step of 1/64 in
+log2, and its values are 7-bit unsigned, rounded to nearest. D[0] is 64,
+D[481] is 1 and every entry from D[482] on is 0. C(s) differs from
+64 log2(1 + 2^(s/64)) by at most 0.4996 LSB over s = -2048 to 2111, the whole
+range of the SINRs and of s_d below. C(-2048) = 0, C(0) = 64 and
+C(2047) = 2047.
+
+The table is the module ``msel_rate_table`` in
+``eco/rate/msel_rate_table.sv``, a combinational case over the index. It is
+written by ``eco/rate/gen_rate_table.py``, which also checks the error bound
+over every s and fails if it exceeds 0.5 LSB, and the generated file is
+committed with its generator. The reference model computes the same table from
+the formula, and its self-test compares it with the generated module entry by
+entry.
+
+Diversity sends one stream over the two strongest eigenmodes and combines
+them, so its SINR is the sum of the two linear SINRs. In log2 units that sum
+uses the same table::
+
+    s_d = max(s_0, s_1) + D[min(|s_0 - s_1|, 512)]
+
+s_d lies between -1984 and 2111 (13 bits signed). It equals s_0 whenever
+s_0 - s_1 is 482 or more, which covers every subband with a single present
+stream, because a present stream has an SINR of at least -1274.
+
+Rate of each mode
+-----------------
+
+The sorted SINRs s_0 >= s_1 >= s_2 >= s_3 are those of section SINR and log2,
+-2048 for an absent stream.
+
+=====  =============  ==================================  ==========  ============
+level  mode           rate r_L                            range       width
+=====  =============  ==================================  ==========  ============
+0      single stream  C(s_0)                              0 to 2047   11 bits
+1      diversity      C(s_d)                              0 to 2111   12 bits
+2      two streams    C(s_0) + C(s_1)                     0 to 4094   12 bits
+3      four streams   C(s_0) + C(s_1) + C(s_2) + C(s_3)   0 to 8188   13 bits
+=====  =============  ==================================  ==========  ============
+
+With the losses and the hysteresis added, the score of a level lies between
+-4095 and 10235 and is formed exactly in 15 bits signed.
+
+Pipeline
+--------
+
+The rate datapath fits into the existing states of ``msel_decide``, so the
+FSM, its six cycles per decision and the single decision in
+flight are the same under both policies.
+
+========  ======================================  ========================================================
+state     base function                           rate datapath
+========  ======================================  ========================================================
+IDLE      takes the SINR result and the decided   as base
+          flag
+READ      reads the stored mode of a decided      C(s_0) to C(s_3), max(s_0, s_1) and
+          subband                                 ``D[min(|s_0 - s_1|, 512)]`` into registers (five tables)
+WAIT      waits for the store                     s_d, C(s_d) and r_0 to r_3 into registers (one table)
+DECIDE    thresholds with hysteresis              scores, argmax, and the choice between the argmax and the
+                                                  threshold result by the enable
+VOTE      vote counters                           as base
+COMMIT    output register, store write            as base
+========  ======================================  ========================================================
+
+The enable and the four losses have far-end copies in ``msel_decide`` that
+load at every clock edge, as the thresholds do, and the DECIDE state uses the
+copies together with the hysteresis. Every decision therefore sees one policy
+and one set of losses. A no-signal subband is given mode 0 in DECIDE under
+either policy. The READ and WAIT registers hold data only and have no reset,
+because they are always loaded before DECIDE reads them.
+
+Size
+----
+
+Synthesis maps one table to 124 cells (1,100 um2). A synthesis of the rate
+datapath by itself, with its six tables, about ten adders of 11 to 15 bits, the
+four-way argmax, 211 flip-flops (the READ and WAIT registers, the five
+registers and their far-end copies) and the read multiplexer of the block,
+gives 2,716 cells and 33,100 um2 of logic, and meets the core period with
+more than 5 ns to spare. That is about 5% of the base's 56,155 logic cells. In
+the base, scan flops, the clock tree, hold repair and buffering take the
+856,400 um2 of logic of the synthesized netlist to 1,089,458 um2 in the layout,
+a factor of 1.27. With the same factor::
+
+    (1,089,458 + 1.27 x 33,100) / 2,225,522 = 50.8%
+
+so the utilization rises from 49.0% to about 51% in the base outline, within
+the 54% that section Floorplan allows for the rate revision. ``msel_decide``
+stays in the middle band beside ``msel_sinr``.
+
+Build
+-----
+
+The RTL and testbench changes of the rate revision are patches in
+``eco/rate/``. The build applies them to a copy of the frozen ``rtl/`` and
+``tb/`` and adds ``eco/rate/msel_rate_table.sv`` to the copy's sources, so the
+base sources never change. The copy is synthesized, placed and routed in the
+base outline with the base's pin and macro placement, as described in section
+Revisions.
 
 
 Memories
