@@ -349,6 +349,44 @@ core reset or memory test. While it is not decided, the thresholds apply
 without hysteresis and the stored mode is not read. The first decision writes
 a fresh state and makes the subband decided.
 
+Rate decisions
+--------------
+
+In the rate revision, while the enable in ``RATE_CTRL`` is 1, the mode is
+chosen by rate instead of by the thresholds. Rates, losses and, under this
+policy, the hysteresis are in units of 1/64 bit/s/Hz. Each level L gets a
+score::
+
+    a_L = r_L - LOSS_L + (decided and L == P ? H : 0)
+
+r_L is the rate of mode L from the sorted SINRs, given with the stream rate
+C(s) and the diversity SINR s_d in the specification, section Rate selection.
+LOSS_L is the loss register of the level (``LOSS_SINGLE``, ``LOSS_DIV``,
+``LOSS_TWO``, ``LOSS_FOUR`` for levels 0 to 3), H is ``HYST`` and P is the
+subband's previous mode. The score is exact. The new mode is the level with
+the largest score, and of equal scores the lowest level wins. A subband
+without signal gets mode 0 whatever the rates.
+
+Hysteresis adds H to the score of the previous mode only, and only when the
+subband is decided. ``HYST`` is the same register as under the thresholds, read
+in the other unit. The decided flags, the stored mode, the vote, the SINR
+store, ``DEC_COUNT`` and ``dec_sinr`` behave as under the thresholds.
+
+A write to ``RATE_CTRL`` or to a loss register takes effect at the
+``axi_clk`` edge that completes it (section Transfers). ``msel_decide``
+takes the enable, the losses, the thresholds and ``HYST`` from copies that load
+at every ``clk`` edge, so each decision uses one policy and one set of values.
+With ``dec_ready`` held high, a decision offered on ``dec_`` at the fourth
+``clk`` edge after the write's edge or later follows the write, and one
+offered at the third edge or earlier does not. A decision held back by a low
+``dec_ready`` keeps the values it was formed with. The testbench accepts
+either setting for a decision offered within 100 ``clk`` cycles of the write.
+
+Changing the enable in the middle of a pass discards nothing. The decided
+flags, the stored modes and the vote carry over, and the next decision of a
+decided subband applies the hysteresis of the policy then enabled to the mode
+that the other policy stored.
+
 Vote
 ----
 
@@ -457,11 +495,36 @@ OKAY (0) or SLVERR (2).
      - RO
      - 0
      - [6:0] n_0, [14:8] n_1, [22:16] n_2, [30:24] n_3
-   * - 0x100 to 0x1FC
-     - reserved
-     - 
+   * - 0x100
+     - ``RATE_CTRL``
+     - RW
      - 0
-     - the rate revision's block, reads 0 and ignores writes, OKAY
+     - [0] enable of the rate policy (rate revision)
+   * - 0x104
+     - ``LOSS_SINGLE``
+     - RW
+     - 0
+     - [11:0] loss of level 0, unsigned, 1/64 bit/s/Hz (rate revision)
+   * - 0x108
+     - ``LOSS_DIV``
+     - RW
+     - 0
+     - [11:0] loss of level 1 (rate revision)
+   * - 0x10C
+     - ``LOSS_TWO``
+     - RW
+     - 0
+     - [11:0] loss of level 2 (rate revision)
+   * - 0x110
+     - ``LOSS_FOUR``
+     - RW
+     - 0
+     - [11:0] loss of level 3 (rate revision)
+   * - 0x114 to 0x1FC
+     - unused
+     -
+     - 0
+     - reads 0 and ignores writes, OKAY
    * - others
      - unmapped
      -
@@ -471,20 +534,52 @@ OKAY (0) or SLVERR (2).
 Bits of a register outside its fields read 0 and ignore writes. ``WSTRB``
 selects the bytes written, and a byte whose strobe is 0 keeps its value. A
 write to a read-only register is ignored with OKAY. Register addresses are
-multiples of 4, and an address outside the reserved block with either of its
-two low bits set is unmapped. ``awprot`` and ``arprot`` are ignored.
+multiples of 4, and an address outside the block 0x100 to 0x1FC with either of
+its two low bits set is unmapped. ``awprot`` and ``arprot`` are ignored.
 
-The configuration registers (``AVG`` to ``HYST``) are reset by
-``s_axi_aresetn`` and kept by a core reset. The status and counter registers
-are reset by ``rst_n`` and kept by an AXI reset. Each unit takes its
-configuration once per item of work, so a set folds with one pair of k values,
-and a decision uses one set of thresholds and hysteresis.
+The configuration registers (``AVG`` to ``HYST``, and ``RATE_CTRL`` and the
+four loss registers in the rate revision) are reset by ``s_axi_aresetn`` and
+kept by a core reset. The status and counter registers are reset by ``rst_n``
+and kept by an AXI reset. Each unit takes its configuration once per item of
+work, so a set folds with one pair of k values, and a decision uses one set of
+thresholds, hysteresis, losses and one policy.
 
-In the rate revision the block 0x100 to 0x1FC holds the rate selector's
-registers. ``RATE_CTRL`` at 0x100 has the enable at bit 0, reset 0. While the
-enable is 0, every other address of the block reads 0, and the block behaves
-towards the controller as in the base revision except that ``RATE_CTRL``
-stores its enable.
+Rate block
+----------
+
+The block covers the byte addresses 0x100 to 0x1FC. Every access in it is
+answered with OKAY, unaligned addresses included. In the base revision
+the whole block is reserved, so every address in it reads 0 and ignores
+writes. In the rate revision it holds ``RATE_CTRL`` and the four loss
+registers. A write to one of them is stored whatever the enable, so losses can
+be staged before the policy is enabled, and ``WSTRB`` selects bytes as for
+every register (the enable is in byte 0, a loss field spans bytes 0 and 1). A
+write to any other address of the block, unaligned ones included, is ignored.
+While the enable is 0 the losses are hidden, so that the block reads exactly as
+in the base revision. A read of the block returns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - address
+     - enable 0
+     - enable 1
+   * - 0x100
+     - 0
+     - 0x00000001
+   * - 0x104, 0x108, 0x10C, 0x110
+     - 0
+     - the loss in [11:0], other bits 0
+   * - 0x114 to 0x1FC, multiples of 4
+     - 0
+     - 0
+   * - any address of the block whose two low bits are not 0
+     - 0
+     - 0
+
+The addresses 0x1FD to 0x1FF lie outside the block and are unmapped in both
+revisions.
 
 Transfers
 ---------
@@ -519,6 +614,25 @@ Where requests meet
        decided
      - the set or decision in progress keeps the values it took, the next one
        uses the new value
+   * - the enable changes while subbands are in the eigen engine, the SINR
+       unit or ``msel_decide``
+     - nothing is discarded, each decision follows the setting it was formed
+       with (section Rate decisions), and the decided flags, stored modes and
+       vote carry over
+   * - a loss register written while the enable is 0
+     - the value is stored, reads return 0 and no decision uses it until the
+       enable is 1
+   * - a read of the rate block with the enable at 0
+     - 0 from every address, OKAY
+   * - a read of the rate block with the enable at 1
+     - ``RATE_CTRL`` returns 1 and the loss registers their values, every other
+       address 0, OKAY
+   * - a write to an unaligned or unused address of the rate block, with the
+       enable at 0 or 1
+     - ignored, OKAY
+   * - the enable written with 1 and a loss register read, accepted on the same
+       edge
+     - the read returns 0, because the enable before the edge was 0
    * - a second write or read while one is outstanding
      - waits (ready 0) until the response of the first has been accepted
    * - a beat arrives while both set buffers are full
@@ -570,7 +684,10 @@ the lanes, the SINR and decision pipelines, the output register, the vote,
 the status and counter registers, and memory test (``bist_done`` and
 ``bist_fail`` return to 0). ``est_ready`` and ``dec_valid`` go to 0 as soon as
 ``rst_n`` is low. The configuration registers keep their values, and AXI4-Lite
-reads and writes keep working. The status and counter registers take their
+reads and writes keep working. In the rate revision ``RATE_CTRL`` and the
+loss registers keep their values too. With the enable at 1, the first decision
+of each subband after the reset then uses the rate rule without hysteresis,
+because its decided flag is clear. The status and counter registers take their
 reset values at the third ``clk`` edge after ``rst_n`` falls (the fourth if it
 falls too close to an edge), when the synchronous reset reaches them, and a
 read accepted from then until ``rst_n`` rises returns the reset values.
@@ -583,7 +700,9 @@ AXI reset alone
 configuration registers return to their defaults through the synchronous
 output at the third ``axi_clk`` edge after the pin falls (the fourth if it
 falls too close to an edge), and the core carries on with the defaults from
-that edge. The core
+that edge. In the rate revision ``RATE_CTRL`` and the loss registers return to 0
+at the same edge. Decisions follow that edge as they follow a write (section
+Rate decisions) and then use the thresholds with their defaults. The core
 datapath, the averages, the flags and the counters are not touched, and the
 estimator and decision ports keep working.
 
