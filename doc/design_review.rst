@@ -195,6 +195,19 @@ normal case, and "not changed" where the finding was kept as written.
        new decisions are held back during memory test.
      - bench ``test=memory_test`` with the output stalled at the start,
        ``test=backpressure``, ``test=stall``
+   * - L1
+     - The requirements put the grid on Metal5 and TopMetal1, but over the
+       logic Metal5 has no straps. Every cell rail reaches TopMetal1 only
+       through a via stack at each strap crossing, every 75.6 um, so a rail
+       segment or a stack could exceed its current limit.
+     - not changed
+     - No straps. On the signed-off layout the drop is 1.51 mV (VDD) and
+       1.12 mV (VSS) of 36 mV, the worst rail segment carries 71 uA of
+       440 uA and the worst stack 78 uA of 2 mA (0.4 mA a cut). Straps at the
+       macro pitch of 12 um would take 45% of Metal5 over the logic, where the
+       middle band's global route uses up to 72%. If the kit's via limits are
+       per um2 of cut area, one stack is 8% over, and more stacks are the fix.
+     - sign-off's ``ir`` check, ``runs/power_grid.rst``
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
 tests and the twelve bench runs (on the complete RTL with one lane) exist and

@@ -910,6 +910,30 @@ span is the single-port macro's VDDARRAY, 18.9 um, so Metal5 straps every
 The Metal5 straps connect down to the macro pins and up to the TopMetal1
 straps.
 
+Metal5 has no straps over the logic, where the rails reach the TopMetal1 straps
+only through the via stacks (five cuts on each of Via1 to Via4, two TopVia1
+cuts). The signed-off layout shows that the rails, the stacks and the drop keep
+wide margins without them (``runs/power_grid.rst``):
+
+==============================  ========  ========  ==========================
+figure                          VDD       VSS       limit
+==============================  ========  ========  ==========================
+static drop                     1.51 mV   1.12 mV   36 mV
+worst Metal1 rail segment       71.0 uA   52.8 uA   440 uA (1 mA/um)
+worst via stack                 78.2 uA   60.3 uA   2.0 mA (0.4 mA a cut)
+==============================  ========  ========  ==========================
+
+The currents are those of sign-off's IR analysis, and the limits are the DC
+current densities of the technology LEF, with the via limits taken per cut. A
+pair of 2.0 um Metal5 straps blocks about 13 signal tracks. At the 12 um pitch
+of the macro straps, straps over the logic would take 45% of Metal5, while the
+global route of the middle band already uses 72% of it in its busiest 100 um
+bin. Read as mA/um2 of cut area, the via limits would hold a five-cut stack to
+72 uA, and the worst VDD stack would be 8% over. That reading must be ruled out
+against the kit's process specification. Should it hold, more stacks are
+needed (a denser TopMetal1 pitch or wider via arrays), because Metal5 straps
+parallel to the rails do not relieve the stacks that feed them.
+
 TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
 rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The
 drop is computed with feed points where the modem's TopMetal2 grid crosses the
