@@ -163,6 +163,7 @@ def main():
     parser.add_argument("--units", nargs="+", default=["sinr.", "decide."])
     parser.add_argument("--target", type=float, default=0.65)
     parser.add_argument("--needed", type=float, default=89000.0)
+    parser.add_argument("--area", nargs="*", default=[], help="NAME=X0,Y0,X1,Y1 in die coordinates (um)")
     args = parser.parse_args()
 
     cells, layers, sites = read_lefs(args.lef)
@@ -245,6 +246,15 @@ def main():
     middle_x = (band[0] + band[2]) / 2
     areas = {"band": band, "west half": (band[0], band[1], middle_x, band[3]),
              "east half": (middle_x, band[1], band[2], band[3]), "around": around}
+    for item in args.area:
+        name, _, corners = item.partition("=")
+        try:
+            box = tuple(float(value) for value in corners.split(","))
+        except ValueError:
+            box = ()
+        if len(box) != 4 or box[2] <= box[0] or box[3] <= box[1]:
+            fail(f"area {item} is not NAME=X0,Y0,X1,Y1")
+        areas[name] = box
     for area, box in areas.items():
         free = total(spread(row_boxes, [box[0], box[2]], [box[1], box[3]]))
         used = total(spread(cell_boxes, [box[0], box[2]], [box[1], box[3]]))
