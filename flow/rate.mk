@@ -1,0 +1,53 @@
+# rate revision: the frozen sources with the patches of eco/rate applied, laid out in the base layout's outline,
+# pins and macro places
+
+RATE_BUILD ?= build/msel-rate
+RATE_SOURCES := $(RATE_BUILD)/src
+RATE_PATCHES = $(sort $(wildcard eco/rate/*.patch))
+RATE_SIGNOFF := signoff/msel-rate.toml
+# The signed-off base layout that the rate floorplan copies. It is read as it stands and not remade from here,
+# since make signoff builds it first and a base build may be running beside a rate one.
+RATE_FROM ?= $(BUILD)/eco
+
+rate_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(RATE_BUILD)/design.json'))['files']))")
+RATE_MAKE = test -n "$(rate_rtl)" && $(MAKE) BUILD=$(RATE_BUILD) RTL_FILES="$(rate_rtl)" SIGNOFF=$(RATE_SIGNOFF) \
+	FROZEN_DEF=$(RATE_FROM)/6_final.def PICTURE=$(RATE_BUILD)/layout.png RECORD= -o $(RATE_BUILD)/3_pins.odb
+
+.PHONY: rate-src rate-layout rate-eco rate-judge rate-signoff check-macro-placement
+
+# A missing eco/rate leaves an exact copy. The copy is made anew each time, and the stages compare contents.
+rate-src:
+	rm -rf $(RATE_SOURCES) && mkdir -p $(RATE_SOURCES)
+	cp -r rtl tb design.json $(RATE_SOURCES)/
+	for patch in $(RATE_PATCHES); do \
+		echo "== $$patch"; patch -p1 --batch --forward --no-backup-if-mismatch -d $(RATE_SOURCES) < $$patch || exit 1; \
+	done
+	$(PYTHON) flow/rate_design.py --sources $(RATE_SOURCES) --out $(RATE_BUILD)/design.json
+
+rate-layout: rate-src
+	$(RATE_MAKE) $(RATE_BUILD)/6_final.gds
+
+rate-eco: rate-src
+	$(RATE_MAKE) eco
+
+rate-judge: rate-src
+	$(RATE_MAKE) -k BUILD=$(RATE_BUILD)/eco -o $(RATE_BUILD)/eco/6_final.gds judge check-macro-placement
+
+rate-signoff: rate-eco
+	$(MAKE) rate-judge
+
+# Inside the rate build, the frozen floorplan stands in for the floorplan, macro and pin stages, and the
+# power grid reads its database.
+ifdef FROZEN_DEF
+$(eval $(call inputs,frozen,$(SYNTH_NETLIST) $(FROZEN_DEF) flow/frozen_floorplan.py flow/frozen_floorplan.tcl flow/scan_swap.tcl flow/check_macros.tcl $(FLOW_COMMON) $(SDC),$(VIEWS)))
+
+$(BUILD)/3_pins.def: $(BUILD)/frozen.hash
+	$(PYTHON) flow/frozen_floorplan.py --def $(FROZEN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --tcl $(BUILD)/frozen.tcl
+	$(call layout,frozen_floorplan)
+	grep '^frozen:' $(BUILD)/logs/frozen_floorplan.log
+
+$(BUILD)/pdn.hash: $(BUILD)/3_pins.def
+
+check-macro-placement: $(BUILD)/6_final.gds
+	$(PYTHON) flow/check_macro_placement.py --lef $(MACRO_LEFS) --reference $(FROZEN_DEF) --def $(BUILD)/6_final.def
+endif
