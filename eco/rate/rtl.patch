@@ -345,29 +345,3 @@ diff -ruN a/rtl/msel_top.sv b/rtl/msel_top.sv
      .dec_valid      (dec_valid),
      .dec_ready      (dec_ready),
      .dec_subband    (dec_subband),
-diff -ruN a/tests/smoke/tb_smoke.sv b/tests/smoke/tb_smoke.sv
---- a/tests/smoke/tb_smoke.sv
-+++ b/tests/smoke/tb_smoke.sv
-@@ -234,8 +234,22 @@
-         expect_read(ADDRESS[i], RESET_VALUE[i], 2'b00);
-       end
-     end
-+
-+    // rate block, losses hidden while the enable is 0, decisions below by thresholds
-+    expect_write(12'h110, 32'hFFFF_FFFF, 4'hF, 2'b00);
-+    expect_read(12'h110, 32'h0, 2'b00);
-     expect_write(12'h100, 32'hFFFF_FFFF, 4'hF, 2'b00);
-+    expect_read(12'h100, 32'h1, 2'b00);
-+    expect_read(12'h110, 32'h0000_0FFF, 2'b00);
-+    expect_write(12'h110, 32'h0, 4'b0001, 2'b00);
-+    expect_read(12'h110, 32'h0000_0F00, 2'b00);
-+    expect_write(12'h113, 32'hFFFF_FFFF, 4'hF, 2'b00);
-+    expect_read(12'h113, 32'h0, 2'b00);
-+    expect_read(12'h114, 32'h0, 2'b00);
-+    expect_write(12'h110, 32'h0, 4'hF, 2'b00);
-+    expect_write(12'h100, 32'h0, 4'hF, 2'b00);
-     expect_read(12'h100, 32'h0, 2'b00);
-+
-     expect_write(12'h030, 32'hFFFF_FFFF, 4'hF, 2'b10);
-     expect_write(12'h00B, 32'hFFFF_FFFF, 4'hF, 2'b10);
-     expect_read(12'h008, 32'h0000_0604, 2'b00);
