@@ -435,20 +435,27 @@ def sinr(nosignal, e, lam, trace, noise_floor, eig_tol=EIG_TOL):
 # rate policy, in 1/64 bit/s/Hz
 
 def rate_delta(t):
-    return RATE_TABLE[t] if t < RATE_ENTRIES else 0
+    return RATE_TABLE[min(t, RATE_ENTRIES - 1)]
 
 
 def stream_rate(s):
     return max(s, 0) + rate_delta(abs(s))
 
 
-def diversity_sinr(s0, s1):
-    return max(s0, s1) + rate_delta(abs(s0 - s1))
+# log2(1 + a + b) = log2(1 + a) + log2(1 + b / (1 + a)), so diversity never rates above two streams
+def diversity_rate(s0, s1):
+    c0 = stream_rate(s0)
+    return c0 + rate_delta(c0 - s1)
 
 
 def mode_rates(sinr4):
     c = [stream_rate(s) for s in sinr4]
-    return [c[0], stream_rate(diversity_sinr(sinr4[0], sinr4[1])), c[0] + c[1], sum(c)]
+    return [c[0], diversity_rate(sinr4[0], sinr4[1]), c[0] + c[1], sum(c)]
+
+
+# a level takes part only when the stream that dec_sinr reports for it is present
+def rate_eligible(sinr4):
+    return [True, sinr4[1] > SINR_MIN, sinr4[1] > SINR_MIN, sinr4[3] > SINR_MIN]
 
 
 def rate_scores(sinr4, decided, prev_mode, config):
@@ -463,9 +470,10 @@ def decide_rate(sinr4, nosignal, decided, prev_mode, cfg=None):
     if nosignal:
         return SINGLE
     scores = rate_scores(sinr4, decided, prev_mode, decode_config(cfg))
+    eligible = rate_eligible(sinr4)
     best = SINGLE
     for level in range(1, 4):
-        if scores[level] > scores[best]:
+        if eligible[level] and scores[level] > scores[best]:
             best = level
     return best
 

@@ -445,9 +445,15 @@ def test_rate_table(mm, table_path):
     worst = max(abs(mm.stream_rate(s) - 64 * math.log2(1 + 2.0 ** (s / 64))) for s in range(-2048, 2112))
     check("stream rate within 0.5", worst <= 0.5, "worst %.4f" % worst)
     check("stream rate points", (mm.stream_rate(-2048), mm.stream_rate(0), mm.stream_rate(2047)) == (0, 64, 2047))
-    check("diversity sinr top", mm.diversity_sinr(2047, 2047) == 2111 and mm.stream_rate(2111) == 2111)
-    check("diversity sinr of one stream", all(mm.diversity_sinr(s, -2048) == s for s in range(-1566, 2048))
-          and mm.diversity_sinr(-1567, -2048) == -1566)
+    check("diversity rate top", mm.diversity_rate(2047, 2047) == 2111)
+    check("diversity rate of one stream", all(mm.diversity_rate(s, -2048) == mm.stream_rate(s)
+                                              for s in range(-2048, 2048)))
+    ordered = all(mm.mode_rates([s0, s1, -2048, -2048])[0] <= mm.mode_rates([s0, s1, -2048, -2048])[1]
+                  <= mm.mode_rates([s0, s1, -2048, -2048])[2]
+                  for s0 in range(-2048, 2048, 7) for s1 in range(-2048, s0 + 1, 5))
+    check("single, diversity and two streams in order", ordered)
+    check("diversity rate at the index clamp", mm.diversity_rate(-2, -483) == 63 + mm.rate_delta(63 + 483)
+          and mm.diversity_rate(-2, -483) <= mm.mode_rates([-2, -483, -2048, -2048])[2])
     check("mode rates", mm.mode_rates([2047] * 4) == [2047, 2111, 4094, 8188]
           and mm.mode_rates([-2048] * 4) == [0, 0, 0, 0]
           and mm.mode_rates([0, 0, -2048, -2048]) == [64, 101, 128, 128])
@@ -483,8 +489,12 @@ def test_rate_decide(mm):
         ([300, 280, -100, -300], rate_cfg(four=40, hyst=230), True, 1, mm.TWO_STREAM, "diversity left by one"),
         ([300, 280, -100, -300], rate_cfg(four=300, hyst=2047), True, 3, mm.FOUR_STREAM, "only the stored level"),
         ([300, 280, -100, -300], rate_cfg(four=300, hyst=2047), True, 0, mm.SINGLE, "single held from below"),
-        ([-2048] * 4, rate_cfg(), True, 2, mm.TWO_STREAM, "absent streams held by hysteresis"),
+        ([-2048] * 4, rate_cfg(), True, 2, mm.SINGLE, "absent streams not held by hysteresis"),
         ([-2048] * 4, rate_cfg(hyst=0), True, 2, mm.SINGLE, "absent streams without hysteresis"),
+        ([900, 800, -2048, -2048], rate_cfg(hyst=32), True, 3, mm.TWO_STREAM, "four streams need s_3"),
+        ([900, 800, -2048, -2048], rate_cfg(two=10, four=5), False, 0, mm.TWO_STREAM, "absent streams lose ties"),
+        ([600, -2048, -2048, -2048], rate_cfg(single=10), False, 0, mm.SINGLE, "diversity needs s_1"),
+        ([600, -2048, -2048, -2048], rate_cfg(single=10, hyst=50), True, 1, mm.SINGLE, "no hysteresis when absent"),
     ]
     for sinr4, cfg, decided, prev_mode, expected, name in cases:
         got = mm.decide(sinr4, False, decided, prev_mode, cfg)
