@@ -39,22 +39,26 @@ rate      per-stream log2(1 + SINR) from a table, summed     second stepping
 
 The RTL of the base revision is frozen, together with the outline derived in
 section Floorplan. A later change to it needs a reason from a report, a review
-or a failing test. The rate revision is the final RTL drop. It adds about 5% logic and keeps pins
-and register space. Its RTL and testbench changes are patches in ``eco/rate/``
-that the build applies to a copy of the frozen sources (section Rate
-selection). It is synthesized, placed and routed again in the same outline
-with the same pin and macro placement scripts, and has its own sign-off variant
-``msel-rate`` with the same limits, a frozen table of the base layout's pins
-and outline, and a utilization of about 51%, within the 54% allowed for it.
+or a failing test. The rate revision is the final RTL drop. It adds about
+2,400 cells (4%) of logic and keeps pins and register space. Its RTL and
+testbench changes are patches in ``eco/rate/`` that the build applies to a
+copy of the frozen sources (section Rate selection). It is synthesized, placed
+and routed again in the same outline with the same pin and macro placement
+scripts, and has its own sign-off variant ``msel-rate`` with the same limits
+and a frozen table of the base layout's pins and outline. Its utilization
+target is the one derived from synthesis in section Rate selection, about 51%.
+That lies within the 54% allowed for it, and no cells are added to reach 54%.
 
 The new selector is enabled by bit 0 of ``RATE_CTRL`` at address 0x100, which
 resets to 0. All rate registers lie in the block 0x100 to 0x1FC, which the base
-revision reserves (reads return 0, writes are ignored). Every new register
-resets to 0. While the enable is 0, every address of the block other than
+revision reserves (reads return 0, writes are ignored). Each of them resets
+to 0. While the enable is 0, every address of the block other than
 ``RATE_CTRL`` reads 0, so that a loss value written before enabling cannot be
-seen. Registers keep their names between the revisions. With these rules the
-rate RTL is proved sequentially equivalent to the base RTL under the single
-assumption that the enable is never written with 1. For the same reason the
+seen. Registers keep their names between the revisions, and the rate
+datapath registers load whatever the enable. With these rules the rate RTL is
+proved sequentially equivalent to the base RTL under a single assumption on
+the register write inside ``msel_regs``, that no write takes effect at address
+0x100 with ``WSTRB[0]`` = 1 and ``WDATA[0]`` = 1. For the same reason the
 ``ID`` register reads the same in both revisions, and software tells them apart
 by writing the enable and reading it back.
 
@@ -495,30 +499,45 @@ Rate selection
 In the rate revision ``msel_decide`` can choose the mode by the rate that each
 mode would carry, less a programmable implementation loss per mode, instead of
 by thresholds. Bit 0 of ``RATE_CTRL`` selects the policy for every decision.
-The decided flags, the stored mode, the vote, the SINR store, ``DEC_COUNT`` and
-``dec_sinr`` work as in section Decision and vote under either policy, and
-with the enable at 0 the block behaves as the base revision. The decision rule
-and the timing of a register change are given in the interface specification,
-section Rate decisions, and the registers in its section Registers.
+The decided flags, the vote, the SINR store, ``DEC_COUNT`` and ``dec_sinr``
+work as in section Decision and vote under either policy, and with the enable
+at 0 the block behaves as the base revision. The store word is the base's
+under both policies. Its mode field (bits 49:48) is the only state that the
+hysteresis uses, and either policy reads it as the previous mode of a decided
+subband, whichever policy wrote it. The decision rule and the timing of a
+register change are given in the interface specification, section Rate
+decisions, and the registers in its section Registers.
 
 Stream rate
 -----------
 
 Rates are in units of 1/64 bit/s/Hz and SINRs in the 1/64 log2 units of
 section SINR and log2. Because ``log2(1 + 2^x) = max(x, 0) + log2(1 + 2^-|x|)``,
-the rate of a stream with SINR s needs only one table, D, indexed by the
-magnitude of s::
+the rate of a stream with SINR s needs only one table, D::
 
-    D[t] = floor(64 log2(1 + 2^(-t/64)) + 0.5)      t = 0..511
-    D[t] = 0                                       t >= 512
-    C(s) = max(s, 0) + D[min(|s|, 512)]
+    D[t]   = floor(64 log2(1 + 2^(-t/64)) + 0.5)      t = 0..511
+    idx(x) = min(x, 511)                             x unsigned
+    C(s)   = max(s, 0) + D[idx(|s|)]
 
 The table has 512 entries on a 9-bit index, one entry per step of 1/64 in
 log2, and its values are 7-bit unsigned, rounded to nearest. D[0] is 64,
-D[481] is 1 and every entry from D[482] on is 0. C(s) differs from
-64 log2(1 + 2^(s/64)) by at most 0.4996 LSB over s = -2048 to 2111, the whole
-range of the SINRs and of s_d below. C(-2048) = 0, C(0) = 64 and
-C(2047) = 2047.
+D[481] is 1 and every entry from D[482] on is 0. Because D[511] is 0,
+clamping the index at 511 changes no value. The magnitude ``|s|`` of a 12-bit
+signed SINR is formed as a 12-bit unsigned value, so that ``|-2048|`` is 2048,
+and the index is 511 whenever bits 11:9 of the magnitude are not all 0. C(s)
+differs from 64 log2(1 + 2^(s/64)) by at most 0.4996 LSB over the whole SINR
+range and lies between 0 and 2047 (11 bits unsigned).
+
+=====  =====
+s      C(s)
+=====  =====
+-2048  0
+-512   0
+0      64
+511    511
+512    512
+2047   2047
+=====  =====
 
 The table is the module ``msel_rate_table`` in
 ``eco/rate/msel_rate_table.sv``, a combinational case over the index. It is
@@ -528,15 +547,24 @@ committed with its generator. The reference model computes the same table from
 the formula, and its self-test compares it with the generated module entry by
 entry.
 
+Diversity rate
+--------------
+
 Diversity sends one stream over the two strongest eigenmodes and combines
-them, so its SINR is the sum of the two linear SINRs. In log2 units that sum
-uses the same table::
+them, so its rate is log2(1 + a + b) for the linear SINRs a and b of the two
+streams. The factorization::
 
-    s_d = max(s_0, s_1) + D[min(|s_0 - s_1|, 512)]
+    log2(1 + a + b) = log2(1 + a) + log2(1 + b / (1 + a))
 
-s_d lies between -1984 and 2111 (13 bits signed). It equals s_0 whenever
-s_0 - s_1 is 482 or more, which covers every subband with a single present
-stream, because a present stream has an SINR of at least -1274.
+is exact, and in 1/64 units its second term is a lookup in the same table::
+
+    r_1 = C(s_0) + D[idx(C(s_0) - s_1)]
+
+Because C(s) is never below s and s_0 is never below s_1, C(s_0) - s_1 lies
+between 0 and 4095 and needs no sign bit. The result differs from
+64 log2(1 + 2^(s_0/64) + 2^(s_1/64)) by less than 1 LSB (at most 0.995 LSB
+over every pair of SINRs), and r_0 <= r_1 <= r_2 holds for every pair. With an
+absent s_1 the index is clamped and r_1 equals r_0.
 
 Rate of each mode
 -----------------
@@ -548,13 +576,16 @@ The sorted SINRs s_0 >= s_1 >= s_2 >= s_3 are those of section SINR and log2,
 level  mode           rate r_L                            range       width
 =====  =============  ==================================  ==========  ============
 0      single stream  C(s_0)                              0 to 2047   11 bits
-1      diversity      C(s_d)                              0 to 2111   12 bits
+1      diversity      C(s_0) + D[idx(C(s_0) - s_1)]       0 to 2111   12 bits
 2      two streams    C(s_0) + C(s_1)                     0 to 4094   12 bits
 3      four streams   C(s_0) + C(s_1) + C(s_2) + C(s_3)   0 to 8188   13 bits
 =====  =============  ==================================  ==========  ============
 
 With the losses and the hysteresis added, the score of a level lies between
--4095 and 10235 and is formed exactly in 15 bits signed.
+-4095 and 10235 and is formed exactly in 15 bits signed. Levels 1 and 2 take
+part in the decision only when s_1 is present, and level 3 only when s_3 is
+present. The rule is given in the interface specification, section Rate
+decisions.
 
 Pipeline
 --------
@@ -568,36 +599,63 @@ state     base function                           rate datapath
 ========  ======================================  ========================================================
 IDLE      takes the SINR result and the decided   as base
           flag
-READ      reads the stored mode of a decided      C(s_0) to C(s_3), max(s_0, s_1) and
-          subband                                 ``D[min(|s_0 - s_1|, 512)]`` into registers (five tables)
-WAIT      waits for the store                     s_d, C(s_d) and r_0 to r_3 into registers (one table)
-DECIDE    thresholds with hysteresis              scores, argmax, and the choice between the argmax and the
-                                                  threshold result by the enable
+READ      reads the stored mode of a decided      C(s_0) to C(s_3) into registers (four tables)
+          subband
+WAIT      waits for the store                     ``D[idx(C(s_0) - s_1)]`` (one table), and r_1, r_2 and
+                                                  r_3 into registers
+DECIDE    thresholds with hysteresis              scores, presence of s_1 and s_3, the best level, and the
+                                                  choice between it and the threshold result by the enable
 VOTE      vote counters                           as base
 COMMIT    output register, store write            as base
 ========  ======================================  ========================================================
 
+The SINRs arrive sorted, so WAIT needs no maximum and no magnitude. r_0 is the
+READ register of C(s_0) itself. DECIDE forms r_L - LOSS_L and
+r_L - LOSS_L + ``HYST`` for every level in parallel, and the condition that the
+subband is decided with previous mode L only selects between the two. A level
+is present when its SINR (s_1 for levels 1 and 2, s_3 for level 3) is not
+-2048. The best level is found by the six pairwise comparisons of the four
+scores and a priority encoder over them and the presence bits, rather than by
+a tree of two comparison levels, to keep the DECIDE path short. A no-signal
+subband is given mode 0 in DECIDE under either policy.
+
 The enable and the four losses have far-end copies in ``msel_decide`` that
 load at every clock edge, as the thresholds do, and the DECIDE state uses the
-copies together with the hysteresis. Every decision therefore sees one policy
-and one set of losses. A no-signal subband is given mode 0 in DECIDE under
-either policy. The READ and WAIT registers hold data only and have no reset,
-because they are always loaded before DECIDE reads them.
+copies together with the hysteresis. A decision therefore uses the policy and
+the losses of its DECIDE cycle. DECIDE ends two clock edges before the edge at
+which the decision enters the output register, and a decision that waits in
+COMMIT for the output register keeps the mode formed in DECIDE.
+
+The READ and WAIT registers hold data only. They load at every clock edge
+whatever the enable and have no reset, because DECIDE reads them only after
+they have been loaded for its own decision, and with the enable at 0 their
+contents reach no output.
 
 Size
 ----
 
-Synthesis maps one table to 124 cells (1,100 um2). A synthesis of the rate
-datapath by itself, with its six tables, about ten adders of 11 to 15 bits, the
-four-way argmax, 211 flip-flops (the READ and WAIT registers, the five
-registers and their far-end copies) and the read multiplexer of the block,
-gives 2,716 cells and 33,100 um2 of logic, and meets the core period with
-more than 5 ns to spare. That is about 5% of the base's 56,155 logic cells. In
-the base, scan flops, the clock tree, hold repair and buffering take the
+The rate additions were measured by synthesizing ``msel_decide`` and
+``msel_regs`` by themselves, each with the patches and without, at the core
+period. Cells are standard cells without the SINR store macro.
+
+===============  ==========  ==========  ===========  ================  ================
+unit             base cells  rate cells  added cells  added area (um2)  added flip-flops
+===============  ==========  ==========  ===========  ================  ================
+``msel_decide``  1,534       3,679       2,145        24,860            130
+``msel_regs``    1,323       1,614       291          4,550             49
+total                                    2,436        29,410            179
+===============  ==========  ==========  ===========  ================  ================
+
+That is about 4% of the base's 56,155 logic cells. The longest new path runs
+in WAIT from s_1 through the subtraction, the table and the adder into r_1.
+Synthesis's own layout estimate meets the core period on it by only 0.001 ns,
+so it is the path to watch in the rate layout.
+
+In the base, scan flops, the clock tree, hold repair and buffering take the
 856,400 um2 of logic of the synthesized netlist to 1,089,458 um2 in the layout,
 a factor of 1.27. With the same factor::
 
-    (1,089,458 + 1.27 x 33,100) / 2,225,522 = 50.8%
+    (1,089,458 + 1.27 x 29,410) / 2,225,522 = 50.6%
 
 so the utilization rises from 49.0% to about 51% in the base outline, within
 the 54% that section Floorplan allows for the rate revision. ``msel_decide``
