@@ -360,12 +360,30 @@ score::
     a_L = r_L - LOSS_L + (decided and L == P ? H : 0)
 
 r_L is the rate of mode L from the sorted SINRs, given with the stream rate
-C(s) and the diversity SINR s_d in the specification, section Rate selection.
+C(s) and the diversity rate in the specification, section Rate selection.
 LOSS_L is the loss register of the level (``LOSS_SINGLE``, ``LOSS_DIV``,
 ``LOSS_TWO``, ``LOSS_FOUR`` for levels 0 to 3), H is ``HYST`` and P is the
-subband's previous mode. The score is exact. The new mode is the level with
-the largest score, and of equal scores the lowest level wins. A subband
-without signal gets mode 0 whatever the rates.
+subband's previous mode. The score is exact.
+
+A level takes part in the decision only when the stream that ``dec_sinr``
+reports for it is present:
+
+=====  ================  ======================
+level  mode              takes part when
+=====  ================  ======================
+3      four streams      sinr_3 > -2048
+2      two streams       sinr_1 > -2048
+1      diversity         sinr_1 > -2048
+0      single stream     always
+=====  ================  ======================
+
+The new mode is the level with the largest score among those that take part,
+and of equal scores the lowest level wins. A level that does not take part
+cannot win whatever its score, so neither the losses nor the hysteresis can
+choose a mode whose streams are absent. For example, a decided subband with
+previous mode 3 and SINRs (900, 800, -2048, -2048) has r_2 = r_3 = 1700. With
+``HYST`` at 32 and no losses, level 3 has the largest score (1732), but the new
+mode is 2. A subband without signal gets mode 0 whatever the rates.
 
 Hysteresis adds H to the score of the previous mode only, and only when the
 subband is decided. ``HYST`` is the same register as under the thresholds, read
@@ -375,12 +393,23 @@ store, ``DEC_COUNT`` and ``dec_sinr`` behave as under the thresholds.
 A write to ``RATE_CTRL`` or to a loss register takes effect at the
 ``axi_clk`` edge that completes it (section Transfers). ``msel_decide``
 takes the enable, the losses, the thresholds and ``HYST`` from copies that load
-at every ``clk`` edge, so each decision uses one policy and one set of values.
-With ``dec_ready`` held high, a decision offered on ``dec_`` at the fourth
-``clk`` edge after the write's edge or later follows the write, and one
-offered at the third edge or earlier does not. A decision held back by a low
-``dec_ready`` keeps the values it was formed with. The testbench accepts
-either setting for a decision offered within 100 ``clk`` cycles of the write.
+at every ``clk`` edge, and a decision uses the values that the copies hold in
+one cycle. With ``dec_ready`` held high, a decision offered on ``dec_`` at the
+fourth ``clk`` edge after the write's edge or later follows the write, and one
+offered at the third edge or earlier does not. A decision that finds the
+output register occupied waits and keeps the mode it was formed with, so a
+decision held back by a low ``dec_ready`` can follow the old setting however
+late it is offered.
+
+The loss registers are independent. A decision formed between two loss writes
+uses the new value of the first register and the old value of the second. To
+change several losses together, software writes them while the enable is 0 and
+then sets the enable.
+
+The testbench requires a decision first offered at least 100 ``clk`` cycles
+after a write to follow it, if ``dec_ready`` was high in the 100 cycles before
+the decision was offered. For every other decision either setting is
+accepted.
 
 Changing the enable in the middle of a pass discards nothing. The decided
 flags, the stored modes and the vote carry over, and the next decision of a
@@ -541,8 +570,9 @@ The configuration registers (``AVG`` to ``HYST``, and ``RATE_CTRL`` and the
 four loss registers in the rate revision) are reset by ``s_axi_aresetn`` and
 kept by a core reset. The status and counter registers are reset by ``rst_n``
 and kept by an AXI reset. Each unit takes its configuration once per item of
-work, so a set folds with one pair of k values, and a decision uses one set of
-thresholds, hysteresis, losses and one policy.
+work, so a set folds with one pair of k values, and a decision uses the
+thresholds, the hysteresis, the losses and the policy as they stood in one
+cycle.
 
 Rate block
 ----------
@@ -622,6 +652,12 @@ Where requests meet
    * - a loss register written while the enable is 0
      - the value is stored, reads return 0 and no decision uses it until the
        enable is 1
+   * - two loss registers written one after the other while the enable is 1
+     - a decision formed between the two writes uses the new value of the
+       first and the old value of the second
+   * - the enable or a loss register written while a decision waits for
+       ``dec_ready``
+     - the waiting decision keeps the mode it was formed with
    * - a read of the rate block with the enable at 0
      - 0 from every address, OKAY
    * - a read of the rate block with the enable at 1
