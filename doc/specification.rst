@@ -646,10 +646,11 @@ unit             base cells  rate cells  added cells  added area (um2)  added fl
 total                                    2,436        29,410            179
 ===============  ==========  ==========  ===========  ================  ================
 
-That is about 4% of the base's 56,155 logic cells. The longest new path runs
-in WAIT from s_1 through the subtraction, the table and the adder into r_1.
-Synthesis's own layout estimate meets the core period on it by only 0.001 ns,
-so it is the path to watch in the rate layout.
+That is about 4% of the base's 56,155 logic cells. In the synthesis of
+``msel_decide`` the longest path is the new one in WAIT, from s_1 through the
+subtraction, the table and the adder into r_1. The layout estimate of
+synthesis meets the core period on it by only 0.001 ns (1.43 ns for the base's
+longest path in the same unit), so it is the path to watch in the rate layout.
 
 In the base, scan flops, the clock tree, hold repair and buffering take the
 856,400 um2 of logic of the synthesized netlist to 1,089,458 um2 in the layout,
