@@ -13,12 +13,27 @@ diff -ruN a/rtl/msel_decide.sv b/rtl/msel_decide.sv
  
    output logic        dec_valid,
    input  logic        dec_ready,
-@@ -84,12 +89,19 @@
+@@ -35,6 +40,13 @@
+   output logic        bist_fail_sinr
+ );
+ 
++  // table index min(|s|, 511), with |-2048| = 2048
++  function automatic logic [8:0] table_index(input logic [11:0] value);
++    logic [11:0] magnitude;
++    magnitude = value[11] ? 12'(-value) : value;
++    return magnitude[11:9] != 3'd0 ? 9'd511 : magnitude[8:0];
++  endfunction
++
+   // one decision in flight, so a subband never reads a store entry that is still being written
+   typedef enum logic [2:0] {
+     IDLE,
+@@ -84,12 +96,29 @@
    logic signed [11:0] thr_two;
    logic signed [11:0] thr_div;
    logic [10:0]        hyst;
 +  logic               rate_enable;
 +  logic [11:0]        loss [4];
++  logic signed [12:0] raised_offset [4];
  
    always_ff @(posedge clk) begin
      thr_four <= cfg_thr_four;
@@ -30,47 +45,63 @@ diff -ruN a/rtl/msel_decide.sv b/rtl/msel_decide.sv
 +    loss[1] <= cfg_loss_div;
 +    loss[2] <= cfg_loss_two;
 +    loss[3] <= cfg_loss_four;
++  end
++
++  // HYST - LOSS is formed on the way in to leave one adder per score in DECIDE. Like the copies, it loads
++  // every cycle.
++  always_ff @(posedge clk) begin
++    raised_offset[0] <= 13'(cfg_hyst) - 13'(cfg_loss_single);
++    raised_offset[1] <= 13'(cfg_hyst) - 13'(cfg_loss_div);
++    raised_offset[2] <= 13'(cfg_hyst) - 13'(cfg_loss_two);
++    raised_offset[3] <= 13'(cfg_hyst) - 13'(cfg_loss_four);
    end
  
    // decided flags
-@@ -160,9 +172,107 @@
+@@ -160,9 +189,114 @@
    assign pass_two = sinr_1 >= 13'(thr_two) - margin_two;
    assign pass_div = sinr_1 >= 13'(thr_div) - margin_div;
  
-+  // stream rates, registered at the end of READ
-+  logic [10:0] stream_rate [4];
++  // table indices, taken with the result
++  logic [8:0]  stream_index [4];
++  logic [11:0] spread_base;
 +
-+  for (genvar stream = 0; stream < 4; stream++) begin : streams
-+    logic signed [11:0] value;
-+    logic [11:0]        magnitude;
-+    logic [8:0]         index;
-+    logic [6:0]         delta;
-+
-+    assign value = sinr[12 * stream +: 12];
-+    assign magnitude = value[11] ? 12'(-value) : 12'(value);
-+    assign index = magnitude[11:9] != 3'd0 ? 9'd511 : magnitude[8:0];
-+
-+    msel_rate_table lookup (
-+      .index (index),
-+      .value (delta)
-+    );
-+
-+    always_ff @(posedge clk) begin
-+      stream_rate[stream] <= (value[11] ? 11'd0 : value[10:0]) + 11'(delta);
++  always_ff @(posedge clk) begin
++    if (state == IDLE) begin
++      for (int stream = 0; stream < 4; stream++) begin
++        stream_index[stream] <= table_index(sn_sinr[12 * stream +: 12]);
++      end
++      spread_base <= 12'((sn_sinr[11] ? 13'd0 : 13'(sn_sinr[10:0])) - 13'(signed'(sn_sinr[23:12])));
 +    end
 +  end
 +
-+  // mode rates, registered at the end of WAIT
++  // stream rates and the diversity index, registered at the end of READ
++  logic [6:0]  stream_delta [4];
++  logic [10:0] stream_rate [4];
 +  logic [11:0] spread;
 +  logic [8:0]  spread_index;
++
++  for (genvar stream = 0; stream < 4; stream++) begin : streams
++    msel_rate_table lookup (
++      .index (stream_index[stream]),
++      .value (stream_delta[stream])
++    );
++  end
++
++  // C(s_0) - s_1 is never negative, because the SINRs come sorted
++  assign spread = spread_base + 12'(stream_delta[0]);
++
++  always_ff @(posedge clk) begin
++    for (int stream = 0; stream < 4; stream++) begin
++      stream_rate[stream] <= (sinr[12 * stream + 11] ? 11'd0 : sinr[12 * stream +: 11]) + 11'(stream_delta[stream]);
++    end
++    spread_index <= spread[11:9] != 3'd0 ? 9'd511 : spread[8:0];
++  end
++
++  // mode rates, registered at the end of WAIT
 +  logic [6:0]  spread_delta;
 +  logic [11:0] rate_div;
 +  logic [11:0] rate_two;
 +  logic [12:0] rate_four;
-+
-+  // C(s_0) is never below s_1, so the difference needs no sign
-+  assign spread = 12'(13'(stream_rate[0]) - sinr_1);
-+  assign spread_index = spread[11:9] != 3'd0 ? 9'd511 : spread[8:0];
 +
 +  msel_rate_table spread_lookup (
 +    .index (spread_index),
@@ -97,7 +128,7 @@ diff -ruN a/rtl/msel_decide.sv b/rtl/msel_decide.sv
 +    logic signed [14:0] raised;
 +
 +    assign plain = 15'(mode_rate[level]) - 15'(loss[level]);
-+    assign raised = 15'(mode_rate[level]) + 15'(hyst) - 15'(loss[level]);
++    assign raised = 15'(mode_rate[level]) + 15'(raised_offset[level]);
 +    assign score[level] = was_decided && previous_mode == 2'(level) ? raised : plain;
 +  end
 +
