@@ -1,0 +1,89 @@
+# hand-off views of the ECO layout, in $(VIEWS_FROM)/views; make views BUILD=build/msel-rate for the rate revision
+
+VIEWS_FROM ?= $(BUILD)/eco
+VIEWS_DIR := $(VIEWS_FROM)/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS_TOLERANCE := 0.05
+# the flow's extraction rules at every corner; the kit's min and max sets put the slow insertion delay 0.9 ns higher
+VIEWS_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+VIEWS_LIBS_typ := $(TYP_LIB) $(MACRO_TYP_LIBS)
+VIEWS_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
+
+VIEWS_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/msel_pins.csv \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef \
+		$(VIEWS_DIR)/arrival_$(corner).txt $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+
+.PHONY: views check-views check-views-fault
+
+views: $(VIEWS_FILES)
+	@cmp -s $(VIEWS_DIR)/msel_pins.csv doc/msel_pins.csv \
+		|| echo "note: the pin order differs from doc/msel_pins.csv, which sign-off compares with this build's"
+	$(MAKE) --no-print-directory check-views
+
+$(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.def $(VIEWS_FROM)/6_final.v:
+	@echo "$@ is missing: views are made from the ECO layout (make eco, or VIEWS_FROM=FOLDER)"; exit 1
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_FROM)/6_final.def
+	@mkdir -p $(@D)
+	test -s $(VIEWS_FROM)/6_final.gds
+	ln -sf ../6_final.gds $@
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_FROM)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/msel_pins.csv: $(VIEWS_FROM)/6_final.def flow/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pin_order.py --def $< --out $@
+
+# the model's constraints lack the driving cell, which write_timing_model would count into every arc
+$(VIEWS_DIR)/model_func.sdc: $(SDC)
+	@mkdir -p $(@D)/logs
+	grep -v '^set_driving_cell' $(SDC) > $@
+
+# one session a corner, so that no corner's clock-to-output leaks into another's model; slow writes the LEF
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_FROM)/6_final.odb $(VIEWS_DIR)/model_func.sdc flow/views.tcl $(FLOW_COMMON)
+	VIEWS_CORNER=$* VIEWS_FROM=$(CURDIR)/$(VIEWS_FROM) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/model_func.sdc \
+		VIEWS_RULES=$(VIEWS_RULES) $(PIN) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/views_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/logs/views_$*.log; exit 1; }
+	grep '^views:' $(VIEWS_DIR)/logs/views_$*.log
+
+$(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/arrival_%.txt: $(VIEWS_DIR)/$(TOP)_%.lib
+	test -s $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
+	test -s $@
+
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(SDC) $(VIEWS_DIR)/arrival_%.txt flow/views_sdc.py
+	$(PYTHON) flow/views_sdc.py --sdc $(SDC) --corner $* --arrivals $(VIEWS_DIR)/arrival_$*.txt --out $@
+
+$(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(SHIFT_SDC) $(VIEWS_DIR)/arrival_%.txt flow/views_sdc.py
+	$(PYTHON) flow/views_sdc.py --sdc $(SHIFT_SDC) --corner $* --arrivals $(VIEWS_DIR)/arrival_$*.txt --out $@
+
+# LEF pins against the DEF, and each corner's model against the timer on the routed netlist and its SPEF
+CHECK_VIEWS = $(PYTHON) flow/check_views.py --top $(TOP) --def $(VIEWS_FROM)/6_final.def --netlist $(VIEWS_FROM)/6_final.v \
+	--sdc $(VIEWS_DIR)/model_func.sdc --script flow/check_views.tcl --timer "$(PIN) sta" --tolerance $(VIEWS_TOLERANCE)
+
+check-views: $(VIEWS_FILES)
+	$(CHECK_VIEWS) --dir $(VIEWS_DIR) $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_LIBS_$(corner)))
+
+# The check must fail on a copy of the views with one LEF pin moved by a track and one setup arc 0.1 ns longer.
+VIEWS_FAULT := $(VIEWS_DIR)/fault
+check-views-fault: $(VIEWS_FILES)
+	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)/logs
+	ln -s ../$(TOP)_slow.spef $(VIEWS_FAULT)/$(TOP)_slow.spef
+	awk '/^  PIN est_valid$$/ { pin = 1 } pin && /^ *RECT / { $$3 += 0.42; $$5 += 0.42; pin = 0 } { print }' \
+		$(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULT)/$(TOP).lef
+	awk '/pin\("est_valid"\)/ { pin = 1 } pin && /setup_rising/ { arc = 1 } \
+		arc && /values\(/ { match($$0, /"[-0-9.]+/); value = substr($$0, RSTART + 1, RLENGTH - 1); \
+			$$0 = substr($$0, 1, RSTART) sprintf("%.5f", value + 0.1) substr($$0, RSTART + RLENGTH); arc = 0; pin = 0 } { print }' \
+		$(VIEWS_DIR)/$(TOP)_slow.lib > $(VIEWS_FAULT)/$(TOP)_slow.lib
+	! cmp -s $(VIEWS_DIR)/$(TOP).lef $(VIEWS_FAULT)/$(TOP).lef && ! cmp -s $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_FAULT)/$(TOP)_slow.lib
+	$(CHECK_VIEWS) --dir $(VIEWS_FAULT) --corner slow $(VIEWS_LIBS_slow) > $(VIEWS_FAULT)/check.log 2>&1; \
+		status=$$?; cat $(VIEWS_FAULT)/check.log; \
+		test $$status = 1 && grep -q '^FAIL pin est_valid' $(VIEWS_FAULT)/check.log \
+		&& grep -q '^FAIL slow: est_valid setup' $(VIEWS_FAULT)/check.log \
+		|| { echo "the view check did not catch both planted faults"; exit 1; }
+	@echo "views: the check caught both planted faults"
