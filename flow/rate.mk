@@ -4,6 +4,7 @@
 RATE_BUILD ?= build/msel-rate
 RATE_SOURCES := $(RATE_BUILD)/src
 RATE_PATCHES = $(sort $(wildcard eco/rate/*.patch))
+RATE_ADDED = $(sort $(wildcard eco/rate/*.sv))
 RATE_SIGNOFF := signoff/msel-rate.toml
 # The signed-off base layout that the rate floorplan copies. It is read as it stands and not remade from here,
 # since make signoff builds it first and a base build may be running beside a rate one.
@@ -15,14 +16,17 @@ RATE_MAKE = test -n "$(rate_rtl)" && $(MAKE) BUILD=$(RATE_BUILD) RTL_FILES="$(ra
 
 .PHONY: rate-src rate-layout rate-eco rate-judge rate-signoff check-macro-placement
 
-# A missing eco/rate leaves an exact copy. The copy is made anew each time, and the stages compare contents.
+# The patches apply in name order, and the new modules of eco/rate join the RTL. A missing eco/rate leaves an
+# exact copy. The copy is made anew each time, and the stages compare contents.
 rate-src:
 	rm -rf $(RATE_SOURCES) && mkdir -p $(RATE_SOURCES)
 	cp -r rtl tb design.json $(RATE_SOURCES)/
 	for patch in $(RATE_PATCHES); do \
 		echo "== $$patch"; patch -p1 --batch --forward --no-backup-if-mismatch -d $(RATE_SOURCES) < $$patch || exit 1; \
 	done
-	$(PYTHON) flow/rate_design.py --sources $(RATE_SOURCES) --out $(RATE_BUILD)/design.json
+	$(if $(RATE_ADDED),cp $(RATE_ADDED) $(RATE_SOURCES)/rtl/)
+	$(PYTHON) flow/rate_design.py --sources $(RATE_SOURCES) --add $(addprefix rtl/,$(notdir $(RATE_ADDED))) \
+		--out $(RATE_BUILD)/design.json
 
 rate-layout: rate-src
 	$(RATE_MAKE) $(RATE_BUILD)/6_final.gds
