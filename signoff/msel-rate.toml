@@ -19,12 +19,11 @@ start = "$base/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the rate revision shares the base revision's outline, pins and macro placement, so that the modem top takes either stepping"
 
-# standard cells over the core less the macros, as the specification states it for the rate revision
+# standard cells over the core less the macros, at most the 54% that the base outline allows the rate revision
 [[goal]]
 figure = "cell_utilization_pct"
 value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
-min = 52
-max = 56
+max = 54
 
 [[mode]]
 name = "func"
