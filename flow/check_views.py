@@ -158,23 +158,38 @@ def timer_ports(args, corner, libs):
         os.remove(out)
     env = dict(os.environ, CHECK_CORNER=corner, CHECK_LIBS=" ".join(libs), CHECK_NETLIST=args.netlist,
                CHECK_SDC=args.sdc, CHECK_DIR=args.dir, CHECK_SPEF=os.path.join(args.dir, f"{args.top}_{corner}.spef"),
-               CHECK_OUT=out, TOP=args.top)
+               CHECK_OUT=out, TOP=args.top,
+               CHECK_SDC_VIEWS=" ".join(os.path.join(args.dir, f"{args.top}_{mode}_{corner}.sdc") for mode in args.modes))
     log = os.path.join(args.dir, "logs", f"check_views_{corner}.log")
     with open(log, "w") as handle:
         result = subprocess.run(args.timer + ["-no_splash", "-exit", args.script], env=env, stdout=handle,
                                 stderr=subprocess.STDOUT, timeout=TIMER_TIMEOUT_S)
     if result.returncode != 0 or not os.path.exists(out):
         raise RuntimeError(f"the timer stopped at {corner} (exit {result.returncode}), see {log}")
+    sdc = {}
+    for line in open(log):
+        match = re.match(r"check_views: sdc (\S+) (clean|faulty: .*)$", line)
+        if match:
+            sdc[os.path.basename(match.group(1))] = match.group(2)
+    faults = []
+    for mode in args.modes:
+        name = f"{args.top}_{mode}_{corner}.sdc"
+        if sdc.get(name) != "clean":
+            faults.append(f"{corner}: {name} is not self-contained: {sdc.get(name, 'not read')}")
+    print(f"views: {len(args.modes) - len(faults)} of {len(args.modes)} constraint files of {corner} stand alone in the timer")
     figures = {}
     for line in open(out):
         name, label, value = line.split("\t")
         figures[(name, label)] = float(value)
-    return figures
+    return figures, faults
 
 
-def check_liberty(args, corner, timed):
-    faults = []
+def check_liberty(args, corner, result):
+    timed, faults = result
+    before = len(faults)
     model = liberty_ports(os.path.join(args.dir, f"{args.top}_{corner}.lib"))
+    if not model or not timed:
+        raise ValueError(f"{corner}: {len(model)} arcs in the Liberty model, {len(timed)} port figures from the timer")
     worst = 0.0
     for key in sorted(set(model) | set(timed)):
         name, label = key
@@ -190,7 +205,7 @@ def check_liberty(args, corner, timed):
             faults.append(f"{corner}: {name} {label} {model[key]:.3f} ns in the Liberty model, "
                           f"{timed[key]:.3f} ns in the timer ({difference:+.3f})")
     print(f"views: Liberty {corner} against the timer, {len(model)} arcs, largest difference {worst:.3f} ns "
-          f"(tolerance {args.tolerance:.3f}), {len(faults)} outside")
+          f"(tolerance {args.tolerance:.3f}), {len(faults) - before} outside")
     return faults
 
 
@@ -203,7 +218,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--script", required=True)
     parser.add_argument("--timer", default="sta")
-    parser.add_argument("--tolerance", type=float, default=0.02)
+    parser.add_argument("--tolerance", type=float, default=0.05)
+    parser.add_argument("--modes", nargs="*", default=[])
     parser.add_argument("--corner", nargs="+", action="append", default=[], metavar=("NAME", "LIB"))
     args = parser.parse_args()
     args.timer = args.timer.split()

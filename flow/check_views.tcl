@@ -89,3 +89,19 @@ foreach port [all_outputs] {
 }
 close $out
 puts "check_views: port timing of $corner written"
+
+# the delivered constraints must stand alone and read without a warning
+foreach file $::env(CHECK_SDC_VIEWS) {
+    set text [read [open $file]]
+    if {[regexp -line {^\s*source\s.*|.*at_mean_arrival.*|.*-reference_pin.*} $text found]} {
+        puts "check_views: sdc $file faulty: '$found'"
+        continue
+    }
+    if {[catch {with_output_to_variable report {read_sdc $file}} error]} {
+        puts "check_views: sdc $file faulty: $error"
+    } elseif {[regexp -nocase -line {^.*(warning|error).*$} $report found]} {
+        puts "check_views: sdc $file faulty: $found"
+    } else {
+        puts "check_views: sdc $file clean"
+    }
+}

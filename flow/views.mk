@@ -64,16 +64,18 @@ $(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(SHIFT_SDC) $(VIEWS_DIR)/arrival_%.txt flow/vi
 
 # LEF pins against the DEF, and each corner's model against the timer on the routed netlist and its SPEF
 CHECK_VIEWS = $(PYTHON) flow/check_views.py --top $(TOP) --def $(VIEWS_FROM)/6_final.def --netlist $(VIEWS_FROM)/6_final.v \
-	--sdc $(VIEWS_DIR)/model_func.sdc --script flow/check_views.tcl --timer "$(PIN) sta" --tolerance $(VIEWS_TOLERANCE)
+	--sdc $(VIEWS_DIR)/model_func.sdc --script flow/check_views.tcl --timer "$(PIN) sta" --tolerance $(VIEWS_TOLERANCE) --modes $(VIEWS_MODES)
 
 check-views: $(VIEWS_FILES)
 	$(CHECK_VIEWS) --dir $(VIEWS_DIR) $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_LIBS_$(corner)))
 
-# The check must fail on a copy of the views with one LEF pin moved by a track and one setup arc 0.1 ns longer.
+# The check must fail on a copy of the views with one LEF pin moved by a track, one setup arc 0.1 ns longer and
+# the block's own func constraints, which source the sign-off helper, in place of the delivered ones.
 VIEWS_FAULT := $(VIEWS_DIR)/fault
 check-views-fault: $(VIEWS_FILES)
 	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)/logs
-	ln -s ../$(TOP)_slow.spef $(VIEWS_FAULT)/$(TOP)_slow.spef
+	ln -s ../$(TOP)_slow.spef ../$(TOP)_shift_slow.sdc $(VIEWS_FAULT)
+	cp $(SDC) $(VIEWS_FAULT)/$(TOP)_func_slow.sdc
 	awk '/^  PIN est_valid$$/ { pin = 1 } pin && /^ *RECT / { $$3 += 0.42; $$5 += 0.42; pin = 0 } { print }' \
 		$(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULT)/$(TOP).lef
 	awk '/pin\("est_valid"\)/ { pin = 1 } pin && /setup_rising/ { arc = 1 } \
@@ -85,5 +87,6 @@ check-views-fault: $(VIEWS_FILES)
 		status=$$?; cat $(VIEWS_FAULT)/check.log; \
 		test $$status = 1 && grep -q '^FAIL pin est_valid' $(VIEWS_FAULT)/check.log \
 		&& grep -q '^FAIL slow: est_valid setup' $(VIEWS_FAULT)/check.log \
-		|| { echo "the view check did not catch both planted faults"; exit 1; }
-	@echo "views: the check caught both planted faults"
+		&& grep -q '^FAIL slow: $(TOP)_func_slow.sdc is not self-contained' $(VIEWS_FAULT)/check.log \
+		|| { echo "the view check did not catch the three planted faults"; exit 1; }
+	@echo "views: the check caught the three planted faults"
