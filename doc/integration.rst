@@ -13,25 +13,133 @@ interface specification, and the implementation in the specification.
 Views
 =====
 
-The Makefile builds the hand-off views for each revision from the routed
-layout.
+The hand-off views are made from the layout after its timing ECO, which is
+the layout that sign-off judges. ``make views`` writes them for the base
+revision into ``build/msel/eco/views``, and ``make views BUILD=build/msel-rate``
+writes the rate revision's into ``build/msel-rate/eco/views``. ``VIEWS_FROM``
+names another layout folder. The target ends with the view check below.
 
-===========  ==============================================================
-view         contents
-===========  ==============================================================
-GDS          full layout of the block, macros merged
-LEF          abstract with the outline, pins in their order and positions,
-             the TopMetal1 supply pins and the obstructions
-Liberty      timing model at the slow (1.08 V, 125 C), typical (1.2 V, 25 C)
-             and fast (1.32 V, -55 C) corners
-netlist      Verilog netlist with scan chains stitched
-SPEF         extracted parasitics per corner
-SDC          constraints of the modes func and shift
-===========  ==============================================================
+=============  ================================  ==========================================
+view           file                              contents
+=============  ================================  ==========================================
+GDS            ``msel_top.gds``                  link to the ECO layout's GDS, macros merged
+LEF            ``msel_top.lef``                  abstract with the outline, 268 signal pins,
+                                                 the TopMetal1 supply pins ``VDD`` and
+                                                 ``VSS`` and the obstructions of each layer
+Liberty        ``msel_top_CORNER.lib``           timing model of the func mode, one cell
+                                                 ``msel_top``
+netlist        ``msel_top.v``                    routed Verilog netlist, scan chains stitched
+SPEF           ``msel_top_CORNER.spef``          extracted parasitics of the routed layout
+SDC            ``msel_top_MODE_CORNER.sdc``      constraints of func or shift, standing alone
+pin order      ``msel_pins.csv``                 name, edge, layer and position of each
+                                                 signal pin
+=============  ================================  ==========================================
+
+=======  =====================  ============================
+corner   standard cells         macros
+=======  =====================  ============================
+slow     1.08 V, 125 C          1.08 V, 125 C
+typ      1.2 V, 25 C            1.2 V, 25 C
+fast     1.32 V, -40 C          1.32 V, -55 C
+=======  =====================  ============================
+
+Liberty models
+--------------
+
+Each corner's model is written by OpenROAD's ``write_timing_model`` in a
+session of its own, with only that corner's libraries loaded. With several
+corners loaded, the fast model would take the slow corner's clock-to-output
+delays and hide hold misses at the top. The model reads the func constraints
+without their ``set_driving_cell`` lines, because the driving cell would
+otherwise be counted into every arc. Port delays and the external load are
+not part of the model.
+
+The setup and hold arcs of the inputs contain the 5% derate of the
+constraints. The clock-to-output arcs do not, so that the top's own derates
+apply to them. The earliest clock-to-output delay stands in the arcs that carry
+an ``sdf_cond``, the latest in the others. The clock pin carries the insertion
+delay as its minimum and maximum clock tree path, against which the modem
+balances its tree. The reset pins have setup arcs to the first synchronizer
+stage, while the block itself bounds them by a maximum delay that the model
+does not hold. The scan ports have no arcs, since ``scan_en`` is 0 in func,
+and their shift budgets are in the shift SDC.
+
+The figures of the signed-off base layout, at zero slew on the clock pin:
+
+=======  ======================  =====================  ==============
+corner   clock tree path (ns)    mean arrival at the    minimum period
+         min / max               registers (ns),        (ns)
+                                 ``clk`` / ``axi_clk``
+=======  ======================  =====================  ==============
+slow     1.812 / 2.051           1.976 / 2.009          6.970
+typ      1.158 / 1.309           1.263 / 1.272          4.461
+fast     0.793 / 0.912           0.858 / 0.856          3.035
+=======  ======================  =====================  ==============
 
 Timing figures that rest on the kit's SRAM models are marked as estimates in
 the run records.
 
+Parasitics
+----------
+
+The SPEF files come from OpenROAD's ``extract_parasitics`` in the same
+session as the model, which then reads the written file back, so the model
+rests on the delivered parasitics. The extraction uses the flow's rules
+(``rcx_patterns.rules`` of the platform, the kit's calibrated OpenRCX rules)
+at every corner, as the route, ECO and clock check of the flow do, so the
+three files carry the same resistance and capacitance. The kit's minimum and
+maximum rule sets are not used, because they raise the slow corner's clock
+tree path from 2.05 to 2.99 ns, far from sign-off's figures. Sign-off
+extracts its own parasitics at each corner (about 11% from nominal at slow and
+fast), and those are not part of the views. The slow model is therefore a
+little faster than sign-off's timing of the block.
+
+Constraints
+-----------
+
+The block's constraints count the port budgets from the mean clock arrival at
+the registers through the sign-off command's helper, which the top cannot
+source. ``flow/views_sdc.py`` writes each mode's constraints again with the
+mean arrival that the corner's session measured (with the driving cell of the
+constraints on every input). The arrival is added to every input budget and
+taken from every output budget, so there is one file per mode and corner.
+Clocks, case analysis, uncertainty, derates, driving cell, load and the reset
+bounds are copied unchanged. The shift files use the arrival of ``clk`` in
+func, since the tree is the same.
+
+Pin order
+---------
+
+``flow/pin_order.py`` reads the pins from the DEF and lists the signal pins
+counterclockwise from the southwest corner, with the position of each pin's
+centre along its edge in um. The list of the signed-off base layout is
+committed as ``doc/msel_pins.csv``, and sign-off's ``rebuilt`` check holds the
+list built for the layout it judges equal to it. The same entry belongs in the
+rate revision's configuration, so that both revisions are held to one pin
+order.
+
+View check
+----------
+
+``flow/check_views.py`` runs at the end of ``make views`` and fails on any
+difference, and also when it cannot run (a missing file, an unparsed line or
+a timer that stops or takes over 15 minutes).
+
+* Every pin of the LEF must have exactly the layers and rectangles of the
+  DEF, to 1 nm, and the LEF's size must equal the die.
+* Each corner's model is compared with OpenSTA on the routed netlist with the
+  corner's SPEF and the same constraints, counted as the model counts them.
+  For every input the worst setup and hold margin, and for every output the
+  latest and earliest clock-to-output delay without external load, must agree
+  within 0.05 ns. A port with an arc on one side only fails.
+* Every delivered SDC must read in the timer without the sign-off helper and
+  without a warning.
+
+On the signed-off base layout all 270 LEF pins match and the 498 port figures
+of each model agree to within 0.039 ns (slow), 0.025 ns (typ) and 0.016 ns
+(fast). ``make check-views-fault`` plants a LEF pin moved by one track, a setup
+arc 0.1 ns longer and the block's own func constraints into a copy of the
+views, and passes only when the check reports all three.
 
 Pins
 ====
