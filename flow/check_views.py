@@ -176,7 +176,6 @@ def timer_ports(args, corner, libs):
         name = f"{args.top}_{mode}_{corner}.sdc"
         if sdc.get(name) != "clean":
             faults.append(f"{corner}: {name} is not self-contained: {sdc.get(name, 'not read')}")
-    print(f"views: {len(args.modes) - len(faults)} of {len(args.modes)} constraint files of {corner} stand alone in the timer")
     figures = {}
     for line in open(out):
         name, label, value = line.split("\t")
@@ -186,6 +185,7 @@ def timer_ports(args, corner, libs):
 
 def check_liberty(args, corner, result):
     timed, faults = result
+    print(f"views: {len(args.modes) - len(faults)} of {len(args.modes)} constraint files of {corner} stand alone in the timer")
     before = len(faults)
     model = liberty_ports(os.path.join(args.dir, f"{args.top}_{corner}.lib"))
     if not model or not timed:
