@@ -126,7 +126,8 @@ difference, and also when it cannot run (a missing file, an unparsed line or
 a timer that stops or takes over 15 minutes).
 
 * Every pin of the LEF must have exactly the layers and rectangles of the
-  DEF, to 1 nm, and the LEF's size must equal the die.
+  DEF, to 1 nm, the LEF's size must equal the die, and the LEF must hold no
+  TopMetal2 shape.
 * Each corner's model is compared with OpenSTA on the routed netlist with the
   corner's SPEF and the same constraints, counted as the model counts them.
   For every input the worst setup and hold margin, and for every output the
@@ -137,9 +138,10 @@ a timer that stops or takes over 15 minutes).
 
 On the signed-off base layout all 270 LEF pins match and the 498 port figures
 of each model agree to within 0.039 ns (slow), 0.025 ns (typ) and 0.016 ns
-(fast). ``make check-views-fault`` plants a LEF pin moved by one track, a setup
-arc 0.1 ns longer and the block's own func constraints into a copy of the
-views, and passes only when the check reports all three.
+(fast). ``make check-views-fault`` plants a LEF pin moved by one track, a
+TopMetal2 obstruction, a setup arc 0.1 ns longer and the block's own func
+constraints into a copy of the views, and passes only when the check reports
+all four.
 
 Pins
 ====

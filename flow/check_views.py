@@ -88,6 +88,9 @@ def check_lef(lef, def_file, top):
             missing = sorted(set(def_pins[name]) - set(lef_pins[name]))[:2]
             extra = sorted(set(lef_pins[name]) - set(def_pins[name]))[:2]
             faults.append(f"pin {name}: DEF shapes {missing} are not in the LEF, LEF shapes {extra} are not in the DEF")
+    macro = re.search(rf"^MACRO {re.escape(top)}\n(.*?)^END {re.escape(top)}", open(lef).read(), re.M | re.S).group(1)
+    if re.search(r"^\s*LAYER TopMetal2\b", macro, re.M):
+        faults.append("the LEF holds TopMetal2 shapes, which the modem owns over the block")
     shapes = sum(len(v) for v in def_pins.values())
     print(f"views: LEF against DEF, {len(def_pins)} pins with {shapes} shapes, {len(faults)} differences")
     return faults

@@ -69,14 +69,15 @@ CHECK_VIEWS = $(PYTHON) flow/check_views.py --top $(TOP) --def $(VIEWS_FROM)/6_f
 check-views: $(VIEWS_FILES)
 	$(CHECK_VIEWS) --dir $(VIEWS_DIR) $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_LIBS_$(corner)))
 
-# The check must fail on a copy of the views with one LEF pin moved by a track, one setup arc 0.1 ns longer and
-# the block's own func constraints, which source the sign-off helper, in place of the delivered ones.
+# The check must fail on a copy of the views with one LEF pin moved by a track, a TopMetal2 obstruction, one
+# setup arc 0.1 ns longer and the block's own func constraints, which source the sign-off helper.
 VIEWS_FAULT := $(VIEWS_DIR)/fault
 check-views-fault: $(VIEWS_FILES)
 	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)/logs
 	ln -s ../$(TOP)_slow.spef ../$(TOP)_shift_slow.sdc $(VIEWS_FAULT)
 	cp $(SDC) $(VIEWS_FAULT)/$(TOP)_func_slow.sdc
-	awk '/^  PIN est_valid$$/ { pin = 1 } pin && /^ *RECT / { $$3 += 0.42; $$5 += 0.42; pin = 0 } { print }' \
+	awk '/^  PIN est_valid$$/ { pin = 1 } pin && /^ *RECT / { $$3 += 0.42; $$5 += 0.42; pin = 0 } { print } \
+		/^  OBS$$/ { print "    LAYER TopMetal2 ;"; print "      RECT 100 100 110 110 ;" }' \
 		$(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULT)/$(TOP).lef
 	awk '/pin\("est_valid"\)/ { pin = 1 } pin && /setup_rising/ { arc = 1 } \
 		arc && /values\(/ { match($$0, /"[-0-9.]+/); value = substr($$0, RSTART + 1, RLENGTH - 1); \
@@ -87,6 +88,7 @@ check-views-fault: $(VIEWS_FILES)
 		status=$$?; cat $(VIEWS_FAULT)/check.log; \
 		test $$status = 1 && grep -q '^FAIL pin est_valid' $(VIEWS_FAULT)/check.log \
 		&& grep -q '^FAIL slow: est_valid setup' $(VIEWS_FAULT)/check.log \
+		&& grep -q '^FAIL the LEF holds TopMetal2' $(VIEWS_FAULT)/check.log \
 		&& grep -q '^FAIL slow: $(TOP)_func_slow.sdc is not self-contained' $(VIEWS_FAULT)/check.log \
-		|| { echo "the view check did not catch the three planted faults"; exit 1; }
-	@echo "views: the check caught the three planted faults"
+		|| { echo "the view check did not catch the four planted faults"; exit 1; }
+	@echo "views: the check caught the four planted faults"

@@ -6,7 +6,7 @@ Hand-off views of the base layout
 four cores. The three corner sessions take about 15 s each, and the view
 check about 90 s with its three timers side by side. The whole target took
 2 min 10 s from an empty views folder, and ``make check-views-fault`` took
-1 min 7 s.
+1 min 5 s.
 
 Extraction rules
 ----------------
@@ -72,14 +72,16 @@ The passing run on the base layout::
     views: Liberty fast against the timer, 498 arcs, largest difference 0.016 ns (tolerance 0.050), 0 outside
     views: check passed
 
-``make check-views-fault`` moves the LEF pin ``est_valid`` by one track,
-lengthens its slow setup arc by 0.1 ns and puts ``constraints/func.sdc`` in
-place of the delivered func SDC. The check fails on all three::
+``make check-views-fault`` moves the LEF pin ``est_valid`` by one track, adds
+a TopMetal2 obstruction to the LEF, lengthens the pin's slow setup arc by
+0.1 ns and puts ``constraints/func.sdc`` in place of the delivered func SDC.
+The check fails on all four::
 
-    views: LEF against DEF, 270 pins with 418 shapes, 1 differences
+    views: LEF against DEF, 270 pins with 418 shapes, 2 differences
     views: 1 of 2 constraint files of slow stand alone in the timer
     views: Liberty slow against the timer, 498 arcs, largest difference 0.100 ns (tolerance 0.050), 1 outside
     FAIL pin est_valid: DEF shapes [('Metal3', (0.0, 1172.96, 0.72, 1173.16))] are not in the LEF, LEF shapes [('Metal3', (0.0, 1173.38, 0.72, 1173.58))] are not in the DEF
+    FAIL the LEF holds TopMetal2 shapes, which the modem owns over the block
     FAIL slow: msel_top_func_slow.sdc is not self-contained: faulty: 'source /opt/signoff/sdc.tcl'
     FAIL slow: est_valid setup -0.327 ns in the Liberty model, -0.426 ns in the timer (+0.100)
     views: check failed
