@@ -1,5 +1,4 @@
-# rate revision: the frozen sources with the patches of eco/rate applied, laid out in the base layout's outline,
-# pins and macro places
+# rate revision: a patched copy of the frozen sources, laid out in the base layout's outline, pins and macro places
 
 RATE_BUILD ?= build/msel-rate
 RATE_SOURCES := $(RATE_BUILD)/src
