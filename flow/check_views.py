@@ -35,7 +35,7 @@ def read_def_pins(path):
                 corners = [turn(orient, px, py) for px, py in ((x0, y0), (x1, y1))]
                 xs = sorted(c[0] for c in corners)
                 ys = sorted(c[1] for c in corners)
-                shapes.append((layer, tuple(round((v) / units, 3) for v in (x + xs[0], y + ys[0], x + xs[1], y + ys[1]))))
+                shapes.append((layer, tuple(round(v / units, 3) for v in (x + xs[0], y + ys[0], x + xs[1], y + ys[1]))))
     size = (round((die[2] - die[0]) / units, 3), round((die[3] - die[1]) / units, 3))
     return pins, size
 
