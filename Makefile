@@ -167,13 +167,15 @@ $(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/
 picture: $(ECO)/6_final.gds
 	cp $(ECO)/layout.png doc/figures/msel_layout.png
 
-# The whole sign-off from a clean checkout, both revisions in one call. The base comes first: layout, ECO, then the
-# sign-off command and the own checks on the ECO layout. The rate revision follows (flow/rate.mk), laid out from
-# the base's ECO layout; under make -k it is judged even where the base fails. make judge runs the base's checks
+# The whole sign-off from a clean checkout, both revisions in one call. The base comes first: layout, ECO, the
+# hand-off views (sign-off compares their pin order), then the sign-off command and the own checks on the ECO
+# layout. The rate revision follows (flow/rate.mk), laid out from the base's ECO layout, and is judged even
+# where the base fails. make judge runs the base's checks
 # on $(BUILD) as it stands, make rate-judge the rate revision's.
 .PHONY: signoff signoff-msel
 signoff: signoff-msel rate-signoff
 signoff-msel: $(ECO)/6_final.gds
-	$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge
+	@status=0; $(MAKE) views || status=1; \
+		$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge || status=1; exit $$status
 
 FORCE:

@@ -11,7 +11,7 @@ RATE_FROM ?= $(BUILD)/eco
 
 rate_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(RATE_BUILD)/design.json'))['files']))")
 RATE_MAKE = test -n "$(rate_rtl)" && $(MAKE) BUILD=$(RATE_BUILD) RTL_FILES="$(rate_rtl)" SIGNOFF=$(RATE_SIGNOFF) \
-	FROZEN_DEF=$(RATE_FROM)/6_final.def PICTURE=$(RATE_BUILD)/layout.png RECORD= -o $(RATE_BUILD)/3_pins.odb
+	FROZEN_DEF=$(RATE_FROM)/6_final.def PICTURE=$(RATE_BUILD)/layout.png RECORD=$(RECORD) -o $(RATE_BUILD)/3_pins.odb
 
 .PHONY: rate-src rate-layout rate-eco rate-judge rate-signoff check-macro-placement
 
@@ -37,7 +37,7 @@ rate-judge: rate-src
 	$(RATE_MAKE) -k BUILD=$(RATE_BUILD)/eco -o $(RATE_BUILD)/eco/6_final.gds judge check-macro-placement
 
 rate-signoff: rate-eco
-	$(MAKE) rate-judge
+	@status=0; $(RATE_MAKE) views || status=1; $(MAKE) rate-judge || status=1; exit $$status
 
 # Inside the rate build, the frozen floorplan stands in for the floorplan, macro and pin stages, and the
 # power grid reads its database.

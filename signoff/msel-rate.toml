@@ -69,3 +69,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and chains are stitched by placement"
+
+# one pin order for both revisions
+[[rebuilt]]
+committed = "doc/msel_pins.csv"
+built = "$build/views/msel_pins.csv"
