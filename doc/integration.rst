@@ -192,7 +192,8 @@ and mode, and the skew at most 0.6 ns. Both are measured by the project's clock
 script on the routed layout after its timing ECO, over every flop and every
 macro clock pin (7,783 pins, 34 of them on macros), with extracted parasitics.
 The figures below come from ``make signoff`` in a clean checkout of commit
-9993fea, whose routed and ECO layouts the later commits rebuild unchanged.
+6d96616, whose sign-off gave ``SIGNOFF PASS``. Its routed and ECO layouts are
+byte-identical to those of 9993fea.
 
 ======  ====================  ==========  ====================  ==========
 corner  func insertion (ns)   func skew   shift insertion (ns)  shift skew

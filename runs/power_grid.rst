@@ -9,8 +9,9 @@ straps stand only over the macros. This record checks from the signed-off
 layout that the logic needs no Metal5 straps.
 
 The figures come from the sign-off of the ECO layout in ``make signoff`` in a
-clean checkout of commit 9993fea (routed and ECO layouts byte-identical to those
-of the later commits). Sign-off's static IR analysis runs at the typical corner
+clean checkout of commit 6d96616, which gave ``SIGNOFF PASS``. Its routed and
+ECO layouts are byte-identical to those of 9993fea, and its IR figures are the
+same as that run's. Sign-off's static IR analysis runs at the typical corner
 with the power of the testbench workload (78.2 mW) and feed points where the
 modem's TopMetal2 straps cross the TopMetal1 straps, every 100 um. It writes the
 current of every resistor of the grid in amperes, one file per net
@@ -51,8 +52,11 @@ of the rails of one net), which is 17 uA.
 
 The worst stack of each net stands at the top of the gap between the covariance
 columns, beside the SINR store (VDD at 968.3, 748.4 um and VSS at 930.8,
-744.7 um in die coordinates), among densely placed covariance logic. It carries
-4.5 times the mean. Only 6 VDD stacks and 3 VSS stacks carry more than 50 uA.
+744.7 um in die coordinates). The clock tree's root buffer (``sg13g2_buf_16``
+at 921.1, 744.7 um) and several of its branch and leaf buffers are placed
+there, among dense covariance logic, and the clock takes 15.7 mW of the
+78.2 mW. The worst drop of each net is there too (VDD at a clock leaf buffer at
+1,007.6, 748.2 um). The worst stack carries 4.5 times the mean. Only 6 VDD stacks and 3 VSS stacks carry more than 50 uA.
 
 The LEF gives the via limits without a unit. They are read here as mA per cut,
 which puts a Via1 cut (0.19 um square) at the current of a minimum-width Metal2
