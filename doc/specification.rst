@@ -1001,11 +1001,14 @@ current densities of the technology LEF, with the via limits taken per cut. A
 pair of 2.0 um Metal5 straps blocks about 13 signal tracks. At the 12 um pitch
 of the macro straps, straps over the logic would take 45% of Metal5, while the
 global route of the middle band already uses 72% of it in its busiest 100 um
-bin. Read as mA/um2 of cut area, the via limits would hold a five-cut stack to
-72 uA, and the worst VDD stack would be 8% over. That reading must be ruled out
-against the kit's process specification. Should it hold, more stacks are
-needed (a denser TopMetal1 pitch or wider via arrays), because Metal5 straps
-parallel to the rails do not relieve the stacks that feed them.
+bin. The via limits are read per cut because of their size. Read as mA/um2 of
+cut area, 0.4 on a 0.19 um cut would allow 14 uA, a tenth of what a
+minimum-width Metal1 line carries at 1 mA/um, and the worst VDD stack (78.2 uA
+against 72 uA for five cuts) would be 8% over. The kit's process
+specification, which states the limits, was not read here, so this reading is
+an open point. Should the stricter one hold, more stacks are needed (a denser
+TopMetal1 pitch or wider via arrays), because Metal5 straps parallel to the
+rails do not relieve the stacks that feed them.
 
 TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
 rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The
