@@ -891,10 +891,11 @@ between the working stores' feet and the column tops, and at under 0.35 in the
 corners under and beside the outer ends of the working stores and in the east
 strip. The SINR and decision cells sit over the SINR store, 10 to 460 um above
 it, where the rows are at 0.555 and take only 32,000 um2 more at the placement
-density of 0.65. The rate revision's 89,000 um2 must therefore spread from there
-into the northeast corner and the east strip, which offer 65,000 um2 at 0.65
-with under 8% of any routing layer in use, and that brings the band's east half
-to 0.63. The global route uses 15 to 22% of each layer in the band, and at most
+density of 0.65. The rate revision's first layout (``runs/rate_flow.rst``)
+adds about 61,000 um2 of cells, scan and repair included, for 51.7%
+utilization, so its logic spreads from there into the northeast corner and the
+east strip, which offer 65,000 um2 at 0.65 with under 8% of any routing layer
+in use. The global route uses 15 to 22% of each layer in the band, and at most
 72% (Metal5) in a 100 um bin, at the foot of working store 1
 (``runs/middle_band.rst``).
 
