@@ -1,0 +1,3 @@
+read_aiger lemma.aig
+fold
+pdr
