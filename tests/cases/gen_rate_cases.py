@@ -40,7 +40,16 @@ def rate_write(case, name, value):
 
 # model run, as the base generator's with the rate register writes
 
-def run_model(case):
+def ties_to_highest(sinr4, nosignal, decided, prev_mode, cfg=None):
+    config = model.decode_config(cfg)
+    if nosignal or not config["rate_enable"]:
+        return model.decide(sinr4, nosignal, decided, prev_mode, cfg)
+    scores = model.rate_scores(sinr4, decided, prev_mode, config)
+    eligible = model.rate_eligible(sinr4)
+    return max((level for level in range(4) if eligible[level]), key=lambda level: (scores[level], level))
+
+
+def run_model(case, decide=model.decide):
     selector = model.Selector(case.configs[0])
     config_index = 0
     writes = list(getattr(case, "rate_writes", []))
@@ -95,8 +104,8 @@ def run_model(case):
         nosignal, e, lam = model.jacobi(selector.cov.gram(subband))
         trace = selector.cov.trace(subband)
         sinr4 = model.sinr(nosignal, e, lam, trace, config["noise_floor"])
-        table = [model.decide(sinr4, nosignal, False, 0, selector.cfg)]
-        table += [model.decide(sinr4, nosignal, True, p, selector.cfg) for p in range(4)]
+        table = [decide(sinr4, nosignal, False, 0, selector.cfg)]
+        table += [decide(sinr4, nosignal, True, p, selector.cfg) for p in range(4)]
         folds.append({
             "beat": index,
             "subband": subband,
@@ -525,14 +534,17 @@ CHECKS = {"rate_table": check_table, "rate_reset_min": check_reset_min}
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=HERE)
+    parser.add_argument("--ties", choices=("lowest", "highest"), default="lowest",
+                        help="highest writes expectations that break ties upwards, which the bench must reject")
     parser.add_argument("cases", nargs="*", default=sorted(CASES))
     args = parser.parse_args()
+    decide = ties_to_highest if args.ties == "highest" else model.decide
     os.makedirs(args.out, exist_ok=True)
     for name in args.cases:
         rng = np.random.default_rng(sum(map(ord, name)))
         case = CASES[name](rng)
-        folds, checkpoints = run_model(case)
-        note = CHECKS[name](case, folds) if name in CHECKS else ""
+        folds, checkpoints = run_model(case, decide)
+        note = CHECKS[name](case, folds) if name in CHECKS and args.ties == "lowest" else ""
         stem = os.path.join(args.out, name)
         write_hex(stem + "_stream.hex", 128, bench.stream_words(case))
         write_hex(stem + "_folds.hex", 128, bench.fold_words(folds))
