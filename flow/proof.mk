@@ -8,7 +8,7 @@ YOSYS_ABC ?= yosys-abc
 
 .PHONY: rate-equiv rate-equiv-leak
 
-# $(call rate_proof,folder,extra patches): lemma and pairing proof; the status files say which failed
+# $(call rate_proof,folder,extra patches) runs the lemma and the pairing proof and keeps the status of each
 define rate_proof
 	rm -rf $(1) && mkdir -p $(1)/logs
 	$(MAKE) --no-print-directory rate-src RATE_BUILD=$(1) > $(1)/logs/src.log || { tail -5 $(1)/logs/src.log; exit 1; }
@@ -37,5 +37,5 @@ rate-equiv:
 rate-equiv-leak:
 	$(call rate_proof,$(PROOF)/leak,$(PROOF_LEAK))
 	grep -q '^Property proved' $(PROOF)/leak/logs/lemma.log
-	test "$$(cat $(PROOF)/leak/equiv.status)" != 0 && grep -q 'ERROR: port .* differs' $(PROOF)/leak/logs/equiv.log
+	test "$$(cat $(PROOF)/leak/equiv.status)" != 0 && grep -q 'error: port .* differs' $(PROOF)/leak/logs/equiv.log
 	@echo "rate-equiv-leak: leak found"

@@ -40,7 +40,7 @@ proc prepare {name guard files} {
 prepare base 0 $::env(PROOF_BASE_FILES)
 prepare rate 1 $::env(PROOF_RATE_FILES)
 
-# lemma on the rate design alone: the enable register never leaves 0 under the assumption
+# lemma that the enable register never leaves 0 under the assumption
 yosys design -reset
 yosys design -copy-from rate -as lemma rate
 yosys hierarchy -top lemma
@@ -89,6 +89,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   close $file
   yosys equiv_make -blacklist $out/unpaired.txt base rate equiv
   yosys hierarchy -top equiv
+  yosys select -assert-none o:* o:* %ci1 t:\$equiv %i %co1 %d
   yosys equiv_simple
   yosys tee -q -o $out/equiv_status.txt equiv_status
   set found {}
