@@ -109,6 +109,27 @@ module msel_proof #(
     always_comb begin
       rate_disabled : assume (!enable_write);
     end
+
+    // AXI reset held for four edges, counted from power-up
+    logic [2:0] reset_edges = 3'd0;
+    logic       reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (s_axi_aresetn || test_mode) begin
+        reset_edges <= 3'd0;
+      end else if (axi_edge && reset_edges != 3'd4) begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+      if (reset_edges == 3'd4) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      if (reset_seen) begin
+        enable_held : assert (!dut.regs.rate_enable);
+      end
+    end
   end
 
 endmodule

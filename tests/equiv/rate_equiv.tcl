@@ -8,9 +8,9 @@ proc prepare {name guard files} {
   yosys design -reset
   yosys read_slang --top msel_proof -G GUARD=$guard {*}$files $here/cells.sv $here/msel_proof.sv
   yosys hierarchy -top msel_proof
-  yosys chformal -assert -cover -remove
   yosys proc
   yosys flatten
+  yosys chformal -assert -cover -remove t:* a:src=*msel_proof.sv* %d
   yosys chformal -lower
   yosys memory_collect
   yosys memory_map
@@ -40,18 +40,17 @@ proc prepare {name guard files} {
 prepare base 0 $::env(PROOF_BASE_FILES)
 prepare rate 1 $::env(PROOF_RATE_FILES)
 
-# lemma that the enable register never leaves 0 under the assumption
+# lemma that the enable register stays 0 under the assumption once the AXI reset has been given
 yosys design -reset
 yosys design -copy-from rate -as lemma rate
 yosys hierarchy -top lemma
-yosys select -assert-count 1 w:$enable
+yosys select -assert-count 1 t:\$assert
+yosys select -assert-count 1 t:\$assume
 yosys delete -output o:*
-yosys expose w:$enable
 yosys opt_clean
 yosys techmap
 yosys opt -fast
 yosys setundef -undriven -zero
-yosys setundef -zero -init
 yosys aigmap
 yosys opt_clean
 yosys tee -q -o $out/lemma.stat.txt stat
@@ -62,7 +61,7 @@ yosys design -reset
 yosys design -copy-from base -as base base
 yosys design -copy-from rate -as rate rate
 yosys cd rate
-yosys chformal -assume -remove
+yosys chformal -remove
 yosys select -assert-count 1 w:$enable %ci1 t:\$ff %i
 yosys delete w:$enable %ci1 t:\$ff %i
 yosys connect -set $enable 1'b0
