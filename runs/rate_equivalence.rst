@@ -1,11 +1,11 @@
 Rate revision against the base RTL
 ==================================
 
-The rate RTL (the base RTL with ``eco/rate/rtl.patch`` and the rate table
-module, as ``make rate-src`` builds it) is proved sequentially equivalent to
-the base RTL at every output port of ``msel_top`` and at every input pin of the
-15 SRAM macros, under the one assumption that no AXI4-Lite write sets bit 0 of
-RATE_CTRL. ``make rate-equiv`` runs the proof and passes only when it is
+The rate RTL (the base RTL with ``eco/rate/rtl.patch`` of commit 95eccc7 and
+the rate table module, as ``make rate-src`` builds it) is proved sequentially
+equivalent to the base RTL at every output port of ``msel_top`` and at every
+input pin of the 15 SRAM macros, under the one assumption that no AXI4-Lite
+write sets bit 0 of RATE_CTRL. ``make rate-equiv`` runs the proof and passes only when it is
 complete. ``make rate-equiv-leak`` runs it on a copy with a planted leak and
 passes only when the proof fails there.
 
@@ -26,8 +26,9 @@ designs receive the same clock model, and the one timing domain of the block
 makes the model exact at the granularity of ``clk`` edges. Glitches on the
 gated clock and on the resets lie outside it.
 
-The assumption is written at the ports in ``tests/equiv/msel_proof.sv``. A
-write takes effect on an AXI edge at which the address and the data have both
+The assumption and the lemma's assertion are written in
+``tests/equiv/msel_proof.sv``, the assumption at the ports. A write takes
+effect on an AXI edge at which the address and the data have both
 been accepted, in that cycle or before. No write with address 0x100, WSTRB[0]
 and WDATA[0] all set may take effect.
 
@@ -37,19 +38,21 @@ Proof
 The proof has two steps, so that the assumption is never needed in the large
 proof.
 
-1. On the rate design alone, PDR proves that ``regs.rate_enable`` stays 0
-   under the assumption, from the AXI reset state. The cone has 49
-   registers, all starting at 0. The address and data holding registers
-   have no reset, but every accept loads them before they are read. Without
-   the assumption, PDR finds a write that sets the enable in frame 2.
+1. On the rate design alone, PDR proves that ``regs.rate_enable`` is 0 under
+   the assumption in every cycle after the AXI reset pin has been low for
+   four AXI edges with ``test_mode`` low. Every register of its cone starts
+   at any value, except the two proof registers that count the reset.
+   Without the assumption, PDR finds a write that sets the enable in frame 8,
+   and with the check started at power-up instead of after the reset, it
+   finds the enable at 1 in frame 0.
 2. The rate design is taken with ``regs.rate_enable`` held at 0 and without
    the assumption. Registers, ports and internal signals are paired by name
    with those of the base, and each pairing is proved by SAT over its cone,
    the other pairings being taken as true. All pairings proved together form
    an inductive invariant, so the ports and macro pins of the two designs
    agree from every state in which the paired registers agree, after the
-   rate design's own copy of the enable in ``msel_decide`` has taken its 0
-   (one cycle after any reset).
+   rate design's own copy of the enable in ``msel_decide`` has taken the 0
+   of the register it copies, one cycle later.
 
 A signal that differs inside the rate design is left unpaired and the
 pairing proof is repeated, until every pairing left is proved. A port is
@@ -66,7 +69,7 @@ Results
 ==========================  ====================================  ==========  ==========
 Run                         Result                                Wall time   CPU time
 ==========================  ====================================  ==========  ==========
-``make rate-equiv``         proved, lemma and 33,292 pairings     3 min 47 s  3 min 37 s
+``make rate-equiv``         proved, lemma and 33,292 pairings     3 min 14 s  3 min 11 s
 ``make rate-equiv-leak``    fails at a macro pin, as required     2 min 20 s  2 min 19 s
 ==========================  ====================================  ==========  ==========
 
@@ -99,6 +102,6 @@ The leak is reported as a pairing that cannot be proved, not as a trace. A
 trace would have to carry a subband through ingest, the covariance update and
 the Jacobi loop, which is far deeper than a bounded search reaches. The
 register holding the enable is named in ``flow/proof.mk``
-(``PROOF_ENABLE``), and the proof stops if that name is missing. A power-up
-state before the AXI reset, in which the enable may be 1, is outside the
-claim. The macros themselves are not modelled, only their pins.
+(``PROOF_ENABLE``) and in the lemma's assertion, and the proof stops if the
+name is missing. Before the AXI reset the enable may be 1, so that interval is
+outside the claim. The macros themselves are not modelled, only their pins.
