@@ -70,7 +70,7 @@ Results
 Run                         Result                                Wall time   CPU time
 ==========================  ====================================  ==========  ==========
 ``make rate-equiv``         proved, lemma and 33,292 pairings     3 min 14 s  3 min 11 s
-``make rate-equiv-leak``    fails at a macro pin, as required     2 min 20 s  2 min 19 s
+``make rate-equiv-leak``    fails at a macro pin, as required     3 min 1 s   2 min 59 s
 ==========================  ====================================  ==========  ==========
 
 Times are from one pinned core of a shared machine. The base design has 7,758
