@@ -118,6 +118,17 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) ci-rate
+
+# rate revision: its sources and bench, the decision unit test, the four-state simulation and the proof against
+# the base RTL with its planted leak
+.PHONY: ci-rate
+ci-rate: rate-src
+	signoff run $(RATE_SIGNOFF) --only design,bench --out $(RATE_BUILD)/signoff-ci
+	BUILD=$(CURDIR)/$(BUILD)/tests/decide_rate bash tests/decide_rate/run.sh
+	tools/fourstate.sh $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(RATE_BUILD)/design.json'))['files']))")
+	$(MAKE) rate-equiv
+	$(MAKE) rate-equiv-leak
 
 # stages after placement
 -include flow/backend.mk
@@ -127,6 +138,9 @@ ci:
 
 # rate revision: patched copy of the sources, laid out in the base outline
 -include flow/rate.mk
+
+# equivalence of the rate RTL with the base RTL
+-include flow/proof.mk
 
 # IR feed points at the modem's TopMetal2 crossings; the committed list must match the layout
 .PHONY: feeds
@@ -173,7 +187,7 @@ picture: $(ECO)/6_final.gds
 # where the base fails. make judge runs the base's checks
 # on $(BUILD) as it stands, make rate-judge the rate revision's.
 .PHONY: signoff signoff-msel
-signoff: signoff-msel rate-signoff
+signoff: signoff-msel rate-signoff rate-equiv
 signoff-msel: $(ECO)/6_final.gds
 	@status=0; $(MAKE) views || status=1; \
 		$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge || status=1; exit $$status
