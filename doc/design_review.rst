@@ -7,7 +7,9 @@ concrete cases through it: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. The
 plan and the specification carry every fix. Rows R1 to R11 come from the first
-review, rows S1 to S4 from a second review of the revised plan.
+review, rows S1 to S4 from a second review of the revised plan, row L1 from a
+review of the signed-off base layout, and rows T1 to T8 from the review of the
+rate revision's plan before its RTL was written.
 
 Severity is high where the selector gives a wrong decision or breaks a port
 protocol, medium where a budget or a rule fails without a wrong output in the
@@ -208,13 +210,90 @@ normal case, and "not changed" where the finding was kept as written.
        middle band's global route uses up to 72%. If the kit's via limits are
        per um2 of cut area, one stack is 8% over, and more stacks are the fix.
      - sign-off's ``ir`` check, ``runs/power_grid.rst``
+   * - T1
+     - The rate plan put the diversity lookup and the stream lookup of
+       C(s_d) both in WAIT. Subtract, clamp, table, add, then clamp, table and
+       add again misses the slow corner by 3.1 ns in a trial synthesis, and
+       the FSM cannot gain a state without breaking equivalence with the base.
+       The DECIDE argmax was marginal too (+0.54 ns before wires).
+     - high
+     - One table lookup a stage: the table indices are taken with the SINR
+       result, the four stream lookups in READ, the diversity lookup in WAIT,
+       HYST less LOSS registered beside the loss copies, and six parallel
+       pairwise compares in DECIDE.
+     - sign-off slack of the rate layout
+   * - T2
+     - The table index min(abs(s), 512) needs 10 bits. Cut to 9, s = -2048,
+       -512 and 512 index entry 0, so C(-2048) reads 64. With SINRs (600, 400,
+       -2048, -2048) four streams then win with two streams absent.
+     - medium
+     - The index is min(x, 511) with abs(s) as a 12-bit unsigned value, and
+       D[511] = 0, so no value changes.
+     - ``tests/decide_rate`` (table edges), model self-test, bench
+       ``+rate=table``
+   * - T3
+     - Absent streams add 0 to a rate, so a mode that uses them can win on
+       losses or hysteresis. SINRs (900, 800, -2048, -2048), HYST 32 and a
+       stored four-stream mode keep four streams, and dec_sinr reports -2048.
+     - medium
+     - A level takes part only when the stream it reports is present (level
+       3 needs sinr_3, levels 2 and 1 need sinr_1). A level that does not take
+       part cannot win, whatever its hysteresis.
+     - ``tests/decide_rate``, model self-test, bench ``+rate=table``
+   * - T4
+     - The plan did not say what the rate policy writes to the SINR store's
+       mode field, so a threshold decision after the enable is cleared could
+       not be predicted.
+     - medium
+     - The store word is the base's in both policies, and the stored mode is
+       the only hysteresis state. Either policy reads it.
+     - bench ``+rate=switch``
+   * - T5
+     - With a diversity SINR looked up again, rounding can rate diversity above
+       two streams. SINRs (-2, -483) give 64 for diversity and 63 for two
+       streams, where exactly two streams are higher (18,684 SINR pairs).
+     - low
+     - The diversity rate is C(s_0) + D[min(C(s_0) - s_1, 511)], the exact
+       factorization, so single stream, diversity and two streams stay in
+       order. It also saves one lookup in WAIT.
+     - model self-test over all pairs, ``tests/decide_rate``
+   * - T6
+     - The plan sized the rate logic at 3,000 to 4,500 cells and 53 to 54%
+       utilization, which its own figures do not give. A target near 54% could
+       only be met by adding cells.
+     - low
+     - Size is taken from synthesis and layout of the rate RTL. The rate
+       configuration only bounds utilization at 54%, and nothing is added to
+       reach it.
+     - rate layout (``runs/rate_flow.rst``), sign-off goals of ``msel-rate``
+   * - T7
+     - Which policy a decision follows was defined by its DECIDE cycle, which
+       the testbench cannot see, and four loss writes could meet one decision
+       half done.
+     - low
+     - The FSM waits in COMMIT for the output and keeps the mode formed in
+       DECIDE. Each loss register is independent, and losses are staged with
+       the enable at 0. The testbench allows either policy within 100 cycles
+       of a change or after a stall.
+     - bench ``+rate=switch`` (in the back-pressure run)
+   * - T8
+     - The assumption "no write sets bit 0 of RATE_CTRL" cannot be written as a
+       one-cycle condition on the ports, and datapath registers gated by the
+       enable would hold stale values when it rises.
+     - low
+     - The rate datapath registers load whatever the enable. The proof states
+       its assumption on completed writes to 0x100 with WSTRB[0] and WDATA[0]
+       set.
+     - ``make rate-equiv`` and ``make rate-equiv-leak``
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
 tests and the twelve bench runs (on the complete RTL with one lane) exist and
 pass, and the trial synthesis record is written. The clock script has run on
 the routed layout after its timing ECO, with 2.22 ns of insertion and 0.25 ns
 of skew at the slow corner (``runs/signoff_second.rst``). The equivalence proof
-between the revisions waits for the rate revision, so R9 stays open.
+between the revisions passes, and fails on its planted leak
+(``runs/rate_equivalence.rst``), which closes R9. The rate revision's decision
+unit test and its bench runs pass on the patched RTL.
 
 Two figures of the plan were corrected from the kit's Liberty files in the
 course of the review: read data leaves a macro up to 5.57 ns after its clock
