@@ -240,8 +240,12 @@ points apart and raise the drop inside the block above its analysed figure.
 
 The block keeps its static drop within 3% of the supply per rail (36 mV at
 1.2 V) from those feed points, at the typical corner with the workload's
-activity. The modem's own drop from its supply to the feed points adds to
-this, so the chip budget must leave room for both.
+activity. On the signed-off base layout (``make signoff`` of commit 6d96616)
+the drop from the feed points is 1.51 mV on VDD and 1.12 mV on VSS (0.13% and
+0.09%) at 78.2 mW. The modem's own drop from its supply to the feed points
+adds to this, so the chip budget must leave room for both. The feed points
+assume the 100 um TopMetal2 pitch above. A pitch of 200 um would double the
+distance from the worst rail segment to its nearest feed point.
 
 TopMetal2 is kept out of the block, and the modem may route its grid and
 signals over the whole outline on TopMetal2. Where the modem's TopMetal2 lines
@@ -249,6 +253,18 @@ over the block are wider than 5 um and run side by side for more than 50 um,
 they must stay 5 um apart (the kit's TM2.bR), power straps included.
 TopMetal1 and the layers below are used by the block and are not available to
 the modem over it.
+
+Keep-outs
+---------
+
+The die (1,920.48 x 1,640.52 um) is a placement and routing blockage for the
+modem on Metal1 to TopMetal1. The block's cells and macros stay inside its
+core, 10.08 um from the west and east die edges and 11.34 um from the south
+and north edges, and only the pins reach the die edge. The modem reaches each
+pin from outside the die on the pin's own layer (Metal3 on the west and east
+edges, Metal2 on the north and south edges) and places no cell within 10 um of
+the die edge, so that its wires can turn onto the pins. The pin order and
+positions are in ``doc/msel_pins.csv``.
 
 
 Resets
@@ -303,4 +319,22 @@ Revisions
 Both revisions are delivered with the same outline, pins and macro placement,
 so the modem top takes either without change. The rate revision's selector is
 enabled by bit 0 of ``RATE_CTRL`` (0x100), which resets to 0. With the enable
-at 0 the rate revision behaves exactly as the base revision.
+at 0 the rate revision behaves exactly as the base revision, which a
+sequential equivalence proof shows (``runs/rate_equivalence.rst``).
+
+Software enables the rate selector in three steps:
+
+1. Write the four implementation losses (``LOSS_SINGLE``, ``LOSS_DIV``,
+   ``LOSS_TWO``, ``LOSS_FOUR`` at 0x104 to 0x110, in 1/64 bit/s/Hz) while the
+   enable is 0. They are stored but read 0 until the enable is set, and a
+   decision never sees a half-written set of losses this way.
+2. Write 1 to ``RATE_CTRL``. Decisions offered from the fourth ``clk`` edge
+   after the write completes follow the rate rule. ``HYST`` then counts in
+   1/64 bit/s/Hz.
+3. Read ``RATE_CTRL`` back. It reads 1 on the rate revision and 0 on the base
+   revision, whose ``ID`` is the same, so this read tells the revisions apart.
+
+Clearing the enable returns to the thresholds in the same way. Decided flags,
+stored modes and the vote carry over in both directions. An AXI reset clears
+the enable and the losses, and a core reset keeps them. The rules are in the
+interface specification, sections Registers and Rate decisions.
