@@ -42,7 +42,7 @@
        stream[i] = 'x;
 --- a/tb/msel_scoreboard.sv
 +++ b/tb/msel_scoreboard.sv
-@@ -17,9 +17,12 @@
+@@ -17,13 +17,24 @@
    localparam int MAX_FOLDS = 2048;
    localparam int MAX_BEATS = 8192;
    localparam int MAX_CONFIGS = 256;
@@ -56,7 +56,19 @@
  
    // a decision may have been made with any configuration in force this many cycles before it was offered
    localparam int DECIDE_WINDOW = 400;
-@@ -73,6 +76,11 @@
+ 
++  // rate cases hold a decision offered 100 cycles after a write to the new settings
++  localparam int RATE_WINDOW = 80;
++  int decide_window;
++
++  initial begin
++    decide_window = DECIDE_WINDOW;
++  end
++
+   logic [127:0] fold_table [0:MAX_FOLDS-1];
+   logic [31:0] info [0:INFO_WORDS-1];
+   int folds;
+@@ -73,6 +84,11 @@
    int hyst [MAX_CONFIGS];
    longint config_start [MAX_CONFIGS];
    longint config_end [MAX_CONFIGS];
@@ -68,7 +80,7 @@
  
    // noise run tolerance
    int tolerance;
-@@ -80,6 +88,7 @@
+@@ -80,6 +96,7 @@
  
    int watch;
    int repeats;
@@ -76,7 +88,7 @@
    int repeated_fold [64];
  
    initial begin
-@@ -97,6 +106,11 @@
+@@ -97,6 +114,11 @@
    int offer_avail;
  
    initial begin
@@ -88,7 +100,7 @@
      folds = 0;
      segment = 0;
      beats_accepted = 0;
-@@ -105,8 +119,9 @@
+@@ -105,8 +127,9 @@
      segment_transfers = 0;
      last_accept_cycle = 0;
      last_transfer_cycle = 0;
@@ -99,7 +111,7 @@
      config_count = 0;
      offer_open = 1'b0;
      offer_cycle = 0;
-@@ -137,6 +152,14 @@
+@@ -137,6 +160,14 @@
      for (int v = 0; v < 4; v++) begin
        votes[v] = 0;
      end
@@ -114,7 +126,7 @@
    end
  
    function automatic void fail(string message);
-@@ -154,12 +177,52 @@
+@@ -154,12 +185,52 @@
      return signed12(fold_table[f][64 + 12 * i +: 12]);
    endfunction
  
@@ -167,7 +179,7 @@
      margin = (was_decided && prior >= 3) ? hyst[c] : 0;
      if (fold_sinr(f, 3) >= thr_four[c] - margin) begin
        return 3;
-@@ -200,10 +263,15 @@
+@@ -200,10 +271,15 @@
    endfunction
  
    function automatic void config_change(logic [31:0] four, logic [31:0] two, logic [31:0] div,
@@ -187,7 +199,7 @@
        return;
      end
      if (config_count == MAX_CONFIGS) begin
-@@ -217,6 +285,10 @@
+@@ -217,13 +293,17 @@
      thr_two[config_count] = signed12(two[11:0]);
      thr_div[config_count] = signed12(div[11:0]);
      hyst[config_count] = int'(hysteresis[10:0]);
@@ -198,7 +210,15 @@
      config_start[config_count] = start;
      config_end[config_count] = 64'h7fffffffffffffff;
      config_count++;
-@@ -252,6 +324,9 @@
+   endfunction
+ 
+   function automatic bit config_in_window(int c, longint offered);
+-    return config_start[c] <= offered && config_end[c] >= offered - DECIDE_WINDOW;
++    return config_start[c] <= offered && config_end[c] >= offered - decide_window;
+   endfunction
+ 
+   // the model's decision table of each fold, checked against the rule above
+@@ -252,6 +332,9 @@
      for (int b = 0; b < MAX_BEATS; b++) begin
        fold_at_beat[b] = -1;
      end
@@ -208,7 +228,7 @@
  
      mismatches = 0;
      for (int f = 0; f < folds; f++) begin
-@@ -266,6 +341,11 @@
+@@ -266,6 +349,11 @@
        thr_two[0] = signed12(info[INFO_CONFIG + 8 * c + 3][11:0]);
        thr_div[0] = signed12(info[INFO_CONFIG + 8 * c + 4][11:0]);
        hyst[0] = int'(info[INFO_CONFIG + 8 * c + 5][10:0]);
@@ -220,7 +240,7 @@
        for (int situation = 0; situation < 5; situation++) begin
          model_mode = int'(fold_table[f][40 + 2 * situation +: 2]);
          if (decide(f, situation != 0, situation == 0 ? 0 : situation - 1, 0) != model_mode) begin
-@@ -276,6 +356,17 @@
+@@ -276,6 +364,17 @@
      if (mismatches != 0) begin
        fail($sformatf("the testbench's decision rule disagrees with the model in %0d cases", mismatches));
      end
@@ -238,7 +258,7 @@
      loaded = 1'b1;
    endfunction
  
-@@ -394,6 +485,10 @@
+@@ -394,6 +493,10 @@
                         fold_sinr(f, 0), fold_sinr(f, 1), fold_sinr(f, 2), fold_sinr(f, 3), note));
        end
      end else begin
@@ -650,7 +670,7 @@
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1026,12 +1263,28 @@
+@@ -1026,12 +1263,31 @@
      $finish;
    endtask
  
@@ -679,11 +699,14 @@
      end
 -    stem = {"tests/cases/bench_", test};
 +
++    if (rate_case) begin
++      scoreboard.decide_window = scoreboard.RATE_WINDOW;
++    end
 +    stem = rate_case ? {"tests/cases/", test} : {"tests/cases/bench_", test};
      scoreboard.load({stem, "_folds.hex"}, {stem, "_info.hex"});
      est.load({stem, "_stream.hex"}, int'(scoreboard.info[1]));
      if (scoreboard.errors != 0 || est.errors != 0) begin
-@@ -1041,7 +1294,7 @@
+@@ -1041,7 +1297,7 @@
      // estimator and decision policies
      case (test)
        // a set every 65 cycles keeps every subband updated between its reads at any lane count
@@ -692,7 +715,7 @@
          est.gap_mode = 3;
          est.set_gap = 40;
          monitor.mode = 0;
-@@ -1050,6 +1303,13 @@
+@@ -1050,6 +1306,13 @@
          est.gap_mode = 2;
          monitor.mode = 2;
        end
@@ -706,7 +729,7 @@
        default: begin
          est.gap_mode = 1;
          monitor.mode = 1;
-@@ -1057,14 +1317,18 @@
+@@ -1057,14 +1320,18 @@
      endcase
  
      // power-on reset, both domains
@@ -733,7 +756,7 @@
      release_point();
      rst_n = 1'b1;
      s_axi_aresetn = 1'b1;
-@@ -1085,8 +1349,14 @@
+@@ -1085,8 +1352,14 @@
      if (test == "axi_regs") begin
        register_tests();
      end
@@ -748,7 +771,7 @@
      polling(test != "axi_regs");
      fork
        est.run();
-@@ -1104,7 +1374,7 @@
+@@ -1104,7 +1377,7 @@
      polling(1'b0);
      quiesce();
  
@@ -757,7 +780,7 @@
        if (scoreboard.intervals == 0) begin
          fail("no steady-state interval between decisions of one subband");
        end else begin
-@@ -1116,6 +1386,19 @@
+@@ -1116,6 +1389,19 @@
      if (test == "backpressure" && monitor.longest_stall < 2000) begin
        fail($sformatf("longest dec_ready stall only %0d cycles", monitor.longest_stall));
      end
