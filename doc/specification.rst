@@ -40,14 +40,14 @@ rate      per-stream log2(1 + SINR) from a table, summed     second stepping
 The RTL of the base revision is frozen, together with the outline derived in
 section Floorplan. A later change to it needs a reason from a report, a review
 or a failing test. The rate revision is the final RTL drop. It adds about
-2,400 cells (4%) of logic and keeps pins and register space. Its RTL and
+3,600 logic cells (6%) and keeps pins and register space. Its RTL and
 testbench changes are patches in ``eco/rate/`` that the build applies to a
 copy of the frozen sources (section Rate selection). It is synthesized, placed
 and routed again in the same outline with the same pin and macro placement
 scripts, and has its own sign-off variant ``msel-rate`` with the same limits
-and a frozen table of the base layout's pins and outline. Its utilization
-target is the one derived from synthesis in section Rate selection, about 51%.
-That lies within the 54% allowed for it, and no cells are added to reach 54%.
+and a frozen table of the base layout's pins and outline. Its utilization is
+51.7% (section Rate selection), within the 54% allowed for it, and no cells
+are added to reach 54%.
 
 The new selector is enabled by bit 0 of ``RATE_CTRL`` at address 0x100, which
 resets to 0. All rate registers lie in the block 0x100 to 0x1FC, which the base
@@ -597,27 +597,31 @@ flight are the same under both policies.
 ========  ======================================  ========================================================
 state     base function                           rate datapath
 ========  ======================================  ========================================================
-IDLE      takes the SINR result and the decided   as base
-          flag
-READ      reads the stored mode of a decided      C(s_0) to C(s_3) into registers (four tables)
-          subband
-WAIT      waits for the store                     ``D[idx(C(s_0) - s_1)]`` (one table), and r_1, r_2 and
-                                                  r_3 into registers
+IDLE      takes the SINR result and the decided   the four table indices idx(abs(s_i)) and
+          flag                                    max(s_0, 0) - s_1 into registers, with the SINRs
+READ      reads the stored mode of a decided      C(s_0) to C(s_3) into registers (four tables), and the
+          subband                                 diversity index idx(C(s_0) - s_1)
+WAIT      waits for the store                     ``D`` of the diversity index (one table), and r_1, r_2
+                                                  and r_3 into registers
 DECIDE    thresholds with hysteresis              scores, presence of s_1 and s_3, the best level, and the
                                                   choice between it and the threshold result by the enable
 VOTE      vote counters                           as base
 COMMIT    output register, store write            as base
 ========  ======================================  ========================================================
 
-The SINRs arrive sorted, so WAIT needs no maximum and no magnitude. r_0 is the
-READ register of C(s_0) itself. DECIDE forms r_L - LOSS_L and
-r_L - LOSS_L + ``HYST`` for every level in parallel, and the condition that the
-subband is decided with previous mode L only selects between the two. A level
-is present when its SINR (s_1 for levels 1 and 2, s_3 for level 3) is not
--2048. The best level is found by the six pairwise comparisons of the four
-scores and a priority encoder over them and the presence bits, rather than by
-a tree of two comparison levels, to keep the DECIDE path short. A no-signal
-subband is given mode 0 in DECIDE under either policy.
+Each state holds at most one table lookup and the adds around it. The SINRs
+arrive sorted, so no stage needs a maximum of two SINRs. C(s_0) - s_1 is
+formed in READ as (max(s_0, 0) - s_1) + D[idx(abs(s_0))], from the IDLE
+register and the first stream's table. r_0 is the READ register of C(s_0)
+itself. DECIDE forms r_L - LOSS_L and r_L + (``HYST`` - LOSS_L) for every
+level in parallel, where ``HYST`` - LOSS_L is a register loaded at every clock
+edge beside the loss copies, and the condition that the subband is decided
+with previous mode L only selects between the two. A level is present when its
+SINR (s_1 for levels 1 and 2, s_3 for level 3) is not -2048. The best level is
+found by the six pairwise comparisons of the four scores and a priority
+encoder over them and the presence bits, rather than by a tree of two
+comparison levels, to keep the DECIDE path short. A no-signal subband is given
+mode 0 in DECIDE under either policy.
 
 The enable and the four losses have far-end copies in ``msel_decide`` that
 load at every clock edge, as the thresholds do, and the DECIDE state uses the
@@ -634,33 +638,22 @@ contents reach no output.
 Size
 ----
 
-The rate additions were measured by synthesizing ``msel_decide`` and
-``msel_regs`` by themselves, each with the patches and without, at the core
-period. Cells are standard cells without the SINR store macro.
+The synthesis of the whole rate revision, with the same settings as the base,
+gives the following (``runs/rate_flow.rst``):
 
-===============  ==========  ==========  ===========  ================  ================
-unit             base cells  rate cells  added cells  added area (um2)  added flip-flops
-===============  ==========  ==========  ===========  ================  ================
-``msel_decide``  1,534       3,679       2,145        24,860            130
-``msel_regs``    1,323       1,614       291          4,550             49
-total                                    2,436        29,410            179
-===============  ==========  ==========  ===========  ================  ================
+===========================  ==============  ==============  ========
+figure                       base            rate            added
+===========================  ==============  ==============  ========
+cells, buffers included      58,447          61,996          3,549
+logic cells                  56,155          59,762          3,607
+flip-flops                   7,749           8,037           288
+logic area (um2)             856,393         898,146         41,753
+===========================  ==============  ==============  ========
 
-That is about 4% of the base's 56,155 logic cells. In the synthesis of
-``msel_decide`` the longest path is the new one in WAIT, from s_1 through the
-subtraction, the table and the adder into r_1. The layout estimate of
-synthesis meets the core period on it by only 0.001 ns (1.43 ns for the base's
-longest path in the same unit), so it is the path to watch in the rate layout.
-
-In the base, scan flops, the clock tree, hold repair and buffering take the
-856,400 um2 of logic of the synthesized netlist to 1,089,458 um2 in the layout,
-a factor of 1.27. With the same factor::
-
-    (1,089,458 + 1.27 x 29,410) / 2,225,522 = 50.6%
-
-so the utilization rises from 49.0% to about 51% in the base outline, within
-the 54% that section Floorplan allows for the rate revision. ``msel_decide``
-stays in the middle band beside ``msel_sinr``.
+That is about 6% of the base's logic cells. The layout takes the utilization
+from 49.0% to 51.7% in the base outline, within the 54% that section
+Floorplan allows for the rate revision, and nothing is added to reach 54%.
+``msel_decide`` stays in the middle band beside ``msel_sinr``.
 
 Build
 -----
