@@ -66,7 +66,7 @@ check-tm2: $(BUILD)/6_final.gds
 
 check-util: $(BUILD)/6_final.gds
 	@openroad -python -exit -no_splash flow/check_utilization.py --def $(BUILD)/6_final.def \
-		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) > $(BUILD)/logs/check_utilization.log 2>&1; \
+		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(UTILIZATION_ARGS) > $(BUILD)/logs/check_utilization.log 2>&1; \
 		status=$$?; grep -E '^(utilization|FAIL)' $(BUILD)/logs/check_utilization.log || tail -5 $(BUILD)/logs/check_utilization.log; exit $$status
 
 scan-sim: $(BUILD)/6_final.gds

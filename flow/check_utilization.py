@@ -5,14 +5,16 @@ import sys
 
 from openroad import Design, Tech
 
-TARGET = 0.50
-BAND = (0.45, 0.55)
 NOT_LOGIC = ("sg13g2_fill_", "sg13g2_decap_")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--def", dest="layout", required=True)
+parser.add_argument("--target", type=float, default=0.50)
+parser.add_argument("--band", type=float, nargs=2, default=(0.45, 0.55))
 args = parser.parse_args()
+TARGET = args.target
+BAND = args.band
 
 tech = Tech()
 for lef in args.lef:

@@ -5,12 +5,14 @@ RATE_SOURCES := $(RATE_BUILD)/src
 RATE_PATCHES = $(sort $(wildcard eco/rate/*.patch))
 RATE_ADDED = $(sort $(wildcard eco/rate/*.sv))
 RATE_SIGNOFF := signoff/msel-rate.toml
+# the rate revision's utilization target in the base outline, never above it
+RATE_UTILIZATION := --target 0.54 --band 0.45 0.54
 # The signed-off base layout that the rate floorplan copies. It is read as it stands and not remade from here,
 # since make signoff builds it first and a base build may be running beside a rate one.
 RATE_FROM ?= $(BUILD)/eco
 
 rate_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(RATE_BUILD)/design.json'))['files']))")
-RATE_MAKE = test -n "$(rate_rtl)" && $(MAKE) BUILD=$(RATE_BUILD) RTL_FILES="$(rate_rtl)" SIGNOFF=$(RATE_SIGNOFF) \
+RATE_MAKE = test -n "$(rate_rtl)" && $(MAKE) BUILD=$(RATE_BUILD) RTL_FILES="$(rate_rtl)" SIGNOFF=$(RATE_SIGNOFF) UTILIZATION_ARGS="$(RATE_UTILIZATION)" \
 	FROZEN_DEF=$(RATE_FROM)/6_final.def PICTURE=$(RATE_BUILD)/layout.png RECORD=$(RECORD) -o $(RATE_BUILD)/3_pins.odb
 
 .PHONY: rate-src rate-layout rate-eco rate-judge rate-signoff check-macro-placement
