@@ -176,10 +176,11 @@ $(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/
 		--png $(ECO)/layout.png --layers $(PLATFORM_DIR)/sg13g2.lyp > $(ECO)/logs/gds.log 2>&1 \
 		|| { tail -20 $(ECO)/logs/gds.log; exit 1; }
 
-# layout picture for the README, drawn by the GDS merge of the ECO layout
+# layout picture for the README: the ECO layout's macros and its cells coloured by unit
 .PHONY: picture
-picture: $(ECO)/6_final.gds
-	cp $(ECO)/layout.png doc/figures/msel_layout.png
+picture: $(ECO)/6_final.gds flow/unit_picture.py
+	$(GDS_MERGE) flow/unit_picture.py --def $(ECO)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+		--out doc/figures/msel_layout.png
 
 # The whole sign-off from a clean checkout, both revisions in one call. The base comes first: layout, ECO, the
 # hand-off views (sign-off compares their pin order), then the sign-off command and the own checks on the ECO
