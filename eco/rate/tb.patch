@@ -279,16 +279,15 @@
  
    // register map
    localparam logic [11:0] ID = 12'h000;
-@@ -23,6 +24,8 @@
+@@ -23,6 +24,7 @@
    localparam logic [11:0] SET_COUNT = 12'h024;
    localparam logic [11:0] DROP_COUNT = 12'h028;
    localparam logic [11:0] VOTE = 12'h02C;
 +  localparam logic [11:0] RATE_CTRL = 12'h100;
-+  localparam logic [11:0] RATE_LAST = 12'h1FC;
    localparam logic [1:0] OKAY = 2'd0;
    localparam logic [1:0] SLVERR = 2'd2;
    localparam logic [31:0] ID_VALUE = 32'h4D530100;
-@@ -31,6 +34,7 @@
+@@ -31,6 +33,7 @@
    localparam int INFO_CHECKPOINT = 144;
    localparam int DEFAULTS_INDEX = 15;
    localparam longint WATCHDOG_CYCLES = 400000;
@@ -296,7 +295,7 @@
    localparam int MEMORY_TEST_CYCLES = 20000;
  
    // clocks
-@@ -216,6 +220,9 @@
+@@ -216,6 +219,9 @@
    int errors;
    logic [31:0] random_state;
    logic [31:0] config_value [6];
@@ -306,7 +305,7 @@
    int checkpoint;
    bit bist_done_expected;
    logic [31:0] set_base;
-@@ -245,6 +252,11 @@
+@@ -245,6 +251,11 @@
      for (int n = 0; n < 6; n++) begin
        config_value[n] = '0;
      end
@@ -318,7 +317,7 @@
    end
  
    function automatic void fail(string message);
-@@ -283,7 +295,44 @@
+@@ -283,7 +294,44 @@
    endfunction
  
    function automatic void decide_config_changed(longint start, int lag);
@@ -364,7 +363,7 @@
    endfunction
  
    // ports held while their logic is in reset
-@@ -349,7 +398,7 @@
+@@ -349,7 +397,7 @@
  
    // watchdog
    always @(posedge clk) begin
@@ -373,7 +372,7 @@
        fail("watchdog: the run did not finish");
        finish_run();
      end
-@@ -377,6 +426,11 @@
+@@ -377,6 +425,11 @@
          decide_config_changed(effect, 20);
        end
      end
@@ -385,7 +384,7 @@
    endtask
  
    task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-@@ -403,12 +457,23 @@
+@@ -403,12 +456,23 @@
      for (int n = 0; n < 6; n++) begin
        expect_read(AVG + 12'(4 * n), config_value[n], what);
      end
@@ -409,7 +408,7 @@
      check_config("configuration");
    endtask
  
-@@ -416,6 +481,9 @@
+@@ -416,6 +480,9 @@
      for (int n = 0; n < 6; n++) begin
        config_value[n] = config_default(n);
      end
@@ -419,7 +418,7 @@
      decide_config_changed(start, lag);
    endtask
  
-@@ -570,6 +638,14 @@
+@@ -570,6 +637,14 @@
      reg_write(HYST, random(32'h100), OKAY);
    endtask
  
@@ -434,7 +433,7 @@
    task automatic core_reset_event(input int param, input bit both);
      int length;
      int offset;
-@@ -584,9 +660,12 @@
+@@ -584,9 +659,12 @@
      align = (param >> 10) & 1;
      phase = (param >> 11) & 7;
      release_order = (param >> 14) & 3;
@@ -448,7 +447,7 @@
  
      start_transfers(phase, !both);
      reset_point(align, offset);
-@@ -661,9 +740,12 @@
+@@ -661,9 +739,12 @@
      offset = (param >> 8) & 3;
      align = (param >> 10) & 1;
      phase = (param >> 11) & 7;
@@ -462,7 +461,7 @@
      start_transfers(phase, 1'b0);
      reset_point(align, offset);
      axi_assert(2 * length + 24);
-@@ -946,13 +1028,17 @@
+@@ -946,13 +1027,17 @@
      reg_write(STATUS, 32'hFFFFFFFF, OKAY);
      expect_read(STATUS, 32'h8, "write to STATUS");
  
@@ -485,7 +484,7 @@
  
      // unmapped addresses: SLVERR, read 0, writes ignored
      for (int trial = 0; trial < 40; trial++) begin
-@@ -972,6 +1058,148 @@
+@@ -972,6 +1057,148 @@
      expect_read(ID, ID_VALUE, "after the register map");
    endtask
  
@@ -634,7 +633,7 @@
    // the run
  
    task automatic handle_event(input int code, input int param);
-@@ -998,15 +1226,18 @@
+@@ -998,15 +1225,18 @@
        end
        EV_IDLE: repeat (param) @(posedge clk);
        EV_STALL: stall_event(param);
@@ -657,7 +656,7 @@
      if (scoreboard.repeats > 0) begin
        $display("decisions repeating an average already decided: %0d", scoreboard.repeats);
      end
-@@ -1018,6 +1249,12 @@
+@@ -1018,6 +1248,12 @@
        $display("largest SINR deviation from the input power: %0d of %0d allowed", scoreboard.worst_deviation,
                 scoreboard.tolerance);
      end
@@ -670,7 +669,7 @@
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1026,12 +1263,31 @@
+@@ -1026,12 +1262,31 @@
      $finish;
    endtask
  
@@ -706,7 +705,7 @@
      scoreboard.load({stem, "_folds.hex"}, {stem, "_info.hex"});
      est.load({stem, "_stream.hex"}, int'(scoreboard.info[1]));
      if (scoreboard.errors != 0 || est.errors != 0) begin
-@@ -1041,7 +1297,7 @@
+@@ -1041,7 +1296,7 @@
      // estimator and decision policies
      case (test)
        // a set every 65 cycles keeps every subband updated between its reads at any lane count
@@ -715,7 +714,7 @@
          est.gap_mode = 3;
          est.set_gap = 40;
          monitor.mode = 0;
-@@ -1050,6 +1306,13 @@
+@@ -1050,6 +1305,13 @@
          est.gap_mode = 2;
          monitor.mode = 2;
        end
@@ -729,7 +728,7 @@
        default: begin
          est.gap_mode = 1;
          monitor.mode = 1;
-@@ -1057,14 +1320,18 @@
+@@ -1057,14 +1319,18 @@
      endcase
  
      // power-on reset, both domains
@@ -756,7 +755,7 @@
      release_point();
      rst_n = 1'b1;
      s_axi_aresetn = 1'b1;
-@@ -1085,8 +1352,14 @@
+@@ -1085,8 +1351,14 @@
      if (test == "axi_regs") begin
        register_tests();
      end
@@ -771,7 +770,7 @@
      polling(test != "axi_regs");
      fork
        est.run();
-@@ -1104,7 +1377,7 @@
+@@ -1104,7 +1376,7 @@
      polling(1'b0);
      quiesce();
  
@@ -780,7 +779,7 @@
        if (scoreboard.intervals == 0) begin
          fail("no steady-state interval between decisions of one subband");
        end else begin
-@@ -1116,6 +1389,19 @@
+@@ -1116,6 +1388,19 @@
      if (test == "backpressure" && monitor.longest_stall < 2000) begin
        fail($sformatf("longest dec_ready stall only %0d cycles", monitor.longest_stall));
      end
