@@ -94,5 +94,10 @@ Not checked
 
 A SINR of 2,047 is not reached at the ports, because the eigenvalues are
 bounded by the working word and the trace, so the upper end of the stream
-rate is covered only by the unit test of ``msel_decide``. Gate-level
-simulation was not run on the patched bench.
+rate is covered only by the unit test of ``msel_decide``.
+
+The sign-off command's gate-level simulation passes every run of the patched
+bench on the synthesized and routed netlists of the rate build
+(``build/msel-rate``, built from the RTL patch of commit 95eccc7, before its
+timing ECO): 24 of 24 items in 605 s. The ECO layout's netlist was not
+simulated.
