@@ -204,9 +204,24 @@ typ     1.412                 0.158       1.412                 0.158
 fast    0.981                 0.125       0.981                 0.125
 ======  ====================  ==========  ====================  ==========
 
-Every figure is inside the limits of 3.0 ns and 0.6 ns, with 0.78 ns of
-insertion and 0.35 ns of skew in hand at the slow corner. The two modes share
-the tree and its timing, so they give the same figures.
+The rate revision has its own tree, built by the same script on its own
+placement. Its figures come from the same release run (commit 75c9082, whose
+base layout is byte-identical to that of 6d96616):
+
+======  ====================  ==========  ====================  ==========
+corner  func insertion (ns)   func skew   shift insertion (ns)  shift skew
+                              (ns)                              (ns)
+======  ====================  ==========  ====================  ==========
+slow    2.307                 0.285       2.307                 0.285
+typ     1.478                 0.184       1.478                 0.184
+fast    1.032                 0.143       1.032                 0.143
+======  ====================  ==========  ====================  ==========
+
+Every figure of both revisions is inside the limits of 3.0 ns and 0.6 ns, with
+at least 0.69 ns of insertion and 0.31 ns of skew in hand at the slow corner.
+The two modes share the tree and its timing, so they give the same figures.
+A top that takes either revision can balance to the later of the two (2.31 ns
+at the slow corner).
 The latest pin is a bit of a covariance bank's write register (``word``) and
 the earliest a CMAC product register (``cov.m1_ii``). The modem's clock tree
 is balanced against these insertion delays.
@@ -242,7 +257,8 @@ The block keeps its static drop within 3% of the supply per rail (36 mV at
 1.2 V) from those feed points, at the typical corner with the workload's
 activity. On the signed-off base layout (``make signoff`` of commit 6d96616)
 the drop from the feed points is 1.51 mV on VDD and 1.12 mV on VSS (0.13% and
-0.09%) at 78.2 mW. The modem's own drop from its supply to the feed points
+0.09%) at 78.2 mW. On the rate revision's layout (commit 75c9082) the worst
+rail drops 3.32 mV (0.28%) at 81.3 mW. The modem's own drop from its supply to the feed points
 adds to this, so the chip budget must leave room for both. The feed points
 assume the 100 um TopMetal2 pitch above. A pitch of 200 um would double the
 distance from the worst rail segment to its nearest feed point.

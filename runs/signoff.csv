@@ -13,3 +13,19 @@ msel,setup_slack_ns,0.145682
 msel,synth_cells,58432
 msel,timed_endpoints,37820
 msel,wire_length_um,4.08624e+06
+msel-rate,bench_rate_start_ns,483413
+msel-rate,bench_resolve_cycles,12289
+msel-rate,cell_area_um2,1.15009e+06
+msel-rate,cell_utilization_pct,51.6773
+msel-rate,core_area_um2,3.07441e+06
+msel-rate,die_area_um2,3.15059e+06
+msel-rate,excepted_endpoints,3000
+msel-rate,exceptions,8
+msel-rate,hold_slack_ns,0.012578
+msel-rate,max_delays_ns,7.2727
+msel-rate,period_ns,7.2727
+msel-rate,power_mw,81.2571
+msel-rate,setup_slack_ns,0.118402
+msel-rate,synth_cells,61981
+msel-rate,timed_endpoints,38972
+msel-rate,wire_length_um,4.22849e+06
