@@ -24,3 +24,5 @@ route_regions_gap120_adj020_lanes1,1,route,56155,0.30,0.00,0.11,0,0,3074414
 signoff_regions_base_lanes1,1,signoff,56155,0.15,0.00,0.07,0,0,3074414
 signoff_regions_eco_lanes1,1,signoff,56155,0.15,0.00,0.07,0,0,3074414
 signoff_6d96616_eco_lanes1,1,signoff,56155,0.15,0.00,0.07,0,0,3074414
+release_1_0_base_eco_lanes1,1,signoff,56155,0.15,0.00,0.07,0,0,3074414
+release_1_0_rate_eco_lanes1,1,signoff,59762,0.12,0.00,0.01,0,0,3074414
