@@ -86,8 +86,48 @@ The second draw leaves six survivors, all in the base logic: the spare
 residual column (15) and residual bank 5 (113, 115), which no load reads, a
 constant in the trace clamp that only a negative residual diagonal selects
 (22), an extra read of a working store (103), and bit 6 of a lane's
-diagonal sum (27). Only mutant 27 can change a port. It was not looked into
-further, since it belongs to the eigen engine and not to the rate revision.
+diagonal sum (27). Only mutant 27 looks as if it could change a port, and it
+is equivalent.
+
+Mutant 27
+~~~~~~~~~
+
+``diag_sum`` in ``msel_lane`` holds 2(a_pp + a_qq) of a rotation. It is
+loaded in phase 5 and read only once, into ``diag_sum_hold`` at the next
+phase 5, and ``tick`` counts freely, so the two are 8 cycles apart. Bit 6 is
+16 working LSB of both new diagonals. Synthesis turns the phase-5 enable into
+a multiplexer that feeds the flop's own output back, and the mutant inverts
+that output ahead of the multiplexer. The bit is therefore inverted on each
+of the 7 cycles that the register holds, and once more where
+``diag_sum_hold`` reads it, so the read sees the value that was loaded. A
+reset restarts ``tick`` and clears the rotation tags, so no rotation reads a
+sum loaded before the reset. No input sequence can show the mutant.
+
+Two hand copies of the rate sources were run through the bench as the
+sign-off command runs it (``--only design,bench``). The first builds the
+register as the mutant does, the hold path taking the inverted output. The
+second inverts bit 6 only where ``diag_sum_hold`` reads it, which is the
+fault that the mutant appears to model.
+
+=================================  ==================  =======================
+copy of ``msel_lane.sv``           ``diag_sum_hold``    bench
+=================================  ==================  =======================
+unchanged                          loaded sum           15 of 15 items pass
+as mutant 27 (inverted feedback)   loaded sum           15 of 15 items pass
+bit 6 inverted at the read         loaded sum, bit 6    0 of 12 runs pass
+                                   inverted
+=================================  ==================  =======================
+
+With the read inverted, every run fails within 2,703 cycles of its start, the
+base runs included. Two of the failures are::
+
+  subband 21: decision mode 3 sinr 796 matches none of 1 averages; latest gives mode 3 sinrs 799 798 797 797
+  subband 12: decision mode 2 sinr 846 matches none of 1 averages; latest gives mode 2 sinrs 890 845 786 701
+
+Every rotation of the only lane goes through this register, so a real error
+of 16 LSB moves SINRs in nearly every set (the model shows 1,123 of the 1,152
+sets of ``rate_workload``). The bench therefore needs no new case for it,
+and none was added.
 
 Not checked
 -----------
