@@ -99,6 +99,8 @@ After the run
 
 Commits after 75c9082 add records, documents and the unit-coloured layout
 picture (``make picture``), and remove an unused constant from the rate
-testbench patch. The rate revision's design and bench checks ran again on that
-patch in a clean checkout and passed; coverage, mutants and gate simulation of
-the rate revision were not run again on it.
+testbench patch. On that patch the rate revision's design and bench checks
+passed again in a clean checkout (``make ci``), and its design, bench, coverage
+and mutant checks in a separate run (15 of 15 bench items, mutants with the
+same four survivors). Gate simulation of the rate revision was not run again
+on it.
