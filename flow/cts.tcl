@@ -25,7 +25,8 @@ foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         lappend macro_pins $iterm
-    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+        # spare flops are plain flops, clocked like the rest
         lappend flop_pins $iterm
     } else {
         lappend other_pins $iterm
