@@ -1056,6 +1056,152 @@ scan flops, clock gates, OCV and uncertainty, must come within 5% of the period
 (a worst slack of -0.36 ns or better) before the RTL is frozen.
 
 
+Spare cells
+===========
+
+Both revisions carry 828 spare cells, 1.5% of the base revision's 56,155
+logic cells, so that a functional change after tapeout needs new metal and via
+masks only. They stand in 44 clusters of 18 or 24 cells over the logic of the
+units and next to the port groups. Their positions follow from the core and the
+macros alone, which both revisions share, so both hold the same spares at the
+same places and one list serves both.
+
+Mix
+---
+
+A cluster holds what a small fix in its unit needs: inverters, two-input NAND
+and NOR gates, AND-OR and OR-AND gates for set and clear terms, a multiplexer
+for a hold or read path, a buffer, an XOR gate and flops with reset. Cells
+have the lowest drive, because a metal change cannot resize a cell, and a
+fix that needs drive takes the buffer. The clusters of the decision unit and
+the register unit hold one more inverter, multiplexer, XOR gate and flop, and
+an XNOR gate.
+
+===========  ==================  ========  =====================
+type         cell                standard  decision and register
+===========  ==================  ========  =====================
+``inv``      ``sg13g2_inv_1``    2         3
+``nand2``    ``sg13g2_nand2_1``  2         2
+``nor2``     ``sg13g2_nor2_1``   2         2
+``aoi21``    ``sg13g2_a21oi_1``  1         1
+``oai21``    ``sg13g2_o21ai_1``  1         1
+``aoi22``    ``sg13g2_a22oi_1``  1         1
+``mux2``     ``sg13g2_mux2_1``   1         2
+``buf``      ``sg13g2_buf_2``    1         1
+``xor2``     ``sg13g2_xor2_1``   1         2
+``xnor2``    ``sg13g2_xnor2_1``  0         1
+``flop``     ``sg13g2_dfrbp_1``  2         3
+``tiehi``    ``sg13g2_tiehi``    1         1
+``tielo``    ``sg13g2_tielo``    3         4
+cells                            18        24
+===========  ==================  ========  =====================
+
+The larger mix is sized for the change planned for the next release, a
+status flag STATUS[20] that is set in every core cycle in which the link mode
+(STATUS[17:16], from the decision unit's vote) differs from the cycle before,
+and is cleared by a read of STATUS and by ``rst_n``. The change takes two
+flops for the previous mode, two XOR gates, a NOR gate and an inverter to
+detect a change, a flop with an AND-OR gate and an inverter for the flag, and
+an AND-OR gate and an inverter in front of the read data register of bit 20.
+That is three flops and about ten gates, while the six clusters of the two
+units hold 18 flops, 18 XOR and XNOR gates, 18 AND-OR and OR-AND gates, 12
+multiplexers and 18 inverters.
+
+Placement
+---------
+
+``flow/spares.tcl`` places the clusters as the first step of placement, before
+global placement, with the status FIXED. The placer, the legalizer, the
+repairs, the clock tree, the timing ECO and fill work around them and never
+move them. A cluster takes the four rows nearest its centre, each searched
+outwards for a free span, and covers about 17 to 27 um by 11 um. Cells keep
+1 um clear of the TopMetal1 straps, whose via stacks land on the rails.
+
+The middle band is the core width between the top of the SINR store and the
+feet of the working stores. Its clusters stand at fixed fractions of the band,
+where the base layout holds each unit's registers. Each pair channel holds
+three clusters at 17%, 50% and 83% of the column width, in its middle rows and
+clear of the macro pins on both sides.
+
+=============  ==================================================  ========  =====
+region         over                                                clusters  cells
+=============  ==================================================  ========  =====
+``lane``       rotation lane                                       6         108
+``eig``        eigen engine outside the lane                       2         36
+``sinr``       SINR unit                                           3         54
+``decide``     decision unit                                       3         72
+``regs``       register unit                                       3         72
+``cov``        covariance update in the middle band (CMACs)        2         36
+``ingest``     ingest, west end of the band                        2         36
+``est``        ``est_`` pins, west edge                            1         18
+``dec``        ``dec_`` pins, east edge                            1         18
+``axi``        ``s_axi_`` pins, north edge between the stores      2         36
+``south``      scan, BIST and test pins, column gap                1         18
+``bank0`` to   logic of each covariance bank, in its pair channel  3 each    54 each
+``bank5``
+total                                                              44        828
+=============  ==================================================  ========  =====
+
+The spares take 11,450 um2, 0.5% of the core less the macros.
+
+Ties and clocking
+-----------------
+
+Every input of a spare is tied by a tie cell of its own cluster. Flop data
+pins are tied low and flop reset pins high, and the other inputs go to
+whichever tie cell has room, at most eight loads a tie cell (the kit's fanout
+limit). Outputs are open. Every spare but the flops, and every tie net, is
+marked dont_touch in the database, so that no repair buffers, resizes or
+removes them. The flops stay unmarked, because the tree builder cannot connect
+the clock pin of a dont_touch flop. No repair can swap them either, since
+``sg13g2_dfrbp_1`` and ``sg13g2_dfrbp_2`` are on the repairs' dont-use list.
+
+Spare flops are plain flops, not scan flops, so scan stitching leaves them
+out and they are in no chain. Their clock pins are on ``clk`` from placement
+on, and the tree builder balances all 94 of them as ordinary sinks of the core
+clock, none of them behind the AXI clock gate. A change that needs a flop on
+the AXI clock moves its clock pin by metal to a nearby leaf net of the gated
+branch.
+
+Names and list
+--------------
+
+A spare is named ``spare_<region>_<cluster>_<type>_<n>`` (for example
+``spare_regs_1_xor2_0``), with the region and type words of the tables above
+and the cluster counted from 0 within its region. A tie net has the name of
+its tie cell.
+
+``doc/spare_cells.csv`` lists every spare with its instance name, cell, type,
+centre in die coordinates (um), region and cluster. ``flow/spare_list.py``
+writes it from a layout's DEF (``make spare-list``, before the sign-off
+command), and writes it only while every spare is still fixed and of its own
+cell, each input is on a tie cell of its cluster (a flop's clock pin on the
+clock), and each output is open. Sign-off compares the list built from each
+revision's layout with the committed one, so a spare that any step moved,
+resized or buffered fails the sign-off.
+
+Metal-only change
+-----------------
+
+A change is drawn as a netlist of the spare types and made on the signed-off
+routed database:
+
+1. For each new cell, the nearest free spare of its type is taken from the
+   list, nearest to the nets that it joins.
+2. Its inputs are disconnected from the tie nets and connected to the logic
+   nets, and its output to the nets that it drives. A flop's reset pin goes to
+   the reset that the change needs (the core reset for STATUS[20]). Constants
+   come from the tie cells of the cluster, which have room.
+3. Each spare that is used is renamed out of the ``spare_`` names, so that
+   the list, written again, holds the free spares only.
+4. Only the changed nets are routed again: ``global_route
+   -start_incremental``, the wires of every net whose pins changed removed,
+   ``global_route -end_incremental`` and ``detailed_route``. Cells, placement
+   and fill stay as they were.
+5. The changed layout then passes the whole sign-off and the equivalence
+   proof against the changed RTL.
+
+
 Names
 =====
 
