@@ -55,7 +55,7 @@ $(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan
 $(eval $(call inputs,macros,$(BUILD)/1_floorplan.odb flow/macros.tcl flow/check_macros.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,pins,$(BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl flow/bank_regions.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
+$(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/bank_regions.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
 
 # synthesis
 synth: $(SYNTH_NETLIST)

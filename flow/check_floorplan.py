@@ -160,7 +160,8 @@ def check_scan(block):
     following = {}
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if PLAIN_FLOPS.fullmatch(master):
+        # spare flops stay plain, off the chains
+        if PLAIN_FLOPS.fullmatch(master) and not inst.getName().startswith("spare_"):
             fault(f"{inst.getName()} is a plain flop")
         if not SCAN_FLOPS.fullmatch(master):
             continue

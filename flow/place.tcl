@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $results/4_pdn.odb
+
+# spare cells, fixed before global placement
+source $::env(FLOW_DIR)/spares.tcl
+
 read_constraints $::env(SDC)
 check_constraints
 
