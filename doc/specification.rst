@@ -1055,6 +1055,84 @@ their adder depth until placed timing confirms it. Placed timing at the slow cor
 scan flops, clock gates, OCV and uncertainty, must come within 5% of the period
 (a worst slack of -0.36 ns or better) before the RTL is frozen.
 
+Limiting paths
+--------------
+
+The clock is limited by single-cycle arithmetic of 22 to 38 logic levels,
+which takes 4.6 to 5.3 ns of cell delay even at pin loads, and by the wire
+that the floorplan adds to it. In the release 1.0 build (commit 75c9082) the
+worst register paths of the base revision meet 7.2727 ns at the slow corner
+with 0.15 to 0.35 ns to spare, less than 5% of the period.
+
+The worst setup path of each mode at the slow corner and the worst hold path
+of each mode at the fast corner are recorded for each revision in
+``runs/paths_msel.rst`` and ``runs/paths_msel-rate.rst``. One command writes
+both from the sign-off folders of a build, with the release and commit named
+in place of RELEASE and COMMIT::
+
+   python3 flow/path_excerpts.py --source "RELEASE, commit COMMIT" \
+      --run base build/msel/eco/signoff-full runs/paths_msel.rst \
+      --run rate build/msel-rate/eco/signoff-full runs/paths_msel-rate.rst
+
+The router's timing of the routed base layout (``5_3_route_timing.rpt`` and
+``6_final_timing.rpt``, before the ECO) puts three paths first: the fold of
+covariance bank 4, the read data of the working stores into the lane, and the
+lane's phase counter into its scale units. The table gives their routed slack
+and their slack on the ECO layout at sign-off, together with the path that is
+first at sign-off. The sign-off figures come from a timing run on the ECO
+database and slow-corner parasitics of the release 1.0 sign-off, which gives
+its worst slack of 0.146 ns exactly, and from the same run without the
+parasitics. The wire share is the delay that the extracted wires add to the
+data path, and the distance is the Manhattan distance between the launching
+and capturing registers.
+
+===============================  =======  ========  ======  =========  ========  =============  =========
+path (base revision)             routed   sign-off  logic   repeaters  distance  wire share     set by
+                                 slack    slack     levels
+===============================  =======  ========  ======  =========  ========  =============  =========
+bank 4 fold, ``k`` to ``word``   0.303    0.253     36      3          262 um    1.30 ns (20%)  RTL
+store 1 to ``rotate_k2_imag.x``  0.330    0.249     38      9          919 um    1.09 ns (17%)  floorplan
+store 0 to ``rotate_k1_real.x``  0.341    0.218     37      5          1,126 um  1.41 ns (22%)  floorplan
+lane ``tick`` to ``scale[2]``    0.339    0.212     22      14         611 um    1.75 ns (27%)  RTL
+``bist_sp`` to bank 2 fail flag  > 0.343  0.146     6       18         1,331 um  2.67 ns (40%)  floorplan
+===============================  =======  ========  ======  =========  ========  =============  =========
+
+The fold path of covariance bank 4 is set by the RTL. The fold unit shifts
+the registered difference right by ``k`` and adds it to the registered
+average, and the 24-bit sum is written into its field of the 128-bit write
+register ``word`` in the same cycle. Synthesis lets the carry ripple along
+most of the 24 bits after the shift, so the path has 36 logic levels and
+5.08 ns of cell delay at pin loads. Both registers lie in the bank's channel,
+262 um apart, and the wire it has comes from the write register's bits being
+spread along the macro pins. A register after the shifter, or a faster
+adder, would remove it, and no floorplan change would.
+
+The path from the working stores into the lane is set by the floorplan. The
+read data leaves the pin register at the store and enters the element rotation
+of the lane, where two CORDIC micro-rotations follow each other in one cycle
+(the CORDIC stage above). The stores stand at the north corners and the one
+lane in the middle band, so every read crosses 0.9 to 1.1 mm of the die. At
+pin loads the path would have 1.3 to 1.6 ns to spare, so the logic depth alone
+fits and the macro pin positions take the margin.
+
+The lane's phase path is set by the RTL. Bit 1 of the lane's 5-bit ``tick``
+counter selects which rotation results enter the four ``kinv`` scale units
+(element rotations of k1, of k2, or the replay), and the select is followed
+in the same cycle by the six-level carry-save tree and the carry of the low
+16 bits. One counter bit fans out over the whole lane. Its buffer tree and
+decode take 1.64 ns before the select, and a single ``sg13g2_a21oi_1`` then
+drives 60 fF in 0.65 ns. A copy of the select registered a cycle earlier at
+each scale unit would remove both.
+
+After the ECO the first path of both revisions is the memory-test compare from
+``bist.bist_sp`` into the fail flag of a single-port macro pair in the south
+(bank 2 in the base revision at 0.146 ns, bank 1 in the rate revision at
+0.118 ns). It has only six logic levels, but it runs 1.3 mm from the memory
+test unit in the middle band to the bank, through 16 buffers and inverters and
+two delay cells of 0.98 ns that the hold repair placed near its start. The
+floorplan and the hold repair set it. It is timed as an ordinary single-cycle
+path, although it toggles only during memory test.
+
 
 Spare cells
 ===========
