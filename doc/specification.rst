@@ -1192,8 +1192,9 @@ Placement
 global placement, with the status FIXED. The placer, the legalizer, the
 repairs, the clock tree, the timing ECO and fill work around them and never
 move them. A cluster takes the four rows nearest its centre, each searched
-outwards for a free span, and covers about 17 to 27 um by 11 um. Cells keep
-1 um clear of the TopMetal1 straps, whose via stacks land on the rails.
+outwards for a free span, and covers about 17 to 27 um by 11 um. The places
+depend on the core, the rows, the macros and the placement blockages only, so
+a change of the power grid leaves them where they are.
 
 The middle band is the core width between the top of the SINR store and the
 feet of the working stores. Its clusters stand at fixed fractions of the band,
@@ -1247,7 +1248,7 @@ Names and list
 A spare is named ``spare_<region>_<cluster>_<type>_<n>`` (for example
 ``spare_regs_1_xor2_0``), with the region and type words of the tables above
 and the cluster counted from 0 within its region. A tie net has the name of
-its tie cell.
+its tie cell with ``_net`` appended.
 
 ``doc/spare_cells.csv`` lists every spare with its instance name, cell, type,
 centre in die coordinates (um), region and cluster. ``flow/spare_list.py``
