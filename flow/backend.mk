@@ -72,6 +72,13 @@ check-util: $(BUILD)/6_final.gds
 scan-sim: $(BUILD)/6_final.gds
 	BUILD=$(CURDIR)/$(BUILD) SCAN_SIM="$(SCAN_SIM)" tests/scan/flush $(BUILD)/6_final.v $(BUILD)/scan_chains.json
 
+# current density of the supply grid from sign-off's IR analysis; make -o signoff-command check-current judges
+# the sign-off that is already there
+.PHONY: check-current
+check-current: signoff-command
+	@$(PYTHON) flow/check_current.py --lef $(TECH_LEF) --def $(BUILD)/6_final.def --ir $(BUILD)/signoff-full/ir \
+		> $(BUILD)/logs/check_current.log 2>&1; status=$$?; cat $(BUILD)/logs/check_current.log; exit $$status
+
 # The full sign-off takes tens of minutes. Its verdict is kept until the own checks have run, and make -k runs them all.
 # RECORD=1 writes its figures to runs/signoff.csv for the check record.
 .PHONY: signoff-command
@@ -79,5 +86,5 @@ signoff-command: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF) -D build=$(BUILD) $(if $(RECORD),--record) --out $(BUILD)/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -20 $(BUILD)/logs/signoff.log
 
-judge: signoff-command check-clock check-tm2 check-util scan-sim
+judge: signoff-command check-clock check-tm2 check-util scan-sim check-current
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed, see $(BUILD)/signoff-full"; exit 1; }
