@@ -139,46 +139,46 @@ def liberty_ports(path):
             if arc.get("related_pin") != "clk":
                 continue
             if kind in ("setup_rising", "hold_rising"):
-                values = [arc[t] for t in ("rise_constraint", "fall_constraint") if t in arc]
+                tables = {"rise": "rise_constraint", "fall": "fall_constraint"}
                 label = "setup" if kind == "setup_rising" else "hold"
             elif kind == "rising_edge":
-                values = [arc[t] for t in ("cell_rise", "cell_fall") if t in arc]
+                tables = {"rise": "cell_rise", "fall": "cell_fall"}
                 label = "early" if "sdf_cond" in arc else "late"
             else:
                 continue
-            if not values:
+            if not any(table in arc for table in tables.values()):
                 raise ValueError(f"Liberty pin {name}: {kind} arc without a table")
             pick = min if label == "early" else max
-            value = pick(values)
-            key = (name, label)
-            figures[key] = pick(value, figures[key]) if key in figures else value
+            for edge, table in tables.items():
+                if table in arc:
+                    key = (name, f"{label} {edge}")
+                    figures[key] = pick(arc[table], figures[key]) if key in figures else arc[table]
     return figures
 
 
-def timer_ports(args, corner, libs):
-    out = os.path.join(args.dir, f"ports_{corner}.tsv")
+def timer_ports(args, corner, mode, sdc, libs):
+    label = f"{mode}_{corner}"
+    out = os.path.join(args.dir, f"ports_{label}.tsv")
     if os.path.exists(out):
         os.remove(out)
-    env = dict(os.environ, CHECK_CORNER=corner, CHECK_LIBS=" ".join(libs), CHECK_NETLIST=args.netlist,
-               CHECK_SDC=args.sdc, CHECK_DIR=args.dir, CHECK_SPEF=os.path.join(args.dir, f"{args.top}_{corner}.spef"),
-               CHECK_OUT=out, TOP=args.top,
-               CHECK_SDC_VIEWS=" ".join(os.path.join(args.dir, f"{args.top}_{mode}_{corner}.sdc") for mode in args.modes))
-    log = os.path.join(args.dir, "logs", f"check_views_{corner}.log")
+    view = os.path.join(args.dir, f"{args.top}_{label}.sdc")
+    env = dict(os.environ, CHECK_CORNER=corner, CHECK_MODE=mode, CHECK_LIBS=" ".join(libs), CHECK_NETLIST=args.netlist,
+               CHECK_SDC=sdc, CHECK_DIR=args.dir, CHECK_SPEF=os.path.join(args.dir, f"{args.top}_{corner}.spef"),
+               CHECK_OUT=out, TOP=args.top, CHECK_SDC_VIEWS=view)
+    log = os.path.join(args.dir, "logs", f"check_views_{label}.log")
     with open(log, "w") as handle:
         result = subprocess.run(args.timer + ["-no_splash", "-exit", args.script], env=env, stdout=handle,
                                 stderr=subprocess.STDOUT, timeout=TIMER_TIMEOUT_S)
     if result.returncode != 0 or not os.path.exists(out):
-        raise RuntimeError(f"the timer stopped at {corner} (exit {result.returncode}), see {log}")
-    sdc = {}
+        raise RuntimeError(f"the timer stopped at {mode} {corner} (exit {result.returncode}), see {log}")
+    state = "not read"
     for line in open(log):
         match = re.match(r"check_views: sdc (\S+) (clean|faulty: .*)$", line)
-        if match:
-            sdc[os.path.basename(match.group(1))] = match.group(2)
+        if match and match.group(1) == view:
+            state = match.group(2)
     faults = []
-    for mode in args.modes:
-        name = f"{args.top}_{mode}_{corner}.sdc"
-        if sdc.get(name) != "clean":
-            faults.append(f"{corner}: {name} is not self-contained: {sdc.get(name, 'not read')}")
+    if state != "clean":
+        faults.append(f"{mode} {corner}: {os.path.basename(view)} is not self-contained: {state}")
     figures = {}
     for line in open(out):
         name, label, value = line.split("\t")
@@ -186,28 +186,29 @@ def timer_ports(args, corner, libs):
     return figures, faults
 
 
-def check_liberty(args, corner, result):
+def check_liberty(args, corner, mode, result):
     timed, faults = result
-    print(f"views: {len(args.modes) - len(faults)} of {len(args.modes)} constraint files of {corner} stand alone in the timer")
+    constraints = f"{args.top}_{mode}_{corner}.sdc"
+    print(f"views: {constraints} " + ("stands alone in the timer" if not faults else "does not stand alone in the timer"))
     before = len(faults)
-    model = liberty_ports(os.path.join(args.dir, f"{args.top}_{corner}.lib"))
+    model = liberty_ports(os.path.join(args.dir, f"{args.top}_{mode}_{corner}.lib"))
     if not model or not timed:
-        raise ValueError(f"{corner}: {len(model)} arcs in the Liberty model, {len(timed)} port figures from the timer")
+        raise ValueError(f"{mode} {corner}: {len(model)} arcs in the Liberty model, {len(timed)} port figures from the timer")
     worst = 0.0
     for key in sorted(set(model) | set(timed)):
         name, label = key
         if key not in model:
-            faults.append(f"{corner}: {name} {label} {timed[key]:.3f} ns in the timer has no arc in the Liberty model")
+            faults.append(f"{mode} {corner}: {name} {label} {timed[key]:.3f} ns in the timer has no arc in the Liberty model")
             continue
         if key not in timed:
-            faults.append(f"{corner}: {name} {label} {model[key]:.3f} ns in the Liberty model has no path in the timer")
+            faults.append(f"{mode} {corner}: {name} {label} {model[key]:.3f} ns in the Liberty model has no path in the timer")
             continue
         difference = model[key] - timed[key]
         worst = max(worst, abs(difference))
         if abs(difference) > args.tolerance:
-            faults.append(f"{corner}: {name} {label} {model[key]:.3f} ns in the Liberty model, "
+            faults.append(f"{mode} {corner}: {name} {label} {model[key]:.3f} ns in the Liberty model, "
                           f"{timed[key]:.3f} ns in the timer ({difference:+.3f})")
-    print(f"views: Liberty {corner} against the timer, {len(model)} arcs, largest difference {worst:.3f} ns "
+    print(f"views: Liberty {mode} {corner} against the timer, {len(model)} arcs, largest difference {worst:.3f} ns "
           f"(tolerance {args.tolerance:.3f}), {len(faults) - before} outside")
     return faults
 
@@ -218,11 +219,10 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--sdc", required=True)
     parser.add_argument("--script", required=True)
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--tolerance", type=float, default=0.05)
-    parser.add_argument("--modes", nargs="*", default=[])
+    parser.add_argument("--mode", nargs=2, action="append", default=[], metavar=("NAME", "SDC"))
     parser.add_argument("--corner", nargs="+", action="append", default=[], metavar=("NAME", "LIB"))
     args = parser.parse_args()
     args.timer = args.timer.split()
@@ -231,13 +231,14 @@ def main():
     faults = []
     try:
         faults += check_lef(os.path.join(args.dir, f"{args.top}.lef"), args.def_file, args.top)
-        if not args.corner:
-            raise ValueError("no corner given")
-        # one timer a corner, side by side
+        if not args.corner or not args.mode:
+            raise ValueError("no corner or no mode given")
+        # one timer a corner and mode, a corner's worth side by side
+        jobs = [(corner, libs, mode, sdc) for corner, *libs in args.corner for mode, sdc in args.mode]
         with concurrent.futures.ThreadPoolExecutor(len(args.corner)) as pool:
-            timed = [pool.submit(timer_ports, args, corner, libs) for corner, *libs in args.corner]
-            for (corner, *libs), result in zip(args.corner, timed):
-                faults += check_liberty(args, corner, result.result())
+            timed = [pool.submit(timer_ports, args, corner, mode, sdc, libs) for corner, libs, mode, sdc in jobs]
+            for (corner, libs, mode, sdc), result in zip(jobs, timed):
+                faults += check_liberty(args, corner, mode, result.result())
     except (OSError, ValueError, RuntimeError, subprocess.TimeoutExpired, AttributeError) as error:
         faults.append(f"check could not run: {error}")
 

@@ -18,7 +18,7 @@ foreach line [split $text "\n"] {
     }
     lappend kept $line
 }
-set sdc [file join $::env(CHECK_DIR) clocks_$corner.sdc]
+set sdc [file join $::env(CHECK_DIR) clocks_$::env(CHECK_MODE)_$corner.sdc]
 set file [open $sdc w]
 puts $file [join $kept "\n"]
 close $file
@@ -40,21 +40,24 @@ set out [open $::env(CHECK_OUT) w]
 foreach port $inputs {
     set name [get_full_name $port]
     foreach side {max min} {
-        set worst ""
-        foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
-            if {![$end is_check]} {
-                continue
+        foreach edge {rise fall} {
+            set worst ""
+            foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+                if {![$end is_check]} {
+                    continue
+                }
+                set data [[$end path] arrival]
+                set clock [$end target_clk_delay]
+                set check [$end margin]
+                set value [expr {$side eq "max" ? $data - $clock + $check : $clock - $data + $check}]
+                if {$worst eq "" || $value > $worst} {
+                    set worst $value
+                }
             }
-            set data [[$end path] arrival]
-            set clock [$end target_clk_delay]
-            set check [$end margin]
-            set value [expr {$side eq "max" ? $data - $clock + $check : $clock - $data + $check}]
-            if {$worst eq "" || $value > $worst} {
-                set worst $value
+            if {$worst ne ""} {
+                set label [expr {$side eq "max" ? "setup" : "hold"}]
+                puts $out [format "%s\t%s %s\t%.5f" $name $label $edge [sta::time_sta_ui $worst]]
             }
-        }
-        if {$worst ne ""} {
-            puts $out [format "%s\t%s\t%.5f" $name [expr {$side eq "max" ? "setup" : "hold"}] [sta::time_sta_ui $worst]]
         }
     }
 }
@@ -67,8 +70,8 @@ foreach port [all_outputs] {
     set name [get_full_name $port]
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach side {max min} {
-        set worst ""
         foreach edge {rise fall} {
+            set worst ""
             set paths [$vertex path_iterator $edge $side]
             while {[$paths has_next]} {
                 set path [$paths next]
@@ -81,9 +84,10 @@ foreach port [all_outputs] {
                 }
             }
             $paths finish
-        }
-        if {$worst ne ""} {
-            puts $out [format "%s\t%s\t%.5f" $name [expr {$side eq "max" ? "late" : "early"}] [sta::time_sta_ui $worst]]
+            if {$worst ne ""} {
+                set label [expr {$side eq "max" ? "late" : "early"}]
+                puts $out [format "%s\t%s %s\t%.5f" $name $label $edge [sta::time_sta_ui $worst]]
+            }
         }
     }
 }

@@ -1,5 +1,6 @@
-# One corner a session: with several loaded, the fast model would take the slow corner's clock-to-output.
+# One corner and mode a session: with several corners loaded, the fast model would take the slow corner's clock-to-output.
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set views [dict create $::env(SLOW_LIB) [dict create slow $::env(SLOW_LIB) typ $::env(TYP_LIB) fast $::env(FAST_LIB)]]
 foreach slow $::env(MACRO_SLOW_LIBS) typ $::env(MACRO_TYP_LIBS) fast $::env(MACRO_FAST_LIBS) {
     dict set views $slow [dict create slow $slow typ $typ fast $fast]
@@ -18,26 +19,31 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics of the corner, read back so that the model rests on the delivered file
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $out/$::env(TOP)_$corner.spef
-read_spef $out/$::env(TOP)_$corner.spef
+# parasitics of the corner, read back so that the models rest on the delivered file
+set spef $out/$::env(TOP)_$corner.spef
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+    write_spef $spef
+}
+read_spef $spef
 
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $out/$::env(TOP)_$corner.lib
+write_timing_model -library_name $::env(TOP)_${mode}_$corner -cell_name $::env(TOP) $out/$::env(TOP)_${mode}_$corner.lib
 
-# mean clock arrival at the registers, which the port budgets count from, with the block's own drivers
-foreach line [split [read [open $::env(SDC)]] "\n"] {
-    if {[regexp {^set_driving_cell } $line]} {
-        eval $line
+# mean clock arrival at the registers, which the port budgets of both modes count from, with the block's own drivers
+if {$mode eq "func"} {
+    foreach line [split [read [open $::env(SDC)]] "\n"] {
+        if {[regexp {^set_driving_cell } $line]} {
+            eval $line
+        }
     }
+    set arrivals [open $out/arrival_$corner.txt w]
+    foreach clock {clk axi_clk} {
+        puts $arrivals [format "%s %.4f" $clock [mean_clock_arrival $clock]]
+    }
+    close $arrivals
 }
-set arrivals [open $out/arrival_$corner.txt w]
-foreach clock {clk axi_clk} {
-    puts $arrivals [format "%s %.4f" $clock [mean_clock_arrival $clock]]
-}
-close $arrivals
 
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef $out/$::env(TOP).lef
 }
-puts "views: $corner written"
+puts "views: $mode $corner written"
