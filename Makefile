@@ -158,13 +158,14 @@ BASE_SPEF := $(BUILD)/signoff-base/parasitics
 .PHONY: eco signoff-base
 signoff-base: $(BASE_SPEF)/slow_1p08V_125C.spef
 $(BASE_SPEF)/slow_1p08V_125C.spef: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF) -D build=$(BUILD) --only parasitics,slack --out $(BUILD)/signoff-base \
+	$(PIN) signoff run $(SIGNOFF) -D build=$(BUILD) --only parasitics,slack --out $(BUILD)/signoff-base \
 		> $(BUILD)/logs/signoff-base.log 2>&1 || true
 	grep -E '^(fail|SIGNOFF)' $(BUILD)/logs/signoff-base.log || { tail -20 $(BUILD)/logs/signoff-base.log; exit 1; }
-	test -s $(BASE_SPEF)/slow_1p08V_125C.spef && test -s $(BASE_SPEF)/fast_1p32V_m40C.spef
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -s $(BASE_SPEF)/$$corner.spef || exit 1; done
 
+# The ECO times sign-off's two modes at its three corners and prints the worst slack of each before and after.
 eco: $(ECO)/6_final.gds
-$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON)
+$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC)
 	@mkdir -p $(ECO)/logs
 	ln -sfn ../synth $(ECO)/synth
 	cp $(BUILD)/scan_chains.json $(ECO)/scan_chains.json
