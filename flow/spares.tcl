@@ -118,8 +118,7 @@ dict for {bank pair} $banks {
     }
 }
 
-# Places taken: cells already placed, blockages, and the TopMetal1 straps with 1 um beside them, since their via
-# stacks land on the rails and can block pin access.
+# places taken: placed cells and blockages
 set taken {}
 foreach inst [$block getInsts] {
     if {[$inst isPlaced]} {
@@ -130,19 +129,6 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1" || [$shape getDX] > [$shape getDY]} {
-                continue
-            }
-            lappend taken [list [expr {[$shape xMin] - [units 1]}] [$shape yMin] [expr {[$shape xMax] + [units 1]}] [$shape yMax]]
-        }
-    }
 }
 
 # first free span of the given width in a row, searched outwards from x
@@ -259,7 +245,7 @@ proc make_cluster {region index x y mix} {
         lassign $cell name master
         if {[string match sg13g2_tie* $master]} {
             set inst [$block findInst $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] connect $net
             lappend slots [list $net [expr {$master eq "sg13g2_tiehi" ? "high" : "low"}] 0]
         }
