@@ -51,6 +51,17 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.hash
 	grep "^finish:" $(BUILD)/logs/finish.log
 	tail -2 $(BUILD)/logs/gds.log
 
+# The list of spare cells that a metal-only change searches. It is written only while every spare is still
+# fixed, tied and open, and sign-off compares it with doc/spare_cells.csv.
+.PHONY: spare-list
+spare-list: $(BUILD)/6_final.gds
+	rm -f $(BUILD)/spare_cells.csv
+	openroad -python -exit -no_splash flow/spare_list.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+		--def $(BUILD)/6_final.def --out $(BUILD)/spare_cells.csv > $(BUILD)/logs/spare_list.log 2>&1 \
+		|| { grep -v INFO $(BUILD)/logs/spare_list.log | tail -20; exit 1; }
+	grep '^spares:' $(BUILD)/logs/spare_list.log
+signoff-command: spare-list
+
 # own checks of the routed layout
 # one session for each mode and corner
 check-clock: $(BUILD)/6_final.gds

@@ -74,3 +74,8 @@ reason = "scan flops replace the plain flops after the floorplan, and chains are
 [[rebuilt]]
 committed = "doc/msel_pins.csv"
 built = "$build/views/msel_pins.csv"
+
+# spare cells of the layout, written by make spare-list (flow/spare_list.py), one list for both revisions
+[[rebuilt]]
+committed = "doc/spare_cells.csv"
+built = "$build/spare_cells.csv"
