@@ -26,7 +26,7 @@ GDS            ``msel_top.gds``                  link to the ECO layout's GDS, m
 LEF            ``msel_top.lef``                  abstract with the outline, 268 signal pins,
                                                  the TopMetal1 supply pins ``VDD`` and
                                                  ``VSS`` and the obstructions of each layer
-Liberty        ``msel_top_CORNER.lib``           timing model of the func mode, one cell
+Liberty        ``msel_top_MODE_CORNER.lib``      timing model of func or shift, one cell
                                                  ``msel_top``
 netlist        ``msel_top.v``                    routed Verilog netlist, scan chains stitched
 SPEF           ``msel_top_CORNER.spef``          extracted parasitics of the routed layout
@@ -46,23 +46,31 @@ fast     1.32 V, -40 C          1.32 V, -55 C
 Liberty models
 --------------
 
-Each corner's model is written by OpenROAD's ``write_timing_model`` in a
-session of its own, with only that corner's libraries loaded. With several
-corners loaded, the fast model would take the slow corner's clock-to-output
-delays and hide hold misses at the top. The model reads the func constraints
-without their ``set_driving_cell`` lines, because the driving cell would
-otherwise be counted into every arc. Port delays and the external load are
-not part of the model.
+Each model is written by OpenROAD's ``write_timing_model`` in a session of
+its own for each mode and corner, with only that corner's libraries loaded.
+With several corners loaded, the fast model would take the slow corner's
+clock-to-output delays and hide hold misses at the top. The func models read
+the func constraints and the shift models the shift constraints (``clk`` at
+25 MHz, ``scan_en`` and ``test_mode`` at 1). Both are read without their
+``set_driving_cell`` lines, because the driving cell would otherwise be
+counted into every arc. The shift session reads the SPEF that the func session
+of its corner has written. Port delays and the external load are not part of
+the model.
 
 The setup and hold arcs of the inputs contain the 5% derate of the
 constraints. The clock-to-output arcs do not, so that the top's own derates
 apply to them. The earliest clock-to-output delay stands in the arcs that carry
 an ``sdf_cond``, the latest in the others. The clock pin carries the insertion
 delay as its minimum and maximum clock tree path, against which the modem
-balances its tree. The reset pins have setup arcs to the first synchronizer
-stage, while the block itself bounds them by a maximum delay that the model
-does not hold. The scan ports have no arcs, since ``scan_en`` is 0 in func,
-and their shift budgets are in the shift SDC.
+balances its tree.
+
+Every data and scan input has setup and hold arcs in both modes, because the
+flops check their data and scan inputs whatever the scan enable is. The modes
+differ at the reset pins. In func these have setup arcs to the first
+synchronizer stage, while the block itself bounds them by a maximum delay that
+the model does not hold. In shift the synchronizers are bypassed and the arcs
+end at the flops' clear pins. All other arcs of the two modes agree to within
+0.004 ns, because both modes use the same clock tree.
 
 The figures of the signed-off base layout, at zero slew on the clock pin:
 
@@ -76,15 +84,74 @@ typ      1.158 / 1.309           1.263 / 1.272          4.461
 fast     0.793 / 0.912           0.858 / 0.856          3.035
 =======  ======================  =====================  ==============
 
+The clock tree path is the same in both modes. The setup arcs of the reset
+pins for a rising input (release) in func and shift:
+
+=======  ========================  ==========================
+corner   ``rst_n`` (ns)            ``s_axi_aresetn`` (ns)
+         func / shift              func / shift
+=======  ========================  ==========================
+slow     -0.177 / 3.633            -1.079 / 1.114
+typ      -0.142 / 2.250            -0.697 / 0.708
+fast     -0.108 / 1.447            -0.469 / 0.444
+=======  ========================  ==========================
+
 Timing figures that rest on the kit's SRAM models are marked as estimates in
 the run records.
+
+Inputs that switch together
+---------------------------
+
+Some arcs of the AXI4-Lite inputs are larger in the models than in OpenSTA's
+timing of the routed netlist, which the view check and sign-off use. The
+layout tool, whose timer writes the models, counts inputs of one gate that
+carry the same signal as switching together. It takes time off the gate's
+earliest delay and output slew for it, and adds time to its latest delay where
+that is slower. OpenSTA times each input alone. Most of the difference is in
+the hold arcs of ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_wdata`` and
+``s_axi_wstrb``.
+
+The largest case is ``s_axi_awvalid``. It reaches the hold multiplexer of
+``regs.held_addr[0]`` (``_075047_``, an ``sg13g2_a22oi_1``) on B2 through a
+NAND gate and an inverter, and on A1 through one more inverter, so the two
+inputs switch at once. On a
+falling ``s_axi_awvalid`` at the slow corner the gate's earliest delay is
+0.057 ns in the layout tool and 0.090 ns in OpenSTA, and the hold arc is
+0.039 ns larger. For ``s_axi_wdata[9]`` the difference lies in the output
+slew of the first ``sg13g2_a22oi_1`` on its path (0.098 against 0.115 ns),
+which speeds up the gates after it.
+
+===================  ==========  ======================  ==========
+hold arc, slow       model (ns)  model with inputs       OpenSTA
+                                 timed alone (ns)        (ns)
+===================  ==========  ======================  ==========
+``s_axi_awvalid``    1.471       1.432                   1.432
+``s_axi_wdata[9]``   0.829       0.812                   0.812
+===================  ==========  ======================  ==========
+
+These figures are for a falling input on the base revision's release 1.0
+layout. Timing the inputs alone changes 67 of the 996 figures of the slow
+func model, by 0.001 to 0.039 ns, all of them hold arcs of these inputs, and
+leaves every hold arc within 0.001 ns of OpenSTA. The largest difference is
+0.025 ns at typ and 0.016 ns at fast, and the shift models have the same.
+
+In the rate revision the largest hold difference is 0.040 ns (``s_axi_awvalid``
+at slow). Its shift models also have setup arcs of ``s_axi_awvalid``,
+``s_axi_wvalid`` and ``s_axi_aresetn`` that are 0.040 ns larger at slow
+(0.027 ns at typ), all on their paths to ``regs.thr_two[6]``. A rate shift
+model at slow written with the inputs timed alone agreed with OpenSTA to
+within 0.005 ns on every figure.
+
+The models are delivered with the larger arcs. They err on the safe side,
+because a top that meets them meets the block's own hold timing with that much
+to spare.
 
 Parasitics
 ----------
 
-The SPEF files come from OpenROAD's ``extract_parasitics`` in the same
-session as the model, which then reads the written file back, so the model
-rests on the delivered parasitics. The extraction uses the flow's rules
+The SPEF files come from OpenROAD's ``extract_parasitics`` in the func
+session of each corner. That session and the shift session read the written
+file back, so both models rest on the delivered parasitics. The extraction uses the flow's rules
 (``rcx_patterns.rules`` of the platform, the kit's calibrated OpenRCX rules)
 at every corner, as the route, ECO and clock check of the flow do, so the
 three files carry the same resistance and capacitance. The kit's minimum and
@@ -128,20 +195,28 @@ a timer that stops or takes over 15 minutes).
 * Every pin of the LEF must have exactly the layers and rectangles of the
   DEF, to 1 nm, the LEF's size must equal the die, and the LEF must hold no
   TopMetal2 shape.
-* Each corner's model is compared with OpenSTA on the routed netlist with the
-  corner's SPEF and the same constraints, counted as the model counts them.
-  For every input the worst setup and hold margin, and for every output the
-  latest and earliest clock-to-output delay without external load, must agree
-  within 0.05 ns. A port with an arc on one side only fails.
+* Each model is compared with OpenSTA on the routed netlist with the
+  corner's SPEF and the constraints of its mode, counted as the model counts
+  them. For every input the worst setup and hold margin, and for every output
+  the latest and earliest clock-to-output delay without external load, must
+  agree within 0.05 ns, separately for a rising and a falling port. A port
+  with an arc on one side only fails.
 * Every delivered SDC must read in the timer without the sign-off helper and
   without a warning.
 
-On the signed-off base layout all 270 LEF pins match and the 498 port figures
-of each model agree to within 0.039 ns (slow), 0.025 ns (typ) and 0.016 ns
-(fast). ``make check-views-fault`` plants a LEF pin moved by one track, a
-TopMetal2 obstruction, a setup arc 0.1 ns longer and the block's own func
-constraints into a copy of the views, and passes only when the check reports
-all four.
+On the base revision's release 1.0 layout all 270 LEF pins match and the 996
+port figures of each model agree to within 0.039 ns (slow), 0.025 ns (typ)
+and 0.016 ns (fast) in both modes. The rate revision's agree to within
+0.040 ns (slow), 0.025 ns (typ) and 0.017 ns (fast) in func and 0.041 ns,
+0.027 ns and 0.017 ns in shift. ``make check-views-fault`` plants a LEF pin moved by one track, a
+TopMetal2 obstruction, a func setup arc and a shift hold arc each 0.1 ns
+longer, and the block's own func constraints into a copy of the views, and
+passes only when the check reports all five.
+
+Apart from the arcs of inputs that switch together, the largest difference is
+0.010 ns on the base revision's setup arcs of ``s_axi_araddr`` for a rising
+input, where the model is larger
+than both OpenSTA and the layout tool's own timer. Its cause was not traced.
 
 Pins
 ====
