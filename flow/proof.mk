@@ -39,3 +39,49 @@ rate-equiv-leak:
 	grep -q '^Property proved' $(PROOF)/leak/logs/lemma.log
 	test "$$(cat $(PROOF)/leak/equiv.status)" != 0 && grep -q 'error: port .* differs' $(PROOF)/leak/logs/equiv.log
 	@echo "rate-equiv-leak: leak found"
+
+# mutant 27 of the rate revision against the rate RTL, on the lane alone
+PROOF_MUTANT := eco/rate/faults/mutant_27.patch
+PROOF_MUTANT_READ := eco/rate/faults/mutant_27_read.patch
+PROOF_TIMEOUT ?= 1800
+
+.PHONY: rate-mutant-equiv rate-mutant-equiv-read rate-mutant-pins
+
+lane_files = $$($(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('$(1)/design.json'))['files'] if '/msel_lane' in f))")
+
+# $(call mutant_proof,folder,patch,strict) pairs the lane copies, then runs PDR on the data pins that remain
+define mutant_proof
+	rm -rf $(1) && mkdir -p $(1)/logs
+	$(MAKE) --no-print-directory rate-src RATE_BUILD=$(1)/rate > $(1)/logs/src.log || { tail -5 $(1)/logs/src.log; exit 1; }
+	$(MAKE) --no-print-directory rate-src RATE_BUILD=$(1)/mutant >> $(1)/logs/src.log || { tail -5 $(1)/logs/src.log; exit 1; }
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(1)/mutant/src < $(2) >> $(1)/logs/src.log || exit 1
+	PROOF_OUT=$(1) PROOF_STRICT=$(3) PROOF_GOLD_FILES="$(call lane_files,$(1)/rate)" PROOF_GATE_FILES="$(call lane_files,$(1)/mutant)" \
+		TMPDIR=/tmp taskset -c $(PROOF_CPUS) yosys -q -l $(1)/logs/lane.log -c tests/equiv/lane_mutant.tcl \
+		> $(1)/logs/lane.out 2>&1; echo $$? > $(1)/lane.status
+	cd $(1) && TMPDIR=/tmp taskset -c $(PROOF_CPUS) timeout $(PROOF_TIMEOUT) $(YOSYS_ABC) -f $(CURDIR)/tests/equiv/lane.abc \
+		> logs/pdr.log 2>&1; echo $$? > pdr.status
+	grep -h '^pass\|^pairs' $(1)/logs/lane.out || true
+	grep -h 'ERROR' $(1)/logs/lane.log | head -3 || true
+	grep -h 'Property\|asserted' $(1)/logs/pdr.log || true
+endef
+
+# Passes only when every port of the lane is proved, the data pins in the cycles in which they write.
+rate-mutant-equiv:
+	$(call mutant_proof,$(PROOF)/mutant,$(PROOF_MUTANT),0)
+	test "$$(cat $(PROOF)/mutant/lane.status)" = 0 && grep -q '^pairs proved' $(PROOF)/mutant/logs/lane.out
+	test "$$(cat $(PROOF)/mutant/pdr.status)" = 0 && grep -q '^Property proved' $(PROOF)/mutant/logs/pdr.log
+	@echo "rate-mutant-equiv: PROVED"
+
+# The bit inverted at the read must give a trace in which a written word differs.
+rate-mutant-equiv-read:
+	$(call mutant_proof,$(PROOF)/mutant-read,$(PROOF_MUTANT_READ),0)
+	test "$$(cat $(PROOF)/mutant-read/lane.status)" = 0 && grep -q '^pairs proved' $(PROOF)/mutant-read/logs/lane.out
+	grep -q 'was asserted in frame' $(PROOF)/mutant-read/logs/pdr.log
+	@echo "rate-mutant-equiv-read: difference found"
+
+# With the data pins compared in every cycle, mutant 27 must give a trace (an idle data pin after a reset).
+rate-mutant-pins:
+	$(call mutant_proof,$(PROOF)/mutant-pins,$(PROOF_MUTANT),1)
+	test "$$(cat $(PROOF)/mutant-pins/lane.status)" = 0 && grep -q '^pairs proved' $(PROOF)/mutant-pins/logs/lane.out
+	grep -q 'was asserted in frame' $(PROOF)/mutant-pins/logs/pdr.log
+	@echo "rate-mutant-pins: idle data pin differs"

@@ -1,0 +1,3 @@
+read_aiger lane.aig
+fold
+pdr
