@@ -10,9 +10,47 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core: rails, and upright TopMetal1 straps that are the block's supply pins
+# A 2.8 um strap takes seven cuts on each of Via1 to Via4 where a rail crosses it, against five at 2.2 um.
+set pitch 75.6
+set offset 13.6
+set width 2.8
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset -extend_to_boundary
+
+# two more VDD straps at the head of the gap between the covariance columns
+# The rails at the head of the gap are about 100 um long and cross only one VDD strap, and the clock root sits on
+# them. Two extra straps a quarter pitch either side of that one give each of these rails three VDD stacks. Their
+# stacks between the columns are removed after pdngen, because the vertical tracks there are the busiest of the die.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+set west_edge 0
+set east_edge [[$block getDieArea] xMax]
+set column_top 0
+foreach inst [$block getInsts] {
+    if {![string match {cov.banks*} [$inst getName]] || ![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set column_top [expr {max($column_top, [$box yMax])}]
+    if {[$box xMax] < $middle} {
+        set west_edge [expr {max($west_edge, [$box xMax])}]
+    } elseif {[$box xMin] > $middle} {
+        set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+}
+set core_west [[$block getCoreArea] xMin]
+set gap_centre [expr {(($west_edge + $east_edge) / 2.0 - $core_west) / $dbu}]
+set first_vdd [expr {$offset + $pitch / 2}]
+set gap_vdd [expr {$first_vdd + round(($gap_centre - $first_vdd) / $pitch) * $pitch}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch [expr {$pitch / 2}] \
+    -offset [expr {$gap_vdd - $pitch / 4}] -number_of_straps 2 -nets VDD -extend_to_boundary
+set gap_straps {}
+foreach shift {-0.25 0.25} {
+    lappend gap_straps [expr {$core_west + round(($gap_vdd + $shift * $pitch) * $dbu)}]
+}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # macros: level Metal5 straps across each macro reach its upright Metal4 supply pins
@@ -22,6 +60,26 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
+
+# stacks of the gap straps between the columns, their vias and the Metal5 pads that pdngen adds to them
+set removed 0
+foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y >= $column_top || ![llength [lsearch -all -exact $gap_straps $x]]} {
+            continue
+        }
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f and %.2f um, %d of their shapes below y %.2f um removed" \
+    [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
+    [expr {double([lindex $gap_straps 0]) / $dbu}] [expr {double([lindex $gap_straps 1]) / $dbu}] \
+    $removed [expr {double($column_top) / $dbu}]]
 
 check_supplies
 check_power_grid -net VDD -floorplanning
