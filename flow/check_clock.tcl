@@ -86,42 +86,68 @@ proc arrival {pin} {
     return $worst
 }
 
-# The SDC may bound the slew on clock paths; each pin of the tree is then held to it.
+# The SDC may bound the slew on clock paths, and each pin of the tree is then held to the least such bound.
+# A set_max_transition line with -clock_path whose value cannot be read fails the check.
 set slew_limit ""
-set text [read [open $sdc]]
-if {[regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $text -> slew_limit] \
-    || [regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> slew_limit]} {
-    puts "clock $mode: clock-path slew limit $slew_limit ns from $sdc"
+set file [open $sdc]
+set number 0
+foreach line [split [read $file] "\n"] {
+    incr number
+    if {![regexp {^\s*set_max_transition\s} $line] || ![regexp {\s-clock_path(\s|$)} $line]} {
+        continue
+    }
+    set value ""
+    foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string is double -strict $word]} {
+            set value $word
+            break
+        }
+    }
+    if {$value eq "" || $value <= 0} {
+        puts "FAIL clock $mode $corner: $sdc:$number: no clock-path slew limit can be read from: $line"
+        exit 1
+    }
+    if {$slew_limit eq "" || $value < $slew_limit} {
+        set slew_limit $value
+    }
+}
+close $file
+if {$slew_limit ne ""} {
+    puts [format "clock %s: clock-path slew limit %.3f ns from %s" $mode $slew_limit $sdc]
 } else {
     puts "clock $mode: $sdc sets no clock-path slew limit, so clock slew is not judged here"
 }
 
-# pins of the clock network, from the clock port through buffers, inverters and gates
+# Pins of the clock network, from the clock port through buffers, inverters, gates and muxes. Objects come from
+# the timer so that no name has to be matched as a pattern.
 proc clock_network {} {
-    set block [ord::get_db_block]
-    set seen {}
-    set level [list [[$block findBTerm clk] getNet]]
+    set pins [dict create]
+    set level [get_nets -of_objects [get_ports clk]]
+    set visited [dict create]
     while {[llength $level]} {
         set next {}
         foreach net $level {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                lappend seen "[$inst getName]/[[$iterm getMTerm] getName]"
-                if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            set net_name [get_full_name $net]
+            if {[dict exists $visited $net_name]} {
+                continue
+            }
+            dict set visited $net_name 1
+            foreach pin [get_pins -of_objects $net] {
+                dict set pins [get_full_name $pin] $pin
+                if {[get_property $pin direction] ne "input"} {
                     continue
                 }
-                if {[regexp {^sg13g2_(buf|inv|.*lgcp|mux2)_} [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^sg13g2_(buf|inv|.*lgcp|mux2)_} [get_property $cell ref_name]]} {
+                    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend next {*}[get_nets -quiet -of_objects $output]
                     }
                 }
             }
         }
-        set level [lsort -unique $next]
+        set level $next
     }
-    return [lsort -unique $seen]
+    return [dict values $pins]
 }
 
 set failed 0
@@ -169,29 +195,53 @@ if {$skew > $skew_limit} {
     set failed 1
 }
 
-if {$slew_limit ne ""} {
-    set worst 0
-    set over 0
-    set network [clock_network]
-    foreach name $network {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            continue
-        }
-        set slew [get_property $pin slew_max]
-        set worst [expr {max($worst, $slew)}]
-        if {$slew > $slew_limit} {
-            incr over
-            if {$over <= 10} {
-                puts [format "FAIL clock %s %s: slew %.3f ns at %s" $mode $corner $slew $name]
-            }
-        }
-    }
-    puts [format "clock %s %s: clock-path slew at most %.3f ns over %d pins, %d over %.3f" \
-        $mode $corner $worst [llength $network] $over $slew_limit]
-    if {$over} {
+# slew at every pin of the tree, the clock port included
+set network [clock_network]
+set on_tree [dict create]
+foreach pin $network {
+    dict set on_tree [get_full_name $pin] 1
+}
+foreach pin $pins {
+    if {![dict exists $on_tree [get_full_name $pin]]} {
+        puts "FAIL clock $mode $corner: [get_full_name $pin] is clocked through a cell that the slew survey does not follow"
         set failed 1
     }
+}
+set worst ""
+set over 0
+set measured 0
+foreach pin [concat [get_ports clk] $network] {
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        puts "FAIL clock $mode $corner: no slew at $name"
+        set failed 1
+        continue
+    }
+    incr measured
+    if {$worst eq "" || $slew > [lindex $worst 0]} {
+        set worst [list $slew $name]
+    }
+    if {$slew_limit ne "" && $slew > $slew_limit} {
+        incr over
+        if {$over <= 10} {
+            puts [format "FAIL clock %s %s: slew %.3f ns at %s over %.3f" $mode $corner $slew $name $slew_limit]
+        }
+    }
+}
+if {$worst eq ""} {
+    puts "FAIL clock $mode $corner: no slew measured on the clock network"
+    exit 1
+}
+if {$slew_limit eq ""} {
+    puts [format "clock %s %s: clock-path slew %.3f ns at %s, %d pins, no limit" \
+        $mode $corner {*}$worst $measured]
+} else {
+    puts [format "clock %s %s: clock-path slew %.3f ns at %s against %.3f, %d pins, %d over" \
+        $mode $corner {*}$worst $slew_limit $measured $over]
+}
+if {$over} {
+    set failed 1
 }
 if {$failed} {
     exit 1
