@@ -20,3 +20,8 @@ proc even_clock_tree {args} {
 proc wiring_faults {} {
     return [check_wiring]
 }
+
+# each input of a gate timed alone, as sign-off's timer does, where inputs carry one signal: set_joint_inputs
+proc time_inputs_alone {} {
+    set_joint_inputs 0
+}
