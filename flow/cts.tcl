@@ -147,11 +147,12 @@ foreach iterm [concat $flop_pins $other_pins] {
 detailed_placement
 
 # Tree below the tap and behind the gate. IHP's fanout limit of 8 binds the leaves too, and a leaf spans at most
-# 50 um, less than a macro's height, so that no leaf net has to go round a macro.
+# 50 um, less than a macro's height, so that no leaf net has to go round a macro. The builder aims at 0.1 ns on
+# the registers, since with 0.2 its upper levels came out at up to 0.27 ns at the slow corner.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $gated_nets [list [$tap_net getName]]] \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 6 -sink_clustering_max_diameter 50 -max_skew 0.25 -max_slew 0.2 -apply_ndr none
+    -sink_clustering_size 6 -sink_clustering_max_diameter 50 -max_skew 0.25 -max_slew 0.1 -apply_ndr none
 
 proc registers_behind {net} {
     set found {}
@@ -222,6 +223,134 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock slew. Each clock net whose slowest pin is over 0.11 ns at the slow corner gets its driver one size up. Where
+# the driver is already the largest buffer, a far buffer of the tree moves halfway towards it, so that no branch
+# gains a stage, and only registers and macros get a repeater. The aim keeps 0.04 ns under the constraints'
+# clock-path limit of 0.15 ns, since nets that pass round a macro came out up to 0.02 ns slower once routed.
+proc clock_nets {} {
+    set nets {}
+    set visited [dict create]
+    set level [get_nets -of_objects [get_ports clk]]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            if {[dict exists $visited [get_full_name $net]]} {
+                continue
+            }
+            dict set visited [get_full_name $net] 1
+            lappend nets $net
+            foreach pin [get_pins -of_objects $net] {
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^sg13g2_(buf|inv|.*lgcp|mux2)_} [get_property $cell ref_name]]} {
+                    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend next {*}[get_nets -quiet -of_objects $output]
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    return $nets
+}
+
+set clock_slew_aim 0.11
+set slew_cells {}
+proc repair_clock_slew {aim {rebuild 1}} {
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    set moved 0
+    set repeaters 0
+    for {set round 0} {1} {incr round} {
+        estimate_parasitics -placement
+        set over {}
+        foreach net [clock_nets] {
+            if {[get_full_name $net] in $::trunk_nets} {
+                continue
+            }
+            set driver ""
+            set far {}
+            foreach pin [get_pins -of_objects $net] {
+                if {[get_property $pin direction] eq "output"} {
+                    set driver $pin
+                } elseif {[get_property $pin slew_max] > $aim} {
+                    lappend far $pin
+                }
+            }
+            if {$driver ne "" && [llength $far]} {
+                lappend over [list $driver $far]
+            }
+        }
+        if {![llength $over] || $round == 8} {
+            break
+        }
+        set changed 0
+        foreach item $over {
+            lassign $item driver far
+            set cell [get_cells -of_objects $driver]
+            set size [lsearch $sizes [get_property $cell ref_name]]
+            if {$size >= 0 && $size < [llength $sizes] - 1} {
+                replace_cell $cell [lindex $sizes $size+1]
+                lappend ::slew_cells [get_full_name $cell]
+                incr resized
+                incr changed
+                continue
+            }
+            if {!$rebuild} {
+                continue
+            }
+            incr changed
+            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+            if {$size < 0} {
+                # a clock gate is too weak for a long wire or a large buffer, so a repeater goes next to it
+                lappend ::slew_cells [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
+                    -location [list [microns $x] [microns $y]] -buffer_name clock_repeater -net_name clock_repeater]]
+                incr repeaters
+                continue
+            }
+            set fixed {}
+            foreach pin $far {
+                set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[lsearch $sizes [[$load getMaster] getName]] < 0} {
+                    lappend fixed $pin
+                    continue
+                }
+                lassign [$load getLocation] load_x load_y
+                $load setLocation [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
+                lappend ::slew_cells [$load getName]
+                incr moved
+            }
+            if {[llength $fixed]} {
+                set sum_x 0
+                set sum_y 0
+                foreach pin $fixed {
+                    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+                    set sum_x [expr {$sum_x + $load_x}]
+                    set sum_y [expr {$sum_y + $load_y}]
+                }
+                set x [microns [expr {($x + $sum_x / [llength $fixed]) / 2}]]
+                set y [microns [expr {($y + $sum_y / [llength $fixed]) / 2}]]
+                lappend ::slew_cells [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $fixed \
+                    -location [list $x $y] -buffer_name clock_repeater -net_name clock_repeater]]
+                incr repeaters
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        # a buffer moved onto a macro is put back beside it at once, so that the next round sees where it lands
+        detailed_placement
+    }
+    puts "clock: $resized drivers one size up, $moved buffers moved and $repeaters repeaters for a clock slew of\
+        $aim ns, [llength $over] nets still over"
+    foreach item $over {
+        puts "clock: [get_full_name [lindex $item 0]] drives [llength [lindex $item 1]] pins over $aim ns"
+    }
+}
+repair_clock_slew $clock_slew_aim
+
 # The builder takes a clock gate for a plain leaf, so the registers behind it would come late by the gate and its whole tree.
 # Each gate moves up its path towards the tap to the net where its registers best meet the mean of the others, at the slow corner.
 proc late_arrival {pin} {
@@ -282,6 +411,7 @@ foreach gate $gates {
     puts [format "clock: %s on %s, its branch %.3f ns, registers %.3f ns off the mean %.3f ns at the slow corner" \
         [$gate getName] [$best getName] $branch $best_error $main_mean]
 }
+repair_clock_slew $clock_slew_aim
 estimate_parasitics -placement
 even_clock_tree -max_skew 0.25
 
@@ -337,6 +467,14 @@ set_clock_uncertainty -hold 0.15 [get_pins $guarded_clocks]
 repair_timing -hold -hold_margin 0.03
 unset_clock_uncertainty -hold [get_pins $guarded_clocks]
 detailed_placement
+# Drivers that balancing and legalizing left over the aim are sized up, but the tree is not rebuilt this late.
+# Every cell that the slew repair sized, moved or added is kept as it is, because the routed tree's retune sizes
+# by skew and timing alone and took such drivers down again (clkbuf_9_143__f to sg13g2_buf_8 at 0.140 ns).
+repair_clock_slew $clock_slew_aim 0
+detailed_placement
+if {[llength $slew_cells]} {
+    set_dont_touch [get_cells [lsort -unique $slew_cells]]
+}
 check_placement
 check_supplies
 
