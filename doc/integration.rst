@@ -345,6 +345,56 @@ they must stay 5 um apart (the kit's TM2.bR), power straps included.
 TopMetal1 and the layers below are used by the block and are not available to
 the modem over it.
 
+Power per workload
+------------------
+
+Power is given at sign-off's power corner (typical, 1.20 V, 25 C) in
+functional mode with ``clk`` at 137.5 MHz. The activity comes from the bench's
+workload run on the final netlist, and the loads from the extracted wires.
+Glitches are not counted. The base workload streams channel estimates of all
+64 subbands at one set every 65 cycles with the rate enable at 0. The rate
+workload streams another draw of the same kind with ``RATE_CTRL`` bit 0 set
+and losses that spread the decisions over all four levels.
+
+The rate revision's bench runs both in one run (``test=workload,rate=workload``).
+It runs the base workload, resets both domains, writes the rate registers and
+prints ``FIGURE rate_start_ns``, then runs the rate workload. Sign-off's
+figure for the rate revision covers the whole run. ``make power-split`` takes
+the two parts apart: it runs sign-off's power check on the base revision's
+own workload and twice on the rate revision's run, once up to
+``rate_start_ns`` and once from it. Each window is set by a small
+configuration in the output folder that includes the revision's own and adds
+only ``to_ns`` or ``from_ns`` under ``[power]``, because an entry of
+``[vars]`` can name the figure but cannot leave the bound out. The base part
+of the run includes the reset and register writes before the rate workload,
+about 1.3 us of 483 us.
+
+The base revision is not run on the rate workload. It ignores the enable, so
+such a run exercises the same logic in the same way as its own workload, on
+another draw of channel data. The rate part of the bench also checks every
+decision against the rate rule, which the base revision's threshold decisions
+fail, and sign-off's power check refuses a workload that fails. The base
+workload's figure therefore stands for the base revision on either workload.
+
+==============  ===============  ======================  ========  ========
+revision        workload         window of the run       power     clock
+==============  ===============  ======================  ========  ========
+base            base             whole run, 482,134 ns   78.17 mW  15.74 mW
+rate            base, enable 0   0 to 483,413 ns         81.48 mW  17.31 mW
+rate            rate, enable 1   483,413 to 969,416 ns   81.70 mW  17.31 mW
+==============  ===============  ======================  ========  ========
+
+These figures are release 1.0's: ``make power-split`` on copies of the ECO
+layouts and netlists of the release 1.0 build (commit 75c9082), with the rate
+revision's sources made by ``make rate-src``. The base revision's figure
+equals its sign-off figure, and the rate revision's run without a window gave
+sign-off's 81.26 mW again. The rate revision draws 3.3 mW more than the base
+on the base workload, 1.6 mW of it in its clock tree, and 0.2 mW more again
+on the rate workload. The energies of the two parts add up to 0.4% more than
+that of the whole run, because the internal power of a cell weighs each of its
+states by the product of its pins' average probabilities, and each window
+averages them over a different stretch of the run.
+
 Keep-outs
 ---------
 
