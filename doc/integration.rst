@@ -102,32 +102,29 @@ the run records.
 Inputs that switch together
 ---------------------------
 
-Some arcs of the AXI4-Lite inputs are larger in the models than in OpenSTA's
-timing of the routed netlist, which the view check and sign-off use. The
-layout tool, whose timer writes the models, counts inputs of one gate that
-carry the same signal as switching together. It takes time off the gate's
-earliest delay and output slew for it, and adds time to its latest delay where
-that is slower. OpenSTA times each input alone. Most of the difference is in
-the hold arcs of ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_wdata`` and
-``s_axi_wstrb``.
+The models are written with each input of a gate timed alone. By default the
+layout tool's timer, which writes the models, counts inputs of one gate that
+carry the same signal as switching together, and takes time off the gate's
+earliest delay and output slew for it. OpenSTA, which sign-off and the view
+check use, times each input alone. With the default the hold arcs of
+``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_wdata`` and ``s_axi_wstrb`` came
+out up to 0.039 ns larger than OpenSTA's on release 1.0's layout.
 
-The largest case is ``s_axi_awvalid``. It reaches the hold multiplexer of
+The largest case was ``s_axi_awvalid``. It reaches the hold multiplexer of
 ``regs.held_addr[0]`` (``_075047_``, an ``sg13g2_a22oi_1``) on B2 through a
 NAND gate and an inverter, and on A1 through one more inverter, so the two
-inputs switch at once. On a
-falling ``s_axi_awvalid`` at the slow corner the gate's earliest delay is
-0.057 ns in the layout tool and 0.090 ns in OpenSTA, and the hold arc is
-0.039 ns larger. For ``s_axi_wdata[9]`` the difference lies in the output
-slew of the first ``sg13g2_a22oi_1`` on its path (0.098 against 0.115 ns),
-which speeds up the gates after it.
+inputs switch at once. On a falling ``s_axi_awvalid`` at the slow corner the
+gate's earliest delay is 0.057 ns in the layout tool's default timing and
+0.090 ns in OpenSTA. For ``s_axi_wdata[9]`` the difference lay in the output
+slew of the first ``sg13g2_a22oi_1`` on its path (0.098 against 0.115 ns).
 
-===================  ==========  ======================  ==========
-hold arc, slow       model (ns)  model with inputs       OpenSTA
-                                 timed alone (ns)        (ns)
-===================  ==========  ======================  ==========
-``s_axi_awvalid``    1.471       1.432                   1.432
-``s_axi_wdata[9]``   0.829       0.812                   0.812
-===================  ==========  ======================  ==========
+===================  ==================  ==================  ==========
+hold arc, slow       model, default      model, inputs       OpenSTA
+                     timing (ns)         timed alone (ns)    (ns)
+===================  ==================  ==================  ==========
+``s_axi_awvalid``    1.471               1.432               1.432
+``s_axi_wdata[9]``   0.829               0.812               0.812
+===================  ==================  ==================  ==========
 
 These figures are for a falling input on the base revision's release 1.0
 layout. Timing the inputs alone changes 67 of the 996 figures of the slow
@@ -213,10 +210,11 @@ TopMetal2 obstruction, a func setup arc and a shift hold arc each 0.1 ns
 longer, and the block's own func constraints into a copy of the views, and
 passes only when the check reports all five.
 
-Apart from the arcs of inputs that switch together, the largest difference is
-0.010 ns on the base revision's setup arcs of ``s_axi_araddr`` for a rising
-input, where the model is larger
-than both OpenSTA and the layout tool's own timer. Its cause was not traced.
+With the inputs timed alone, the models of a layout with spare cells
+(``build/views/head``, the base ECO layout of commit 821d4c1) agree with
+OpenSTA to within 0.008 ns (slow), 0.006 ns (typ) and 0.004 ns (fast) in both
+modes, where the default timing had left 0.045 ns on a shift setup arc of
+``s_axi_aresetn``.
 
 Pins
 ====

@@ -27,6 +27,9 @@ if {$mode eq "func"} {
 }
 read_spef $spef
 
+# The router's timer by default counts inputs of one gate that carry one signal as switching together, which
+# sign-off's timer does not; timed alone, the model agrees with sign-off on the AXI4-Lite write inputs.
+time_inputs_alone
 write_timing_model -library_name $::env(TOP)_${mode}_$corner -cell_name $::env(TOP) $out/$::env(TOP)_${mode}_$corner.lib
 
 # mean clock arrival at the registers, which the port budgets of both modes count from, with the block's own drivers

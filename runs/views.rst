@@ -135,10 +135,22 @@ it had been 0.041 ns. There the setup arcs of ``s_axi_aresetn``,
 ``s_axi_awvalid`` and ``s_axi_wvalid`` to ``regs.thr_two[6]`` had carried
 0.040 ns, which both timers put 0.2 ps apart on the path itself.
 
-The delivered models keep this timing. It makes the AXI4-Lite hold arcs
-larger, which is safe for the top, and switching it off takes a command of
-the layout tool's own, which the flow's scripts do not name. The cause and the
-figures are in the integration notes, section Views.
+The models are now written with each input timed alone (``flow/views.tcl``
+calls the layout procedure ``time_inputs_alone`` before it writes a model),
+so that they agree with sign-off's timer. On the base ECO layout of commit
+821d4c1, which carries the spare cells, ``make views`` then gave these
+largest differences in both modes, where the default timing had given
+0.032 / 0.045 ns (func / shift) at the slow corner::
+
+    views: Liberty func slow against the timer, 996 arcs, largest difference 0.008 ns (tolerance 0.050), 0 outside
+    views: Liberty shift slow against the timer, 996 arcs, largest difference 0.008 ns (tolerance 0.050), 0 outside
+    views: Liberty func typ against the timer, 996 arcs, largest difference 0.006 ns (tolerance 0.050), 0 outside
+    views: Liberty shift typ against the timer, 996 arcs, largest difference 0.006 ns (tolerance 0.050), 0 outside
+    views: Liberty func fast against the timer, 996 arcs, largest difference 0.004 ns (tolerance 0.050), 0 outside
+    views: Liberty shift fast against the timer, 996 arcs, largest difference 0.004 ns (tolerance 0.050), 0 outside
+
+The 0.010 ns on the base revision's rising ``s_axi_araddr`` setup arcs,
+whose cause was not traced, is within these figures.
 
 Check output
 ------------
