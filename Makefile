@@ -139,6 +139,9 @@ ci-rate: rate-src
 # rate revision: patched copy of the sources, laid out in the base outline
 -include flow/rate.mk
 
+# power of each revision on each workload, from one build
+-include flow/power.mk
+
 # equivalence of the rate RTL with the base RTL
 -include flow/proof.mk
 
