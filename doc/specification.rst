@@ -955,6 +955,45 @@ common latency rather than served early. The project's clock script measures
 insertion delay and skew over every flop and every macro clock pin at each
 corner, because the sign-off figures count only the level's registers.
 
+Both modes limit the slew on clock paths to 0.15 ns
+(``set_max_transition -clock_path``), and the hand-off SDC carries that limit
+to the modem's top as the block's clock slew. The value is sign-off's bar on
+clock-pin slew at the typical corner. Because the limit holds at every corner,
+the tree is built to it at the slow corner, where edges are about 1.4 times
+slower than at the typical one. It binds every pin of the tree, which takes in
+the clock port, the inputs and outputs of the tree's buffers, the AXI clock
+gate and the register and macro clock pins, whereas sign-off's figure counts
+the register clock pins alone.
+
+Release 1.0 did not meet the limit. Its tree builder aimed at 0.2 ns at the
+registers and left the root net below the tap about 700 um long to each
+level-three buffer, so those inputs read 0.233 ns at the slow corner and
+0.167 ns at the typical one, while sign-off read 0.088 ns at the registers.
+The builder now aims at 0.1 ns, and the clock script then holds every clock
+net to 0.11 ns at the slow corner by placement estimate. A driver is sized up
+where a larger buffer exists. Below a driver that is already the largest
+buffer, the far buffers of the tree are moved halfway towards it, so that no
+branch gains a stage, and only registers, macros and the clock gate get a
+repeater. The 0.04 ns between the aim and the limit cover the routed wires,
+which read up to 0.02 ns slower than the estimate where a net passes round a
+macro. The cells changed in this way are kept as they are by the routed
+retune of the tree.
+
+=====================================  ============  ======================
+figure                                 release 1.0   rebuilt with the limit
+=====================================  ============  ======================
+worst clock-path slew, slow corner     0.233 ns      0.121 ns
+worst clock-path slew, typical corner  0.167 ns      0.089 ns
+worst clock-path slew, fast corner     0.128 ns      0.080 ns
+skew, slow corner                      0.252 ns      0.178 ns
+insertion delay, slow corner           2.216 ns      2.438 ns
+=====================================  ============  ======================
+
+The figures are the clock script's on the ECO layout of release 1.0 (75c9082)
+and on the base layout of 98415ba rebuilt with this tree and limit, routed and
+after the ECO. The script reads the limit from each mode's constraints and
+fails where any pin of the tree is over it at any corner.
+
 
 Power grid
 ==========
