@@ -10,6 +10,10 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 0.44 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 
+# clock network
+# the modem's top reads this bound as the block's clock slew, and the tree is built to it at the slow corner
+set_max_transition -clock_path 0.15 [all_clocks]
+
 # mode
 # no scan shift in functional mode, so the AXI clock gate follows axi_phase
 set_case_analysis 0 [get_ports scan_en]

@@ -3,6 +3,10 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# clock network
+# the modem's top reads this bound as the block's clock slew, and the tree is built to it at the slow corner
+set_max_transition -clock_path 0.15 [all_clocks]
+
 # mode
 # shift: scan_en opens the AXI clock gate and selects the scan data of every flop
 set_case_analysis 1 [get_ports scan_en]
