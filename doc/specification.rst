@@ -1238,8 +1238,10 @@ a change of the power grid leaves them where they are.
 The middle band is the core width between the top of the SINR store and the
 feet of the working stores. Its clusters stand at fixed fractions of the band,
 where the base layout holds each unit's registers. Each pair channel holds
-three clusters at 17%, 50% and 83% of the column width, in its middle rows and
-clear of the macro pins on both sides.
+three clusters at 30%, 60% and 90% of the column width counted from the column
+gap, in its middle rows and clear of the macro pins on both sides. The mouths
+of the gap carry the buses of all six banks and are the most crowded spot of
+the layout, so no cluster stands near them.
 
 =============  ==================================================  ========  =====
 region         over                                                clusters  cells
