@@ -82,7 +82,7 @@ proc in_band {u v} {
 set clusters {}
 foreach {region mix places} {
     lane standard {{0.40 0.45} {0.52 0.45} {0.64 0.45} {0.40 0.82} {0.52 0.82} {0.64 0.82}}
-    eig standard {{0.30 0.22} {0.52 0.18}}
+    eig standard {{0.30 0.22} {0.58 0.30}}
     sinr standard {{0.78 0.25} {0.87 0.45} {0.80 0.58}}
     decide rich {{0.76 0.08} {0.86 0.14} {0.84 0.30}}
     regs rich {{0.71 0.48} {0.75 0.66} {0.71 0.80}}
@@ -108,13 +108,15 @@ set west_x1 [lindex [dict get $banks 0 lower] 2]
 set east_x0 [lindex [dict get $banks 3 lower] 0]
 lappend clusters [list south standard [expr {($west_x1 + $east_x0) / 2}] [expr {$core_y0 + 40}]]
 
-# three in each bank channel, in its middle rows away from both pin edges
+# Three in each bank channel, in its middle rows away from both pin edges, the nearest 235 um from the column gap.
+# The gap's mouths carry the buses of all six banks, and with a cluster 130 um from them the rate revision's
+# global route overflowed there by one track.
 dict for {bank pair} $banks {
     lassign [dict get $pair lower] x0 - x1 lower_top
     set upper_foot [lindex [dict get $pair upper] 1]
-    foreach fraction {0.17 0.5 0.83} {
-        lappend clusters [list bank$bank standard [expr {$x0 + $fraction * ($x1 - $x0)}] \
-            [expr {($lower_top + $upper_foot) / 2}]]
+    foreach fraction {0.3 0.6 0.9} {
+        set x [expr {$bank < 3 ? $x1 - $fraction * ($x1 - $x0) : $x0 + $fraction * ($x1 - $x0)}]
+        lappend clusters [list bank$bank standard $x [expr {($lower_top + $upper_foot) / 2}]]
     }
 }
 
