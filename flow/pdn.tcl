@@ -10,10 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core: rails, and upright TopMetal1 straps that are the block's supply pins
-# A 2.8 um strap takes seven cuts on each of Via1 to Via4 where a rail crosses it, against five at 2.2 um.
 set pitch 75.6
 set offset 13.6
-set width 2.8
+set width 2.2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset -extend_to_boundary
