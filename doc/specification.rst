@@ -1004,44 +1004,57 @@ layer       direction   use
 Metal1      horizontal  cell rails along the rows, 0.44 um
 Metal5      horizontal  straps over every macro, 2.0 um wide every 12 um
 TopMetal1   vertical    straps across the whole block, 2.2 um wide, a VDD and a VSS strap
-                        every 75.6 um, the block's supply pins
+                        every 75.6 um, and two more VDD straps at the head of the column
+                        gap, the block's supply pins
 ==========  ==========  ==================================================================
 
 The cell rails connect to the TopMetal1 straps through via stacks where they
-cross. The macros have their supply pins on Metal4, VDD in the part next to
-the signal edge (38.8 um deep on the single-port, 47.0 um on the two-port
-macro), VDDARRAY in the far part and VSS over the whole height. The narrowest
-span is the single-port macro's VDDARRAY, 18.9 um, so Metal5 straps every
-12 um cross every span of every macro with at least one strap of each net.
-The Metal5 straps connect down to the macro pins and up to the TopMetal1
-straps.
+cross, with five cuts on each of Via1 to Via4 and two TopVia1 cuts. The macros
+have their supply pins on Metal4, VDD in the part next to the signal edge
+(38.8 um deep on the single-port, 47.0 um on the two-port macro), VDDARRAY in
+the far part and VSS over the whole height. The narrowest span is the
+single-port macro's VDDARRAY, 18.9 um, so Metal5 straps every 12 um cross every
+span of every macro with at least one strap of each net. The Metal5 straps
+connect down to the macro pins and up to the TopMetal1 straps.
 
-Metal5 has no straps over the logic, where the rails reach the TopMetal1 straps
-only through the via stacks (five cuts on each of Via1 to Via4, two TopVia1
-cuts). The signed-off layout shows that the rails, the stacks and the drop keep
-wide margins without them (``runs/power_grid.rst``):
+The rails in the gap between the covariance columns are about 100 um long and
+cross a single VDD strap (x 968.68 um). The clock root and its first branch
+buffers are placed at the head of the gap, just above the columns, and one
+root buffer draws about 120 uA from one rail. Two more VDD straps therefore
+stand a quarter pitch either side of that strap (x 949.78 and 987.58 um), so
+that each rail at the head of the gap reaches three VDD stacks. They connect
+to the rails only above the columns (from y 714.52 um), because the vertical
+tracks between the columns are the busiest of the die. Metal5 has no straps
+over the logic, since straps parallel to the rails do not relieve the stacks
+that feed them.
+
+The technology LEF gives the DC current limits: 1 mA/um on Metal1, 2 on
+Metal2 to Metal5, 15 on TopMetal1, 0.4 on Via1 to Via4 and 1.4 on TopVia1. The
+cut values carry no unit, so the grid is held to both readings, mA per cut and
+mA/um2 of cut area. The area reading is the stricter one. A 0.19 um cut may
+then carry 14.4 uA and a five-cut array 72.2 uA (2.0 mA per cut). No via array,
+rail segment or strap segment may carry more than 80% of its stricter limit.
+The project's current check (``flow/check_current.py``, run by
+``make check-current`` after the sign-off command) reads sign-off's IR
+currents and fails above that.
 
 ==============================  ========  ========  ==========================
-figure                          VDD       VSS       limit
+worst figure, release 1.0       VDD       VSS       limit, area reading
 ==============================  ========  ========  ==========================
-static drop                     1.51 mV   1.12 mV   36 mV
-worst Metal1 rail segment       71.0 uA   52.8 uA   440 uA (1 mA/um)
-worst via stack                 78.2 uA   60.3 uA   2.0 mA (0.4 mA a cut)
+via stack, base                 78.2 uA   60.3 uA   72.2 uA
+via stack, rate revision        143.6 uA  62.9 uA   72.2 uA
+Metal1 rail segment, base       71.0 uA   52.8 uA   440 uA
+Metal1 rail segment, rate       135.3 uA  48.6 uA   440 uA
 ==============================  ========  ========  ==========================
 
-The currents are those of sign-off's IR analysis, and the limits are the DC
-current densities of the technology LEF, with the via limits taken per cut. A
-pair of 2.0 um Metal5 straps blocks about 13 signal tracks. At the 12 um pitch
-of the macro straps, straps over the logic would take 45% of Metal5, while the
-global route of the middle band already uses 72% of it in its busiest 100 um
-bin. The via limits are read per cut because of their size. Read as mA/um2 of
-cut area, 0.4 on a 0.19 um cut would allow 14 uA, a tenth of what a
-minimum-width Metal1 line carries at 1 mA/um, and the worst VDD stack (78.2 uA
-against 72 uA for five cuts) would be 8% over. The kit's process
-specification, which states the limits, was not read here, so this reading is
-an open point. Should the stricter one hold, more stacks are needed (a denser
-TopMetal1 pitch or wider via arrays), because Metal5 straps parallel to the
-rails do not relieve the stacks that feed them.
+These figures are those of release 1.0's sign-off, before the head straps. The
+IR analysis repeated on the release 1.0 placements with the present grid puts
+the worst stack at 59.9 uA on VSS (83%) in the base and 62.8 uA on VSS (87%)
+in the rate revision (``runs/via_current.rst``). Every stack then passes both
+readings, but the VSS stack beside the clock root and one VDD stack in the
+lower gap of the rate revision (59.1 uA, 82%) stay above the 80% margin. Wider
+straps (six or seven cuts) keep every stack under 70% but made the base's
+global route overflow, so the margin is an open point.
 
 TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
 rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The
