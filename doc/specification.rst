@@ -1032,7 +1032,8 @@ The technology LEF gives the DC current limits: 1 mA/um on Metal1, 2 on
 Metal2 to Metal5, 15 on TopMetal1, 0.4 on Via1 to Via4 and 1.4 on TopVia1. The
 cut values carry no unit, so the grid is held to both readings, mA per cut and
 mA/um2 of cut area. The area reading is the stricter one. A 0.19 um cut may
-then carry 14.4 uA and a five-cut array 72.2 uA (2.0 mA per cut). No via array,
+then carry 14.4 uA and a five-cut array 72.2 uA, against 2.0 mA when read per
+cut. No via array,
 rail segment or strap segment may carry more than 80% of its stricter limit.
 The project's current check (``flow/check_current.py``, run by
 ``make check-current`` after the sign-off command) reads sign-off's IR
