@@ -1,0 +1,120 @@
+Via current at the clock root
+=============================
+
+Over the logic the cell rails reach the TopMetal1 straps only through via
+stacks, five cuts on each of Via1 to Via4 and two TopVia1 cuts. The technology
+LEF gives the cut limits (0.4 on Via1 to Via4, 1.4 on TopVia1) without a unit.
+Read per cut, a five-cut array may carry 2.0 mA. Read as mA/um2 of cut area, a
+0.19 um cut may carry 14.4 uA and the array 72.2 uA. The hand-off must pass
+under both readings, so the project's current check (``flow/check_current.py``,
+``make check-current``) judges every via array, Metal1 rail segment and strap
+segment in sign-off's ``ir/NET.current.csv`` against 80% of the stricter limit.
+It fails on an unreadable file or line, and was seen to fail on the release 1.0
+reports, on a missing ``ir`` folder and on a current line with a bad number.
+
+Release 1.0
+-----------
+
+The check on the sign-off reports of release 1.0 (commit 75c9082,
+``eco/signoff-full/ir`` of both revisions) gives:
+
+.. code-block:: text
+
+   base:
+   current: VDD 23765 via arrays in 9365 stacks, 4 above 80% of the stricter limit
+     stack 968.680 748.440: 78.2 uA on Via1 (5 cuts)  per cut 2000.0 uA (3.9%)  per area 72.2 uA (108.4%)  FAIL
+   current: VSS 25842 via arrays in 10986 stacks, 4 above 80% of the stricter limit
+     stack 930.880 744.660: 60.3 uA on Via1 (5 cuts)  per cut 2000.0 uA (3.0%)  per area 72.2 uA (83.5%)  FAIL
+   rate:
+   current: VDD 23765 via arrays in 9365 stacks, 8 above 80% of the stricter limit
+     stack 968.680 718.200: 143.6 uA on Via1 (5 cuts)  per cut 2000.0 uA (7.2%)  per area 72.2 uA (198.9%)  FAIL
+     stack 968.680 498.960: 59.1 uA on Via1 (5 cuts)  per cut 2000.0 uA (3.0%)  per area 72.2 uA (81.8%)  FAIL
+   current: VSS 25842 via arrays in 10986 stacks, 4 above 80% of the stricter limit
+     stack 930.880 721.980: 62.9 uA on Via1 (5 cuts)  per cut 2000.0 uA (3.1%)  per area 72.2 uA (87.1%)  FAIL
+
+=============================  ==============  ==============  ==============  ==============
+release 1.0, sign-off          base VDD        base VSS        rate VDD        rate VSS
+=============================  ==============  ==============  ==============  ==============
+worst stack                    78.2 uA         60.3 uA         143.6 uA        62.9 uA
+per cut (2.0 mA)               3.9%            3.0%            7.2%            3.1%
+per area (72.2 uA)             108.4%          83.5%           198.9%          87.1%
+worst Metal1 rail (440 uA)     71.0 uA, 16%    52.8 uA, 12%    135.3 uA, 31%   48.6 uA, 11%
+=============================  ==============  ==============  ==============  ==============
+
+Cause
+-----
+
+The rails in the gap between the covariance columns run from x 910.56 to
+1,010.40 um and cross one VDD strap (x 968.68 um) and two VSS straps. The clock
+root buffer (``clkbuf_0_clock_trunk_7``, ``sg13g2_buf_16``) is placed at the
+head of the gap, just above the columns: at 921.1, 744.7 um in the base
+(104 uA) and at 910.6, 718.2 um in the rate revision (122 uA). In the rate
+revision its rail carries 126.6 uA at x 926.3 um and 135.3 uA at 964.0 um, and
+the single VDD stack at 968.68, 718.20 um takes all of it. Its VSS current goes
+the same way into the VSS strap at 930.88 um.
+
+Fix
+---
+
+Two more VDD straps stand a quarter pitch either side of the gap's VDD strap
+(x 949.78 and 987.58 um, ``flow/pdn.tcl``), so that the rails at the head of
+the gap reach three VDD stacks. Their stacks between the columns (below
+y 714.52 um) are removed after the grid is built, because the vertical tracks
+there are the busiest of the die. The strap width stays 2.2 um. The feed
+points were regenerated for the two straps (832 points, 32 more on VDD).
+
+The grid was chosen by repeating the IR analysis on the release 1.0
+placements. OpenROAD's ``analyze_power_grid``, which sign-off's IR check runs,
+read sign-off's own
+``layout/final.odb`` of each revision with the instance power of its power
+report. The grid was rebuilt from the candidate's commands, and the feed points
+were placed on every strap every 100 um. With the release grid this gives
+sign-off's stack currents again (143.6, 59.1 and 57.4 uA on VDD, 62.8 against
+62.9 uA on VSS). Routability was judged at the route stage's global route, on
+commit e50e234 (spares and the new clock tree) and, for 3.4 um, on 98415ba. The
+2.8 um figure comes from the same global route repeated on that grid's clock
+tree database, which gave the route stage's own count in the one case where
+both were run (21 tracks at 3.4 um). On 98415ba, before the spares stopped
+keeping clear of the straps (commit 17a1561), the 2.8 um grid had routed the
+base without overflow.
+
+
+
+===============================  =====  =============  =============  ==============================
+grid                             cuts   base VDD/VSS   rate VDD/VSS   global route overflow
+===============================  =====  =============  =============  ==============================
+release 1.0 (sign-off)           5      108% / 84%     199% / 87%     none
+2.2 um, two head straps (built)  5      77% / 83%      82% / 87%      base none, rate 1 track
+2.6 um, two head straps          6      64% / 71%      68% / 76%      base 14 tracks (bank channels)
+2.8 um, two head straps          7      55% / 63%      58% / 68%      base 2 tracks (column gap)
+3.4 um, one gap strap            8      49% / 57%      67% / 62%      base 21 tracks (column gap)
+===============================  =====  =============  =============  ==============================
+
+Percentages are of the area reading's limit. The per-cut reading never exceeds
+4% with five cuts. The widths of six and more cuts keep every stack within the
+margin but overflow the base's global route, in the gap at the top of the
+columns (936.0, 648.0 to 964.8, 676.8 um, 113 to 120% of what detailed routing
+can fill in every run) or, at 2.6 um, over the bank channels at x 280 to
+324 um. The 2.2 um grid with the head straps routes the base without overflow
+(commit e50e234 with this grid), with the route stage's slack at +0.37 ns setup and
++0.10 ns hold on ``clk``. The rate revision's route stage stops on one track at
+1,188.0, 1,476.0 um, at the foot of working store 1 beside the unchanged VDD
+strap at 1,195.48 um. The ECO record notes a one-track stop of the rate
+revision's route stage at commit 821d4c1, before this change.
+
+Result and open points
+----------------------
+
+With the head straps the worst stack of the rate revision falls from 199% to
+87% of the area reading, so every stack passes both readings. The margin of
+80% is not met by the VSS stack beside the clock root (83% base, 87% rate) and
+by one VDD stack in the lower gap of the rate revision (968.68, 498.96 um, 82%).
+``make check-current`` will fail on these until the grid or the clock root
+changes. A third straight-through strap in the gap, or the root buffer split
+over two rails, would be needed, and both cost tracks between the columns or a
+change of the clock tree.
+
+Not run: sign-off's power and IR on the built layouts of the final grid (the
+figures above rest on the release 1.0 placements and workload), the rate
+revision past its route stage, and DRC of the grid. The currents scale with the
+workload's power (78.2 mW), and the slow corner was not analysed.
