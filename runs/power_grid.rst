@@ -91,5 +91,7 @@ would take Metal5 tracks that the middle band uses. ``flow/pdn.tcl`` is
 unchanged.
 
 Not checked: the per-cut reading of the via limits (above), and currents at the
-slow corner or at a higher activity than the workload's. The drop and currents
+slow corner or at a higher activity than the workload's. The grid is now held
+to both readings, and the straps added at the clock root are recorded in
+``runs/via_current.rst``. The drop and currents
 scale with the power, so a workload with twice the activity would double them.
