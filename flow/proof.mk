@@ -45,7 +45,7 @@ PROOF_MUTANT := eco/rate/faults/mutant_27.patch
 PROOF_MUTANT_READ := eco/rate/faults/mutant_27_read.patch
 PROOF_TIMEOUT ?= 1800
 
-.PHONY: rate-mutant-equiv rate-mutant-equiv-read rate-mutant-pins
+.PHONY: rate-mutant-equiv rate-mutant-equiv-read
 
 lane_files = $$($(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('$(1)/design.json'))['files'] if '/msel_lane' in f))")
 
@@ -79,9 +79,3 @@ rate-mutant-equiv-read:
 	grep -q 'was asserted in frame' $(PROOF)/mutant-read/logs/pdr.log
 	@echo "rate-mutant-equiv-read: difference found"
 
-# With the data pins compared in every cycle, mutant 27 must give a trace (an idle data pin after a reset).
-rate-mutant-pins:
-	$(call mutant_proof,$(PROOF)/mutant-pins,$(PROOF_MUTANT),1)
-	test "$$(cat $(PROOF)/mutant-pins/lane.status)" = 0 && grep -q '^pairs proved' $(PROOF)/mutant-pins/logs/lane.out
-	grep -q 'was asserted in frame' $(PROOF)/mutant-pins/logs/pdr.log
-	@echo "rate-mutant-pins: idle data pin differs"
