@@ -992,7 +992,11 @@ insertion delay, slow corner           2.216 ns      2.438 ns
 The figures are the clock script's on the ECO layout of release 1.0 (75c9082)
 and on the base layout of 98415ba rebuilt with this tree and limit, routed and
 after the ECO. The script reads the limit from each mode's constraints and
-fails where any pin of the tree is over it at any corner.
+fails where any pin of the tree is over it at any corner. Note that the margin
+is not yet held on the wider power grid of de55098. There, one net from a
+largest buffer to tree buffers 370 to 650 um away was estimated under 0.11 ns
+but read 0.152 ns at the slow corner once routed (base layout of 1298ab6,
+routed with the overflow check of the global route set aside).
 
 
 Power grid
