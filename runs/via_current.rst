@@ -100,7 +100,10 @@ can fill in every run) or, at 2.6 um, over the bank channels at x 280 to
 +0.10 ns hold on ``clk``. The rate revision's route stage stops on one track at
 1,188.0, 1,476.0 um, at the foot of working store 1 beside the unchanged VDD
 strap at 1,195.48 um. The ECO record notes a one-track stop of the rate
-revision's route stage at commit 821d4c1, before this change.
+revision's route stage at commit 821d4c1, before this change. With the spare
+clusters moved out of the gap's mouths (commit 43ce888), the grid of this
+record was built again on commit e5434c1, and both revisions' global routes
+end without overflow.
 
 Result and open points
 ----------------------
@@ -115,6 +118,6 @@ over two rails, would be needed, and both cost tracks between the columns or a
 change of the clock tree.
 
 Not run: sign-off's power and IR on the built layouts of the final grid (the
-figures above rest on the release 1.0 placements and workload), the rate
-revision past its route stage, and DRC of the grid. The currents scale with the
+figures above rest on the release 1.0 placements and workload), the ECO and
+sign-off of either revision on e5434c1, and DRC of the grid. The currents scale with the
 workload's power (78.2 mW), and the slow corner was not analysed.
