@@ -87,21 +87,84 @@ residual column (15) and residual bank 5 (113, 115), which no load reads, a
 constant in the trace clamp that only a negative residual diagonal selects
 (22), an extra read of a working store (103), and bit 6 of a lane's
 diagonal sum (27). Only mutant 27 looks as if it could change a port, and it
-is equivalent.
+is proved not to.
 
 Mutant 27
 ~~~~~~~~~
 
 ``diag_sum`` in ``msel_lane`` holds 2(a_pp + a_qq) of a rotation. It is
 loaded in phase 5 and read only once, into ``diag_sum_hold`` at the next
-phase 5, and ``tick`` counts freely, so the two are 8 cycles apart. Bit 6 is
-16 working LSB of both new diagonals. Synthesis turns the phase-5 enable into
-a multiplexer that feeds the flop's own output back, and the mutant inverts
-that output ahead of the multiplexer. The bit is therefore inverted on each
-of the 7 cycles that the register holds, and once more where
-``diag_sum_hold`` reads it, so the read sees the value that was loaded. A
-reset restarts ``tick`` and clears the rotation tags, so no rotation reads a
-sum loaded before the reset. No input sequence can show the mutant.
+phase 5. The mutant check inverts bit 6 at the register's output (``Q ^
+on[27]`` in its mutated netlist), ahead of both the phase-5 enable's hold
+multiplexer and the read. The stored bit therefore flips on every hold
+cycle. While ``tick`` counts freely, the 7 hold cycles and the inversion at
+the read cancel, and the read sees the loaded sum.
+
+A core reset breaks this relation. ``tick`` restarts at 0 while the
+register, which has no reset, keeps flipping, so the first read after a
+reset can see bit 6 inverted, depending on the phase and length of the
+reset. The reset has cleared the rotation tags, so the word built from that
+read reaches the data pins of the working stores in a cycle in which the
+port does not write. The next phase 5 loads a new sum and the relation
+holds again.
+
+The mutant was checked against the rate RTL by ``make rate-mutant-equiv``.
+Both lanes are read from copies made by ``make rate-src`` (RTL patch of
+commit 95eccc7), and ``eco/rate/faults/mutant_27.patch`` builds the
+register in the mutant copy as the mutant check does. The lane inputs are
+free and shared, so every context of ``msel_eig`` is covered. Signals are
+paired by name and the pairings proved by induction, as in the rate
+equivalence proof (runs/rate_equivalence.rst), and the signals that differ
+are left unpaired. Those are the 12 names on the path from ``diag_sum`` to
+the data pins (``diag_sum``, ``diag_sum_hold``, ``diag_plus``,
+``diag_minus``, ``diag_p_new``, ``diag_q_new``, ``a_din_next``,
+``b_din_next`` and ``ws_a_din``, ``ws_b_din`` with their aliases). The 32
+data-pin bits that remain are then proved by PDR on the lane with every
+paired signal merged into one copy. The start is any state in which the
+paired registers agree, and the unpaired registers of each copy start at
+any value. A data pin is compared in the cycles in which its port writes
+(``men`` and ``wen`` high), and every lane output is compared from the
+cycle after the lane's reset input has first been low.
+
+``make rate-mutant-equiv-read`` runs the same flow on
+``eco/rate/faults/mutant_27_read.patch``, which inverts the bit only where
+``diag_sum_hold`` reads it. It must end in a trace.
+
+=================================  ===========================  ===========  ==========
+run                                result                       wall time    CPU time
+=================================  ===========================  ===========  ==========
+``make rate-mutant-equiv``         proved, 12 signals unpaired  18 min 19 s  14 min 6 s
+``make rate-mutant-equiv-read``    trace, frame 126             4 min 55 s   4 min 13 s
+=================================  ===========================  ===========  ==========
+
+Times are from one pinned core of a shared machine, and the proof run
+shared its core with another job for part of its time (its PDR took 1,028
+s, against 788 s in an earlier run of the same model). The passing run
+prints::
+
+  pass 6: 0 signals unproven:
+  pairs proved: 12 signals left unpaired, ports for the model checker: ws_a_data ws_b_data
+  Invariant F[22] : 4910 clauses with 0 flops (out of 948) (cex = 0, ave = 59.39)
+  Property proved.  Time =  1028.19 sec
+
+The control prints::
+
+  pairs proved: 11 signals left unpaired, ports for the model checker: ws_a_data ws_b_data
+  Output 0 of miter "lane" was asserted in frame 126.  Time =   222.07 sec
+
+In ``msel_eig`` with one lane, ``ws_a_din`` and ``ws_b_din`` drive only the
+A_DIN and B_DIN pins of both working stores, and a macro does not use a
+data pin in a cycle without a write. After the first core reset, mutant 27
+therefore cannot change any port of ``msel_top`` or any macro pin that the
+macro uses. A bench sees only the ports, so no test can catch it, and no
+rate case was added. The sign-off command's own proof of it is a PDR run that
+stops undecided at frame 66 after 19 s, which leaves it a survivor.
+
+Whether the mutant also changes an idle data pin is not proved either way.
+With the data pins compared in every cycle, the same flow gives a trace at
+frame 6, but that trace starts ``diag_sum_hold`` at different values in the
+two copies, so it does not show a reachable difference. The reset case
+above is argued from the RTL only.
 
 Two hand copies of the rate sources were run through the bench as the
 sign-off command runs it (``--only design,bench``). The first builds the
@@ -141,3 +204,7 @@ bench on the synthesized and routed netlists of the rate build
 (``build/msel-rate``, built from the RTL patch of commit 95eccc7, before its
 timing ECO): 24 of 24 items in 605 s. The ECO layout's netlist was not
 simulated.
+
+The proof of mutant 27 covers the lane alone. That its data outputs reach
+only the working stores' data pins is read from ``msel_eig``, and the
+mutated copy was not put through the whole-design proof.
