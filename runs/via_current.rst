@@ -105,19 +105,52 @@ clusters moved out of the gap's mouths (commit 43ce888), the grid of this
 record was built again on commit e5434c1, and both revisions' global routes
 end without overflow.
 
+Sign-off with the new clock tree
+--------------------------------
+
+Sign-off's power, IR and grid checks (``--only power,ir,grid``) were run on the
+base revision's ECO layout built from commit e50e234 with the head straps. All
+three pass, at 90.5 mW and a static drop of 3.55 mV on VDD and 3.84 mV on VSS
+(0.30% and 0.32%). The current check fails on it, far beyond the release 1.0
+spot:
+
+.. code-block:: text
+
+   current: VDD 24975 via arrays in 9607 stacks, 348 above 80% of the stricter limit
+     stack 1422.280 325.080: 194.6 uA on Via1 (5 cuts)  per cut 2000.0 uA (9.7%)  per area 72.2 uA (269.5%)  FAIL
+     Metal1 segment 665.690..665.950 at y 567.000 (0.44 um): 381.1 uA of 440.0 uA (86.6%)  FAIL
+   current: VSS 25842 via arrays in 10986 stacks, 364 above 80% of the stricter limit
+     stack 401.680 563.220: 205.8 uA on Via1 (5 cuts)  per cut 2000.0 uA (10.3%)  per area 72.2 uA (285.0%)  FAIL
+     Metal1 segment 623.480..623.740 at y 563.220 (0.44 um): 493.9 uA of 440.0 uA (112.2%)  FAIL
+
+The clock tree of e50e234 sizes its drivers up for the clock-path slew limit.
+Its ``sg13g2_buf_16`` leaf and branch buffers (about 50 to 60 uA each) now
+stand in rows in the bank channels, up to seven of them on the rails at
+y 563.22 and 567.00 um between x 345 and 500 um and on the rail at 321.3 um
+near x 1,340 to 1,425 um. The VSS rail at 563.22 um then carries 494 uA, over
+the Metal1 limit under either reading, and its stacks carry up to 206 uA,
+within the per-cut reading (10%) but 2.9 times the area reading. The root
+buffer now stands in the gap below the columns' top (994.6, 699.3 um), where
+the head straps have no stacks, and its VDD stack at 968.68, 703.08 um reads
+101%. No strap width that routes can carry these rows, since a single rail
+holds them.
+
 Result and open points
 ----------------------
 
-With the head straps the worst stack of the rate revision falls from 199% to
-87% of the area reading, so every stack passes both readings. The margin of
-80% is not met by the VSS stack beside the clock root (83% base, 87% rate) and
-by one VDD stack in the lower gap of the rate revision (968.68, 498.96 um, 82%).
-``make check-current`` will fail on these until the grid or the clock root
-changes. A third straight-through strap in the gap, or the root buffer split
-over two rails, would be needed, and both cost tracks between the columns or a
-change of the clock tree.
+On release 1.0's placements the head straps take the worst stack of the rate
+revision from 199% to 87% of the area reading, so that every stack passes both
+readings. The margin of 80% is not met by the VSS stack beside the clock root
+(83% base, 87% rate) and by one VDD stack in the lower gap of the rate revision
+(968.68, 498.96 um, 82%). On the present clock tree the hand-off fails both
+readings at the Metal1 rails of the bank channels, and ``make check-current``
+fails there. The clock tree must keep its large buffers off shared rails
+(no more than one ``sg13g2_buf_16`` per rail between two straps of a net, or
+the buffers spread over alternate rows) before the grid can pass with margin.
+A third straight-through strap in the gap would then also cover the root
+wherever it lands in the gap, at the cost of tracks between the columns.
 
-Not run: sign-off's power and IR on the built layouts of the final grid (the
-figures above rest on the release 1.0 placements and workload), the ECO and
-sign-off of either revision on e5434c1, and DRC of the grid. The currents scale with the
+Not run: sign-off's power and IR on the rate revision with the head straps,
+the ECO and sign-off of either revision on e5434c1, and DRC of the grid. The
+grid figures in the table above rest on release 1.0's placements and workload. The currents scale with the
 workload's power (78.2 mW), and the slow corner was not analysed.
