@@ -1059,7 +1059,10 @@ in the rate revision (``runs/via_current.rst``). Every stack then passes both
 readings, but the VSS stack beside the clock root and one VDD stack in the
 lower gap of the rate revision (59.1 uA, 82%) stay above the 80% margin. Wider
 straps (six or seven cuts) keep every stack under 70% but made the base's
-global route overflow, so the margin is an open point.
+global route overflow, so the margin is an open point. The clock tree built to
+the clock-path slew limit places several ``sg13g2_buf_16`` on one rail in the
+bank channels. On that layout a VSS rail carries 494 uA, over the Metal1 limit,
+so large clock buffers must not share a rail between two straps of a net.
 
 TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
 rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The
