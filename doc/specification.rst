@@ -979,24 +979,24 @@ which read up to 0.02 ns slower than the estimate where a net passes round a
 macro. The cells changed in this way are kept as they are by the routed
 retune of the tree.
 
-=====================================  ============  ======================
-figure                                 release 1.0   rebuilt with the limit
-=====================================  ============  ======================
-worst clock-path slew, slow corner     0.233 ns      0.121 ns
-worst clock-path slew, typical corner  0.167 ns      0.089 ns
-worst clock-path slew, fast corner     0.128 ns      0.080 ns
-skew, slow corner                      0.252 ns      0.178 ns
-insertion delay, slow corner           2.216 ns      2.438 ns
-=====================================  ============  ======================
+=====================================  ===========  ========  ========
+figure                                 release 1.0  98415ba   a4d6c73
+=====================================  ===========  ========  ========
+worst clock-path slew, slow corner     0.233 ns     0.121 ns  0.133 ns
+worst clock-path slew, typical corner  0.167 ns     0.089 ns  0.093 ns
+worst clock-path slew, fast corner     0.128 ns     0.080 ns  0.069 ns
+skew, slow corner                      0.252 ns     0.178 ns  0.210 ns
+insertion delay, slow corner           2.216 ns     2.438 ns  2.343 ns
+=====================================  ===========  ========  ========
 
-The figures are the clock script's on the ECO layout of release 1.0 (75c9082)
-and on the base layout of 98415ba rebuilt with this tree and limit, routed and
-after the ECO. The script reads the limit from each mode's constraints and
-fails where any pin of the tree is over it at any corner. Note that the margin
-is not yet held on the wider power grid of de55098. There, one net from a
-largest buffer to tree buffers 370 to 650 um away was estimated under 0.11 ns
-but read 0.152 ns at the slow corner once routed (base layout of 1298ab6,
-routed with the overflow check of the global route set aside).
+The figures are the clock script's on the ECO layouts of release 1.0
+(75c9082) and of the base revision rebuilt with this tree and limit from
+98415ba and from a4d6c73. The script reads the limit from each mode's
+constraints and fails where any pin of the tree is over it at any corner.
+Note that the margin depends on how the longest tree nets are routed. With the
+wider TopMetal1 straps of de55098, one net from a largest buffer to tree
+buffers 370 to 650 um away was estimated under 0.11 ns but read 0.152 ns at
+the slow corner once routed.
 
 
 Power grid
