@@ -986,7 +986,7 @@ worst clock-path slew, slow corner     0.233 ns     0.121 ns  0.133 ns
 worst clock-path slew, typical corner  0.167 ns     0.089 ns  0.093 ns
 worst clock-path slew, fast corner     0.128 ns     0.080 ns  0.069 ns
 skew, slow corner                      0.252 ns     0.178 ns  0.210 ns
-insertion delay, slow corner           2.216 ns     2.438 ns  2.343 ns
+insertion delay, slow corner           2.216 ns     2.437 ns  2.343 ns
 =====================================  ===========  ========  ========
 
 The figures are the clock script's on the ECO layouts of release 1.0
