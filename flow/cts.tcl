@@ -472,6 +472,225 @@ detailed_placement
 # by skew and timing alone and took such drivers down again (clkbuf_9_143__f to sg13g2_buf_8 at 0.140 ns).
 repair_clock_slew $clock_slew_aim 0
 detailed_placement
+
+# Supply current of the tree. A clock buffer draws its load's current on every edge, and a rail takes it to the
+# nearest via stacks of its net, whose five Via1 cuts hold 72 uA when the limit is read per um2 of cut area. The
+# slew repair gathers large buffers (up to eight sg13g2_buf_16 on one rail pair in a bank channel), and in the
+# column gap below the columns' top a rail meets one VDD strap only. Each stack is given at most 35 uA of clock
+# buffers, counted by the buffer's size and shared by its distance to the stacks on either side. A buffer over that
+# gets the missing stacks where a strap of its net crosses its rail without one, and otherwise moves to the nearest
+# place within about 60 um and six rows where its rails have room.
+set clock_current {sg13g2_buf_16 45 sg13g2_buf_8 25 sg13g2_buf_4 12 sg13g2_buf_2 6 sg13g2_buf_1 3}
+set stack_budget 35.0
+set topmetal [[$block getTech] findLayer TopMetal1]
+set stacks [dict create]
+set stack_boxes [dict create]
+set straps [dict create]
+set rail_spans [dict create]
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box isVia]} {
+                if {[string match via1_2_* [[$box getBlockVia] getName]]} {
+                    dict lappend stacks "$supply $center_y" $center_x
+                }
+                dict lappend stack_boxes "$supply $center_x $center_y" $box
+            } elseif {[$box getTechLayer] eq $topmetal} {
+                dict lappend straps $supply [list $center_x [$box yMin] [$box yMax] $swire]
+            } elseif {[$box getWireShapeType] eq "FOLLOWPIN"} {
+                dict lappend rail_spans "$supply $center_y" [list [$box xMin] [$box xMax]]
+            } else {
+                dict lappend stack_boxes "$supply $center_x $center_y" $box
+            }
+        }
+    }
+}
+dict for {rail xs} $stacks {
+    dict set stacks $rail [lsort -integer -unique $xs]
+}
+proc stack_shares {supply rail x} {
+    if {![dict exists $::stacks "$supply $rail"]} {
+        return {}
+    }
+    set left ""
+    set right ""
+    foreach stack [dict get $::stacks "$supply $rail"] {
+        if {$stack <= $x} {
+            set left $stack
+        } elseif {$right eq ""} {
+            set right $stack
+        }
+    }
+    if {$left eq ""} {
+        return [list $right 1.0]
+    }
+    if {$right eq ""} {
+        return [list $left 1.0]
+    }
+    set share [expr {double($right - $x) / ($right - $left)}]
+    return [list $left $share $right [expr {1.0 - $share}]]
+}
+proc cell_rails {master y orient} {
+    set top [expr {$y + [$master getHeight]}]
+    if {$orient in {R0 MY}} {
+        return [list VDD $top VSS $y]
+    }
+    return [list VDD $y VSS $top]
+}
+proc rail_loads {master x y orient} {
+    set center [expr {$x + [$master getWidth] / 2}]
+    set loads {}
+    foreach {supply rail} [cell_rails $master $y $orient] {
+        foreach {stack share} [stack_shares $supply $rail $center] {
+            lappend loads "$supply $rail $stack" $share
+        }
+    }
+    return $loads
+}
+proc fits {loads current} {
+    foreach {key share} $loads {
+        set used [expr {[dict exists $::stack_load $key] ? [dict get $::stack_load $key] : 0.0}]
+        if {$used + $share * $current > $::stack_budget} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# a copy of the strap's nearest stack, moved along the strap to the rail
+proc add_stacks {master x y orient} {
+    set added 0
+    foreach {supply rail} [cell_rails $master $y $orient] {
+        if {![dict exists $::rail_spans "$supply $rail"]} {
+            continue
+        }
+        set span ""
+        foreach candidate [dict get $::rail_spans "$supply $rail"] {
+            if {[lindex $candidate 0] <= $x && $x <= [lindex $candidate 1]} {
+                set span $candidate
+            }
+        }
+        if {$span eq ""} {
+            continue
+        }
+        set have [expr {[dict exists $::stacks "$supply $rail"] ? [dict get $::stacks "$supply $rail"] : {}}]
+        foreach strap [dict get $::straps $supply] {
+            lassign $strap strap_x bottom top swire
+            if {$strap_x < [lindex $span 0] || $strap_x > [lindex $span 1] || $rail < $bottom || $rail > $top
+                || abs($strap_x - $x) > [units 60] || $strap_x in $have} {
+                continue
+            }
+            set reference ""
+            dict for {key boxes} $::stack_boxes {
+                lassign $key key_supply key_x key_y
+                if {$key_supply eq $supply && $key_x == $strap_x
+                    && ($reference eq "" || abs($key_y - $rail) < abs([lindex $reference 0] - $rail))} {
+                    set reference [list $key_y $boxes]
+                }
+            }
+            if {$reference eq ""} {
+                continue
+            }
+            lassign $reference reference_y boxes
+            set shift [expr {$rail - $reference_y}]
+            foreach box $boxes {
+                if {[$box isVia]} {
+                    lassign [$box getViaXY] via_x via_y
+                    odb::dbSBox_create $swire [$box getBlockVia] $via_x [expr {$via_y + $shift}] [$box getWireShapeType]
+                } else {
+                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+                        [$box xMax] [expr {[$box yMax] + $shift}] [$box getWireShapeType]
+                }
+            }
+            dict set ::stacks "$supply $rail" [lsort -integer [concat $have $strap_x]]
+            set have [dict get $::stacks "$supply $rail"]
+            incr added
+        }
+    }
+    return $added
+}
+
+set row_at [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set box [$row getBBox]
+    dict lappend row_at $row_y [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set buffers {}
+foreach net [clock_nets] {
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set name [[$inst getMaster] getName]
+        if {[dict exists $clock_current $name]} {
+            lappend buffers [list [dict get $clock_current $name] $inst]
+        }
+    }
+}
+set stack_load [dict create]
+set spread 0
+set added_stacks 0
+foreach item [lsort -real -decreasing -index 0 $buffers] {
+    lassign $item current inst
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set place [list $x $y [$inst getOrient]]
+    if {![fits [rail_loads $master {*}$place] $current]} {
+        incr added_stacks [add_stacks $master {*}$place]
+    }
+    if {![fits [rail_loads $master {*}$place] $current]} {
+        set candidates {}
+        foreach rows {0 2 -2 3 -3 4 -4 5 -5 6 -6} {
+            set row_y [expr {$y + $rows * $row_height}]
+            if {![dict exists $row_at $row_y]} {
+                continue
+            }
+            for {set step -24} {$step <= 24} {incr step} {
+                set new_x [expr {$x + $step * 5 * $site_width}]
+                foreach span [dict get $row_at $row_y] {
+                    lassign $span row_start row_end orient
+                    if {$new_x >= $row_start && $new_x + [$master getWidth] <= $row_end} {
+                        lappend candidates [list [expr {abs($new_x - $x) + abs($row_y - $y)}] $new_x $row_y $orient]
+                    }
+                }
+            }
+        }
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            lassign $candidate distance new_x new_y orient
+            if {[fits [rail_loads $master $new_x $new_y $orient] $current]} {
+                set place [list $new_x $new_y $orient]
+                $inst setOrient $orient
+                $inst setLocation $new_x $new_y
+                incr spread
+                break
+            }
+        }
+    }
+    foreach {key share} [rail_loads $master {*}$place] {
+        set used [expr {[dict exists $stack_load $key] ? [dict get $stack_load $key] : 0.0}]
+        dict set stack_load $key [expr {$used + $share * $current}]
+    }
+}
+detailed_placement
+set heaviest 0.0
+set over 0
+dict for {key load} $stack_load {
+    set heaviest [expr {max($heaviest, $load)}]
+    if {$load > $stack_budget} {
+        incr over
+        lassign $key supply rail stack
+        puts [format "clock: %s stack at %.2f %.2f um carries %.0f uA of clock buffers" $supply [microns $stack] [microns $rail] $load]
+    }
+}
+puts [format "clock: %d of %d clock buffers moved and %d via stacks added, %d stacks over %.0f uA, heaviest %.0f uA" \
+    $spread [llength $buffers] $added_stacks $over $stack_budget $heaviest]
+
 if {[llength $slew_cells]} {
     set_dont_touch [get_cells [lsort -unique $slew_cells]]
 }

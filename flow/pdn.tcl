@@ -50,6 +50,14 @@ foreach shift {-0.25 0.25} {
     lappend gap_straps [expr {$core_west + round(($gap_vdd + $shift * $pitch) * $dbu)}]
 }
 
+# one more VDD strap in the west strip, a quarter pitch east of its only VDD strap
+# The strip's rails end at the west column, so they cross one VDD strap. The clock trunk's buffers stand there,
+# near the clock pin. Below the columns' top the strap gets stacks only where the tree needs them (flow/cts.tcl).
+set west_vdd [expr {$first_vdd + $pitch / 4}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $west_vdd -number_of_straps 1 \
+    -nets VDD -extend_to_boundary
+lappend gap_straps [expr {$core_west + round($west_vdd * $dbu)}]
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # macros: level Metal5 straps across each macro reach its upright Metal4 supply pins
@@ -75,9 +83,10 @@ foreach wire [[$block findNet VDD] getSWires] {
         }
     }
 }
-puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f and %.2f um, %d of their shapes below y %.2f um removed" \
+puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f, %.2f and %.2f um, %d of their shapes below y %.2f um removed" \
     [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
     [expr {double([lindex $gap_straps 0]) / $dbu}] [expr {double([lindex $gap_straps 1]) / $dbu}] \
+    [expr {double([lindex $gap_straps 2]) / $dbu}] \
     $removed [expr {double($column_top) / $dbu}]]
 
 check_supplies
