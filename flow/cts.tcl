@@ -476,10 +476,10 @@ detailed_placement
 # Supply current of the tree. A clock buffer draws its load's current on every edge, and a rail takes it to the
 # nearest via stacks of its net, whose five Via1 cuts hold 72 uA when the limit is read per um2 of cut area. The
 # slew repair gathers large buffers (up to eight sg13g2_buf_16 on one rail pair in a bank channel), and in the
-# column gap below the columns' top a rail meets one VDD strap only. Each stack is given at most 35 uA of clock
-# buffers, counted by the buffer's size and shared by its distance to the stacks on either side. A buffer over that
-# gets the missing stacks where a strap of its net crosses its rail without one, and otherwise moves to the nearest
-# place within about 60 um and six rows where its rails have room.
+# column gap and the side strips a rail meets one strap of a net. Each stack is given at most 35 uA of clock
+# buffers, counted by the buffer's size and shared by its distance to the stacks on either side. A large buffer, or
+# one over that, gets the missing stacks where a strap of its net crosses its rail without one, and otherwise moves
+# to the nearest place within about 60 um and six rows where its rails have room.
 set clock_current {sg13g2_buf_16 45 sg13g2_buf_8 25 sg13g2_buf_4 12 sg13g2_buf_2 6 sg13g2_buf_1 3}
 set stack_budget 35.0
 set topmetal [[$block getTech] findLayer TopMetal1]
@@ -641,7 +641,7 @@ foreach item [lsort -real -decreasing -index 0 $buffers] {
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
     set place [list $x $y [$inst getOrient]]
-    if {![fits [rail_loads $master {*}$place] $current]} {
+    if {$current >= 25 || ![fits [rail_loads $master {*}$place] $current]} {
         incr added_stacks [add_stacks $master {*}$place]
     }
     if {![fits [rail_loads $master {*}$place] $current]} {
@@ -690,6 +690,12 @@ dict for {key load} $stack_load {
 }
 puts [format "clock: %d of %d clock buffers moved and %d via stacks added, %d stacks over %.0f uA, heaviest %.0f uA" \
     $spread [llength $buffers] $added_stacks $over $stack_budget $heaviest]
+
+# The moves lengthen some clock nets again, so their drivers are sized up where the slew needs it. Sizing costs no
+# current, which follows the load, and the aim is 0.02 ns lower, since a small driver's net read 0.156 ns at the slow
+# corner once routed where its estimate was under 0.11 ns.
+repair_clock_slew [expr {$clock_slew_aim - 0.02}] 0
+detailed_placement
 
 if {[llength $slew_cells]} {
     set_dont_touch [get_cells [lsort -unique $slew_cells]]

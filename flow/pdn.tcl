@@ -50,13 +50,19 @@ foreach shift {-0.25 0.25} {
     lappend gap_straps [expr {$core_west + round(($gap_vdd + $shift * $pitch) * $dbu)}]
 }
 
-# one more VDD strap in the west strip, a quarter pitch east of its only VDD strap
-# The strip's rails end at the west column, so they cross one VDD strap. The clock trunk's buffers stand there,
-# near the clock pin. Below the columns' top the strap gets stacks only where the tree needs them (flow/cts.tcl).
+# one more strap in each side strip, of the net that crosses the strip only once
+# The strips' rails end at the columns, so they cross one VDD strap in the west strip and one VSS strap in the
+# east strip, and clock buffers stand on them. Below the columns' top these straps get stacks only where the tree
+# needs them (flow/cts.tcl).
 set west_vdd [expr {$first_vdd + $pitch / 4}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $west_vdd -number_of_straps 1 \
     -nets VDD -extend_to_boundary
 lappend gap_straps [expr {$core_west + round($west_vdd * $dbu)}]
+set core_width [expr {double([[$block getCoreArea] xMax] - $core_west) / $dbu}]
+set east_vss [expr {$offset + floor(($core_width - $offset) / $pitch) * $pitch - $pitch / 4}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $east_vss -number_of_straps 1 \
+    -nets VSS -extend_to_boundary
+set east_strap [expr {$core_west + round($east_vss * $dbu)}]
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
@@ -70,23 +76,25 @@ pdngen
 
 # stacks of the gap straps between the columns, their vias and the Metal5 pads that pdngen adds to them
 set removed 0
-foreach wire [[$block findNet VDD] getSWires] {
-    foreach box [$wire getWires] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$y >= $column_top || ![llength [lsearch -all -exact $gap_straps $x]]} {
-            continue
-        }
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
-            odb::dbSBox_destroy $box
-            incr removed
+foreach {supply extra} [list VDD $gap_straps VSS [list $east_strap]] {
+    foreach wire [[$block findNet $supply] getSWires] {
+        foreach box [$wire getWires] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y >= $column_top || ![llength [lsearch -all -exact $extra $x]]} {
+                continue
+            }
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
         }
     }
 }
-puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f, %.2f and %.2f um, %d of their shapes below y %.2f um removed" \
+puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f, %.2f and %.2f um, VSS at %.2f um, %d of their shapes below y %.2f um removed" \
     [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
     [expr {double([lindex $gap_straps 0]) / $dbu}] [expr {double([lindex $gap_straps 1]) / $dbu}] \
-    [expr {double([lindex $gap_straps 2]) / $dbu}] \
+    [expr {double([lindex $gap_straps 2]) / $dbu}] [expr {double($east_strap) / $dbu}] \
     $removed [expr {double($column_top) / $dbu}]]
 
 check_supplies
