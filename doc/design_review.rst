@@ -8,8 +8,9 @@ across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. The
 plan and the specification carry every fix. Rows R1 to R11 come from the first
 review, rows S1 to S4 from a second review of the revised plan, row L1 from a
-review of the signed-off base layout, and rows T1 to T8 from the review of the
-rate revision's plan before its RTL was written.
+review of the signed-off base layout, rows T1 to T8 from the review of the
+rate revision's plan before its RTL was written, and rows V1 to V9 from a
+review of release 1.0 before its hand-off.
 
 Severity is high where the selector gives a wrong decision or breaks a port
 protocol, medium where a budget or a rule fails without a wrong output in the
@@ -285,6 +286,82 @@ normal case, and "not changed" where the finding was kept as written.
        its assumption on completed writes to 0x100 with WSTRB[0] and WDATA[0]
        set.
      - ``make rate-equiv`` and ``make rate-equiv-leak``
+
+   * - V1
+     - The rate revision's worst hold is +0.013 ns in the shift mode at the
+       fast corner (``s_axi_awaddr[7]`` to ``regs.held_addr[7]``), under the
+       timing ECO's own 0.03 ns, because the ECO timed the functional
+       constraints only.
+     - medium
+     - The ECO times func and shift with their own constraints at the slow,
+       typical and fast corners on sign-off's parasitics and repairs all six
+       at once to 0.05 ns of setup and 0.03 ns of hold.
+     - ``make eco`` (its before and after lines per mode and corner),
+       sign-off's slack check, ``runs/eco_modes.rst``
+   * - V2
+     - The constraints set no clock-path slew limit, so the modem top gets no
+       clock slew figure. Release 1.0's tree read 0.233 ns at the slow corner
+       on the inputs of the buffers below the tap.
+     - medium
+     - Both modes limit clock-path slew to 0.15 ns, which the hand-off SDC
+       carries. The tree is built to 0.11 ns at the slow corner.
+     - ``make check-clock`` (worst slew per mode and corner, fails over the
+       limit), sign-off's electrical and clocks checks
+   * - V3
+     - Read per um2 of cut area, a five-cut via stack holds 72.2 uA, and the
+       stack beside the clock root carried 78.2 uA (base) and 143.6 uA (rate).
+     - medium
+     - Extra VDD straps in the column gap and the west strip, and the clock
+       buffers spread so that no stack takes more than 35 uA of them, with
+       stacks added on the extra straps where a buffer needs them.
+     - ``make check-current`` (80% of the stricter reading),
+       ``runs/via_current.rst``
+   * - V4
+     - The modem top times scan shift at 25 MHz, but the block had a Liberty
+       model of the functional mode only.
+     - medium
+     - Models of both modes at the three corners, named by mode.
+     - ``make check-views`` and ``make check-views-fault``
+   * - V5
+     - The model's hold arc of ``s_axi_awvalid`` was 0.039 ns larger than the
+       timer's at the slow corner, with no traced cause.
+     - low
+     - The layout tool timed inputs of one gate that carry one signal as
+       switching together. The models are now written with each input timed
+       alone and agree with the timer to 0.008 ns.
+     - ``make check-views``, ``runs/views.rst``
+   * - V6
+     - The run records gave slacks but no paths, so what limits the clock was
+       not stated.
+     - low
+     - Worst-path excerpts per revision, mode and corner from the sign-off run,
+       and the limiting paths in the specification, section Timing budget.
+     - ``flow/path_excerpts.py``, ``runs/paths_msel.rst`` and
+       ``runs/paths_msel-rate.rst``
+   * - V7
+     - Mutant 27 of the rate revision's second draw was called equivalent on
+       reasoning and one bench run.
+     - low
+     - A proof of the lane with the mutation against the rate RTL. It holds
+       at every port and every macro pin in use after the first core reset.
+       An idle data pin of the working stores is not proved.
+     - ``make rate-mutant-equiv`` and its failing control
+       ``make rate-mutant-equiv-read``, ``runs/rate_mutants.rst``
+   * - V8
+     - The rate revision's power figure covered the base workload followed by
+       the rate workload.
+     - low
+     - Each revision's power on each workload, from one build.
+     - ``make power-split``, integration notes, section Power
+   * - V9
+     - Neither layout carried spare cells, so a change after tapeout would
+       need new base layers.
+     - medium
+     - 828 spare cells in 44 clusters, fixed before placement, inputs tied,
+       outputs open, flops on the core clock, listed in
+       ``doc/spare_cells.csv``.
+     - sign-off's rebuilt check of the list, ``make scan-sim``,
+       ``make check-util``, ``runs/spare_cells.rst``
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
 tests and the twelve bench runs (on the complete RTL with one lane) exist and

@@ -977,7 +977,10 @@ branch gains a stage, and only registers, macros and the clock gate get a
 repeater. The 0.04 ns between the aim and the limit cover the routed wires,
 which read up to 0.02 ns slower than the estimate where a net passes round a
 macro. The cells changed in this way are kept as they are by the routed
-retune of the tree.
+retune of the tree. After the clock buffers are spread over the supply stacks
+(section Power grid), the drivers of the nets that the moves lengthened are
+sized up once more, to 0.09 ns by estimate, since one small driver's net read
+0.156 ns at the slow corner once routed where its estimate was under 0.11 ns.
 
 =====================================  ===========  ========  ========
 figure                                 release 1.0  98415ba   a4d6c73
@@ -1008,8 +1011,9 @@ layer       direction   use
 Metal1      horizontal  cell rails along the rows, 0.44 um
 Metal5      horizontal  straps over every macro, 2.0 um wide every 12 um
 TopMetal1   vertical    straps across the whole block, 2.2 um wide, a VDD and a VSS strap
-                        every 75.6 um, and two more VDD straps at the head of the column
-                        gap, the block's supply pins
+                        every 75.6 um, two more VDD straps in the column gap, one more VDD
+                        strap in the west strip and one more VSS strap in the east strip,
+                        the block's supply pins
 ==========  ==========  ==================================================================
 
 The cell rails connect to the TopMetal1 straps through via stacks where they
@@ -1022,15 +1026,27 @@ span of every macro with at least one strap of each net. The Metal5 straps
 connect down to the macro pins and up to the TopMetal1 straps.
 
 The rails in the gap between the covariance columns are about 100 um long and
-cross a single VDD strap (x 968.68 um). The clock root and its first branch
-buffers are placed at the head of the gap, just above the columns, and one
-root buffer draws about 120 uA from one rail. Two more VDD straps therefore
-stand a quarter pitch either side of that strap (x 949.78 and 987.58 um), so
-that each rail at the head of the gap reaches three VDD stacks. They connect
-to the rails only above the columns (from y 714.52 um), because the vertical
-tracks between the columns are the busiest of the die. Metal5 has no straps
-over the logic, since straps parallel to the rails do not relieve the stacks
-that feed them.
+cross a single VDD strap (x 968.68 um), the rails of the west strip a single
+VDD strap (x 61.48 um) and those of the east strip a single VSS strap
+(x 1,838.08 um), because the columns cut them. Clock buffers stand on all of
+them. Each of these places gets more straps a quarter pitch from the single
+one: VDD at x 949.78 and 987.58 um in the gap, VDD at x 80.38 um in the west
+strip and VSS at x 1,819.18 um in the east strip. Above the columns' top
+(y 714.52 um) they connect to every rail of their net. Below it they connect
+only where the clock tree needs a stack, because the vertical tracks between
+the columns are the busiest of the die. Metal5 has no straps over the logic,
+since straps parallel to the rails do not relieve the stacks that feed them.
+
+A clock buffer draws its load's current on every clock edge, and a
+``sg13g2_buf_16`` on a long branch draws 40 to 55 uA. After the tree is built
+(``flow/cts.tcl``), every clock buffer is counted by its size (45 uA for
+``sg13g2_buf_16``, 25 for ``sg13g2_buf_8``, down to 3 for ``sg13g2_buf_1``)
+and shared between the two stacks of each of its rails by distance. No stack
+may take more than 35 uA of clock buffers, which leaves about 20 uA for the
+logic under the margin below. A buffer of ``sg13g2_buf_8`` or larger, or one
+that would go over, first gets a stack wherever an extra strap of its net
+crosses its rail within 60 um. A buffer that is still over moves to the nearest
+place within 60 um and six rows where both its rails have room.
 
 The technology LEF gives the DC current limits: 1 mA/um on Metal1, 2 on
 Metal2 to Metal5, 15 on TopMetal1, 0.4 on Via1 to Via4 and 1.4 on TopVia1. The
@@ -1052,17 +1068,9 @@ Metal1 rail segment, base       71.0 uA   52.8 uA   440 uA
 Metal1 rail segment, rate       135.3 uA  48.6 uA   440 uA
 ==============================  ========  ========  ==========================
 
-These figures are those of release 1.0's sign-off, before the head straps. The
-IR analysis repeated on the release 1.0 placements with the present grid puts
-the worst stack at 59.9 uA on VSS (83%) in the base and 62.8 uA on VSS (87%)
-in the rate revision (``runs/via_current.rst``). Every stack then passes both
-readings, but the VSS stack beside the clock root and one VDD stack in the
-lower gap of the rate revision (59.1 uA, 82%) stay above the 80% margin. Wider
-straps (six or seven cuts) keep every stack under 70% but made the base's
-global route overflow, so the margin is an open point. The clock tree built to
-the clock-path slew limit places several ``sg13g2_buf_16`` on one rail in the
-bank channels. On that layout a VSS rail carries 494 uA, over the Metal1 limit,
-so large clock buffers must not share a rail between two straps of a net.
+These figures are those of release 1.0's sign-off. The figures of release 1.1
+are in the README and ``runs/via_current.rst``: every stack of both revisions
+stays under 80% of the area reading, and under 3% of the per-cut reading.
 
 TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
 rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The
