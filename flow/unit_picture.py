@@ -13,6 +13,7 @@ LEFT_OUT = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antenna", "sg13g2_tap")
 UNITS = ("ingest", "cov", "eig", "sinr", "decide", "regs", "bist")
 SHARED = "shared logic"
 BUFFERS = "clock, reset, buffers"
+SPARES = "spare cells"
 PORT = object()
 VISITING = object()
 
@@ -34,6 +35,7 @@ COLOURS = {
     "bist": 0x3CB44B,
     SHARED: 0xC8C8C8,
     BUFFERS: 0x707070,
+    SPARES: 0x000000,
 }
 
 parser = argparse.ArgumentParser()
@@ -220,7 +222,9 @@ for start in cells:
 synthesized = re.compile(r"_\d+_$|remap\d+$")
 groups = {}
 for name in logic:
-    if named[name]:
+    if name.startswith("spare_"):
+        groups[name] = SPARES
+    elif named[name]:
         groups[name] = named[name]
     elif synthesized.match(name):
         groups[name] = owner[name]
@@ -282,17 +286,17 @@ for (column, row), areas in bins.items():
     group = areas.most_common(1)[0][0]
     regions[group].insert(db.Box(column * step, row * step, (column + 1) * step, (row + 1) * step))
 
-# legend below the die, four groups to a column
+# legend below the die, five groups to a column
 layer_legend = layout.layer(5, 0)
 swatch = round(die_box.height() / 60)
 for number, group in enumerate(COLOURS):
-    left = die_box.left + (number // 4) * die_box.width() // 4
-    top_edge = die_box.bottom - round((1.5 + 1.6 * (number % 4)) * swatch)
+    left = die_box.left + (number // 5) * die_box.width() // 4
+    top_edge = die_box.bottom - round((1.5 + 1.6 * (number % 5)) * swatch)
     regions[group].insert(db.Box(left, top_edge - swatch, left + swatch, top_edge))
     text = db.Text(group, db.Trans(db.Trans.R0, left + round(1.5 * swatch), top_edge - swatch // 2))
     text.valign = db.VAlign.VAlignCenter
     top.shapes(layer_legend).insert(text)
-legend_bottom = die_box.bottom - round(8 * swatch)
+legend_bottom = die_box.bottom - round(9.6 * swatch)
 
 layers = {}
 for number, group in enumerate(COLOURS, 10):
