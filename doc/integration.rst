@@ -72,28 +72,30 @@ the model does not hold. In shift the synchronizers are bypassed and the arcs
 end at the flops' clear pins. All other arcs of the two modes agree to within
 0.004 ns, because both modes use the same clock tree.
 
-The figures of the signed-off base layout, at zero slew on the clock pin:
+The figures of the base revision's release 1.1 layout (commit 6891e5b), at
+zero slew on the clock pin:
 
 =======  ======================  =====================  ==============
 corner   clock tree path (ns)    mean arrival at the    minimum period
          min / max               registers (ns),        (ns)
                                  ``clk`` / ``axi_clk``
 =======  ======================  =====================  ==============
-slow     1.812 / 2.051           1.976 / 2.009          6.970
-typ      1.158 / 1.309           1.263 / 1.272          4.461
-fast     0.793 / 0.912           0.858 / 0.856          3.035
+slow     1.967 / 2.191           2.114 / 2.121          6.905
+typ      1.252 / 1.401           1.347 / 1.351          4.425
+fast     0.860 / 0.965           0.922 / 0.929          2.999
 =======  ======================  =====================  ==============
 
 The clock tree path is the same in both modes. The setup arcs of the reset
-pins for a rising input (release) in func and shift:
+pins for a rising input (release) in func and shift, as the view check's timer
+reads them on the same layout (the models agree to within 0.01 ns):
 
 =======  ========================  ==========================
 corner   ``rst_n`` (ns)            ``s_axi_aresetn`` (ns)
          func / shift              func / shift
 =======  ========================  ==========================
-slow     -0.177 / 3.633            -1.079 / 1.114
-typ      -0.142 / 2.250            -0.697 / 0.708
-fast     -0.108 / 1.447            -0.469 / 0.444
+slow     -0.628 / 2.993            -1.150 / 1.112
+typ      -0.424 / 1.850            -0.750 / 0.692
+fast     -0.302 / 1.159            -0.526 / 0.398
 =======  ========================  ==========================
 
 Timing figures that rest on the kit's SRAM models are marked as estimates in
@@ -201,20 +203,19 @@ a timer that stops or takes over 15 minutes).
 * Every delivered SDC must read in the timer without the sign-off helper and
   without a warning.
 
-On the base revision's release 1.0 layout all 270 LEF pins match and the 996
-port figures of each model agree to within 0.039 ns (slow), 0.025 ns (typ)
-and 0.016 ns (fast) in both modes. The rate revision's agree to within
-0.040 ns (slow), 0.025 ns (typ) and 0.017 ns (fast) in func and 0.041 ns,
-0.027 ns and 0.017 ns in shift. ``make check-views-fault`` plants a LEF pin moved by one track, a
+In the release 1.1 run (commit 6891e5b) all 270 LEF pins match the layout in
+both revisions, and the 996 port figures of each model agree with the timer to
+within 0.010 ns (slow), 0.009 ns (typ) and 0.006 ns (fast) in the base
+revision and 0.012, 0.012 and 0.008 ns in the rate revision, in both modes.
+``make check-views-fault`` plants a LEF pin moved by one track, a
 TopMetal2 obstruction, a func setup arc and a shift hold arc each 0.1 ns
 longer, and the block's own func constraints into a copy of the views, and
 passes only when the check reports all five.
 
-With the inputs timed alone, the models of a layout with spare cells
-(``build/views/head``, the base ECO layout of commit 821d4c1) agree with
-OpenSTA to within 0.008 ns (slow), 0.006 ns (typ) and 0.004 ns (fast) in both
-modes, where the default timing had left 0.045 ns on a shift setup arc of
-``s_axi_aresetn``.
+With the layout tool's default timing of inputs that switch together, release
+1.0's models had differed from the timer by up to 0.039 ns (base) and
+0.041 ns (rate), and a development layout with spare cells by 0.045 ns on a
+shift setup arc of ``s_axi_aresetn``.
 
 Pins
 ====
@@ -263,41 +264,29 @@ the centre of the sinks, and a tree below it serves every flop and macro
 clock pin. The insertion delay from the pin is at most 3.0 ns at every corner
 and mode, and the skew at most 0.6 ns. Both are measured by the project's clock
 script on the routed layout after its timing ECO, over every flop and every
-macro clock pin (7,783 pins, 34 of them on macros), with extracted parasitics.
-The figures below come from ``make signoff`` in a clean checkout of commit
-6d96616, whose sign-off gave ``SIGNOFF PASS``. Its routed and ECO layouts are
-byte-identical to those of 9993fea.
+macro clock pin, with extracted parasitics. The slew on every pin of the tree
+is at most 0.15 ns at every corner and mode, the limit that both modes' SDC
+carry to the top (``set_max_transition -clock_path``). The figures below come
+from the release 1.1 run, ``make signoff`` in a clean checkout of commit
+6891e5b. The base revision's tree has 7,877 clock pins (34 on macros, 94 on
+spare flops), the rate revision's 8,165.
 
-======  ====================  ==========  ====================  ==========
-corner  func insertion (ns)   func skew   shift insertion (ns)  shift skew
-                              (ns)                              (ns)
-======  ====================  ==========  ====================  ==========
-slow    2.216                 0.252       2.216                 0.252
-typ     1.412                 0.158       1.412                 0.158
-fast    0.981                 0.125       0.981                 0.125
-======  ====================  ==========  ====================  ==========
+=======  =========  ====================  ==========  =============================
+corner   revision   insertion (ns)        skew (ns)   worst clock-path slew (ns)
+=======  =========  ====================  ==========  =============================
+slow     base       2.363                 0.235       0.143
+typ      base       1.510                 0.157       0.095
+fast     base       1.036                 0.110       0.064
+slow     rate       2.477                 0.249       0.149
+typ      rate       1.580                 0.163       0.099
+fast     rate       1.089                 0.118       0.066
+=======  =========  ====================  ==========  =============================
 
-The rate revision has its own tree, built by the same script on its own
-placement. Its figures come from the same release run (commit 75c9082, whose
-base layout is byte-identical to that of 6d96616):
-
-======  ====================  ==========  ====================  ==========
-corner  func insertion (ns)   func skew   shift insertion (ns)  shift skew
-                              (ns)                              (ns)
-======  ====================  ==========  ====================  ==========
-slow    2.307                 0.285       2.307                 0.285
-typ     1.478                 0.184       1.478                 0.184
-fast    1.032                 0.143       1.032                 0.143
-======  ====================  ==========  ====================  ==========
-
-Every figure of both revisions is inside the limits of 3.0 ns and 0.6 ns, with
-at least 0.69 ns of insertion and 0.31 ns of skew in hand at the slow corner.
-The two modes share the tree and its timing, so they give the same figures.
-A top that takes either revision can balance to the later of the two (2.31 ns
-at the slow corner).
-The latest pin is a bit of a covariance bank's write register (``word``) and
-the earliest a CMAC product register (``cov.m1_ii``). The modem's clock tree
-is balanced against these insertion delays.
+Both revisions are inside the limits of 3.0 ns and 0.6 ns, with at least
+0.52 ns of insertion and 0.35 ns of skew in hand at the slow corner. The two
+modes share the tree and its timing, so they give the same figures. A top that
+takes either revision can balance to the later of the two (2.48 ns at the slow
+corner). The modem's clock tree is balanced against these insertion delays.
 
 ``axi_clk`` is made inside the block by a clock gate at the end of the trunk, which
 passes the ``clk`` pulse after each cycle in which ``axi_phase`` is high. The
@@ -312,9 +301,12 @@ Power
 =====
 
 The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, one
-VDD and one VSS strap every 75.6 um across the whole width. Metal5 straps and the Metal1 cell
-rails lie below them, and signals use Metal1 to Metal5 only. The block has no
-TopMetal2 shapes.
+VDD and one VSS strap every 75.6 um across the whole width, with two more VDD
+straps in the gap between the covariance columns (x 949.78 and 987.58 um), one
+more VDD strap in the west strip (x 80.38 um) and one more VSS strap in the
+east strip (x 1,819.18 um), 54 straps in all. Metal5 straps and the Metal1
+cell rails lie below them, and signals use Metal1 to Metal5 only. The block
+has no TopMetal2 shapes.
 
 The modem supplies the block through its own TopMetal2 grid. The block's
 static IR analysis assumes horizontal TopMetal2 straps of each net every
@@ -328,10 +320,9 @@ points apart and raise the drop inside the block above its analysed figure.
 
 The block keeps its static drop within 3% of the supply per rail (36 mV at
 1.2 V) from those feed points, at the typical corner with the workload's
-activity. On the signed-off base layout (``make signoff`` of commit 6d96616)
-the drop from the feed points is 1.51 mV on VDD and 1.12 mV on VSS (0.13% and
-0.09%) at 78.2 mW. On the rate revision's layout (commit 75c9082) the worst
-rail drops 3.32 mV (0.28%) at 81.3 mW. The modem's own drop from its supply to the feed points
+activity. In the release 1.1 run (commit 6891e5b) the worst rail drops
+1.39 mV (0.12%) at 82.3 mW on the base revision and 1.43 mV (0.12%) at
+84.2 mW on the rate revision. The modem's own drop from its supply to the feed points
 adds to this, so the chip budget must leave room for both. The feed points
 assume the 100 um TopMetal2 pitch above. A pitch of 200 um would double the
 distance from the worst rail segment to its nearest feed point.

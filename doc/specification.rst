@@ -982,24 +982,23 @@ retune of the tree. After the clock buffers are spread over the supply stacks
 sized up once more, to 0.09 ns by estimate, since one small driver's net read
 0.156 ns at the slow corner once routed where its estimate was under 0.11 ns.
 
-=====================================  ===========  ========  ========
-figure                                 release 1.0  98415ba   a4d6c73
-=====================================  ===========  ========  ========
-worst clock-path slew, slow corner     0.233 ns     0.121 ns  0.133 ns
-worst clock-path slew, typical corner  0.167 ns     0.089 ns  0.093 ns
-worst clock-path slew, fast corner     0.128 ns     0.080 ns  0.069 ns
-skew, slow corner                      0.252 ns     0.178 ns  0.210 ns
-insertion delay, slow corner           2.216 ns     2.437 ns  2.343 ns
-=====================================  ===========  ========  ========
+=====================================  ============  ============  ============
+figure                                 release 1.0   release 1.1   release 1.1
+                                       base          base          rate
+=====================================  ============  ============  ============
+worst clock-path slew, slow corner     0.233 ns      0.143 ns      0.149 ns
+worst clock-path slew, typical corner  0.167 ns      0.095 ns      0.099 ns
+worst clock-path slew, fast corner     0.128 ns      0.064 ns      0.066 ns
+skew, slow corner                      0.252 ns      0.235 ns      0.249 ns
+insertion delay, slow corner           2.216 ns      2.363 ns      2.477 ns
+=====================================  ============  ============  ============
 
 The figures are the clock script's on the ECO layouts of release 1.0
-(75c9082) and of the base revision rebuilt with this tree and limit from
-98415ba and from a4d6c73. The script reads the limit from each mode's
-constraints and fails where any pin of the tree is over it at any corner.
-Note that the margin depends on how the longest tree nets are routed. With the
-wider TopMetal1 straps of de55098, one net from a largest buffer to tree
-buffers 370 to 650 um away was estimated under 0.11 ns but read 0.152 ns at
-the slow corner once routed.
+(75c9082) and release 1.1 (6891e5b), in both modes alike. The script reads the
+limit from each mode's constraints and fails where any pin of the tree is over
+it at any corner. The rate revision keeps only 0.001 ns of the limit at the
+slow corner, at the input of a leaf buffer, so the estimate's aim does not yet
+hold the routed slew with margin on every net.
 
 
 Power grid
@@ -1068,9 +1067,12 @@ Metal1 rail segment, base       71.0 uA   52.8 uA   440 uA
 Metal1 rail segment, rate       135.3 uA  48.6 uA   440 uA
 ==============================  ========  ========  ==========================
 
-These figures are those of release 1.0's sign-off. The figures of release 1.1
-are in the README and ``runs/via_current.rst``: every stack of both revisions
-stays under 80% of the area reading, and under 3% of the per-cut reading.
+These figures are those of release 1.0's sign-off. In release 1.1 the worst
+stack carries 48.8 uA (67.6% of the area reading) in the base and 60.0 uA
+(83.1%) in the rate revision, and every stack stays under 3.1% of the per-cut
+reading. The rate revision's worst stack is the east strip's last VDD strap
+(1,875.88, 257.04 um), to which the rails between it and the east edge drain
+alone, and it misses the 80% margin (``runs/release_1_1.rst``).
 
 TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
 rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The

@@ -147,6 +147,12 @@ prints::
   Invariant F[22] : 4910 clauses with 0 flops (out of 948) (cex = 0, ave = 59.39)
   Property proved.  Time =  1028.19 sec
 
+Both targets were run again on the release 1.1 commit (6891e5b), whose RTL
+and testbench patches are those named above, each on a core of its own beside
+the release run. The proof gave the same invariant (F[22], 4,910 clauses) and
+``Property proved`` after 729 s of PDR, 13 min 22 s in all, and the control
+ended in a difference after 4 min 28 s.
+
 The control prints::
 
   pairs proved: 11 signals left unpaired, ports for the model checker: ws_a_data ws_b_data

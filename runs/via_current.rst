@@ -135,6 +135,43 @@ the head straps have no stacks, and its VDD stack at 968.68, 703.08 um reads
 101%. No strap width that routes can carry these rows, since a single rail
 holds them.
 
+Clock buffers spread over the stacks
+------------------------------------
+
+The currents above come from the tree, not from the logic. A clock buffer
+draws its load's current on every edge, and ``power/instances.tsv`` of the
+sign-off runs puts a ``sg13g2_buf_16`` on a long branch at 40 to 55 uA. On the
+base built from commit e64d6c1 the three worst VDD stacks (92.5%, 89.7% and
+85.8% of the area reading) each stood next to one such buffer: two in the
+column gap below the columns' top, whose rails reach only the VDD strap at
+968.68 um, and one in the west strip, whose rails reach only the VDD strap at
+61.48 um. In the rate revision eight ``sg13g2_buf_16`` (leaves and repeaters of
+the slew repair) stood on the rail pair at y 321.30 and 325.08 um between
+x 1,398 and 1,475 um, 251 uA on one rail, which put three stacks at 79 to 90%.
+
+The tree step now counts every clock buffer by size and shares it between the
+two stacks of each of its rails by distance. No stack may take more than 35 uA
+of clock buffers. A large buffer first gets a stack where an extra strap of its
+net crosses its rail without one, and a buffer still over moves to the nearest
+place within 60 um and six rows where both rails have room. The west strip got
+one more VDD strap and the east strip one more VSS strap, like the gap, with
+stacks below the columns' top only where the tree asks for them. The drivers
+of nets that the moves lengthened are then sized up once more.
+
+===============================  ==================  ==================
+worst stack, area reading        base                rate
+===============================  ==================  ==================
+e64d6c1 (tree of e50e234)        66.8 uA (92.5%)     64.9 uA (89.9%)
+spreading, west VDD strap        50.9 uA (70.5%)     59.6 uA (82.6%)
+and east VSS strap, stacks for   48.1 uA (66.6%)     57.2 uA (79.3%)
+every large buffer
+===============================  ==================  ==================
+
+These are development runs at THREADS=8 in their own build folders (sign-off
+``--only power,ir`` and ``flow/check_current.py``). The per-cut reading stays
+under 3% in all of them. The release record gives the figures of the release
+run.
+
 Result and open points
 ----------------------
 
