@@ -175,19 +175,20 @@ run.
 Result and open points
 ----------------------
 
-On release 1.0's placements the head straps take the worst stack of the rate
-revision from 199% to 87% of the area reading, so that every stack passes both
-readings. The margin of 80% is not met by the VSS stack beside the clock root
-(83% base, 87% rate) and by one VDD stack in the lower gap of the rate revision
-(968.68, 498.96 um, 82%). On the present clock tree the hand-off fails both
-readings at the Metal1 rails of the bank channels, and ``make check-current``
-fails there. The clock tree must keep its large buffers off shared rails
-(no more than one ``sg13g2_buf_16`` per rail between two straps of a net, or
-the buffers spread over alternate rows) before the grid can pass with margin.
-A third straight-through strap in the gap would then also cover the root
-wherever it lands in the gap, at the cost of tracks between the columns.
+In the release 1.1 run (commit 6891e5b) the worst stack of the base revision
+carries 48.8 uA on VDD and 48.7 uA on VSS (67.6% and 67.4% of the area
+reading), and its worst Metal1 rail segment 49.9 uA (11% of 440 uA). The rate
+revision's worst VDD stack carries 60.0 uA (83.1%), its worst VSS stack
+46.7 uA (64.7%), and its worst rail segment 57.3 uA. Every stack of both
+revisions is at most 3.0% of the per-cut reading, so both readings pass, and
+the base keeps the 80% margin. Eight VDD stacks of the rate revision lie
+between 80% and 83.1%, the worst at the east strip's last VDD strap
+(1,875.88, 257.04 um), whose rails drain to it alone towards the east edge.
+The clock buffers' budget of 35 uA a stack leaves about 20 uA for the logic,
+and the decision logic beside the east edge draws more there. This stays open
+in ``signoff/pending``. Another VDD strap east of it, or a budget that counts
+the logic's current too, would answer it.
 
-Not run: sign-off's power and IR on the rate revision with the head straps,
-the ECO and sign-off of either revision on e5434c1, and DRC of the grid. The
-grid figures in the table above rest on release 1.0's placements and workload. The currents scale with the
-workload's power (78.2 mW), and the slow corner was not analysed.
+DRC of the grid ran in the release run's sign-off and passed. The currents
+rest on the workload's power at the typical corner, and the slow corner was
+not analysed.
