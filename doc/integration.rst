@@ -368,18 +368,18 @@ workload's figure therefore stands for the base revision on either workload.
 ==============  ===============  ======================  ========  ========
 revision        workload         window of the run       power     clock
 ==============  ===============  ======================  ========  ========
-base            base             whole run, 482,134 ns   78.17 mW  15.74 mW
-rate            base, enable 0   0 to 483,413 ns         81.48 mW  17.31 mW
-rate            rate, enable 1   483,413 to 969,416 ns   81.70 mW  17.31 mW
+base            base             whole run, 482,134 ns   82.30 mW  18.71 mW
+rate            base, enable 0   0 to 483,413 ns         84.38 mW  19.68 mW
+rate            rate, enable 1   483,413 to 969,416 ns   84.60 mW  19.69 mW
 ==============  ===============  ======================  ========  ========
 
-These figures are release 1.0's: ``make power-split`` on copies of the ECO
-layouts and netlists of the release 1.0 build (commit 75c9082), with the rate
-revision's sources made by ``make rate-src``. The base revision's figure
-equals its sign-off figure, and the rate revision's run without a window gave
-sign-off's 81.26 mW again. The rate revision draws 3.3 mW more than the base
-on the base workload, 1.6 mW of it in its clock tree, and 0.2 mW more again
-on the rate workload. The energies of the two parts add up to 0.4% more than
+These figures come from ``make power-split`` on the build of the release 1.1
+run (commit 6891e5b). The base revision's figure equals its sign-off figure.
+The rate revision draws 2.1 mW more than the base on the base workload, 1.0 mW
+of it in its clock tree, and 0.2 mW more again on the rate workload. Its
+sign-off figure for the whole run is 84.16 mW. Release 1.0 gave 78.17, 81.48
+and 81.70 mW, before the clock tree was built to the slew limit and the spare
+flops joined it. The energies of the two parts add up to slightly more than
 that of the whole run, because the internal power of a cell weighs each of its
 states by the product of its pins' average probabilities, and each window
 averages them over a different stretch of the run.
