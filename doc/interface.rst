@@ -426,7 +426,8 @@ the lower level, and 0 when no subband is decided. ``dec_link_mode`` is the
 vote with the decision on the port already counted. The vote and the decided
 flags are updated when a decision is offered on the port, and the counts read
 through ``VOTE`` and ``STATUS`` include an offered decision that has not been
-taken yet.
+taken yet. So does the link mode in ``STATUS``, and a change of it sets
+``STATUS`` bit 20 at that point (section Link mode changed).
 
 Order and flow control
 ----------------------
@@ -466,14 +467,15 @@ OKAY (0) or SLVERR (2).
      - ``ID``
      - RO
      - 0x4D530100
-     - identification, the same in both revisions
+     - identification, the same in both revisions and in every stepping
    * - 0x004
      - ``STATUS``
      - RO
      - 0x00000008
      - [0] memory test busy, [1] memory test done, [2] memory test failed,
        [3] ingest waiting for a row-0 beat, [14:8] decided subbands (0 to 64),
-       [17:16] link mode
+       [17:16] link mode, [20] link mode changed (``LINK_CHANGED``, link-mode
+       flag stepping only, cleared by a read of ``STATUS``)
    * - 0x008
      - ``AVG``
      - RW
@@ -574,6 +576,72 @@ work, so a set folds with one pair of k values, and a decision uses the
 thresholds, the hysteresis, the losses and the policy as they stood in one
 cycle.
 
+Link mode changed
+-----------------
+
+``STATUS`` bit 20 (``LINK_CHANGED``) is set when the link mode in bits 17:16
+changes and cleared by a read of ``STATUS``, so that software learns of a
+change of the vote without polling ``VOTE``. It is present in the link-mode
+flag stepping of both revisions (release 1.2). In the first stepping (the
+layouts of releases 1.0 and 1.1) bit 20 always reads 0. ``ID`` reads the same
+in both steppings, so software cannot tell them apart by ``ID``.
+
+``STATUS`` can only be read at ``axi_clk`` edges, and the flag is updated
+at those edges. At every ``axi_clk`` edge the link mode is compared with its
+value at the ``axi_clk`` edge before, and the flag is set if the two differ.
+A read returns bit 20 as 1 when the flag is set or when the link mode that it
+returns in bits 17:16 differs from the one of the edge before. Outside a core
+reset, the first read that shows a new link mode therefore also shows bit 20
+as 1, and the flag stays set until a read of ``STATUS`` clears it.
+
+A read of ``STATUS`` that returns 1 in bit 20 clears the flag at the edge that
+accepts its address. When that edge is the first at which a new link mode is
+seen, the read returns the new mode with bit 20 as 1 and the flag stays set,
+so the next read of ``STATUS`` returns 1 too. Reads of other registers do not
+clear the flag, and a write to ``STATUS`` is ignored as before.
+
+The link mode changes only when a decision enters the output register, at the
+end of memory test and under a core reset. Decisions enter the output register
+at least six ``clk`` cycles apart, so the link mode cannot change and change
+back between two ``axi_clk`` edges, and no change is missed. The flag in the
+other cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - bit 20
+   * - core reset alone (``rst_n``)
+     - reads 0 in every read accepted from the third ``clk`` edge after
+       ``rst_n`` falls (the fourth if it falls too close to an edge). The flag
+       is cleared, and the fall of the link mode to 0 under the reset does not
+       set it. After the reset the link mode is 0 and the flag stays 0 until a
+       decision changes the link mode.
+   * - AXI reset alone (``s_axi_aresetn``)
+     - the flag is kept. No read is accepted while the AXI side is in reset, so
+       nothing clears the flag, and a change of the link mode during the reset
+       sets it.
+   * - memory test starts
+     - not touched. No decision enters the output register during the test, so
+       the link mode does not change.
+   * - memory test runs
+     - a read of ``STATUS`` clears the flag as at any other time
+   * - memory test ends
+     - the link mode returns to 0 with the vote. If it was not 0, that is a
+       change and sets the flag, so the first read after the end returns 0 in
+       bits 17:16 and 1 in bit 20. The end of memory test never clears the
+       flag.
+   * - a decision offered and not yet taken
+     - the link mode changes, and the flag is set, when the decision enters
+       the output register (``dec_valid`` rises, or the payload is replaced in
+       the cycle in which the previous decision is taken), not when
+       ``dec_ready`` takes it. A decision that waits for the output register
+       has not changed the link mode yet.
+   * - rate revision
+     - the same flag, whatever ``RATE_CTRL`` holds. It follows the link mode
+       that the decisions produce under either policy.
+
 Rate block
 ----------
 
@@ -669,6 +737,16 @@ Where requests meet
    * - the enable written with 1 and a loss register read, accepted on the same
        edge
      - the read returns 0, because the enable before the edge was 0
+   * - a read of ``STATUS`` accepted at the first ``axi_clk`` edge that sees a
+       new link mode
+     - the read returns the new mode with bit 20 set, and the flag stays set
+       for the next read of ``STATUS``
+   * - a write to ``STATUS`` while bit 20 is set
+     - ignored with OKAY, the flag is kept
+   * - ``s_axi_aresetn`` asserted after a read of ``STATUS`` has been accepted
+       and before its data is taken
+     - the flag was cleared at the edge that accepted the address and the read
+       data is dropped, so that change is not reported again
    * - a second write or read while one is outstanding
      - waits (ready 0) until the response of the first has been accepted
    * - a beat arrives while both set buffers are full
@@ -727,6 +805,7 @@ because its decided flag is clear. The status and counter registers take their
 reset values at the third ``clk`` edge after ``rst_n`` falls (the fourth if it
 falls too close to an edge), when the synchronous reset reaches them, and a
 read accepted from then until ``rst_n`` rises returns the reset values.
+``STATUS`` bit 20 is cleared as given in section Link mode changed.
 
 AXI reset alone
 ---------------
@@ -740,7 +819,8 @@ that edge. In the rate revision ``RATE_CTRL`` and the loss registers return to 0
 at the same edge. Decisions follow that edge as they follow a write (section
 Rate decisions) and then use the thresholds with their defaults. The core
 datapath, the averages, the flags and the counters are not touched, and the
-estimator and decision ports keep working.
+estimator and decision ports keep working. ``STATUS`` bit 20 is kept (section
+Link mode changed).
 
 Length and release
 ------------------
@@ -794,6 +874,9 @@ is a mode change of the whole datapath.
 * At the end the valid, updated and decided flags, the vote and the scheduler
   restart as after a core reset, with the configuration, the counters and the
   memory test result kept. The ingest then waits for a row-0 channel beat.
+* The link mode does not change during the test and returns to 0 at the end,
+  which sets ``STATUS`` bit 20 if the link mode was not 0 (section Link mode
+  changed).
 
 A core reset during the test aborts it, and the AXI reset alone does not
 affect it.
