@@ -28,15 +28,16 @@ where it decides the output bit for bit, and the physical plan.
 Revisions
 =========
 
-========  =================================================  ==================
-revision  decision policy                                    delivered
-========  =================================================  ==================
-base      thresholds with hysteresis and a link-wide vote    first stepping
-rate      per-stream log2(1 + SINR) from a table, summed     second stepping
+========  =================================================
+revision  decision policy
+========  =================================================
+base      thresholds with hysteresis and a link-wide vote
+rate      per-stream log2(1 + SINR) from a table, summed
           per mode, less a programmable implementation
           loss per mode, highest rate wins
-========  =================================================  ==================
+========  =================================================
 
+The first stepping ships the base revision, and both revisions are delivered.
 The RTL of the base revision is frozen, together with the outline derived in
 section Floorplan. A later change to it needs a reason from a report, a review
 or a failing test. The rate revision is the final RTL drop. It adds about
@@ -61,6 +62,23 @@ the register write inside ``msel_regs``, that no write takes effect at address
 0x100 with ``WSTRB[0]`` = 1 and ``WDATA[0]`` = 1. For the same reason the
 ``ID`` register reads the same in both revisions, and software tells them apart
 by writing the enable and reading it back.
+
+Each revision has two steppings. The second changes the metal and via masks
+of the first and nothing else:
+
+================  ==============================  ==========================  =====================
+stepping          layout                          sign-off configurations     ``STATUS`` bit 20
+================  ==============================  ==========================  =====================
+first             placed and routed from the RTL  ``msel``, ``msel-rate``     reads 0
+                  (releases 1.0 and 1.1)
+link-mode flag    release 1.1 layout with new     ``msel-linkflag``,          link mode changed
+                  metal and via masks             ``msel-rate-linkflag``
+                  (release 1.2)
+================  ==============================  ==========================  =====================
+
+The link-mode flag stepping adds one status flag and changes nothing else that
+software sees (section Link-mode flag stepping). ``ID`` is not changed, so
+software cannot tell the steppings apart by ``ID``.
 
 
 Units and pipeline
@@ -488,9 +506,9 @@ first write are never used, so it needs no initialization.
 
 The 64 decided flags are flip-flops, cleared by the core reset and at the end
 of memory test. The vote keeps four 7-bit counters n_0 to n_3 of decided
-subbands by their latest mode. A decision updates the counters, the decided
-flag and the SINR store when it enters the output register. ``DEC_COUNT``
-counts when the decision is transferred.
+subbands by their latest mode. A decision updates the counters, and with them
+the link mode, the decided flag and the SINR store when it enters the output
+register. ``DEC_COUNT`` counts when the decision is transferred.
 
 
 Rate selection
@@ -1244,16 +1262,14 @@ type         cell                standard  decision and register
 cells                            18        24
 ===========  ==================  ========  =====================
 
-The larger mix is sized for the change planned for the next release, a
-status flag STATUS[20] that is set in every core cycle in which the link mode
-(STATUS[17:16], from the decision unit's vote) differs from the cycle before,
-and is cleared by a read of STATUS and by ``rst_n``. The change takes two
-flops for the previous mode, two XOR gates, a NOR gate and an inverter to
-detect a change, a flop with an AND-OR gate and an inverter for the flag, and
-an AND-OR gate and an inverter in front of the read data register of bit 20.
-That is three flops and about ten gates, while the six clusters of the two
-units hold 18 flops, 18 XOR and XNOR gates, 18 AND-OR and OR-AND gates, 12
-multiplexers and 18 inverters.
+The larger mix is sized for the link-mode flag, ``STATUS`` bit 20 (section
+Link-mode flag stepping), which is set when the link mode changes and cleared
+by a read of ``STATUS``. The change takes two flops for the previous mode, two
+XOR gates, a NOR gate and an inverter to detect a change, a flop with an
+AND-OR gate and an inverter for the flag, and an AND-OR gate and an inverter
+in front of the read data register of bit 20. That is three flops and about
+ten gates, while the six clusters of the two units hold 18 flops, 18 XOR and
+XNOR gates, 18 AND-OR and OR-AND gates, 12 multiplexers and 18 inverters.
 
 Placement
 ---------
@@ -1341,8 +1357,9 @@ routed database:
    list, nearest to the nets that it joins.
 2. Its inputs are disconnected from the tie nets and connected to the logic
    nets, and its output to the nets that it drives. A flop's reset pin goes to
-   the reset that the change needs (the core reset for STATUS[20]). Constants
-   come from the tie cells of the cluster, which have room.
+   the asynchronous reset that the change needs, if any. The flops of
+   ``STATUS`` bit 20 are reset synchronously, so their reset pins stay tied
+   high. Constants come from the tie cells of the cluster, which have room.
 3. Each spare that is used is renamed out of the ``spare_`` names, so that
    the list, written again, holds the free spares only.
 4. Only the changed nets are routed again: ``global_route
@@ -1351,6 +1368,66 @@ routed database:
    and fill stay as they were.
 5. The changed layout then passes the whole sign-off and the equivalence
    proof against the changed RTL.
+
+
+Link-mode flag stepping
+=======================
+
+The link-mode flag stepping adds ``STATUS`` bit 20, which is set when the link
+mode in ``STATUS`` bits 17:16 changes and cleared by a read of ``STATUS``, so
+that software learns of a change of the vote without polling ``VOTE``. What a
+read returns, at each reset, at memory test and while a decision is offered,
+is given in the interface specification, section Link mode changed. The flag
+is the same in both revisions and does not depend on ``RATE_CTRL``, so with
+the enable at 0 the rate revision still behaves exactly as the base.
+
+Logic
+-----
+
+``msel_regs`` keeps two registers on ``axi_clk``, the clock of the read that
+clears the flag: ``link_seen``, the link mode taken at the ``axi_clk`` edge
+before, and the flag ``link_changed``. At every ``axi_clk`` edge::
+
+    srst_n = 0:   link_seen    = 0
+                  link_changed = 0
+    otherwise:    link_seen    = link_mode
+                  link_changed = (link_mode != link_seen)
+                                 or (link_changed and not status_read)
+
+    STATUS[20]  = srst_n and (link_changed or link_mode != link_seen)
+
+``status_read`` is a read of ``STATUS`` (address 0x004) accepted at that edge.
+Bit 20 is sampled into the read data register like every other bit of
+``STATUS``, so a read at the edge that first sees a new link mode already
+returns 1. ``srst_n`` is the core reset's synchronous output, which resets the
+other status bits. Bit 20 reads 0 in every read accepted while it is low, and
+the fall of the link mode to 0 under the reset never sets the flag. The AXI
+reset does not reach the flag. Because ``axi_clk`` is a gated branch of the
+``clk`` tree, the paths from ``link_mode`` and ``srst_n`` into the two
+registers are single-cycle paths and need no synchronizer.
+
+The link mode changes only when a decision enters the output register, at the
+end of memory test and under a core reset. A decision passes IDLE, READ, WAIT,
+DECIDE, VOTE and COMMIT in ``msel_decide``, so two decisions change it at
+least six ``clk`` cycles apart, and every change is seen at an ``axi_clk``
+edge.
+
+Build
+-----
+
+The stepping is made by metal only on the release 1.1 layout of each revision,
+whose base layers are kept. The RTL change is a patch in ``eco/linkflag/``
+that the build applies to a copy of the release 1.1 sources, after the rate
+patches in the rate revision, so that those sources stay as they are and still
+build the release 1.1 layouts. The logic that differs is mapped onto the
+nearest free spare cells of release 1.1 (section Spare cells) and wired as in
+section Metal-only change. No cell is added, moved, resized or removed, fill
+included, and only the changed nets are routed. Each changed layout is judged
+by its own sign-off configuration, ``msel-linkflag`` for the base and
+``msel-rate-linkflag`` for the rate revision, with the same limits as the
+first stepping and a frozen table that starts from the release 1.1 layout,
+keeps its base layers, pins, pin order and outline, and allows only the metal
+and via layers that the new wires use.
 
 
 Names
@@ -1362,6 +1439,7 @@ item                             name
 level and top module             ``msel``, ``msel_top``
 sign-off configuration           ``signoff/msel.toml``, ``signoff/msel.limits.toml``
 revisions                        ``base``, ``rate`` (sign-off variant ``msel-rate``)
+link-mode flag stepping          ``msel-linkflag``, ``msel-rate-linkflag``, patch ``eco/linkflag/``
 modes                            ``func``, ``shift``
 clocks                           ``clk``, ``axi_clk``
 throughput figure                ``resolve_cycles``
