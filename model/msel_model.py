@@ -514,6 +514,36 @@ def link_mode_of(counts):
     return best
 
 
+# link mode changed, STATUS[20], one step per axi_clk cycle
+
+LINK_CHANGED_BIT = 20
+
+
+def link_flag_step(seen, changed, link_mode, srst_n, status_read):
+    """Returns the bit that a STATUS read accepted at this axi_clk edge gives, and (seen, changed) after the edge.
+
+    link_mode and srst_n are the values just before the edge; status_read is a STATUS read accepted at it.
+    """
+    differs = link_mode != seen
+    read_bit = int(bool(srst_n) and (changed or differs))
+    if not srst_n:
+        return read_bit, 0, False
+    return read_bit, link_mode, differs or (changed and not status_read)
+
+
+class LinkFlag:
+    def __init__(self):
+        self.seen = 0
+        self.changed = False
+
+    def pending(self, link_mode, srst_n=True):
+        return int(bool(srst_n) and (self.changed or link_mode != self.seen))
+
+    def step(self, link_mode, srst_n=True, status_read=False):
+        read_bit, self.seen, self.changed = link_flag_step(self.seen, self.changed, link_mode, srst_n, status_read)
+        return read_bit
+
+
 # transaction-level selector
 
 class Selector:
@@ -543,7 +573,9 @@ class Selector:
         self.bist_busy = False
         self.bist_done = False
         self.bist_fail = False
+        self.link_changed = False
 
+    # an AXI reset keeps every status bit, the link mode change included
     def reset_axi(self):
         self.cfg = dict(REGISTER_DEFAULTS)
 
@@ -636,6 +668,7 @@ class Selector:
         sinr4 = sinr(nosignal, e, lam, trace, config["noise_floor"])
         was_decided = self.decided[subband]
         mode = decide(sinr4, nosignal, was_decided, self.mode_store[subband], self.cfg)
+        link_before = self.link_mode()
 
         if was_decided:
             self.votes[self.mode_store[subband]] -= 1
@@ -644,6 +677,7 @@ class Selector:
         self.sinr_store[subband] = list(sinr4)
         self.mode_store[subband] = mode
         self.dec_count = (self.dec_count + 1) & 0xFFFFFFFF
+        self.link_changed |= self.link_mode() != link_before
         return subband, mode, link_mode_of(self.votes), dec_sinr_of(mode, sinr4)
 
     def link_mode(self):
@@ -664,6 +698,7 @@ class Selector:
         self.bist_done = False
 
     def memory_test_end(self, fail=False):
+        self.link_changed |= self.link_mode() != 0
         self.cov.reset()
         self.hunting = True
         self.open_subband = None
@@ -693,6 +728,8 @@ class Selector:
             value |= int(self.hunting) << 3
             value |= sum(self.decided) << 8
             value |= self.link_mode() << 16
+            value |= int(self.link_changed) << LINK_CHANGED_BIT
+            self.link_changed = False
             return value, OKAY
         if name == "DEC_COUNT":
             return self.dec_count, OKAY

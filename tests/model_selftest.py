@@ -333,6 +333,95 @@ def test_vote(mm):
     check("fresh after memory test", selector.resolve(1)[1:3] == (mm.SINGLE, mm.SINGLE))
 
 
+# link mode changed, STATUS[20]
+
+def test_link_flag_cycles(mm):
+    flag = mm.LinkFlag()
+    check("flag clear after reset", flag.step(0, status_read=True) == 0 and flag.step(0) == 0)
+    check("flag set by a change", flag.step(2) == 1 and flag.step(2) == 1 and flag.changed and flag.seen == 2)
+    check("flag cleared by a read", flag.step(2, status_read=True) == 1 and flag.step(2, status_read=True) == 0)
+    check("flag kept without a read", [flag.step(3) for _ in range(4)] == [1] * 4)
+    flag.step(3, status_read=True)
+
+    # a read in the cycle of a change returns 1 and the flag stays set for the next read
+    check("change in the read cycle", flag.step(1, status_read=True) == 1 and flag.changed
+          and flag.step(1, status_read=True) == 1 and flag.step(1, status_read=True) == 0)
+    check("change back is a change", flag.step(0) == 1 and flag.step(0, status_read=True) == 1
+          and flag.step(0, status_read=True) == 0)
+
+    # core reset: reads 0 while srst_n is low, and the link mode falling to 0 under it does not set the flag
+    flag.step(3)
+    check("reset reads 0", flag.step(3, srst_n=False, status_read=True) == 0 and not flag.changed
+          and flag.seen == 0)
+    check("reset to mode 0 is no change", flag.step(0, srst_n=False) == 0 and flag.step(0, status_read=True) == 0)
+    flag.step(2)
+    check("reset clears a set flag", flag.step(2, srst_n=False) == 0 and flag.step(0) == 0)
+
+    # cycles without an accepted read, as during an AXI reset, keep the flag and take a change
+    flag.step(1)
+    check("kept over an AXI reset", [flag.step(v) for v in (1, 1, 2, 2)] == [1] * 4
+          and flag.step(2, status_read=True) == 1 and flag.step(2, status_read=True) == 0)
+
+    table_ok = True
+    for seen in range(4):
+        for changed in (False, True):
+            for mode in range(4):
+                for read in (False, True):
+                    if mm.link_flag_step(seen, changed, mode, False, read) != (0, 0, False):
+                        table_ok = False
+                    bit, new_seen, new_changed = mm.link_flag_step(seen, changed, mode, True, read)
+                    expected = (int(changed or mode != seen), mode, mode != seen or (changed and not read))
+                    if (bit, new_seen, new_changed) != expected:
+                        table_ok = False
+    check("flag step table", table_ok)
+
+
+def test_link_flag_selector(mm):
+    quiet = [(1, 1)] * 4
+    strong = [[(2047 if i == j else 0, 0) for j in range(4)] for i in range(4)]
+    weak = [[(1000, 0)] * 4 for _ in range(4)]
+    selector = mm.Selector({"THR_FOUR": 0x400, "NOISE_FLOOR": 1})
+    status = lambda: selector.read_register(0x004)[0]
+
+    check("selector flag after reset", status() >> 20 == 0)
+    selector.accept_set(0, weak, quiet)
+    selector.resolve(0)
+    check("selector no flag without a change", status() >> 20 == 0)
+    selector.accept_set(1, strong, quiet)
+    selector.accept_set(2, strong, quiet)
+    selector.resolve(1)
+    selector.resolve(2)
+    check("selector other reads keep the flag", selector.read_register(0x02C)[0] == 0x02000001
+          and selector.read_register(0x020)[0] == 3 and selector.link_changed)
+    first = status()
+    check("selector flag set by a change", first >> 20 == 1 and (first >> 16) & 3 == 3, hex(first))
+    check("selector flag cleared by the read", status() >> 20 == 0)
+    check("selector writes ignored", selector.write_register(0x004, 0xFFFFFFFF) == mm.OKAY and status() >> 20 == 0)
+
+    for subband in (3, 4):
+        selector.accept_set(subband, weak, quiet)
+        selector.resolve(subband)
+    check("selector change back", selector.link_mode() == 0 and status() >> 20 == 1 and status() >> 20 == 0)
+    for subband in (5, 6):
+        selector.accept_set(subband, strong, quiet)
+        selector.resolve(subband)
+    selector.reset_axi()
+    check("selector AXI reset keeps the flag", status() >> 20 == 1)
+
+    selector.memory_test_start()
+    check("selector memory test start", status() >> 20 == 0 and selector.link_mode() == 3)
+    selector.memory_test_end()
+    check("selector memory test end sets", status() == (1 << 20) | 0xA, hex(selector.read_register(0x004)[0]))
+    selector.memory_test_start()
+    selector.memory_test_end()
+    check("selector memory test from mode 0", status() >> 20 == 0)
+
+    selector.accept_set(0, strong, quiet)
+    selector.resolve(0)
+    selector.reset_core()
+    check("selector core reset clears", status() == 0x8 and not selector.link_changed)
+
+
 # ingest
 
 def test_ingest(mm, rng):
@@ -627,6 +716,8 @@ def main():
         lambda: test_special_matrices(mm),
         lambda: test_decide(mm),
         lambda: test_vote(mm),
+        lambda: test_link_flag_cycles(mm),
+        lambda: test_link_flag_selector(mm),
         lambda: test_ingest(mm, rng),
         lambda: test_registers(mm),
         lambda: test_rate_table(mm, args.rate_table),
