@@ -25,3 +25,8 @@ proc wiring_faults {} {
 proc time_inputs_alone {} {
     set_joint_inputs 0
 }
+
+# detailed routing that mends antenna violations with metal bridges alone and adds no cell: detailed_route -bridge_antennas
+proc route_with_metal_only {args} {
+    detailed_route -bridge_antennas {*}$args
+}
