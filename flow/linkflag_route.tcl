@@ -8,15 +8,15 @@ proc read_changed_nets {block} {
         if {$name eq ""} {
             continue
         }
+        # a net that the patch removed has nothing to route
         set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "changed net $name is not in the layout"
+        if {$net ne "NULL"} {
+            dict set changed $name $net
         }
-        dict set changed $name $net
     }
     close $file
     if {![dict size $changed]} {
-        error "$::results/changed_nets.txt names no net"
+        error "$::results/changed_nets.txt names no net of the layout"
     }
     return $changed
 }

@@ -73,6 +73,8 @@ def splice(args):
         sys.exit("splice: the scratch route defines vias that the patched layout lacks")
 
     for name in sorted(names):
+        if name not in nets and name not in routed:
+            continue
         if name not in nets or name not in routed:
             sys.exit(f"splice: changed net {name} is missing from the patched or the routed layout")
         if connections(nets[name]) != connections(routed[name]):
@@ -83,7 +85,7 @@ def splice(args):
         comments = [line for line in file.read().split("\n") if line.startswith("#")]
     with open(args.out, "w") as file:
         file.write("\n".join(comments + head + [count] + [line for entry in nets.values() for line in entry] + tail))
-    print(f"splice: wires of {len(names)} changed nets copied into {args.out}")
+    print(f"splice: wires of {len(names & set(nets))} changed nets copied into {args.out}")
 
 
 def compare(args):
@@ -112,13 +114,14 @@ def compare(args):
     added = sorted(set(final_nets) - set(start_nets) - names)
     faults += [f"net {name} is new but not a changed net" for name in added]
     removed = sorted(names & set(start_nets) - set(final_nets))
+    faults += [f"changed net {name} is in neither layout" for name in sorted(names - set(start_nets) - set(final_nets))]
 
     print(f"compare: {held} of {len(start_nets)} start nets unchanged, {len(names)} changed nets, "
           f"{len(set(final_nets) - set(start_nets))} new, {len(removed)} removed")
     for fault in faults[:20]:
         print(f"compare: {fault}")
     if faults:
-        print(f"compare: FAIL, {len(faults)} differences outside the changed nets")
+        print(f"compare: FAIL, {len(faults)} faults")
         sys.exit(1)
     print("compare: PASS, every other net and every section outside the nets as in the start layout")
 
