@@ -198,3 +198,6 @@ signoff-msel: $(ECO)/6_final.gds
 		$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge || status=1; exit $$status
 
 FORCE:
+
+# proofs of the link-mode-changed stepping against the rate revision and release 1.1
+-include flow/linkflag_proof.mk

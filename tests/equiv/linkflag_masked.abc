@@ -1,0 +1,3 @@
+read_aiger masked.aig
+fold
+pdr
