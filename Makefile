@@ -145,6 +145,9 @@ ci-rate: rate-src
 # equivalence of the rate RTL with the base RTL
 -include flow/proof.mk
 
+# link-mode-changed stepping of both revisions, by metal only on release 1.1's layouts
+-include flow/linkflag.mk
+
 # IR feed points at the modem's TopMetal2 crossings; the committed list must match the layout
 .PHONY: feeds
 feeds: $(BUILD)/6_final.gds
