@@ -8,7 +8,7 @@ diff -rN -U1 a/design.json b/design.json
 diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 --- a/tb/msel_link_flag.sv
 +++ b/tb/msel_link_flag.sv
-@@ -0,0 +1,200 @@
+@@ -0,0 +1,201 @@
 +`timescale 1ns/1ps
 +
 +module msel_link_flag (
@@ -203,6 +203,7 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +        require("core resets alone that cleared the flag", resets_cleared, 3);
 +        require("AXI resets alone that kept the flag", axi_resets_kept, 2);
 +      end
++      "reset_core": require("core resets alone that cleared the flag", resets_cleared, 1);
 +      "memory_test": require("memory test ends that changed the link mode", memory_test_sets, 1);
 +      default: ;
 +    endcase
@@ -241,65 +242,78 @@ diff -rN -U1 a/tb/msel_tb.sv b/tb/msel_tb.sv
      poll_busy = 1'b0;
 +    quiescing = 1'b0;
      polls = 0;
-@@ -579,2 +599,3 @@
+@@ -579,2 +599,4 @@
      bit keep_reads;
++    longint limit;
 +    logic [31:0] expected;
      logic [31:0] data;
-@@ -642,4 +663,5 @@
+@@ -590,2 +612,7 @@
+ 
++    // a core reset alone waits a while for a link mode change to set the flag, which the reset must clear
++    limit = cycle + 3000;
++    while (!both && flag.status_bit() == 0 && cycle < limit) begin
++      @(posedge clk);
++    end
+     start_transfers(phase, !both);
+@@ -608,2 +635,3 @@
+       expect_read(AVG, config_value[0], "core reset");
++      reg_read(STATUS, data, response);
+     end
+@@ -642,4 +670,5 @@
      // already have opened a set, so the hunting bit is not compared
 +    expected = flag.status_bit();
      reg_read(STATUS, data, response);
 -    if (response != OKAY || (data & 32'hFFFFFFF7) != 0) begin
 +    if (response != OKAY || (data & 32'hFFFFFFF7) != expected) begin
        fail($sformatf("STATUS 0x%08h (%0d) after core reset", data, response));
-@@ -659,2 +681,5 @@
+@@ -659,2 +688,5 @@
      int phase;
 +    longint limit;
 +    logic [31:0] data;
 +    logic [1:0] response;
      length = param & 8'hFF;
-@@ -666,2 +691,7 @@
+@@ -666,2 +698,7 @@
      end
-+    // in traffic, give a link mode change some time to set the flag, which the reset must keep
++    // in traffic, a link mode change is given some time to set the flag, which the reset must keep
 +    limit = cycle + 3000;
 +    while (!idle && flag.status_bit() == 0 && cycle < limit) begin
 +      @(posedge clk);
 +    end
      start_transfers(phase, 1'b0);
-@@ -674,2 +704,3 @@
+@@ -674,2 +711,3 @@
      expect_read(ID, ID_VALUE, "after AXI reset");
 +    reg_read(STATUS, data, response);
      finish_transfers(1'b1);
-@@ -682,2 +713,3 @@
+@@ -682,2 +720,3 @@
      longint limit;
 +    logic [31:0] expected;
      logic [31:0] data;
-@@ -699,2 +731,4 @@
+@@ -699,2 +738,4 @@
  
 +    // the flag cleared before the start, which must not set it
 +    reg_read(STATUS, data, response);
      @(negedge clk);
-@@ -742,4 +776,5 @@
+@@ -742,4 +783,5 @@
      reg_read(DROP_COUNT, drop_base, response);
 +    expected = flag.status_bit() | 32'h2;
      reg_read(STATUS, data, response);
 -    if ((data & 32'hFFFFFFF7) != 32'h2) begin
 +    if ((data & 32'hFFFFFFF7) != expected) begin
        fail($sformatf("STATUS 0x%08h after memory test, expected done with no decided subband", data));
-@@ -769,2 +804,3 @@
+@@ -769,2 +811,3 @@
      start = cycle;
 +    quiescing = 1'b1;
      forever begin
-@@ -784,2 +820,3 @@
+@@ -784,2 +827,3 @@
      end
 +    quiescing = 1'b0;
      void'(scoreboard.settle());
-@@ -804,3 +841,3 @@
+@@ -804,3 +848,3 @@
      expected = 32'(scoreboard.link_of()) << 16 | 32'(scoreboard.decided_count()) << 8
 -               | scoreboard.info[word + 2] << 3 | 32'(bist_done_expected) << 1;
 +               | scoreboard.info[word + 2] << 3 | 32'(bist_done_expected) << 1 | flag.status_bit();
      expect_read(STATUS, expected, $sformatf("quiet point %0d", checkpoint));
-@@ -853,2 +890,48 @@
+@@ -853,2 +897,48 @@
  
 +  // each decision held for a STATUS read, then taken at a clk edge between two axi_clk edges while the next
 +  // one waits to commit at that edge, and STATUS read at the next axi_clk edge and once more
@@ -348,21 +362,21 @@ diff -rN -U1 a/tb/msel_tb.sv b/tb/msel_tb.sv
 +  endtask
 +
    // register map, strobes, channel order, reserved and unmapped addresses
-@@ -946,3 +1029,3 @@
+@@ -946,3 +1036,3 @@
      reg_write(STATUS, 32'hFFFFFFFF, OKAY);
 -    expect_read(STATUS, 32'h8, "write to STATUS");
 +    expect_read(STATUS, 32'h8 | flag.status_bit(), "write to STATUS");
  
-@@ -1007 +1090,2 @@
+@@ -1007 +1097,2 @@
 -    total = errors + axi.errors + est.errors + monitor.errors + scoreboard.errors;
 +    flag.finish();
 +    total = errors + axi.errors + est.errors + monitor.errors + scoreboard.errors + flag.errors;
-@@ -1074,3 +1158,3 @@
+@@ -1074,3 +1165,3 @@
      expect_read(ID, ID_VALUE, "reset value");
 -    expect_read(STATUS, 32'h8, "reset value");
 +    expect_read(STATUS, 32'h8 | flag.status_bit(), "reset value");
      check_config("reset value");
-@@ -1093,2 +1177,7 @@
+@@ -1093,2 +1184,7 @@
      join_none
 +    if (test == "random_start") begin
 +      fork
