@@ -41,7 +41,8 @@ if {$::env(LINKFLAG_STEP) eq "route"} {
     set shapes [odb::dbWireShapeItr]
     set held {}
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+        # the database keeps the DEF's escapes in bus names, changed_nets.txt has none
+        if {[$net isSpecial] || [dict exists $changed [string map {\\ ""} [$net getName]]]} {
             continue
         }
         set wire [$net getWire]

@@ -21,7 +21,8 @@ def read_def(path):
     for line in lines[start + 1:end]:
         match = re.match(r"    - (\S+)", line)
         if match:
-            name = match.group(1)
+            # names as the database gives them, without the DEF's escapes
+            name = match.group(1).replace("\\", "")
             if name in nets:
                 sys.exit(f"{path}: net {name} appears twice")
             nets[name] = []
