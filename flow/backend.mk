@@ -57,7 +57,8 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.hash
 spare-list: $(BUILD)/6_final.gds
 	rm -f $(BUILD)/spare_cells.csv
 	openroad -python -exit -no_splash flow/spare_list.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-		--def $(BUILD)/6_final.def --out $(BUILD)/spare_cells.csv > $(BUILD)/logs/spare_list.log 2>&1 \
+		--def $(BUILD)/6_final.def --out $(BUILD)/spare_cells.csv $(if $(SPARE_USED),--used $(SPARE_USED)) \
+		> $(BUILD)/logs/spare_list.log 2>&1 \
 		|| { grep -v INFO $(BUILD)/logs/spare_list.log | tail -20; exit 1; }
 	grep '^spares:' $(BUILD)/logs/spare_list.log
 signoff-command: spare-list

@@ -23,5 +23,79 @@ linkflag-src:
 rate-linkflag-src:
 	$(call patched_copy,$(RATE_LINKFLAG_BUILD),$(RATE_PATCHES) $(LINKFLAG_PATCHES),$(RATE_ADDED))
 
+# The changed RTL is synthesized as the base is, and its difference from the start layout is built from that
+# layout's free spare cells: flow/linkflag_eco.py writes the edits and flow/linkflag_edit.tcl applies them.
+# $(call linkflag_patch,FOLDER,START)
+define linkflag_patch
+$(1)/6_0_patched.def: $(1)/synth/synth.v $(2)/6_final.def flow/linkflag_eco.py flow/linkflag_edit.tcl $(FLOW_COMMON)
+	@mkdir -p $(1)/logs
+	$(PYTHON) flow/linkflag_eco.py --layout $(2)/6_final.v --def $(2)/6_final.def --changed $(1)/synth/synth.v \
+		--liberty $(SLOW_LIB) --avoid $(1)/unreachable.txt --out $(1) > $(1)/logs/linkflag_eco.log 2>&1 || { tail -20 $(1)/logs/linkflag_eco.log; exit 1; }
+	grep '^eco:' $(1)/logs/linkflag_eco.log
+	RESULTS_DIR=$(CURDIR)/$(1) LINKFLAG_START=$(CURDIR)/$(2) $(PIN) $(LAYOUT) flow/linkflag_edit.tcl \
+		> $(1)/logs/linkflag_edit.log 2>&1 || { tail -20 $(1)/logs/linkflag_edit.log; exit 1; }
+	grep '^linkflag:' $(1)/logs/linkflag_edit.log
+
+$(1)/changed_nets.txt: $(1)/6_0_patched.def
+endef
+
+# synthesis of a patched copy, in its own folder
+linkflag_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))")
+
+.PHONY: linkflag-synth rate-linkflag-synth linkflag-layout rate-linkflag-layout
+linkflag-synth: linkflag-src
+	$(MAKE) BUILD=$(LINKFLAG_BUILD) RTL_FILES="$(call linkflag_rtl,$(LINKFLAG_BUILD))" $(LINKFLAG_BUILD)/synth/synth.v
+
+rate-linkflag-synth: rate-linkflag-src
+	$(MAKE) BUILD=$(RATE_LINKFLAG_BUILD) RTL_FILES="$(call linkflag_rtl,$(RATE_LINKFLAG_BUILD))" \
+		$(RATE_LINKFLAG_BUILD)/synth/synth.v
+
+# A spare whose pin the router cannot reach without moving held wires is left out, and the patch is made again
+# on the next nearest spares, up to three times.
+define linkflag_attempts
+	rm -f $(1)/unreachable.txt
+	for attempt in 1 2 3; do \
+		$(MAKE) -o $(1)/synth/synth.v $(2) && exit 0; \
+		grep -o 'No access point for [^/ ]*' $(1)/logs/linkflag_route.log | cut -d' ' -f5 >> $(1)/unreachable.txt; \
+		test -s $(1)/unreachable.txt || exit 1; \
+		rm -f $(1)/6_0_patched.def; \
+	done; exit 1
+endef
+
+linkflag-layout: linkflag-synth
+	$(call linkflag_attempts,$(LINKFLAG_BUILD),linkflag-route)
+
+rate-linkflag-layout: rate-linkflag-synth
+	$(call linkflag_attempts,$(RATE_LINKFLAG_BUILD),rate-linkflag-route)
+
 # routing of the changed nets
 include flow/linkflag_route.mk
+
+$(eval $(call linkflag_patch,$(LINKFLAG_BUILD),$(LINKFLAG_START)))
+$(eval $(call linkflag_patch,$(RATE_LINKFLAG_BUILD),$(RATE_LINKFLAG_START)))
+
+# sign-off of each stepping: the hand-off views, then the sign-off command and the own checks, as for release 1.1's
+# layouts; the spare list holds the change's spares as used
+LINKFLAG_SIGNOFF := signoff/msel-linkflag.toml
+RATE_LINKFLAG_SIGNOFF := signoff/msel-rate-linkflag.toml
+
+# $(call linkflag_make,FOLDER,CONFIGURATION)
+linkflag_make = $(MAKE) BUILD=$(1) VIEWS_FROM=$(1) RTL_FILES="$(call linkflag_rtl,$(1))" SIGNOFF=$(2) \
+	SPARE_USED=$(1)/eco_record.json PICTURE=$(1)/layout.png RECORD=$(RECORD) -o $(1)/6_final.gds -o $(1)/synth/synth.v
+
+.PHONY: linkflag-judge rate-linkflag-judge linkflag-signoff rate-linkflag-signoff
+linkflag-judge:
+	cp $(LINKFLAG_START)/scan_chains.json $(LINKFLAG_BUILD)/
+	$(call linkflag_make,$(LINKFLAG_BUILD),$(LINKFLAG_SIGNOFF)) -k judge
+
+rate-linkflag-judge:
+	cp $(RATE_LINKFLAG_START)/scan_chains.json $(RATE_LINKFLAG_BUILD)/
+	$(call linkflag_make,$(RATE_LINKFLAG_BUILD),$(RATE_LINKFLAG_SIGNOFF)) UTILIZATION_ARGS="$(RATE_UTILIZATION)" -k judge
+
+linkflag-signoff: linkflag-layout
+	@status=0; $(call linkflag_make,$(LINKFLAG_BUILD),$(LINKFLAG_SIGNOFF)) views || status=1; \
+		$(MAKE) linkflag-judge || status=1; exit $$status
+
+rate-linkflag-signoff: rate-linkflag-layout
+	@status=0; $(call linkflag_make,$(RATE_LINKFLAG_BUILD),$(RATE_LINKFLAG_SIGNOFF)) views || status=1; \
+		$(MAKE) rate-linkflag-judge || status=1; exit $$status

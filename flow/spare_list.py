@@ -1,6 +1,7 @@
 """Writes the spare cells of a layout as a list, after checking that the flow left each one as it was made."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -29,7 +30,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--used", help="record of a metal-only change: its spares are listed as used, not checked")
 args = parser.parse_args()
+used = set()
+if args.used:
+    record = json.loads(open(args.used).read())
+    used = set(record["cells"]) | set(record["new_registers"].values())
 
 tech = Tech()
 for lef in args.lef:
@@ -57,7 +63,7 @@ for inst in block.getInsts():
         faults.append(f"{name} is {inst.getPlacementStatus()}, not FIXED")
     prefix = f"spare_{region}_{cluster}_"
 
-    for iterm in inst.getITerms():
+    for iterm in [] if name in used else inst.getITerms():
         net = iterm.getNet()
         if iterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -97,9 +103,14 @@ if faults:
 
 with open(args.out, "w") as out:
     out.write(HEADER + "\n")
-    out.write("instance,master,type,x_um,y_um,region,cluster\n")
+    out.write("instance,master,type,x_um,y_um,region,cluster" + (",state" if args.used else "") + "\n")
     for region, cluster, name, master, kind, x, y in sorted(rows):
-        out.write(f"{name},{master},{kind},{x:.2f},{y:.2f},{region},{cluster}\n")
+        state = ("," + ("used" if name in used else "free")) if args.used else ""
+        out.write(f"{name},{master},{kind},{x:.2f},{y:.2f},{region},{cluster}{state}\n")
 regions = sorted({row[0] for row in rows})
 clusters = len({(row[0], row[1]) for row in rows})
-print(f"spares: {len(rows)} cells in {clusters} clusters of {len(regions)} regions, every one fixed, tied and open")
+missing = used - {row[2] for row in rows}
+if missing:
+    sys.exit(f"spare list: the change's record names cells that are no spares: {sorted(missing)[:5]}")
+print(f"spares: {len(rows)} cells in {clusters} clusters of {len(regions)} regions, {len(used)} used by the change, "
+      f"every other one fixed, tied and open")
