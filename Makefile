@@ -192,10 +192,12 @@ picture: $(ECO)/6_final.gds flow/unit_picture.py
 # The whole sign-off from a clean checkout, both revisions in one call. The base comes first: layout, ECO, the
 # hand-off views (sign-off compares their pin order), then the sign-off command and the own checks on the ECO
 # layout. The rate revision follows (flow/rate.mk), laid out from the base's ECO layout, and is judged even
-# where the base fails. make judge runs the base's checks
-# on $(BUILD) as it stands, make rate-judge the rate revision's.
+# where the base fails. The link-mode-changed stepping of each revision follows by metal only on those two ECO
+# layouts (flow/linkflag.mk), then the proofs of the changed RTL with their planted faults. make judge runs the
+# base's checks on $(BUILD) as it stands, make rate-judge the rate revision's.
 .PHONY: signoff signoff-msel
-signoff: signoff-msel rate-signoff rate-equiv
+signoff: signoff-msel rate-signoff rate-equiv linkflag-signoff rate-linkflag-signoff \
+	linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault
 signoff-msel: $(ECO)/6_final.gds
 	@status=0; $(MAKE) views || status=1; \
 		$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge || status=1; exit $$status

@@ -20,6 +20,8 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 EXHAUSTIVE_LIMIT = 20
 CANDIDATES = 32
+# nets with more loads are not read, so that a few patch inputs keep them within the fanout limit of 8
+FANOUT_LEFT = 5
 SPARE_TYPES = {
     "sg13g2_inv_1": "inv", "sg13g2_buf_2": "buf", "sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2",
     "sg13g2_a21oi_1": "aoi21", "sg13g2_o21ai_1": "oai21", "sg13g2_a22oi_1": "aoi22", "sg13g2_mux2_1": "mux2",
@@ -377,6 +379,58 @@ def exhaustive_equal(first, first_net, second, second_net, keys, inverted):
     return left == (~right & mask if inverted else right)
 
 
+def cone_text(netlist, net, prefix, inputs):
+    """Assignments of a net's cone down to its free variables, with the variables' names taken from inputs."""
+    lines = []
+    seen = set()
+    stack = [net]
+    local = lambda name: inputs.setdefault(netlist.source_key(name).replace("/Q_N", "/Q"), f"v{len(inputs)}") \
+        if netlist.source_key(name) is not None else f"{prefix}{abs(hash(name))}"
+    def value(name):
+        if name in CONSTANTS:
+            return f"1'b{CONSTANTS[name]}"
+        key = netlist.source_key(name)
+        if key is not None and key.endswith(("/Q_N", "/QN")):
+            return f"~{local(name)}"
+        return local(name)
+    while stack:
+        current = stack.pop()
+        if current in seen or current in CONSTANTS or netlist.source_key(current) is not None:
+            continue
+        seen.add(current)
+        name, pin = netlist.driver[current]
+        instance = netlist.instances[name]
+        if instance["master"] == "assign":
+            lines.append(f"  assign {local(current)} = {value(instance['pins']['A'])};")
+            stack.append(instance["pins"]["A"])
+            continue
+        cell = netlist.cell(name)
+        pins = {input_pin: value(source) for input_pin, source in instance["pins"].items() if input_pin in cell["inputs"]}
+        for input_pin in cell["inputs"]:
+            pins.setdefault(input_pin, "1'b0")
+        lines.append(f"  assign {local(current)} = {expression(cell['outputs'][pin], pins)};")
+        stack += [source for input_pin, source in instance["pins"].items() if input_pin in cell["inputs"]]
+    return lines, value(net)
+
+
+def prove_equal(first, first_net, second, second_net, inverted, folder):
+    """A net of each netlist proved equal (or complementary) by SAT over their cones."""
+    inputs = {}
+    left, left_out = cone_text(first, first_net, "a", inputs)
+    right, right_out = cone_text(second, second_net, "b", inputs)
+    names = sorted(set(inputs.values()))
+    wires = sorted({line.split()[1] for line in left + right})
+    text = [f"module miter({', '.join(names + ['differ'])});"] + [f"  input {name};" for name in names]
+    text += ["  output differ;"] + [f"  wire {wire};" for wire in wires] + left + right
+    text.append(f"  assign differ = {left_out} ^ {'~' if inverted else ''}{right_out};")
+    text.append("endmodule")
+    path = Path(folder) / "miter.v"
+    path.write_text("\n".join(text) + "\n")
+    result = subprocess.run(["yosys", "-q", "-p", f"read_verilog {path}; hierarchy -top miter; proc; opt_clean; "
+                             "sat -prove differ 0 -verify"], capture_output=True, text=True)
+    return result.returncode == 0
+
+
 def read_positions(def_path):
     positions = {}
     units = 1000
@@ -411,6 +465,7 @@ class Comparison:
         self.old_skewed = Simulator(layout, skewed, MASK)
         self.new_skewed = Simulator(changed, skewed, MASK)
         self.tainted = set()
+        self.folder = "."
         self.old_support = {}
         self.new_support = {}
         self.signatures = defaultdict(list)
@@ -481,7 +536,8 @@ class Comparison:
         signature = self.new.net(net)
         ones = bin(signature).count("1")
         for inverted, wanted in ((False, signature), (True, ~signature & MASK)):
-            nearest = sorted(self.signatures.get(wanted, []), key=self.distance_to_patch)
+            nearest = sorted((candidate for candidate in self.signatures.get(wanted, [])
+                              if len(self.layout.loads.get(candidate, [])) <= FANOUT_LEFT), key=self.distance_to_patch)
             for candidate in nearest[:CANDIDATES]:
                 keys_new = support(self.changed, net, EXHAUSTIVE_LIMIT, self.new_support)
                 keys_old = support(self.layout, candidate, EXHAUSTIVE_LIMIT, self.old_support)
@@ -490,8 +546,9 @@ class Comparison:
                         return candidate, inverted, "exhaustive"
                 elif WIDTH // 16 < ones < WIDTH - WIDTH // 16:
                     skewed = self.new_skewed.net(net)
-                    if self.old_skewed.net(candidate) == (~skewed & MASK if inverted else skewed):
-                        return candidate, inverted, "simulated"
+                    if self.old_skewed.net(candidate) == (~skewed & MASK if inverted else skewed) \
+                            and prove_equal(self.changed, net, self.layout, candidate, inverted, self.folder):
+                        return candidate, inverted, "proved"
         return None
 
     def extract(self, points, added):
@@ -713,6 +770,7 @@ def main():
     changed = Netlist(args.changed, library)
     positions = read_positions(args.def_path)
     comparison = Comparison(layout, changed, args.held, positions)
+    comparison.folder = folder
 
     # what differs
     added, removed, differing, outputs = comparison.differences()

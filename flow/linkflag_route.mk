@@ -3,9 +3,9 @@
 LINKFLAG_START ?= $(BUILD)/eco
 RATE_LINKFLAG_START ?= $(RATE_BUILD)/eco
 
-# The new wires keep to Metal2 and Metal3, so that the stepping changes five masks (Metal1 to Metal3 and their vias).
-# A wider range is needed only if the route is not clean, and the sign-off configurations' frozen layers follow it.
-LINKFLAG_LAYERS ?= Metal2-Metal3
+# Every net that the change touches is routed again whole, on the signal layers that the layout uses, and the
+# sign-off configurations hold the layers above them.
+LINKFLAG_LAYERS ?= Metal2-Metal5
 
 # $(call linkflag_route,FOLDER,START)
 define linkflag_route

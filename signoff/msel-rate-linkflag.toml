@@ -17,10 +17,11 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$start/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-# the layers that sign-off compares with the start, i.e. every mask above the change's Metal1 to Metal3 and
-# their vias
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the flag is built from spare cells and wired on Metal1 to Metal3, so that the stepping changes five masks and holds every cell, fill included"
+# The layers that sign-off compares with the start: the two thick top metals and their vias, which carry the
+# supply grid. The change rewires Metal1 to Metal5 and Via1 to Via4, because every net that it touches is routed
+# again whole.
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the flag is built from spare cells and new wires below the supply grid, so that the stepping holds every cell, fill included, and the top four masks"
 
 # standard cells over the core less the macros, at most the 54% that the base outline allows the rate revision
 [[goal]]
