@@ -119,6 +119,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) ci-rate
+	$(MAKE) ci-linkflag
 
 # rate revision: its sources and bench, the decision unit test, the four-state simulation and the proof against
 # the base RTL with its planted leak

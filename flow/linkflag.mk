@@ -99,3 +99,14 @@ linkflag-signoff: linkflag-layout
 rate-linkflag-signoff: rate-linkflag-layout
 	@status=0; $(call linkflag_make,$(RATE_LINKFLAG_BUILD),$(RATE_LINKFLAG_SIGNOFF)) views || status=1; \
 		$(MAKE) rate-linkflag-judge || status=1; exit $$status
+
+# CI: the changed sources of both revisions, their benches, the four-state simulation and the two proofs
+.PHONY: ci-linkflag
+ci-linkflag: linkflag-src rate-linkflag-src
+	signoff run $(LINKFLAG_SIGNOFF) -D src=$(LINKFLAG_BUILD) --only design,bench --out $(LINKFLAG_BUILD)/signoff-ci
+	signoff run $(RATE_LINKFLAG_SIGNOFF) -D src=$(RATE_LINKFLAG_BUILD) --only design,bench --out $(RATE_LINKFLAG_BUILD)/signoff-ci
+	for folder in $(LINKFLAG_BUILD) $(RATE_LINKFLAG_BUILD); do \
+		tools/fourstate.sh $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$$folder/design.json'))['files']))") \
+			|| exit 1; \
+	done
+	$(MAKE) linkflag-equiv linkflag-masked-equiv
