@@ -1269,7 +1269,10 @@ XOR gates, a NOR gate and an inverter to detect a change, a flop with an
 AND-OR gate and an inverter for the flag, and an AND-OR gate and an inverter
 in front of the read data register of bit 20. That is three flops and about
 ten gates, while the six clusters of the two units hold 18 flops, 18 XOR and
-XNOR gates, 18 AND-OR and OR-AND gates, 12 multiplexers and 18 inverters.
+XNOR gates, 18 AND-OR and OR-AND gates, 12 multiplexers and 18 inverters. The
+change as mapped takes more gates than this sketch, because the read data of
+bit 20 is rebuilt from the terms of the other registers that the layout has
+(section Link-mode flag stepping).
 
 Placement
 ---------
@@ -1350,24 +1353,38 @@ resized or buffered fails the sign-off.
 Metal-only change
 -----------------
 
-A change is drawn as a netlist of the spare types and made on the signed-off
-routed database:
+A change is made on the signed-off routed database by ``flow/linkflag_eco.py``
+and ``flow/linkflag_edit.tcl``, then routed by ``flow/linkflag_route.tcl``:
 
-1. For each new cell, the nearest free spare of its type is taken from the
-   list, nearest to the nets that it joins.
-2. Its inputs are disconnected from the tie nets and connected to the logic
-   nets, and its output to the nets that it drives. A flop's reset pin goes to
-   the asynchronous reset that the change needs, if any. The flops of
-   ``STATUS`` bit 20 are reset synchronously, so their reset pins stay tied
-   high. Constants come from the tie cells of the cluster, which have room.
-3. Each spare that is used is renamed out of the ``spare_`` names, so that
-   the list, written again, holds the free spares only.
-4. Only the changed nets are routed again: ``global_route
-   -start_incremental``, the wires of every net whose pins changed removed,
-   ``global_route -end_incremental`` and ``detailed_route``. Cells, placement
-   and fill stay as they were.
-5. The changed layout then passes the whole sign-off and the equivalence
-   proof against the changed RTL.
+1. The changed RTL is synthesized as the base is. Its netlist is compared with
+   the layout's netlist by simulation, registers paired by name and scan held
+   off. New registers, registers whose next state differs and registers that
+   read a new one are the points of the change.
+2. The cone of each point in the new netlist is cut at nets that the layout
+   already has. A net of the layout stands in for a net of the cone only when
+   both are proved equal (or complementary) over their cones, by SAT or over
+   every value of a support of at most 20 inputs, and when it drives at most
+   five loads, so that the kit's fanout limit of eight holds. What is left is
+   mapped by ABC onto the spare types alone.
+3. Each mapped cell and each new register takes the nearest free spare of its
+   type, nearest to the nets that it joins. Its inputs leave the tie nets, a
+   constant input stays on or moves to a tie net of the right value, and a
+   flop's clock pin moves to the nearest leaf net of its clock that has room
+   for another sink. The flops of ``STATUS`` bit 20 are reset synchronously,
+   so their reset pins stay tied high. Spares keep their names, and the list
+   written again marks the used ones.
+4. Every net whose pins changed is routed again whole, on Metal2 to Metal5. In
+   a scratch session every other net is held as a special net with exactly its
+   own shapes, so the router cannot move it, and the new wires are then copied
+   into the start DEF. The result is compared with the start line by line
+   outside the changed nets. A spare whose pin the router cannot reach among
+   the held wires is left out, and the change is made again on the next
+   nearest spares.
+5. The changed layout then passes the whole sign-off, whose equivalence check
+   proves it against the synthesized changed RTL.
+
+If the free spares cannot build the change, step 3 stops and names the
+missing type. No cell is added in that case.
 
 
 Link-mode flag stepping
@@ -1425,9 +1442,20 @@ section Metal-only change. No cell is added, moved, resized or removed, fill
 included, and only the changed nets are routed. Each changed layout is judged
 by its own sign-off configuration, ``msel-linkflag`` for the base and
 ``msel-rate-linkflag`` for the rate revision, with the same limits as the
-first stepping and a frozen table that starts from the release 1.1 layout,
-keeps its base layers, pins, pin order and outline, and allows only the metal
-and via layers that the new wires use.
+first stepping and a frozen table that starts from the release 1.1 layout and
+keeps its base layers, pins, pin order and outline. Its ``layers`` entry names
+the layers that sign-off compares with the start, which are TopVia1,
+TopMetal1, TopVia2 and TopMetal2. The change itself rewires Metal1 to Metal5
+and Via1 to Via4, because every net that it touches is routed again whole, so
+a net that only gains a load loses its old wires on Metal4 and Metal5 too.
+
+In both revisions the change takes three flops and about twenty gates from the
+clusters of the register unit, and sign-off's equivalence check proves the
+patched layout against the synthesized changed RTL. The spares used, the nets
+routed again and the slack of every mode and corner before and after are
+recorded in ``runs/release_1_2.rst``. ``doc/spare_cells_linkflag.csv`` and
+``doc/spare_cells_rate_linkflag.csv`` list the spares of each stepping with
+the used ones marked, and sign-off compares them with the layouts.
 
 
 Names
