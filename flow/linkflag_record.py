@@ -1,0 +1,75 @@
+"""Tables of a metal-only stepping for the run record: spares used, nets and layers, and the worst setup and hold
+of each mode and corner before (the start layout's sign-off) and after (the stepping's sign-off)."""
+
+import argparse
+import json
+import re
+from collections import Counter
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--name", required=True, help="configuration of the stepping")
+parser.add_argument("--before", required=True, help="report.json of the start layout's sign-off")
+parser.add_argument("--after", required=True, help="report.json of the stepping's sign-off")
+parser.add_argument("--build", required=True, help="build folder of the stepping")
+args = parser.parse_args()
+
+before = json.loads(Path(args.before).read_text())
+after = json.loads(Path(args.after).read_text())
+record = json.loads((Path(args.build) / "eco_record.json").read_text())
+route = (Path(args.build) / "logs" / "linkflag_final.log").read_text()
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda row: "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+
+
+def slack(report):
+    found = {}
+    for item in report["checks"]["slack"]["items"]:
+        kind, mode, corner = item["name"].split("/")
+        if kind in ("setup", "hold"):
+            found[(kind, mode, corner)] = float(item["text"].split()[0])
+    if not found:
+        raise SystemExit(f"{args.name}: no setup or hold items in a sign-off report")
+    return found
+
+
+print(f"{args.name}: {after['verdict']}")
+print()
+masters = Counter(cell["type"] for cell in record["cells"].values())
+masters["sg13g2_dfrbp_1"] += len(record["new_registers"])
+print(table(("spare cell", "used"), sorted(masters.items()) + [("total", sum(masters.values()))]))
+print()
+
+figures = {}
+for name in ("nets_rerouted", "cells_added", "cells_removed", "cells_resized", "cells_moved"):
+    value = after["checks"]["frozen"]["figures"].get(name, {}).get("value")
+    if value is None:
+        raise SystemExit(f"{args.name}: the frozen check gives no {name}")
+    figures[name] = value
+wires = re.findall(r"^linkflag: wire (\S+) ([\d.]+) um", route, re.M)
+vias = re.findall(r"^linkflag: vias (\S+) (\d+)", route, re.M)
+layers = re.search(r"^linkflag: layers (.+)$", route, re.M)
+if not wires or not layers:
+    raise SystemExit(f"{args.name}: the route log gives no wire figures")
+rows = [("nets routed again (sign-off's nets_rerouted)", figures["nets_rerouted"]),
+        ("cells added, removed, resized, moved", ", ".join(str(figures[name]) for name in
+                                                          ("cells_added", "cells_removed", "cells_resized", "cells_moved")))]
+rows += [(f"new wire on {layer}", f"{float(length):.1f} um") for layer, length in wires]
+rows += [(f"new {layer}", count) for layer, count in vias]
+rows.append(("layers of the new wires", layers.group(1)))
+print(table(("route", "figure"), rows))
+print()
+
+first = slack(before)
+second = slack(after)
+rows = []
+for key in sorted(first, key=lambda key: (key[0], key[1], ("slow" not in key[2], "typ" not in key[2]))):
+    if key not in second:
+        raise SystemExit(f"{args.name}: {'/'.join(key)} is missing after the change")
+    rows.append(("/".join(key), f"{first[key]:+.3f}", f"{second[key]:+.3f}", f"{second[key] - first[key]:+.3f}"))
+print(table(("slack (ns)", "release 1.1", "after", "change"), rows))
