@@ -17,7 +17,14 @@ The hand-off views are made from the layout after its timing ECO, which is
 the layout that sign-off judges. ``make views`` writes them for the base
 revision into ``build/msel/eco/views``, and ``make views BUILD=build/msel-rate``
 writes the rate revision's into ``build/msel-rate/eco/views``. ``VIEWS_FROM``
-names another layout folder. The target ends with the view check below.
+names another layout folder. The target ends with the view check below. The
+link-mode flag stepping of each revision has views of its own, made the same
+way from its layout by ``make linkflag-signoff`` and ``make
+rate-linkflag-signoff`` into ``build/msel-linkflag/views`` and
+``build/msel-rate-linkflag/views``. Its outline, pins, pin order, macros and
+supply grid are those of the first stepping, so the modem top takes either
+stepping of a revision without change, and only the timing models, the
+netlist, the SPEF and the GDS differ.
 
 =============  ================================  ==========================================
 view           file                              contents
