@@ -29,12 +29,12 @@ def table(header, rows):
 
 def slack(report):
     found = {}
-    for item in report["checks"]["slack"]["items"]:
-        kind, mode, corner = item["name"].split("/")
-        if kind in ("setup", "hold"):
-            found[(kind, mode, corner)] = float(item["text"].split()[0])
+    for name, figure in report["figures"].items():
+        parts = re.fullmatch(r"(setup|hold)_slack_(\w+?)_(\w+_\w+_\w+)_ns", name)
+        if parts:
+            found[parts.groups()] = figure["value"] if isinstance(figure, dict) else figure
     if not found:
-        raise SystemExit(f"{args.name}: no setup or hold items in a sign-off report")
+        raise SystemExit(f"{args.name}: no setup or hold figures of a mode and corner in a sign-off report")
     return found
 
 
