@@ -13,6 +13,20 @@ msel,setup_slack_ns,0.265518
 msel,synth_cells,58432
 msel,timed_endpoints,37820
 msel,wire_length_um,4.12146e+06
+msel-linkflag,bench_resolve_cycles,12289
+msel-linkflag,cell_area_um2,1.10858e+06
+msel-linkflag,core_area_um2,3.07441e+06
+msel-linkflag,die_area_um2,3.15059e+06
+msel-linkflag,excepted_endpoints,2910
+msel-linkflag,exceptions,8
+msel-linkflag,hold_slack_ns,0.09775
+msel-linkflag,max_delays_ns,7.2727
+msel-linkflag,period_ns,7.2727
+msel-linkflag,power_mw,82.2946
+msel-linkflag,setup_slack_ns,0.265518
+msel-linkflag,synth_cells,58243
+msel-linkflag,timed_endpoints,37826
+msel-linkflag,wire_length_um,4.12549e+06
 msel-rate,bench_rate_start_ns,483413
 msel-rate,bench_resolve_cycles,12289
 msel-rate,cell_area_um2,1.15657e+06
@@ -29,3 +43,19 @@ msel-rate,setup_slack_ns,0.248936
 msel-rate,synth_cells,61981
 msel-rate,timed_endpoints,38972
 msel-rate,wire_length_um,4.21118e+06
+msel-rate-linkflag,bench_rate_start_ns,483413
+msel-rate-linkflag,bench_resolve_cycles,12289
+msel-rate-linkflag,cell_area_um2,1.15657e+06
+msel-rate-linkflag,cell_utilization_pct,51.9685
+msel-rate-linkflag,core_area_um2,3.07441e+06
+msel-rate-linkflag,die_area_um2,3.15059e+06
+msel-rate-linkflag,excepted_endpoints,3008
+msel-rate-linkflag,exceptions,8
+msel-rate-linkflag,hold_slack_ns,0.087198
+msel-rate-linkflag,max_delays_ns,7.2727
+msel-rate-linkflag,period_ns,7.2727
+msel-rate-linkflag,power_mw,84.1507
+msel-rate-linkflag,setup_slack_ns,0.247073
+msel-rate-linkflag,synth_cells,61652
+msel-rate-linkflag,timed_endpoints,38978
+msel-rate-linkflag,wire_length_um,4.21554e+06
