@@ -256,5 +256,5 @@ Release runs
    msel                SIGNOFF PASS msel: 31 passed; not applicable: frozen, levels, faults (541 s)
    msel-rate           still running when this record was written
 
-The release runs of ``msel-rate`` had not ended when the release was landed, at the project's limit on a working session. Their layouts and configurations are byte for byte those of release 1.1, whose release runs passed (``runs/release_1_1.rst``), but this run does not show it.
+The release run of ``msel-rate`` had not ended when the release was landed, at the project's limit on a working session. Its layout and configuration are byte for byte those of release 1.1, whose release run passed (``runs/release_1_1.rst``), but this run does not show it.
 
