@@ -466,8 +466,9 @@ OKAY (0) or SLVERR (2).
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D530100
-     - identification, the same in both revisions and in every stepping
+     - by stepping
+     - [31:8] 0x4D5301, block identification, the same in both revisions;
+       [7:0] stepping (0x00 first, 0x01 link-mode flag)
    * - 0x004
      - ``STATUS``
      - RO
@@ -576,15 +577,37 @@ work, so a set folds with one pair of k values, and a decision uses the
 thresholds, the hysteresis, the losses and the policy as they stood in one
 cycle.
 
+Stepping
+--------
+
+``ID``\ [7:0] gives the stepping of the layout, and ``ID``\ [31:8] always
+reads 0x4D5301. A stepping is a metal-only change of the layout before it, and
+the field changes with it. Both revisions carry the same value in each
+stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - stepping
+     - ``ID``
+     - differences from the stepping before
+   * - first
+     - 0x4D530100
+     - none, the layouts of releases 1.0 and 1.1
+   * - link-mode flag
+     - 0x4D530101
+     - ``STATUS`` bit 20 (``LINK_CHANGED``), the stepping field
+
 Link mode changed
 -----------------
 
 ``STATUS`` bit 20 (``LINK_CHANGED``) is set when the link mode in bits 17:16
 changes and cleared by a read of ``STATUS``, so that software learns of a
 change of the vote without polling ``VOTE``. It is present in the link-mode
-flag stepping of both revisions (release 1.2). In the first stepping (the
-layouts of releases 1.0 and 1.1) bit 20 always reads 0. ``ID`` reads the same
-in both steppings, so software cannot tell them apart by ``ID``.
+flag stepping of both revisions. In the first stepping bit 20 always reads 0.
+Software must read ``ID`` first and take bit 20 into account only where the
+stepping field ``ID``\ [7:0] is 0x01.
 
 ``STATUS`` can only be read at ``axi_clk`` edges, and the flag is updated
 at those edges. At every ``axi_clk`` edge the link mode is compared with its
