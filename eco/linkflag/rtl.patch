@@ -1,7 +1,13 @@
 diff -rN -U1 a/rtl/msel_regs.sv b/rtl/msel_regs.sv
 --- a/rtl/msel_regs.sv
 +++ b/rtl/msel_regs.sv
-@@ -256,3 +256,25 @@
+@@ -52,3 +52,4 @@
+   localparam logic [1:0]  SLVERR = 2'b10;
+-  localparam logic [31:0] ID_VALUE = 32'h4D53_0100;
++  // stepping 0x01 in ID[7:0]: the link-mode flag stepping
++  localparam logic [31:0] ID_VALUE = 32'h4D53_0101;
+ 
+@@ -256,3 +257,25 @@
  
 -  assign status = {14'd0, link_mode, 1'b0, decided_count, 4'd0, st_hunting, bist_fail && bist_done, bist_done, bist_busy};
 +  // link mode changed, STATUS[20]: on the AXI clock, like the read that clears it. Set at each axi_clk edge at
