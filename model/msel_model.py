@@ -81,7 +81,20 @@ REGISTER_MASK = {
     "LOSS_FOUR": 0xFFF,
 }
 
-ID_VALUE = 0x4D530100
+# ID[31:8] names the block, ID[7:0] the stepping of the layout
+ID_BLOCK = 0x4D5301
+STEPPING_FIRST = 0x00
+STEPPING_LINK_FLAG = 0x01
+STEPPINGS = (STEPPING_FIRST, STEPPING_LINK_FLAG)
+ID_VALUE = (ID_BLOCK << 8) | STEPPING_FIRST
+
+
+def id_value(stepping):
+    if stepping not in STEPPINGS:
+        raise ValueError("unknown stepping 0x%02X" % stepping)
+    return (ID_BLOCK << 8) | stepping
+
+
 OKAY = 0
 SLVERR = 2
 
@@ -547,7 +560,9 @@ class LinkFlag:
 # transaction-level selector
 
 class Selector:
-    def __init__(self, cfg=None, fold_rule=fold):
+    def __init__(self, cfg=None, fold_rule=fold, stepping=STEPPING_FIRST):
+        self.id_value = id_value(stepping)
+        self.link_flag = stepping >= STEPPING_LINK_FLAG
         self.cfg = dict(REGISTER_DEFAULTS)
         if cfg:
             self.cfg.update(cfg)
@@ -722,13 +737,13 @@ class Selector:
         if name in REGISTER_MASK:
             return self.cfg[name] & REGISTER_MASK[name], OKAY
         if name == "ID":
-            return ID_VALUE, OKAY
+            return self.id_value, OKAY
         if name == "STATUS":
             value = int(self.bist_busy) | (int(self.bist_done) << 1) | (int(self.bist_fail and self.bist_done) << 2)
             value |= int(self.hunting) << 3
             value |= sum(self.decided) << 8
             value |= self.link_mode() << 16
-            value |= int(self.link_changed) << LINK_CHANGED_BIT
+            value |= int(self.link_flag and self.link_changed) << LINK_CHANGED_BIT
             self.link_changed = False
             return value, OKAY
         if name == "DEC_COUNT":

@@ -380,7 +380,7 @@ def test_link_flag_selector(mm):
     quiet = [(1, 1)] * 4
     strong = [[(2047 if i == j else 0, 0) for j in range(4)] for i in range(4)]
     weak = [[(1000, 0)] * 4 for _ in range(4)]
-    selector = mm.Selector({"THR_FOUR": 0x400, "NOISE_FLOOR": 1})
+    selector = mm.Selector({"THR_FOUR": 0x400, "NOISE_FLOOR": 1}, stepping=mm.STEPPING_LINK_FLAG)
     status = lambda: selector.read_register(0x004)[0]
 
     check("selector flag after reset", status() >> 20 == 0)
@@ -420,6 +420,35 @@ def test_link_flag_selector(mm):
     selector.resolve(0)
     selector.reset_core()
     check("selector core reset clears", status() == 0x8 and not selector.link_changed)
+
+
+def test_steppings(mm):
+    quiet = [(1, 1)] * 4
+    strong = [[(2047 if i == j else 0, 0) for j in range(4)] for i in range(4)]
+    first = mm.Selector({"THR_FOUR": 0x400, "NOISE_FLOOR": 1})
+    flag = mm.Selector({"THR_FOUR": 0x400, "NOISE_FLOOR": 1}, stepping=mm.STEPPING_LINK_FLAG)
+    check("first stepping ID", first.read_register(0x000) == (0x4D530100, mm.OKAY)
+          and mm.id_value(mm.STEPPING_FIRST) == 0x4D530100 and mm.ID_VALUE == 0x4D530100)
+    check("flag stepping ID", flag.read_register(0x000) == (0x4D530101, mm.OKAY)
+          and mm.id_value(mm.STEPPING_LINK_FLAG) == 0x4D530101, hex(flag.read_register(0x000)[0]))
+    check("ID read only", flag.write_register(0x000, 0) == mm.OKAY and flag.read_register(0x000)[0] == 0x4D530101)
+
+    for selector in (first, flag):
+        for subband in (0, 1):
+            selector.accept_set(subband, strong, quiet)
+            selector.resolve(subband)
+    first_status = first.read_register(0x004)[0]
+    flag_status = flag.read_register(0x004)[0]
+    check("first stepping has no flag", first_status >> 20 == 0 and (first_status >> 16) & 3 == 3, hex(first_status))
+    check("flag stepping sets the flag", flag_status >> 20 == 1 and flag_status & ~(1 << 20) == first_status,
+          "%x %x" % (flag_status, first_status))
+
+    try:
+        mm.Selector(stepping=0x02)
+        unknown = False
+    except ValueError:
+        unknown = True
+    check("unknown stepping refused", unknown)
 
 
 # ingest
@@ -718,6 +747,7 @@ def main():
         lambda: test_vote(mm),
         lambda: test_link_flag_cycles(mm),
         lambda: test_link_flag_selector(mm),
+        lambda: test_steppings(mm),
         lambda: test_ingest(mm, rng),
         lambda: test_registers(mm),
         lambda: test_rate_table(mm, args.rate_table),
