@@ -90,7 +90,8 @@ linkflag-judge:
 
 rate-linkflag-judge:
 	cp $(RATE_LINKFLAG_START)/scan_chains.json $(RATE_LINKFLAG_BUILD)/
-	$(call linkflag_make,$(RATE_LINKFLAG_BUILD),$(RATE_LINKFLAG_SIGNOFF)) UTILIZATION_ARGS="$(RATE_UTILIZATION)" -k judge
+	$(call linkflag_make,$(RATE_LINKFLAG_BUILD),$(RATE_LINKFLAG_SIGNOFF)) UTILIZATION_ARGS="$(RATE_UTILIZATION)" \
+		$(RATE_SETTINGS) -k judge
 
 linkflag-signoff: linkflag-layout
 	@status=0; $(call linkflag_make,$(LINKFLAG_BUILD),$(LINKFLAG_SIGNOFF)) views || status=1; \
