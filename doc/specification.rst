@@ -60,25 +60,28 @@ datapath registers load whatever the enable. With these rules the rate RTL is
 proved sequentially equivalent to the base RTL under a single assumption on
 the register write inside ``msel_regs``, that no write takes effect at address
 0x100 with ``WSTRB[0]`` = 1 and ``WDATA[0]`` = 1. For the same reason the
-``ID`` register reads the same in both revisions, and software tells them apart
-by writing the enable and reading it back.
+``ID`` register reads the same in both revisions of a stepping, and software
+tells them apart by writing the enable and reading it back.
 
 Each revision has two steppings. The second changes the metal and via masks
 of the first and nothing else:
 
-================  ==============================  ==========================  =====================
-stepping          layout                          sign-off configurations     ``STATUS`` bit 20
-================  ==============================  ==========================  =====================
-first             placed and routed from the RTL  ``msel``, ``msel-rate``     reads 0
+================  ==============================  ==========================  ==============  =====================
+stepping          layout                          sign-off configurations     ``ID``          ``STATUS`` bit 20
+================  ==============================  ==========================  ==============  =====================
+first             placed and routed from the RTL  ``msel``, ``msel-rate``     0x4D530100      reads 0
                   (releases 1.0 and 1.1)
-link-mode flag    release 1.1 layout with new     ``msel-linkflag``,          link mode changed
+link-mode flag    release 1.1 layout with new     ``msel-linkflag``,          0x4D530101      link mode changed
                   metal and via masks             ``msel-rate-linkflag``
-                  (release 1.2)
-================  ==============================  ==========================  =====================
+================  ==============================  ==========================  ==============  =====================
 
-The link-mode flag stepping adds one status flag and changes nothing else that
-software sees (section Link-mode flag stepping). ``ID`` is not changed, so
-software cannot tell the steppings apart by ``ID``.
+``ID``\ [7:0] is the stepping field and ``ID``\ [31:8] stays 0x4D5301
+(interface specification, section Stepping). The link-mode flag stepping adds
+one status flag, sets the stepping field to 0x01 and changes nothing else that
+software sees (section Link-mode flag stepping). Software reads ``ID`` to learn
+whether ``STATUS`` bit 20 exists. Release 1.2 made the link-mode flag stepping
+without the stepping field, so its layouts read 0x4D530100 like the first
+stepping and are replaced by those of release 1.3.
 
 
 Units and pipeline
@@ -1428,6 +1431,10 @@ end of memory test and under a core reset. A decision passes IDLE, READ, WAIT,
 DECIDE, VOTE and COMMIT in ``msel_decide``, so two decisions change it at
 least six ``clk`` cycles apart, and every change is seen at an ``axi_clk``
 edge.
+
+``ID_VALUE`` in ``msel_regs`` becomes 0x4D530101, so the stepping field reads
+0x01. Of an ``ID`` read only bit 0 changes, so the metal-only change also
+rebuilds the logic in front of bit 0 of the read data register.
 
 Build
 -----
