@@ -362,6 +362,19 @@ normal case, and "not changed" where the finding was kept as written.
        ``doc/spare_cells.csv``.
      - sign-off's rebuilt check of the list, ``make scan-sim``,
        ``make check-util``, ``runs/spare_cells.rst``
+   * - W4
+     - ``ID`` read 0x4D530100 in both steppings of release 1.2, so software
+       could not learn whether ``STATUS`` bit 20 exists.
+     - medium
+     - ``ID``\ [7:0] is a stepping field, 0x00 in the first stepping and 0x01
+       in the link-mode flag stepping of both revisions, and is part of the
+       same metal-only change as the flag. The proof of the changed base
+       against release 1.1's RTL hides this field of an ``ID`` read as well as
+       bit 20 of a ``STATUS`` read, and nothing else.
+     - the model self-test, the bench's ``ID`` reads in each stepping,
+       ``make linkflag-masked-equiv`` and its failing control
+       ``make linkflag-masked-equiv-id-fault``, ``make linkflag-equiv``,
+       ``tests/equiv/linkflag.rst``
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
 tests and the twelve bench runs (on the complete RTL with one lane) exist and
