@@ -3,9 +3,11 @@
 LINKFLAG_PROOF ?= build/proof/linkflag
 LINKFLAG_LEAK := eco/linkflag/faults/rate_clear_on_rate_ctrl.patch
 LINKFLAG_FAULT := eco/linkflag/faults/drop_count_bit20.patch
+LINKFLAG_ID_FAULT := eco/linkflag/faults/id_bit8.patch
 LINKFLAG_TIMEOUT ?= 1800
 
-.PHONY: linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault
+.PHONY: linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault \
+	linkflag-masked-equiv-id-fault
 
 linkflag_files = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))")
 
@@ -85,3 +87,10 @@ linkflag-masked-equiv-fault:
 	test "$$(cat $(LINKFLAG_PROOF)/fault/masked.status)" = 0 && grep -q '^pairs proved' $(LINKFLAG_PROOF)/fault/logs/masked.out
 	grep -q 'was asserted in frame' $(LINKFLAG_PROOF)/fault/logs/pdr.log
 	@echo "linkflag-masked-equiv-fault: difference found"
+
+# ID[8] cleared in the flag stepping must give a trace in which the compared read data differ.
+linkflag-masked-equiv-id-fault:
+	$(call linkflag_masked_proof,$(LINKFLAG_PROOF)/id-fault,$(LINKFLAG_ID_FAULT))
+	test "$$(cat $(LINKFLAG_PROOF)/id-fault/masked.status)" = 0 && grep -q '^pairs proved' $(LINKFLAG_PROOF)/id-fault/logs/masked.out
+	grep -q 'was asserted in frame' $(LINKFLAG_PROOF)/id-fault/logs/pdr.log
+	@echo "linkflag-masked-equiv-id-fault: difference found"

@@ -55,20 +55,25 @@ module linkflag_mask (
     .*
   );
 
-  // Bit 20 of the read data is hidden while the word in the read data register came from a STATUS read, that
-  // is from the axi_clk edge that accepts a read of 0x004 until one accepts a read of another address or the
-  // AXI reset clears the register. Every other bit, and bit 20 of every other register, is compared.
+  // Two fields of the read data are hidden, each only while the word in the read data register came from a read
+  // of its register: bit 20 of a STATUS read (0x004) and bits 7:0 of an ID read (0x000). Such a word stays from
+  // the axi_clk edge that accepts the read until one accepts a read of another address or the AXI reset clears
+  // the register. Every other bit, and these bits of every other register, are compared.
   logic status_loaded;
+  logic id_loaded;
 
   always_ff @(posedge clk or negedge s_axi_aresetn) begin
     if (!s_axi_aresetn) begin
       status_loaded <= 1'b0;
+      id_loaded <= 1'b0;
     end else if ((axi_phase || scan_en) && s_axi_arvalid && s_axi_arready) begin
       status_loaded <= s_axi_araddr == 12'h004;
+      id_loaded <= s_axi_araddr == 12'h000;
     end
   end
 
-  assign s_axi_rdata = {read_data[31:21], read_data[20] && !status_loaded, read_data[19:0]};
+  assign s_axi_rdata = {read_data[31:21], read_data[20] && !status_loaded, read_data[19:8],
+                        read_data[7:0] & {8{!id_loaded}}};
 
   // the remaining read data bits are compared from the first AXI reset on
   (* keep *) logic axi_reset_seen = 1'b0;

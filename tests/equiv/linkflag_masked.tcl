@@ -54,9 +54,9 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 # Signals that differ are left unpaired and the pairing proof is repeated. Only the read data port may stay
-# open, for the model checker; any other port that differs fails the proof. The mask register and the reset
+# open, for the model checker; any other port that differs fails the proof. The mask registers and the reset
 # flag of the comparison are kept in both copies, so that they are never cut below.
-set unpaired {status_loaded axi_reset_seen}
+set unpaired {status_loaded id_loaded axi_reset_seen}
 set open_ports {}
 for {set pass 1} {$pass <= 20} {incr pass} {
   yosys design -load ready
@@ -95,7 +95,7 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 if {[llength $found] != 0} {
   error "pairing did not settle"
 }
-puts "pairs proved: [expr {[llength $unpaired] - 2}] signals left unpaired, ports for the model checker: [join $open_ports { }]"
+puts "pairs proved: [expr {[llength $unpaired] - 3}] signals left unpaired, ports for the model checker: [join $open_ports { }]"
 
 # The model checker sees the unpaired logic of both copies. A flop that holds a proved pair is cut to a free
 # input in every cycle, which can only add behaviour, so the model stays small and a proof of it still holds.
