@@ -198,7 +198,7 @@ picture: $(ECO)/6_final.gds flow/unit_picture.py
 # base's checks on $(BUILD) as it stands, make rate-judge the rate revision's.
 .PHONY: signoff signoff-msel
 signoff: signoff-msel rate-signoff rate-equiv linkflag-signoff rate-linkflag-signoff \
-	linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault
+	linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault linkflag-masked-equiv-id-fault
 signoff-msel: $(ECO)/6_final.gds
 	@status=0; $(MAKE) views || status=1; \
 		$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge || status=1; exit $$status
