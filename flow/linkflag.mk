@@ -24,10 +24,12 @@ rate-linkflag-src:
 	$(call patched_copy,$(RATE_LINKFLAG_BUILD),$(RATE_PATCHES) $(LINKFLAG_PATCHES),$(RATE_ADDED))
 
 # The changed RTL is synthesized as the base is, and its difference from the start layout is built from that
-# layout's free spare cells: flow/linkflag_eco.py writes the edits and flow/linkflag_edit.tcl applies them.
+# layout's free spare cells: flow/linkflag_eco.py writes the edits, flow/linkflag_edit.tcl applies them, and
+# flow/linkflag_wires.py takes out the wires that no longer serve.
 # $(call linkflag_patch,FOLDER,START)
 define linkflag_patch
-$(1)/6_0_patched.def: $(1)/synth/synth.v $(2)/6_final.def flow/linkflag_eco.py flow/linkflag_edit.tcl $(FLOW_COMMON)
+$(1)/6_0_patched.def: $(1)/synth/synth.v $(2)/6_final.def flow/linkflag_eco.py flow/linkflag_edit.tcl \
+		flow/linkflag_wires.py $(FLOW_COMMON)
 	@mkdir -p $(1)/logs
 	$(PYTHON) flow/linkflag_eco.py --layout $(2)/6_final.v --def $(2)/6_final.def --changed $(1)/synth/synth.v \
 		--liberty $(SLOW_LIB) --avoid $(1)/unreachable.txt --out $(1) > $(1)/logs/linkflag_eco.log 2>&1 || { tail -20 $(1)/logs/linkflag_eco.log; exit 1; }
@@ -35,6 +37,11 @@ $(1)/6_0_patched.def: $(1)/synth/synth.v $(2)/6_final.def flow/linkflag_eco.py f
 	RESULTS_DIR=$(CURDIR)/$(1) LINKFLAG_START=$(CURDIR)/$(2) $(PIN) $(LAYOUT) flow/linkflag_edit.tcl \
 		> $(1)/logs/linkflag_edit.log 2>&1 || { tail -20 $(1)/logs/linkflag_edit.log; exit 1; }
 	grep '^linkflag:' $(1)/logs/linkflag_edit.log
+	$(PYTHON) flow/linkflag_wires.py trim --start $(2)/6_final.def --edited $(1)/6_0_edited.def \
+		--nets $(1)/changed_nets.txt --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --out $$@ \
+		--pins $(1)/route_pins.txt --stubs $(1)/stubs.txt > $(1)/logs/linkflag_trim.log 2>&1 \
+		|| { tail -20 $(1)/logs/linkflag_trim.log; exit 1; }
+	tail -1 $(1)/logs/linkflag_trim.log
 
 $(1)/changed_nets.txt: $(1)/6_0_patched.def
 endef

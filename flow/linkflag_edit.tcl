@@ -49,16 +49,12 @@ if {[llength [$block getInsts]] != $cells} {
     error "the edits changed the number of cells"
 }
 
-# every net whose pins changed is routed again
+# Every net whose pins changed is listed, with its wires as they were: flow/linkflag_wires.py takes out those that
+# no longer serve.
 set out [open $results/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
     puts $out $name
 }
 close $out
-write_def $results/6_0_patched.def
-puts "linkflag: [dict size $changed] nets to route"
+write_def $results/6_0_edited.def
+puts "linkflag: [dict size $changed] nets changed"

@@ -1,5 +1,6 @@
-"""Tables of a metal-only stepping for the run record: spares used, nets and layers, and the worst setup and hold
-of each mode and corner before (the start layout's sign-off) and after (the stepping's sign-off)."""
+"""Tables of a metal-only stepping for the run record: spares used, masks changed, wire and vias added and removed
+per layer, nets touched, and the worst setup and hold of each mode and corner before (the start layout's sign-off)
+and after (the stepping's sign-off)."""
 
 import argparse
 import json
@@ -17,7 +18,7 @@ args = parser.parse_args()
 before = json.loads(Path(args.before).read_text())
 after = json.loads(Path(args.after).read_text())
 record = json.loads((Path(args.build) / "eco_record.json").read_text())
-route = (Path(args.build) / "logs" / "linkflag_final.log").read_text()
+masks = (Path(args.build) / "logs" / "linkflag_masks.log").read_text()
 
 
 def table(header, rows):
@@ -51,17 +52,20 @@ for name in ("nets_rerouted", "cells_added", "cells_removed", "cells_resized", "
     if value is None:
         raise SystemExit(f"{args.name}: the frozen check gives no {name}")
     figures[name] = value
-wires = re.findall(r"^linkflag: wire (\S+) ([\d.]+) um", route, re.M)
-vias = re.findall(r"^linkflag: vias (\S+) (\d+)", route, re.M)
-layers = re.search(r"^linkflag: layers (.+)$", route, re.M)
-if not wires or not layers:
-    raise SystemExit(f"{args.name}: the route log gives no wire figures")
-rows = [("nets routed again (sign-off's nets_rerouted)", figures["nets_rerouted"]),
+changed = re.search(r"^masks: (\d+) masks changed: (.+)$", masks, re.M)
+touched = re.search(r"^masks: (\d+) nets touched$", masks, re.M)
+wires = re.findall(r"^masks: wire (\S+) added ([\d.]+) um removed ([\d.]+) um$", masks, re.M)
+vias = re.findall(r"^masks: vias (\S+) added (\d+) removed (\d+)$", masks, re.M)
+if not changed or not touched or not re.search(r"^masks: PASS", masks, re.M):
+    raise SystemExit(f"{args.name}: the mask record of the route is missing or failed")
+rows = [("masks changed", f"{changed.group(1)} ({changed.group(2)})"),
+        ("nets touched", touched.group(1)),
+        ("nets with changed wires (sign-off's nets_rerouted)", figures["nets_rerouted"]),
         ("cells added, removed, resized, moved", ", ".join(str(figures[name]) for name in
                                                           ("cells_added", "cells_removed", "cells_resized", "cells_moved")))]
-rows += [(f"new wire on {layer}", f"{float(length):.1f} um") for layer, length in wires]
-rows += [(f"new {layer}", count) for layer, count in vias]
-rows.append(("layers of the new wires", layers.group(1)))
+rows += [(f"wire on {layer}, added / removed", f"{float(added):.1f} / {float(removed):.1f} um")
+         for layer, added, removed in wires]
+rows += [(f"{layer}, added / removed", f"{added} / {removed}") for layer, added, removed in vias]
 print(table(("route", "figure"), rows))
 print()
 

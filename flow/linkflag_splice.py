@@ -1,10 +1,12 @@
-"""Copies the wires of the changed nets from the scratch route into the patched DEF (splice), and compares a
-metal-only layout with its start (compare): outside the NETS section every line must be the same, and so must
-every net that changed_nets.txt does not name."""
+"""Adds the wires of the scratch route to the changed nets of the patched DEF (splice), and compares a metal-only
+layout with its start (compare): outside the NETS section every line must be the same, and so must every net that
+changed_nets.txt does not name."""
 
 import argparse
 import re
 import sys
+
+from linkflag_wires import header_and_wiring, wiring_lines
 
 
 def read_def(path):
@@ -73,20 +75,37 @@ def splice(args):
     if vias(head) != vias(routed_head):
         sys.exit("splice: the scratch route defines vias that the patched layout lacks")
 
-    for name in sorted(names):
-        if name not in nets and name not in routed:
-            continue
+    # A routed net has only its pins to join in the scratch session, and its new wires are added to those that it
+    # kept.
+    joins = {}
+    with open(args.pins) as file:
+        for line in file:
+            if line.split():
+                joins[line.split()[0]] = set(line.split()[1:])
+    for name in sorted(joins):
+        if name not in names:
+            sys.exit(f"splice: {name} is routed but is not a changed net")
         if name not in nets or name not in routed:
             sys.exit(f"splice: changed net {name} is missing from the patched or the routed layout")
-        if connections(nets[name]) != connections(routed[name]):
+        pins = {" ".join(pin.rsplit("/", 1)) for pin in joins[name] if not pin.startswith("@")}
+        found = set(re.findall(r"\( (\S+ \S+) \)", connections(routed[name])))
+        if {pin.replace("\\", "") for pin in found} != pins:
+            sys.exit(f"splice: net {name} connects other pins in the scratch route than those to join")
+        if not set(connections(routed[name]).split()) <= set(connections(nets[name]).split()):
             sys.exit(f"splice: net {name} connects differently in the scratch route")
-        nets[name] = routed[name]
+        lines, kept = header_and_wiring(nets[name])
+        _, added = header_and_wiring(routed[name])
+        if not added:
+            sys.exit(f"splice: net {name} has no new wires in the scratch route")
+        if not kept:
+            lines = lines[:-1] + [lines[-1].rstrip().rstrip(";").rstrip()]
+        nets[name] = lines + wiring_lines(kept + added)
 
     with open(args.patched) as file:
         comments = [line for line in file.read().split("\n") if line.startswith("#")]
     with open(args.out, "w") as file:
         file.write("\n".join(comments + head + [count] + [line for entry in nets.values() for line in entry] + tail))
-    print(f"splice: wires of {len(names & set(nets))} changed nets copied into {args.out}")
+    print(f"splice: new wires of {len(joins)} of the {len(names)} changed nets added in {args.out}")
 
 
 def compare(args):
@@ -133,6 +152,7 @@ step = steps.add_parser("splice")
 step.add_argument("--patched", required=True, help="the start layout with the changed connections")
 step.add_argument("--routed", required=True, help="the scratch route of the changed nets")
 step.add_argument("--nets", required=True, help="changed_nets.txt")
+step.add_argument("--pins", required=True, help="route_pins.txt, the pins that the scratch route joins")
 step.add_argument("--out", required=True)
 step = steps.add_parser("compare")
 step.add_argument("--start", required=True, help="the start layout's DEF")

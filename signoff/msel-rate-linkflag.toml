@@ -17,11 +17,10 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$start/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-# The layers that sign-off compares with the start: the two thick top metals and their vias, which carry the
-# supply grid. The change rewires Metal1 to Metal5 and Via1 to Via4, because every net that it touches is routed
-# again whole.
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the flag is built from spare cells and new wires below the supply grid, so that the stepping holds every cell, fill included, and the top four masks"
+# The layers that sign-off compares with the start: every mask from Via3 up. The change keeps the wires of the
+# nets that it touches and routes only the new branches, on Metal1 to Metal3 with Via1 and Via2.
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the flag is built from spare cells and new wires on the five lowest wiring masks, so that the stepping holds every cell, fill included, and the eight masks from Via3 up"
 
 # standard cells over the core less the macros, at most the 54% that the base outline allows the rate revision
 [[goal]]
