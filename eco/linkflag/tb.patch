@@ -8,7 +8,7 @@ diff -rN -U1 a/design.json b/design.json
 diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 --- a/tb/msel_link_flag.sv
 +++ b/tb/msel_link_flag.sv
-@@ -0,0 +1,201 @@
+@@ -0,0 +1,223 @@
 +`timescale 1ns/1ps
 +
 +module msel_link_flag (
@@ -54,6 +54,12 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +  bit   axi_reset_set;
 +  bit   offer_changed;
 +
++  // an AXI reset that starts with the flag clear and sees the link mode change
++  bit   axi_reset_clear;
++  bit   axi_reset_change_due;
++  int   changes_at_reset;
++  int   changes_at_release;
++
 +  // situations met
 +  int reads;
 +  int reads_set;
@@ -63,6 +69,7 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +  int resets_cleared;
 +  int axi_resets_kept;
 +  int axi_reset_changes;
++  int axi_reset_change_reads;
 +  int memory_test_sets;
 +
 +  initial begin
@@ -87,6 +94,10 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +    read_expected = 1'b0;
 +    axi_reset_set = 1'b0;
 +    offer_changed = 1'b0;
++    axi_reset_clear = 1'b0;
++    axi_reset_change_due = 1'b0;
++    changes_at_reset = 0;
++    changes_at_release = 0;
 +    reads = 0;
 +    reads_set = 0;
 +    reads_at_change = 0;
@@ -95,6 +106,7 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +    resets_cleared = 0;
 +    axi_resets_kept = 0;
 +    axi_reset_changes = 0;
++    axi_reset_change_reads = 0;
 +    memory_test_sets = 0;
 +  end
 +
@@ -149,6 +161,12 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +      resets_cleared += int'(!srst && changed && aresetn);
 +      if (!aresetn && !axi_reset_last) begin
 +        axi_reset_set = srst && rst_n && (changed || link != seen);
++        axi_reset_clear = srst && rst_n && !changed && link == seen;
++        changes_at_reset = axi_reset_changes;
++      end
++      if (aresetn && axi_reset_last) begin
++        axi_reset_change_due = axi_reset_clear && axi_reset_changes > changes_at_reset;
++        changes_at_release = changes;
 +      end
 +      status_read = arvalid && arready && araddr == STATUS;
 +      step = step_table[{srst, status_read, changed, seen, link}];
@@ -160,7 +178,9 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +        reads_at_change += int'(srst && link != seen);
 +        reads_held += int'(step[3] && offer_changed && dec_valid && !dec_ready);
 +        axi_resets_kept += int'(axi_reset_set && step[3]);
++        axi_reset_change_reads += int'(axi_reset_change_due && changes == changes_at_release && step[3]);
 +        axi_reset_set = 1'b0;
++        axi_reset_change_due = 1'b0;
 +      end else if (arvalid && arready) begin
 +        read_waiting = 1'b0;
 +      end
@@ -187,9 +207,9 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +  endfunction
 +
 +  function automatic void finish();
-+    $display("link mode changed: %0d STATUS reads against the model, %0d read 1, %0d in the cycle of a change, %0d with a decision held; %0d link mode changes, %0d by a memory test end, %0d in an AXI reset; %0d core resets cleared the flag, %0d AXI resets kept it",
++    $display("link mode changed: %0d STATUS reads against the model, %0d read 1, %0d in the cycle of a change, %0d with a decision held; %0d link mode changes, %0d by a memory test end, %0d in an AXI reset; %0d core resets cleared the flag, %0d AXI resets kept it, %0d AXI resets set it",
 +             reads, reads_set, reads_at_change, reads_held, changes, memory_test_sets, axi_reset_changes,
-+             resets_cleared, axi_resets_kept);
++             resets_cleared, axi_resets_kept, axi_reset_change_reads);
 +    if (step_table[7'h41] !== 4'hD || step_table[7'h00] !== 4'h0) begin
 +      fail("the step table tests/cases/link_flag_table.hex was not read");
 +    end
@@ -204,6 +224,8 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 +        require("AXI resets alone that kept the flag", axi_resets_kept, 2);
 +      end
 +      "reset_core": require("core resets alone that cleared the flag", resets_cleared, 1);
++      "reset_axi": require("AXI resets that started with the flag clear and set it by a link mode change",
++                           axi_reset_change_reads, 1);
 +      "memory_test": require("memory test ends that changed the link mode", memory_test_sets, 1);
 +      default: ;
 +    endcase
@@ -213,6 +235,11 @@ diff -rN -U1 a/tb/msel_link_flag.sv b/tb/msel_link_flag.sv
 diff -rN -U1 a/tb/msel_tb.sv b/tb/msel_tb.sv
 --- a/tb/msel_tb.sv
 +++ b/tb/msel_tb.sv
+@@ -27,3 +27,3 @@
+   localparam logic [1:0] SLVERR = 2'd2;
+-  localparam logic [31:0] ID_VALUE = 32'h4D530100;
++  localparam logic [31:0] ID_VALUE = 32'h4D530101;
+ 
 @@ -198,2 +198,20 @@
  
 +  msel_link_flag flag (
@@ -266,54 +293,74 @@ diff -rN -U1 a/tb/msel_tb.sv b/tb/msel_tb.sv
 -    if (response != OKAY || (data & 32'hFFFFFFF7) != 0) begin
 +    if (response != OKAY || (data & 32'hFFFFFFF7) != expected) begin
        fail($sformatf("STATUS 0x%08h (%0d) after core reset", data, response));
-@@ -659,2 +688,5 @@
+@@ -659,2 +688,7 @@
      int phase;
 +    longint limit;
 +    logic [31:0] data;
 +    logic [1:0] response;
++    bit change_in_reset;
++    int changes;
      length = param & 8'hFF;
-@@ -666,2 +698,7 @@
+@@ -666,2 +700,13 @@
      end
-+    // in traffic, a link mode change is given some time to set the flag, which the reset must keep
++    // in traffic, a link mode change is given some time to set the flag, which the reset must keep. In
++    // reset_axi the flag is cleared by a read instead, and the reset is held while the core decides until the
++    // link mode has changed, so that the first STATUS read after it can only read 1 from that change.
++    change_in_reset = test == "reset_axi" && !idle;
 +    limit = cycle + 3000;
-+    while (!idle && flag.status_bit() == 0 && cycle < limit) begin
++    while (!idle && !change_in_reset && flag.status_bit() == 0 && cycle < limit) begin
 +      @(posedge clk);
 +    end
++    if (change_in_reset) begin
++      reg_read(STATUS, data, response);
++    end
      start_transfers(phase, 1'b0);
-@@ -674,2 +711,3 @@
+@@ -669,3 +714,11 @@
+     axi_assert(2 * length + 24);
++    changes = flag.axi_reset_changes;
+     wait_axi_edges(length);
++    limit = cycle + 30000;
++    while (change_in_reset && flag.axi_reset_changes == changes && cycle < limit) begin
++      @(posedge clk);
++    end
++    if (change_in_reset) begin
++      wait_axi_edges(4);
++    end
+     release_point();
+@@ -674,2 +727,3 @@
      expect_read(ID, ID_VALUE, "after AXI reset");
 +    reg_read(STATUS, data, response);
      finish_transfers(1'b1);
-@@ -682,2 +720,3 @@
+@@ -682,2 +736,3 @@
      longint limit;
 +    logic [31:0] expected;
      logic [31:0] data;
-@@ -699,2 +738,4 @@
+@@ -699,2 +754,4 @@
  
 +    // the flag cleared before the start, which must not set it
 +    reg_read(STATUS, data, response);
      @(negedge clk);
-@@ -742,4 +783,5 @@
+@@ -742,4 +799,5 @@
      reg_read(DROP_COUNT, drop_base, response);
 +    expected = flag.status_bit() | 32'h2;
      reg_read(STATUS, data, response);
 -    if ((data & 32'hFFFFFFF7) != 32'h2) begin
 +    if ((data & 32'hFFFFFFF7) != expected) begin
        fail($sformatf("STATUS 0x%08h after memory test, expected done with no decided subband", data));
-@@ -769,2 +811,3 @@
+@@ -769,2 +827,3 @@
      start = cycle;
 +    quiescing = 1'b1;
      forever begin
-@@ -784,2 +827,3 @@
+@@ -784,2 +843,3 @@
      end
 +    quiescing = 1'b0;
      void'(scoreboard.settle());
-@@ -804,3 +848,3 @@
+@@ -804,3 +864,3 @@
      expected = 32'(scoreboard.link_of()) << 16 | 32'(scoreboard.decided_count()) << 8
 -               | scoreboard.info[word + 2] << 3 | 32'(bist_done_expected) << 1;
 +               | scoreboard.info[word + 2] << 3 | 32'(bist_done_expected) << 1 | flag.status_bit();
      expect_read(STATUS, expected, $sformatf("quiet point %0d", checkpoint));
-@@ -853,2 +897,48 @@
+@@ -853,2 +913,48 @@
  
 +  // each decision held for a STATUS read, then taken at a clk edge between two axi_clk edges while the next
 +  // one waits to commit at that edge, and STATUS read at the next axi_clk edge and once more
@@ -362,21 +409,21 @@ diff -rN -U1 a/tb/msel_tb.sv b/tb/msel_tb.sv
 +  endtask
 +
    // register map, strobes, channel order, reserved and unmapped addresses
-@@ -946,3 +1036,3 @@
+@@ -946,3 +1052,3 @@
      reg_write(STATUS, 32'hFFFFFFFF, OKAY);
 -    expect_read(STATUS, 32'h8, "write to STATUS");
 +    expect_read(STATUS, 32'h8 | flag.status_bit(), "write to STATUS");
  
-@@ -1007 +1097,2 @@
+@@ -1007 +1113,2 @@
 -    total = errors + axi.errors + est.errors + monitor.errors + scoreboard.errors;
 +    flag.finish();
 +    total = errors + axi.errors + est.errors + monitor.errors + scoreboard.errors + flag.errors;
-@@ -1074,3 +1165,3 @@
+@@ -1074,3 +1181,3 @@
      expect_read(ID, ID_VALUE, "reset value");
 -    expect_read(STATUS, 32'h8, "reset value");
 +    expect_read(STATUS, 32'h8 | flag.status_bit(), "reset value");
      check_config("reset value");
-@@ -1093,2 +1184,7 @@
+@@ -1093,2 +1200,7 @@
      join_none
 +    if (test == "random_start") begin
 +      fork
