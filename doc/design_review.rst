@@ -375,6 +375,20 @@ normal case, and "not changed" where the finding was kept as written.
        ``make linkflag-masked-equiv`` and its failing control
        ``make linkflag-masked-equiv-id-fault``, ``make linkflag-equiv``,
        ``tests/equiv/linkflag.rst``
+   * - W6
+     - Release 1.2's bench of the link-mode flag stepping had no run in which
+       the link mode changes during an AXI reset, and no planted fault that
+       sets the flag at the take of a decision instead of its offer.
+     - medium
+     - ``reset_axi`` clears the flag by a read before its AXI reset in
+       traffic and holds the reset while the core decides until the link mode
+       has changed. The first ``STATUS`` read after the reset must read 1.
+       Planted faults for a flag set at the take, for a change lost during an
+       AXI reset and for a flag cleared by it each make the bench fail in both
+       revisions.
+     - bench ``test=reset_axi`` and ``test=random_start`` of the flag
+       stepping in both revisions, the patches in ``eco/linkflag/faults/``,
+       ``tests/linkflag_bench.rst``
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
 tests and the twelve bench runs (on the complete RTL with one lane) exist and
