@@ -362,6 +362,18 @@ normal case, and "not changed" where the finding was kept as written.
        ``doc/spare_cells.csv``.
      - sign-off's rebuilt check of the list, ``make scan-sim``,
        ``make check-util``, ``runs/spare_cells.rst``
+   * - W3
+     - Release 1.2 routed every net that the link-mode flag stepping touched
+       again whole, so nets that only gained or lost a load lost their Metal4
+       and Metal5 wires, and each stepping changed nine masks.
+     - medium
+     - A touched net keeps every wire that still serves one of its pins. Only
+       the new branches and the new nets are routed, on Metal1 to Metal3 with
+       Via1 and Via2, and a wire from Via3 up that no longer reaches a pin
+       stays as a stub. Sign-off's frozen table holds every layer from Via3 up.
+     - sign-off's frozen check of each stepping, the mask record of
+       ``make linkflag-layout`` and ``make rate-linkflag-layout``,
+       ``runs/release_1_3.rst``
    * - W4
      - ``ID`` read 0x4D530100 in both steppings of release 1.2, so software
        could not learn whether ``STATUS`` bit 20 exists.
