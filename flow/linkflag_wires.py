@@ -419,7 +419,8 @@ def trim(args):
         if name not in start.nets:
             if wires:
                 fail(f"new net {name} has wires")
-            jobs.append((name, sorted(now), "new net"))
+            if len(now) > 1:
+                jobs.append((name, sorted(now)))
             print(f"trim: {name}: new net, {len(now)} pins to join")
             continue
         before = connections(start.nets[name])
@@ -463,7 +464,7 @@ def trim(args):
         stubs += [f"{name} {layer} {box[0]} {box[1]} {box[2]} {box[3]}"
                   for wire in dead_wires(geometry, kept, pins) for layer, box in geometry.shapes(wire)[1]]
 
-        # one pin of each part of the kept wiring, the nearest to the new pins, joins them
+        # the parts of the kept wiring that the route joins to each other and to the new pins
         parts = [part for part in networkx.connected_components(graph) if any(node[0] == "pin" for node in part)]
         targets = [pin_shapes(pin, components, macros, ports, edited.units)[0][1] for pin in joined]
         if targets:
@@ -487,23 +488,24 @@ def trim(args):
                     if kind == "segment" and shapes[0][0] in ("Metal2", "Metal3"):
                         boxes.append(shapes[0])
             if boxes:
-                layer, box = min(boxes, key=lambda shape: max(shape[1][0] - middle[0], 0, middle[0] - shape[1][2]) +
-                                 max(shape[1][1] - middle[1], 0, middle[1] - shape[1][3]))
+                layer, box = min(boxes, key=lambda shape: (max(shape[1][0] - middle[0], 0, middle[0] - shape[1][2]) +
+                                                           max(shape[1][1] - middle[1], 0, middle[1] - shape[1][3]),
+                                                           shape))
                 anchors.append(f"@{layer}:{box[0]},{box[1]},{box[2]},{box[3]}")
             else:
-                anchors.append(min((node[1] for node in part if node[0] == "pin"), key=distance))
+                anchors.append(min(sorted(node[1] for node in part if node[0] == "pin"), key=distance))
         lost = Counter(geometry.shapes(wires[index])[0] for index in removed)
+        lost = ", ".join(f"{count} {kind}{'es' if kind == 'patch' else 's'}" for kind, count in sorted(lost.items()))
         print(f"trim: {name}: {len(joined)} pins joined, {len(departed)} left, {len(wires) - len(removed)} of "
-              f"{len(wires)} wires kept ({', '.join(f'{count} {kind}s' for kind, count in sorted(lost.items())) or 'none'} "
-              f"taken out), {len(parts)} parts")
-        if joined or len(parts) > 1:
-            jobs.append((name, sorted(joined) + anchors, f"{len(joined)} new pins, {len(parts)} parts"))
+              f"{len(wires)} wires kept ({lost or 'none'} taken out), {len(parts)} parts")
+        if (joined or len(parts) > 1) and len(joined) + len(anchors) > 1:
+            jobs.append((name, sorted(joined) + sorted(anchors)))
 
     body = [line for entry in edited.nets.values() for line in entry]
     lines = edited.lines[:edited.start + 1] + body + edited.lines[edited.end:]
     Path(args.out).write_text("\n".join(lines))
     with open(args.pins, "w") as file:
-        for name, pins, _ in jobs:
+        for name, pins in jobs:
             file.write(" ".join([name] + pins) + "\n")
     with open(args.stubs, "w") as file:
         file.write("".join(line + "\n" for line in stubs))
@@ -511,14 +513,6 @@ def trim(args):
 
 
 # mask record
-
-def element_table(layout, geometry):
-    table = {}
-    for name, entry in layout.nets.items():
-        _, wires = header_and_wiring(entry)
-        table[name] = Counter(wires)
-    return table
-
 
 def masks(args):
     layers, vias, _ = read_lef(args.lef)
