@@ -20,8 +20,10 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 EXHAUSTIVE_LIMIT = 20
 CANDIDATES = 32
-# nets with more loads are not read, so that a few patch inputs keep them within the fanout limit of 8
-FANOUT_LEFT = 5
+# nets with more loads are not read, so that a patch input keeps them within the fanout limit of 8
+FANOUT_LEFT = 7
+FANOUT_LIMIT = 8
+OUTPUT_PINS = {"Y", "X", "Q", "Q_N"}
 SPARE_TYPES = {
     "sg13g2_inv_1": "inv", "sg13g2_buf_2": "buf", "sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2",
     "sg13g2_a21oi_1": "aoi21", "sg13g2_o21ai_1": "oai21", "sg13g2_a22oi_1": "aoi22", "sg13g2_mux2_1": "mux2",
@@ -250,6 +252,28 @@ class BiasedValues(dict):
         return value
 
 
+class BusValues(BiasedValues):
+    """Uniform random values in which each input bus is all 0 in about a quarter of the patterns.
+
+    A register read decodes a whole address bus, which uniform patterns almost never set to 0x000.
+    """
+
+    def __init__(self, held):
+        super().__init__(held)
+        self.zero = {}
+
+    def __missing__(self, key):
+        value = random.getrandbits(WIDTH)
+        match = re.match(r"port:(.*)\[\d+\]$", key)
+        if match:
+            bus = match.group(1)
+            if bus not in self.zero:
+                self.zero[bus] = sum(1 << bit for bit in range(WIDTH) if random.random() < 0.25)
+            value &= ~self.zero[bus] & MASK
+        self[key] = value
+        return value
+
+
 class Simulator:
     def __init__(self, netlist, values, mask):
         self.netlist = netlist
@@ -464,6 +488,9 @@ class Comparison:
         skewed = BiasedValues({f"port:{port}": 0 for port in held})
         self.old_skewed = Simulator(layout, skewed, MASK)
         self.new_skewed = Simulator(changed, skewed, MASK)
+        buses = BusValues({f"port:{port}": 0 for port in held})
+        self.old_buses = Simulator(layout, buses, MASK)
+        self.new_buses = Simulator(changed, buses, MASK)
         self.tainted = set()
         self.folder = "."
         self.old_support = {}
@@ -481,7 +508,8 @@ class Comparison:
         added = sorted(new_registers - old_registers)
         removed = sorted(old_registers - new_registers)
         changed = [name for name in sorted(new_registers & old_registers)
-                   if self.new.next_state(name) != self.old.next_state(name)]
+                   if self.new.next_state(name) != self.old.next_state(name)
+                   or self.new_buses.next_state(name) != self.old_buses.next_state(name)]
         outputs = [port for port in self.changed.outputs if self.new.net(port) != self.old.net(port)]
         tainted = self.reached_from(added)
         changed += [name for name in sorted(tainted & old_registers) if name not in changed]
@@ -544,9 +572,11 @@ class Comparison:
                 if keys_new is not None and keys_old is not None and len(keys_new | keys_old) <= EXHAUSTIVE_LIMIT:
                     if exhaustive_equal(self.changed, net, self.layout, candidate, keys_new | keys_old, inverted):
                         return candidate, inverted, "exhaustive"
-                elif WIDTH // 16 < ones < WIDTH - WIDTH // 16:
+                elif WIDTH // 16 < ones < WIDTH - WIDTH // 16 or self.new_buses.net(net) not in (0, MASK):
                     skewed = self.new_skewed.net(net)
+                    buses = self.new_buses.net(net)
                     if self.old_skewed.net(candidate) == (~skewed & MASK if inverted else skewed) \
+                            and self.old_buses.net(candidate) == (~buses & MASK if inverted else buses) \
                             and prove_equal(self.changed, net, self.layout, candidate, inverted, self.folder):
                         return candidate, inverted, "proved"
         return None
@@ -913,6 +943,16 @@ def main():
         connect(spare, "CLK", clock[name])
     for name in differing:
         connect(name, "D", point_names[changed.instances[name]["pins"]["D"]])
+
+    # loads that the patch adds to nets of the layout, against the fanout limit
+    added_loads = defaultdict(int)
+    for edit in edits:
+        words = edit.split()
+        if words[0] == "connect" and words[3] in layout.loads and words[2] not in OUTPUT_PINS:
+            added_loads[words[3]] += 1
+    for net, count in sorted(added_loads.items()):
+        if len(layout.loads[net]) + count > FANOUT_LIMIT:
+            raise SystemExit(f"eco: {net} would drive {len(layout.loads[net]) + count} loads, over {FANOUT_LIMIT}")
 
     (folder / "eco_edits.txt").write_text("\n".join(edits) + "\n")
     used = defaultdict(int)
