@@ -29,6 +29,14 @@ SIGNOFF := signoff/msel.toml
 
 export TOP LANES THREADS PLACE_DENSITY TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS PLATFORM_DIR
 export RTL_FILES SDC
+
+# revision settings of the power grid and the clock tree, empty for the base (flow/rate.mk sets the rate's)
+PDN_EAST_VDD ?=
+CTS_GAP_STACKS ?=
+CLOCK_ROUTED_SLEW ?=
+CLOCK_SLEW_TARGET ?=
+FEEDS ?= signoff/msel.feeds.toml
+export PDN_EAST_VDD CTS_GAP_STACKS CLOCK_ROUTED_SLEW
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 SYNTH_NETLIST := $(BUILD)/synth/synth.v
@@ -54,7 +62,7 @@ $(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(SDC),LANES=$(LANES) $(
 $(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC),$(VIEWS)))
 $(eval $(call inputs,macros,$(BUILD)/1_floorplan.odb flow/macros.tcl flow/check_macros.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,pins,$(BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON)))
-$(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON),PDN_EAST_VDD=$(PDN_EAST_VDD)))
 $(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/bank_regions.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
 
 # synthesis
@@ -153,7 +161,7 @@ ci-rate: rate-src
 .PHONY: feeds
 feeds: $(BUILD)/6_final.gds
 	$(PYTHON) flow/feed_points.py --def $(BUILD)/6_final.def --out $(BUILD)/feeds.toml
-	@cmp -s $(BUILD)/feeds.toml signoff/msel.feeds.toml || { echo "feed points differ from signoff/msel.feeds.toml: commit $(BUILD)/feeds.toml there"; exit 1; }
+	@cmp -s $(BUILD)/feeds.toml $(FEEDS) || { echo "feed points differ from $(FEEDS): commit $(BUILD)/feeds.toml there"; exit 1; }
 signoff-command: feeds
 
 # Timing ECO on the routed layout against sign-off's own parasitics of it. The timing checks alone are run on

@@ -112,6 +112,18 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
+# A revision may hold its tree to a tighter slew than the constraints at the slow corner (CLOCK_SLEW_TARGET).
+if {$corner eq "slow" && [info exists ::env(CLOCK_SLEW_TARGET)] && $::env(CLOCK_SLEW_TARGET) ne ""} {
+    set target $::env(CLOCK_SLEW_TARGET)
+    if {![string is double -strict $target] || $target <= 0} {
+        puts "FAIL clock $mode $corner: clock slew target '$target' is not a time in ns"
+        exit 1
+    }
+    if {$slew_limit eq "" || $target < $slew_limit} {
+        set slew_limit $target
+        set sdc "the revision's clock slew target"
+    }
+}
 if {$slew_limit ne ""} {
     puts [format "clock %s: clock-path slew limit %.3f ns from %s" $mode $slew_limit $sdc]
 } else {
@@ -224,7 +236,7 @@ foreach pin [concat [get_ports clk] $network] {
     }
     if {$slew_limit ne "" && $slew > $slew_limit} {
         incr over
-        if {$over <= 10} {
+        if {$over <= 40} {
             puts [format "FAIL clock %s %s: slew %.3f ns at %s over %.3f" $mode $corner $slew $name $slew_limit]
         }
     }

@@ -700,6 +700,64 @@ detailed_placement
 if {[llength $slew_cells]} {
     set_dont_touch [get_cells [lsort -unique $slew_cells]]
 }
+
+# Gap stacks of a revision whose hold buffers crowd the rails of a band in the column gap (CTS_GAP_STACKS, lowest
+# and highest rail in um, and the strap's x): the strap there gets a stack on each rail of the band. They go in
+# after the tree, so that placement and tree are those of a grid without them.
+if {[info exists ::env(CTS_GAP_STACKS)] && $::env(CTS_GAP_STACKS) ne ""} {
+    lassign $::env(CTS_GAP_STACKS) band_low band_high band_strap
+    set band_strap [units $band_strap]
+    set gap_added 0
+    foreach {key boxes} [dict get $stack_boxes] {
+        lassign $key supply strap_x reference_y
+        if {$supply ne "VDD" || $strap_x != $band_strap} {
+            continue
+        }
+        if {![info exists gap_reference]
+            || abs($reference_y - [units $band_low]) < abs([lindex $gap_reference 0] - [units $band_low])} {
+            set gap_reference [list $reference_y $boxes]
+        }
+    }
+    if {![info exists gap_reference]} {
+        error "no VDD stack on the strap at x [microns $band_strap] um to copy"
+    }
+    lassign $gap_reference reference_y boxes
+    set swire [[lindex $boxes 0] getSWire]
+    dict for {rail spans} $rail_spans {
+        lassign $rail supply rail_y
+        if {$supply ne "VDD" || $rail_y < [units $band_low] || $rail_y > [units $band_high]} {
+            continue
+        }
+        if {[dict exists $stacks $rail] && $band_strap in [dict get $stacks $rail]} {
+            continue
+        }
+        set crossed 0
+        foreach span $spans {
+            if {[lindex $span 0] <= $band_strap && $band_strap <= [lindex $span 1]} {
+                set crossed 1
+            }
+        }
+        if {!$crossed} {
+            continue
+        }
+        set shift [expr {$rail_y - $reference_y}]
+        foreach box $boxes {
+            if {[$box isVia]} {
+                lassign [$box getViaXY] via_x via_y
+                odb::dbSBox_create $swire [$box getBlockVia] $via_x [expr {$via_y + $shift}] [$box getWireShapeType]
+            } else {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+                    [$box xMax] [expr {[$box yMax] + $shift}] [$box getWireShapeType]
+            }
+        }
+        incr gap_added
+    }
+    puts [format "clock: %d VDD stacks added on the strap at x %.2f um between rails %.2f and %.2f um" \
+        $gap_added [microns $band_strap] $band_low $band_high]
+    if {!$gap_added} {
+        error "CTS_GAP_STACKS added no stack"
+    }
+}
 check_placement
 check_supplies
 

@@ -64,6 +64,15 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $
     -nets VSS -extend_to_boundary
 set east_strap [expr {$core_west + round($east_vss * $dbu)}]
 
+# A revision with more logic in the east strip (PDN_EAST_VDD) gets a VDD strap east of the last one as well, since
+# the rails between that strap and the core's edge drain to it alone. It keeps its stacks all the way down.
+if {[info exists ::env(PDN_EAST_VDD)] && $::env(PDN_EAST_VDD) eq "1"} {
+    set east_vdd [expr {$first_vdd + floor(($core_width - $first_vdd) / $pitch) * $pitch + $pitch / 4}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $east_vdd -number_of_straps 1 \
+        -nets VDD -extend_to_boundary
+    puts [format "pdn: east VDD strap at x %.2f um" [expr {double($core_west) / $dbu + $east_vdd}]]
+}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # macros: level Metal5 straps across each macro reach its upright Metal4 supply pins

@@ -5,6 +5,11 @@ RATE_SOURCES := $(RATE_BUILD)/src
 RATE_PATCHES = $(sort $(wildcard eco/rate/*.patch))
 RATE_ADDED = $(sort $(wildcard eco/rate/*.sv))
 RATE_SIGNOFF := signoff/msel-rate.toml
+# The rate revision's logic needs a VDD strap more in the east strip, where the rails drained to the last strap
+# alone (83% of a stack's limit), and stacks on the west gap strap where hold buffers crowd the rails at y 654
+# to 662 um (81%), added after the tree so that placement and tree stay as without them. Its routed tree is held to 0.125 ns, so that the slow corner keeps 0.140 ns against the
+# constraints' 0.15 ns.
+RATE_SETTINGS := PDN_EAST_VDD=1 CTS_GAP_STACKS="653.94 661.50 949.78" CLOCK_ROUTED_SLEW=0.125 CLOCK_SLEW_TARGET=0.140 FEEDS=signoff/msel-rate.feeds.toml
 # the rate revision's utilization target in the base outline, never above it
 RATE_UTILIZATION := --target 0.54 --band 0.45 0.54
 # The signed-off base layout that the rate floorplan copies. It is read as it stands and not remade from here,
@@ -13,7 +18,7 @@ RATE_FROM ?= $(BUILD)/eco
 
 rate_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(RATE_BUILD)/design.json'))['files']))")
 RATE_MAKE = test -n "$(rate_rtl)" && $(MAKE) BUILD=$(RATE_BUILD) RTL_FILES="$(rate_rtl)" SIGNOFF=$(RATE_SIGNOFF) UTILIZATION_ARGS="$(RATE_UTILIZATION)" \
-	FROZEN_DEF=$(RATE_FROM)/6_final.def PICTURE=$(RATE_BUILD)/layout.png RECORD=$(RECORD) -o $(RATE_BUILD)/3_pins.odb
+	FROZEN_DEF=$(RATE_FROM)/6_final.def PICTURE=$(RATE_BUILD)/layout.png RECORD=$(RECORD) $(RATE_SETTINGS) -o $(RATE_BUILD)/3_pins.odb
 
 .PHONY: rate-src rate-layout rate-eco rate-judge rate-signoff check-macro-placement
 

@@ -62,7 +62,34 @@ unset_clock_uncertainty -hold [get_pins $guarded_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Clock wires that detour round the crowded channel mouths skew the tree; it is evened out on its routes.
-even_clock_tree -max_skew 0.3 -extract_args [list -ext_model_file $rules]
+# A revision that holds its tree to a clock slew (CLOCK_ROUTED_SLEW) has the routed rounds judged by it, and its
+# branch drivers (those that drive clock buffers) keep their size. The rounds judge slew at the registers only, and
+# sized the drivers of upper branch nets down to sg13g2_buf_2, whose leaf buffers then saw up to 0.149 ns.
+set even_args {}
+if {[info exists ::env(CLOCK_ROUTED_SLEW)] && $::env(CLOCK_ROUTED_SLEW) ne ""} {
+    set even_args [list -max_slew $::env(CLOCK_ROUTED_SLEW)]
+    set branch_drivers 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+        if {$driver ne "" && $buffers && ![$driver isDoNotTouch]} {
+            $driver setDoNotTouch 1
+            incr branch_drivers
+        }
+    }
+    puts "route: $branch_drivers clock branch drivers keep their size"
+}
+even_clock_tree -max_skew 0.3 {*}$even_args -extract_args [list -ext_model_file $rules]
 
 # Fill goes in last, and none of it is decap, whose Metal1 breaks spacing rules beside wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
