@@ -205,8 +205,19 @@ picture: $(ECO)/6_final.gds flow/unit_picture.py
 # layouts (flow/linkflag.mk), then the proofs of the changed RTL with their planted faults. make judge runs the
 # base's checks on $(BUILD) as it stands, make rate-judge the rate revision's.
 .PHONY: signoff signoff-msel
-signoff: signoff-msel rate-signoff rate-equiv linkflag-signoff rate-linkflag-signoff \
+signoff: signoff-msel check-base-layout rate-signoff rate-equiv linkflag-signoff rate-linkflag-signoff \
 	linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault linkflag-masked-equiv-id-fault
+# The base revision's first stepping is in silicon, so every rebuild of its layout must give release 1.1's.
+BASE_DIGESTS := doc/base_layout.sha256
+.PHONY: check-base-layout
+check-base-layout: $(ECO)/6_final.gds
+	@def=$$(sha256sum < $(ECO)/6_final.def | cut -d' ' -f1); \
+	gds=$$($(PYTHON) flow/gds_compare.py --digest $(ECO)/6_final.gds | cut -d' ' -f1); \
+	test -n "$$gds" || { echo "base layout: FAIL, no digest of $(ECO)/6_final.gds"; exit 1; }; \
+	grep -q "^$$def  6_final.def$$" $(BASE_DIGESTS) && grep -q "^$$gds  6_final.gds$$" $(BASE_DIGESTS) \
+		|| { echo "base layout: FAIL, DEF $$def or GDS $$gds is not in $(BASE_DIGESTS)"; exit 1; }; \
+	echo "base layout: DEF and GDS (dates aside) equal to release 1.1's, $(BASE_DIGESTS)"
+
 signoff-msel: $(ECO)/6_final.gds
 	@status=0; $(MAKE) views || status=1; \
 		$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge || status=1; exit $$status

@@ -52,7 +52,10 @@ for info in layout.layer_infos():
 if pins == 0 or labels == 0:
     sys.exit(f"gds: {pins} pin shapes and {labels} pin labels in {args.top}")
 
-layout.write(args.out)
+# dates of writing are left at zero, so that a rebuild gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 masters = {instance.cell.name for instance in top.each_inst()}
 print(f"gds: {args.out}, {top.child_instances()} instances of {len(masters)} masters, {pins} pin shapes, {labels} labels")
 
