@@ -826,41 +826,59 @@ def main():
     anchors = [positions[name] for name in differing] or [positions[name] for name in layout.instances
                                                            if name.split(".")[0] in {a.split(".")[0] for a in added}]
     comparison.near = tuple(sum(point[axis] for point in anchors) / len(anchors) for axis in (0, 1))
-    comparison.index_layout(excluded)
-    gates, leaves = comparison.extract(points, set(added))
-    inputs, outputs = write_patch(folder / "patch.v", changed, gates, leaves, points)
-    kinds = defaultdict(int)
-    for leaf in leaves.values():
-        kinds[leaf[0]] += 1
-    print(f"eco: cones of {len(gates)} gates, cut at {kinds['net']} nets of the layout, {kinds['new']} new registers "
-          f"and {kinds['const']} constants")
-    mapped = map_patch(folder / "patch.v", args.liberty, library, folder)
+    # A net that the patch reads more often than its fanout allows is left out of the cut, and the cones are cut
+    # again without it.
+    crowded = set()
+    for attempt in range(1, 7):
+        comparison.signatures = defaultdict(list)
+        comparison.index_layout(excluded | crowded)
+        gates, leaves = comparison.extract(points, set(added))
+        inputs, outputs = write_patch(folder / "patch.v", changed, gates, leaves, points)
+        kinds = defaultdict(int)
+        for leaf in leaves.values():
+            kinds[leaf[0]] += 1
+        print(f"eco: cones of {len(gates)} gates, cut at {kinds['net']} nets of the layout, {kinds['new']} new registers "
+              f"and {kinds['const']} constants")
+        mapped = map_patch(folder / "patch.v", args.liberty, library, folder)
 
-    # nets of the mapped patch
-    bit_net = {}
-    for port, data in mapped["ports"].items():
-        target = inputs.get(port) or outputs.get(port)
-        for bit in data["bits"]:
-            bit_net[bit] = target
-    point_names = {}
-    for name in added:
-        point_names[changed.instances[name]["pins"]["D"]] = f"linkflag_{name.split('$')[0]}_d"
-    for name in differing:
-        point_names[changed.instances[name]["pins"]["D"]] = f"linkflag_{name.split('$')[0]}_d"
+        # nets of the mapped patch
+        bit_net = {}
+        for port, data in mapped["ports"].items():
+            target = inputs.get(port) or outputs.get(port)
+            for bit in data["bits"]:
+                bit_net[bit] = target
+        point_names = {}
+        for name in added:
+            point_names[changed.instances[name]["pins"]["D"]] = f"linkflag_{name.split('$')[0]}_d"
+        for name in differing:
+            point_names[changed.instances[name]["pins"]["D"]] = f"linkflag_{name.split('$')[0]}_d"
 
-    def net_of(bit):
-        if bit in ("0", "1"):
-            return ("const", int(bit))
-        target = bit_net.get(bit)
-        if target is None:
-            return ("net", f"linkflag_n{bit}")
-        if target.startswith("old:"):
-            return ("net", target[4:])
-        if target.startswith("new:"):
-            return ("net", changed.instances[target[4:]]["pins"]["Q"])
-        return ("net", point_names[target])
+        def net_of(bit):
+            if bit in ("0", "1"):
+                return ("const", int(bit))
+            target = bit_net.get(bit)
+            if target is None:
+                return ("net", f"linkflag_n{bit}")
+            if target.startswith("old:"):
+                return ("net", target[4:])
+            if target.startswith("new:"):
+                return ("net", changed.instances[target[4:]]["pins"]["Q"])
+            return ("net", point_names[target])
 
-    cells = {name: cell for name, cell in mapped["cells"].items()}
+        cells = {name: cell for name, cell in mapped["cells"].items()}
+        reads = defaultdict(int)
+        for cell in cells.values():
+            for pin, bits in cell["connections"].items():
+                kind, net = net_of(bits[0])
+                if pin not in OUTPUT_PINS and kind == "net" and net in layout.loads:
+                    reads[net] += 1
+        over = sorted(net for net, count in reads.items() if len(layout.loads[net]) + count > FANOUT_LIMIT)
+        if not over:
+            break
+        print(f"eco: attempt {attempt}: {', '.join(over)} would drive more than {FANOUT_LIMIT} loads, cut again without")
+        crowded |= set(over)
+    else:
+        raise SystemExit(f"eco: no cut keeps every net within {FANOUT_LIMIT} loads")
     for name, cell in cells.items():
         if cell["type"] not in SPARE_TYPES:
             raise SystemExit(f"eco: mapping left {cell['type']}, which no spare has")
