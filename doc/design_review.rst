@@ -9,8 +9,9 @@ hazards. Only faults that could be shown with a failing case were kept. The
 plan and the specification carry every fix. Rows R1 to R11 come from the first
 review, rows S1 to S4 from a second review of the revised plan, row L1 from a
 review of the signed-off base layout, rows T1 to T8 from the review of the
-rate revision's plan before its RTL was written, and rows V1 to V9 from a
-review of release 1.0 before its hand-off.
+rate revision's plan before its RTL was written, rows V1 to V9 from a
+review of release 1.0 before its hand-off, and rows W1 to W6 from a review of
+release 1.2.
 
 Severity is high where the selector gives a wrong decision or breaks a port
 protocol, medium where a budget or a rule fails without a wrong output in the
@@ -362,6 +363,33 @@ normal case, and "not changed" where the finding was kept as written.
        ``doc/spare_cells.csv``.
      - sign-off's rebuilt check of the list, ``make scan-sim``,
        ``make check-util``, ``runs/spare_cells.rst``
+   * - W1
+     - ``make signoff`` of release 1.2 ended with exit 2. The rate revision's
+       worst VDD via stack (east strip, last VDD strap, x 1,875.88 um) carried
+       60.0 uA, 83.1% of five Via1 cuts' limit read per um2 of cut area, over
+       the 80% margin of the own current check. The rails between that strap
+       and the core's east edge drained to it alone.
+     - medium
+     - The rate revision gets a VDD strap at x 1,894.78 um, east of the last
+       one, and a VDD stack on the west gap strap at the rail y 657.72 um,
+       where hold buffers crowd the gap (58.5 uA, 81%, once the east strap
+       was in). The stack is added after the clock tree, so that placement
+       and tree are those of the grid without it. The base revision keeps its
+       grid, which is in silicon.
+     - ``make check-current`` on the rate revision's layouts, ``make signoff``
+       exit status, ``runs/release_1_3.rst``
+   * - W2
+     - The rate revision met the clock-path slew limit of 0.15 ns by 0.001 ns
+       at the slow corner (0.149 ns at a leaf buffer's input). The routed
+       tree's evening rounds sized the drivers of upper branch nets down to
+       ``sg13g2_buf_2``, and judged slew at the registers only.
+     - medium
+     - In the rate revision the routed rounds keep the size of every driver
+       that drives clock buffers and are judged by 0.125 ns, and the own clock
+       check holds every pin of the tree to 0.140 ns at the slow corner in
+       both modes. The base keeps 0.143 ns, since its layout is in silicon.
+     - ``make check-clock`` with the rate revision's target,
+       ``runs/release_1_3.rst``
    * - W3
      - Release 1.2 routed every net that the link-mode flag stepping touched
        again whole, so nets that only gained or lost a load lost their Metal4
@@ -387,6 +415,19 @@ normal case, and "not changed" where the finding was kept as written.
        ``make linkflag-masked-equiv`` and its failing control
        ``make linkflag-masked-equiv-id-fault``, ``make linkflag-equiv``,
        ``tests/equiv/linkflag.rst``
+   * - W5
+     - Release 1.2's record lacked the verdict of ``signoff run --release`` for
+       ``msel-rate``, which the end of the session stopped, and its
+       ``make signoff`` ran in a shell that was replaced while make ran, so
+       its exit status was read from error lines.
+     - low
+     - The release run is one uninterrupted ``make signoff`` whose exit status
+       is written to the record, followed by ``signoff run --release`` on each
+       of the four configurations, every verdict in the record before the
+       release lands. ``make signoff`` also checks the base revision's
+       first-stepping DEF and GDS against release 1.1's
+       (``make check-base-layout``).
+     - ``runs/release_1_3.rst``
    * - W6
      - Release 1.2's bench of the link-mode flag stepping had no run in which
        the link mode changes during an AXI reset, and no planted fault that
