@@ -1003,23 +1003,37 @@ retune of the tree. After the clock buffers are spread over the supply stacks
 sized up once more, to 0.09 ns by estimate, since one small driver's net read
 0.156 ns at the slow corner once routed where its estimate was under 0.11 ns.
 
-=====================================  ============  ============  ============
-figure                                 release 1.0   release 1.1   release 1.1
-                                       base          base          rate
-=====================================  ============  ============  ============
-worst clock-path slew, slow corner     0.233 ns      0.143 ns      0.149 ns
-worst clock-path slew, typical corner  0.167 ns      0.095 ns      0.099 ns
-worst clock-path slew, fast corner     0.128 ns      0.064 ns      0.066 ns
-skew, slow corner                      0.252 ns      0.235 ns      0.249 ns
-insertion delay, slow corner           2.216 ns      2.363 ns      2.477 ns
-=====================================  ============  ============  ============
+The rate revision's tree is held to 0.140 ns at the slow corner in both
+modes, 0.01 ns inside the limit. The routed retune evens out the skew in
+rounds that judge slew at the register pins only. In release 1.1 these rounds
+sized the drivers of upper branch nets (``clkbuf_8_*__f``) down from
+``sg13g2_buf_4`` to ``sg13g2_buf_2``, and the inputs of the leaf buffers below
+them read up to 0.149 ns at the slow corner. In the rate revision every clock
+driver that drives clock buffers (288 drivers) therefore keeps its size
+through the retune, and the rounds are judged by 0.125 ns
+(``CLOCK_ROUTED_SLEW`` in ``flow/rate.mk``). The base revision keeps the tree
+of its first stepping, which is in silicon, with 0.143 ns at the slow corner.
+
+=====================================  ============  ============  ============  ============
+figure                                 release 1.0   release 1.1   release 1.1   release 1.3
+                                       base          base          rate          rate
+=====================================  ============  ============  ============  ============
+worst clock-path slew, slow corner     0.233 ns      0.143 ns      0.149 ns      0.103 ns
+worst clock-path slew, typical corner  0.167 ns      0.095 ns      0.099 ns      0.069 ns
+worst clock-path slew, fast corner     0.128 ns      0.064 ns      0.066 ns      0.055 ns
+skew, slow corner                      0.252 ns      0.235 ns      0.249 ns      0.233 ns
+insertion delay, slow corner           2.216 ns      2.363 ns      2.477 ns      2.448 ns
+=====================================  ============  ============  ============  ============
 
 The figures are the clock script's on the ECO layouts of release 1.0
-(75c9082) and release 1.1 (6891e5b), in both modes alike. The script reads the
-limit from each mode's constraints and fails where any pin of the tree is over
-it at any corner. The rate revision keeps only 0.001 ns of the limit at the
-slow corner, at the input of a leaf buffer, so the estimate's aim does not yet
-hold the routed slew with margin on every net.
+(75c9082) and release 1.1 (6891e5b) and on the rebuilt rate layout of
+release 1.3 (``runs/release_1_3.rst``), in both modes alike. Release 1.2 and
+release 1.3 keep release 1.1's base layout. The script reads the limit from
+each mode's constraints and fails where any pin of the tree is over it at any
+corner. At the slow corner it takes the revision's own target where that is
+lower (``CLOCK_SLEW_TARGET``, 0.140 ns for the rate revision). The rebuilt
+rate layout's worst pin at the slow corner is the input of a leaf buffer
+(``clkbuf_leaf_621_clock_trunk_7/A``).
 
 
 Power grid
@@ -1032,8 +1046,9 @@ Metal1      horizontal  cell rails along the rows, 0.44 um
 Metal5      horizontal  straps over every macro, 2.0 um wide every 12 um
 TopMetal1   vertical    straps across the whole block, 2.2 um wide, a VDD and a VSS strap
                         every 75.6 um, two more VDD straps in the column gap, one more VDD
-                        strap in the west strip and one more VSS strap in the east strip,
-                        the block's supply pins
+                        strap in the west strip and one more VSS strap in the east strip
+                        (the rate revision also one more VDD strap there), the block's
+                        supply pins
 ==========  ==========  ==================================================================
 
 The cell rails connect to the TopMetal1 straps through via stacks where they
@@ -1056,6 +1071,22 @@ strip and VSS at x 1,819.18 um in the east strip. Above the columns' top
 only where the clock tree needs a stack, because the vertical tracks between
 the columns are the busiest of the die. Metal5 has no straps over the logic,
 since straps parallel to the rails do not relieve the stacks that feed them.
+
+The rate revision's grid differs from the base in two places. Its logic
+beside the east edge drew more current from the last VDD strap
+(x 1,875.88 um) than the margin below allows, because the rails between that
+strap and the core's east edge drain to it alone. The revision therefore gets
+one more VDD strap a quarter pitch east of that one, at x 1,894.78 um, with a
+stack on every rail it crosses (``PDN_EAST_VDD`` in ``flow/rate.mk``), which
+makes 55 straps against the base's 54. With that strap in, the hold buffers
+on the VDD rail at y 657.72 um in the column gap drew their current from the
+gap strap's single stack on that rail (x 968.68 um), over the margin. That
+rail gets a second stack on the west gap strap (x 949.78 um,
+``CTS_GAP_STACKS``). The stack is added after the tree is built, so that
+placement and tree are those of the grid without it. Stacks added to the grid
+itself moved the placement and changed the tree, or made global routing
+overflow at the top of the gap. The base revision keeps its grid, because its
+first stepping is in silicon.
 
 A clock buffer draws its load's current on every clock edge, and a
 ``sg13g2_buf_16`` on a long branch draws 40 to 55 uA. After the tree is built
@@ -1088,12 +1119,32 @@ Metal1 rail segment, base       71.0 uA   52.8 uA   440 uA
 Metal1 rail segment, rate       135.3 uA  48.6 uA   440 uA
 ==============================  ========  ========  ==========================
 
-These figures are those of release 1.0's sign-off. In release 1.1 the worst
-stack carries 48.8 uA (67.6% of the area reading) in the base and 60.0 uA
-(83.1%) in the rate revision, and every stack stays under 3.1% of the per-cut
-reading. The rate revision's worst stack is the east strip's last VDD strap
-(1,875.88, 257.04 um), to which the rails between it and the east edge drain
-alone, and it misses the 80% margin (``runs/release_1_1.rst``).
+These figures are those of release 1.0's sign-off. Release 1.1 spread the
+clock buffers over the stacks and added the extra straps:
+
+==============================  ===============  ===============  ===============
+worst figure                    base,            rate,            rate,
+                                release 1.1      release 1.1      release 1.3
+==============================  ===============  ===============  ===============
+via stack, VDD                  48.8 uA (67.6%)  60.0 uA (83.1%)  55.5 uA (76.8%)
+via stack, VSS                  48.7 uA (67.4%)  46.7 uA (64.7%)  47.8 uA (66.3%)
+via stack, per-cut reading      2.4%             3.0%             2.8%
+Metal1 rail segment, VDD        49.9 uA          57.3 uA          54.6 uA
+Metal1 rail segment, VSS        46.6 uA          54.6 uA          53.5 uA
+==============================  ===============  ===============  ===============
+
+Shares in parentheses are of the area reading (72.2 uA), and the per-cut row
+gives the larger of VDD and VSS. The release 1.1 figures are those of
+``runs/release_1_1.rst`` and hold for release 1.2 too, whose first steppings
+keep those layouts. The release 1.3 figures are those of the rebuilt rate
+layout (``runs/release_1_3.rst``), and the base keeps release 1.1's. In
+release 1.1 the rate revision's worst stack was the east strip's last VDD
+strap (1,875.88, 257.04 um), and it missed the 80% margin. On the rebuilt
+layout that stack carries 33.3 uA (46.1%) and the new strap's stack on the
+same rail 25.7 uA (35.5%). The two gap stacks on the rail at y 657.72 um
+carry 27.4 uA (x 968.68 um) and 29.9 uA (x 949.78 um), 37.9% and 41.4%. The
+worst stacks are now at (741.88, 574.56 um) for VDD and (704.08, 631.26 um)
+for VSS.
 
 TopMetal2 is left to the modem. The static drop limit is 3% of the supply per
 rail (36 mV at 1.2 V) at the typical corner, with the workload's activity. The
