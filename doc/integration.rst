@@ -273,10 +273,13 @@ and mode, and the skew at most 0.6 ns. Both are measured by the project's clock
 script on the routed layout after its timing ECO, over every flop and every
 macro clock pin, with extracted parasitics. The slew on every pin of the tree
 is at most 0.15 ns at every corner and mode, the limit that both modes' SDC
-carry to the top (``set_max_transition -clock_path``). The figures below come
-from the release 1.1 run, ``make signoff`` in a clean checkout of commit
-6891e5b. The base revision's tree has 7,877 clock pins (34 on macros, 94 on
-spare flops), the rate revision's 8,165.
+carry to the top (``set_max_transition -clock_path``). The rate revision's
+tree is held to 0.140 ns at the slow corner as well. The base revision's
+figures below come from the release 1.1 run, ``make signoff`` in a clean
+checkout of commit 6891e5b, since its first stepping keeps that layout. The
+rate revision's come from its rebuilt layout of release 1.3
+(``runs/release_1_3.rst``). The base revision's tree has 7,877 clock pins (34
+on macros, 94 on spare flops), the rate revision's 8,165.
 
 =======  =========  ====================  ==========  =============================
 corner   revision   insertion (ns)        skew (ns)   worst clock-path slew (ns)
@@ -284,15 +287,15 @@ corner   revision   insertion (ns)        skew (ns)   worst clock-path slew (ns)
 slow     base       2.363                 0.235       0.143
 typ      base       1.510                 0.157       0.095
 fast     base       1.036                 0.110       0.064
-slow     rate       2.477                 0.249       0.149
-typ      rate       1.580                 0.163       0.099
-fast     rate       1.089                 0.118       0.066
+slow     rate       2.448                 0.233       0.103
+typ      rate       1.566                 0.164       0.069
+fast     rate       1.078                 0.122       0.055
 =======  =========  ====================  ==========  =============================
 
 Both revisions are inside the limits of 3.0 ns and 0.6 ns, with at least
-0.52 ns of insertion and 0.35 ns of skew in hand at the slow corner. The two
+0.55 ns of insertion and 0.36 ns of skew in hand at the slow corner. The two
 modes share the tree and its timing, so they give the same figures. A top that
-takes either revision can balance to the later of the two (2.48 ns at the slow
+takes either revision can balance to the later of the two (2.45 ns at the slow
 corner). The modem's clock tree is balanced against these insertion delays.
 
 ``axi_clk`` is made inside the block by a clock gate at the end of the trunk, which
@@ -311,9 +314,10 @@ The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, one
 VDD and one VSS strap every 75.6 um across the whole width, with two more VDD
 straps in the gap between the covariance columns (x 949.78 and 987.58 um), one
 more VDD strap in the west strip (x 80.38 um) and one more VSS strap in the
-east strip (x 1,819.18 um), 54 straps in all. Metal5 straps and the Metal1
-cell rails lie below them, and signals use Metal1 to Metal5 only. The block
-has no TopMetal2 shapes.
+east strip (x 1,819.18 um), 54 straps in all. The rate revision has one more
+VDD strap in the east strip (x 1,894.78 um), 55 straps in all. Metal5 straps
+and the Metal1 cell rails lie below them, and signals use Metal1 to Metal5
+only. The block has no TopMetal2 shapes.
 
 The modem supplies the block through its own TopMetal2 grid. The block's
 static IR analysis assumes horizontal TopMetal2 straps of each net every
@@ -322,17 +326,21 @@ a TopMetal1 strap of the same net, and takes those crossings as its feed
 points. The analysis places the VDD straps 50 um above the die's south edge
 and every 100 um from there, and the VSS straps midway between them. The list
 of feed points is generated from the routed layout by ``flow/feed_points.py``
-into ``signoff/msel.feeds.toml``. A coarser grid or missing vias move the feed
-points apart and raise the drop inside the block above its analysed figure.
+into ``signoff/msel.feeds.toml``, and into ``signoff/msel-rate.feeds.toml``
+for the rate revision, whose extra strap adds feed points. A coarser grid or
+missing vias move the feed points apart and raise the drop inside the block
+above its analysed figure.
 
 The block keeps its static drop within 3% of the supply per rail (36 mV at
 1.2 V) from those feed points, at the typical corner with the workload's
-activity. In the release 1.1 run (commit 6891e5b) the worst rail drops
-1.39 mV (0.12%) at 82.3 mW on the base revision and 1.43 mV (0.12%) at
-84.2 mW on the rate revision. The modem's own drop from its supply to the feed points
-adds to this, so the chip budget must leave room for both. The feed points
-assume the 100 um TopMetal2 pitch above. A pitch of 200 um would double the
-distance from the worst rail segment to its nearest feed point.
+activity. In the release 1.1 run (commit 6891e5b) the worst rail of the base
+revision drops 1.39 mV (0.12%) at 82.3 mW. On the rate revision's rebuilt
+layout of release 1.3 (``runs/release_1_3.rst``) the worst rail drops
+1.16 mV (0.10%) at 84.7 mW, where release 1.1's rate layout dropped 1.43 mV.
+The modem's own drop from its supply to the feed points adds to this, so the
+chip budget must leave room for both. The feed points assume the 100 um
+TopMetal2 pitch above. A pitch of 200 um would double the distance from the
+worst rail segment to its nearest feed point.
 
 TopMetal2 is kept out of the block, and the modem may route its grid and
 signals over the whole outline on TopMetal2. Where the modem's TopMetal2 lines
