@@ -70,9 +70,10 @@ of the first and nothing else:
 stepping          layout                          sign-off configurations     ``ID``          ``STATUS`` bit 20
 ================  ==============================  ==========================  ==============  =====================
 first             placed and routed from the RTL  ``msel``, ``msel-rate``     0x4D530100      reads 0
-                  (releases 1.0 and 1.1)
-link-mode flag    release 1.1 layout with new     ``msel-linkflag``,          0x4D530101      link mode changed
-                  metal and via masks             ``msel-rate-linkflag``
+                  (base: release 1.1, rate:
+                  rebuilt in release 1.3)
+link-mode flag    first-stepping layout with      ``msel-linkflag``,          0x4D530101      link mode changed
+                  new metal and via masks         ``msel-rate-linkflag``
 ================  ==============================  ==========================  ==============  =====================
 
 ``ID``\ [7:0] is the stepping field and ``ID``\ [31:8] stays 0x4D5301
@@ -1413,13 +1414,17 @@ and ``flow/linkflag_edit.tcl``, then routed by ``flow/linkflag_route.tcl``:
 1. The changed RTL is synthesized as the base is. Its netlist is compared with
    the layout's netlist by simulation, registers paired by name and scan held
    off. New registers, registers whose next state differs and registers that
-   read a new one are the points of the change.
+   read a new one are the points of the change. Besides uniform patterns, the
+   simulation uses patterns in which each input bus is zero in about a quarter
+   of the cases, since a register read decodes the whole address and uniform
+   patterns almost never read address 0x000.
 2. The cone of each point in the new netlist is cut at nets that the layout
    already has. A net of the layout stands in for a net of the cone only when
    both are proved equal (or complementary) over their cones, by SAT or over
    every value of a support of at most 20 inputs, and when it drives at most
-   five loads, so that the kit's fanout limit of eight holds. What is left is
-   mapped by ABC onto the spare types alone.
+   seven loads. What is left is mapped by ABC onto the spare types alone. A
+   layout net that the mapped cells would load past the kit's fanout limit of
+   eight is left out, and the cones are cut again without it.
 3. Each mapped cell and each new register takes the nearest free spare of its
    type, nearest to the nets that it joins. Its inputs leave the tie nets, a
    constant input stays on or moves to a tie net of the right value, and a
@@ -1427,13 +1432,20 @@ and ``flow/linkflag_edit.tcl``, then routed by ``flow/linkflag_route.tcl``:
    for another sink. The flops of ``STATUS`` bit 20 are reset synchronously,
    so their reset pins stay tied high. Spares keep their names, and the list
    written again marks the used ones.
-4. Every net whose pins changed is routed again whole, on Metal2 to Metal5. In
-   a scratch session every other net is held as a special net with exactly its
-   own shapes, so the router cannot move it, and the new wires are then copied
-   into the start DEF. The result is compared with the start line by line
-   outside the changed nets. A spare whose pin the router cannot reach among
-   the held wires is left out, and the change is made again on the next
-   nearest spares.
+4. A touched net keeps every wire that still serves one of its pins. At a pin
+   that left the net, the Metal1 and Via1 shapes on it and the Metal2 above it
+   are taken out, and so are the wires below Via3 that then lead to no pin.
+   A wire from Via3 up that no longer reaches a pin stays as a stub, so that
+   no upper mask changes. Only the new branches and the new nets are routed,
+   on Metal1 to Metal3. In a scratch session every other net is held as a
+   special net with exactly its own shapes, each routed net's kept wires are
+   held as its own, and the new wires are then added to the start DEF. The
+   result is compared with the start line by line outside the changed nets,
+   and checked for opens, shorts and dead ends, which may stand only on a
+   recorded stub. A change that does not route clean on Metal1 to Metal3 is
+   routed again with one more layer, and the log names the nets of each
+   violation. A spare whose pin the router cannot reach among the held wires
+   is left out, and the change is made again on the next nearest spares.
 5. The changed layout then passes the whole sign-off, whose equivalence check
    proves it against the synthesized changed RTL.
 
@@ -1485,35 +1497,37 @@ edge.
 
 ``ID_VALUE`` in ``msel_regs`` becomes 0x4D530101, so the stepping field reads
 0x01. Of an ``ID`` read only bit 0 changes, so the metal-only change also
-rebuilds the logic in front of bit 0 of the read data register.
+rebuilds the logic in front of bit 0 of the read data register, with its
+decode of address 0x000.
 
 Build
 -----
 
-The stepping is made by metal only on the release 1.1 layout of each revision,
-whose base layers are kept. The RTL change is a patch in ``eco/linkflag/``
-that the build applies to a copy of the release 1.1 sources, after the rate
-patches in the rate revision, so that those sources stay as they are and still
-build the release 1.1 layouts. The logic that differs is mapped onto the
-nearest free spare cells of release 1.1 (section Spare cells) and wired as in
-section Metal-only change. No cell is added, moved, resized or removed, fill
-included, and only the changed nets are routed. Each changed layout is judged
+The stepping is made by metal only on the first-stepping layout of each
+revision: release 1.1's layout for the base, which is in silicon, and for the
+rate revision the layout rebuilt in release 1.3 with its added strap and stack
+(section Power grid). The RTL change is a patch in ``eco/linkflag/`` that the
+build applies to a copy of the first stepping's sources, after the rate
+patches in the rate revision, so that those sources stay as they are. The
+logic that differs is mapped onto the nearest free spare cells (section Spare
+cells) and wired as in section Metal-only change. No cell is added, moved,
+resized or removed, fill included, and only the new branches and new nets are
+routed, on Metal1 to Metal3 with Via1 and Via2. Each changed layout is judged
 by its own sign-off configuration, ``msel-linkflag`` for the base and
 ``msel-rate-linkflag`` for the rate revision, with the same limits as the
-first stepping and a frozen table that starts from the release 1.1 layout and
-keeps its base layers, pins, pin order and outline. Its ``layers`` entry names
-the layers that sign-off compares with the start, which are TopVia1,
-TopMetal1, TopVia2 and TopMetal2. The change itself rewires Metal1 to Metal5
-and Via1 to Via4, because every net that it touches is routed again whole, so
-a net that only gains a load loses its old wires on Metal4 and Metal5 too.
+first stepping and a frozen table that starts from the first-stepping layout
+and keeps its base layers, pins, pin order and outline. Its ``layers`` entry
+names the layers that sign-off compares with the start: every layer from Via3
+up (Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2), so
+that the stepping changes five masks at most.
 
-In both revisions the change takes three flops and about twenty gates from the
-clusters of the register unit, and sign-off's equivalence check proves the
-patched layout against the synthesized changed RTL. The spares used, the nets
-routed again and the slack of every mode and corner before and after are
-recorded in ``runs/release_1_2.rst``. ``doc/spare_cells_linkflag.csv`` and
-``doc/spare_cells_rate_linkflag.csv`` list the spares of each stepping with
-the used ones marked, and sign-off compares them with the layouts.
+Sign-off's equivalence check proves each patched layout against the
+synthesized changed RTL. The spares used by type, the masks changed, the wire
+and vias added and removed per layer, the nets touched and the slack of every
+mode and corner before and after are recorded in ``runs/release_1_3.rst``.
+``doc/spare_cells_linkflag.csv`` and ``doc/spare_cells_rate_linkflag.csv``
+list the spares of each stepping with the used ones marked, and sign-off
+compares them with the layouts.
 
 
 Names
