@@ -57,15 +57,19 @@ rate-linkflag-synth: rate-linkflag-src
 	$(MAKE) BUILD=$(RATE_LINKFLAG_BUILD) RTL_FILES="$(call linkflag_rtl,$(RATE_LINKFLAG_BUILD))" \
 		$(RATE_LINKFLAG_BUILD)/synth/synth.v
 
-# A spare whose pin the router cannot reach without moving held wires is left out, and the patch is made again
-# on the next nearest spares, up to three times.
+# A spare whose pin the router cannot reach without moving held wires, or whose wiring is not clean on any set of
+# layers, is left out, and the patch is made again on the next nearest spares, up to four times.
 define linkflag_attempts
-	rm -f $(1)/unreachable.txt
-	for attempt in 1 2 3; do \
+	rm -f $(1)/unreachable.txt $(1)/6_final_drc.rpt $(1)/logs/linkflag_final.log
+	for attempt in 1 2 3 4; do \
 		$(MAKE) -o $(1)/synth/synth.v $(2) && exit 0; \
 		grep -o 'No access point for [^/ ]*' $(1)/logs/linkflag_route.log | cut -d' ' -f5 >> $(1)/unreachable.txt; \
+		if test -s $(1)/6_final_drc.rpt || grep -q 'route is not clean' $(1)/logs/linkflag_final.log 2>/dev/null; then \
+			$(PYTHON) flow/linkflag_avoid.py --edits $(1)/eco_edits.txt --drc $(1)/6_final_drc.rpt \
+				--log $(1)/logs/linkflag_final.log >> $(1)/unreachable.txt || exit 1; \
+		fi; \
 		test -s $(1)/unreachable.txt || exit 1; \
-		rm -f $(1)/6_0_patched.def; \
+		rm -f $(1)/6_0_patched.def $(1)/6_final_drc.rpt; \
 	done; exit 1
 endef
 

@@ -888,7 +888,7 @@ def main():
     if args.avoid and Path(args.avoid).exists():
         for name in Path(args.avoid).read_text().split():
             free.pop(name, None)
-            print(f"eco: {name} left out, the router cannot reach its pins")
+            print(f"eco: {name} left out, the last route could not reach or wire its pins cleanly")
     items = {f"cell:{name}": cell["type"] for name, cell in cells.items()}
     items.update({f"register:{name}": SPARE_FLOP for name in added})
     drivers = {}

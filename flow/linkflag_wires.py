@@ -334,7 +334,13 @@ def prune(graph, geometry, wires, pins, forced):
     while True:
         dead = set()
         for index in free:
+            segment = geometry.shapes(wires[index])[0] == "segment"
             for layer, box in ends(geometry, wires[index]):
+                # A segment's end must lie on another shape: a tail that passes a via by less than the via's pad
+                # touches the pad and still ends in the open.
+                if segment:
+                    middle_x, middle_y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+                    box = (middle_x, middle_y, middle_x, middle_y)
                 if not any(other != index and other not in patches and
                            any(a == layer and touches(box, b) for a, b in boxes)
                            for other, boxes in shapes.items()):

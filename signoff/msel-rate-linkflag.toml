@@ -1,4 +1,4 @@
-include = ["signoff/msel.limits.toml", "signoff/msel.feeds.toml"]
+include = ["signoff/msel.limits.toml", "signoff/msel-rate.feeds.toml"]
 name = "msel-rate-linkflag"
 design = "$src/design.json"
 
