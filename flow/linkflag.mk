@@ -126,8 +126,9 @@ ci-linkflag: linkflag-src rate-linkflag-src
 # pictures of the change in each revision for the README
 .PHONY: linkflag-picture
 linkflag-picture:
-	for folder in $(LINKFLAG_BUILD) $(RATE_LINKFLAG_BUILD); do \
-		$(GDS_MERGE) flow/patch_picture.py --def $$folder/6_final.def --lef $(TECH_LEF) $(SC_LEF) \
-			--record $$folder/eco_record.json --nets $$folder/changed_nets.txt \
+	for pair in $(LINKFLAG_BUILD):$(LINKFLAG_START) $(RATE_LINKFLAG_BUILD):$(RATE_LINKFLAG_START); do \
+		folder=$${pair%%:*}; start=$${pair##*:}; \
+		$(GDS_MERGE) flow/patch_picture.py --def $$folder/6_final.def --start $$start/6_final.def \
+			--lef $(TECH_LEF) $(SC_LEF) --record $$folder/eco_record.json --nets $$folder/changed_nets.txt \
 			--out doc/figures/$$(basename $$folder)_patch.png || exit 1; \
 	done

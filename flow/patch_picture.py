@@ -1,9 +1,10 @@
 """Draws the area of a metal-only change: placed cells in grey, the spares that it uses in red, the other spares
-in black, and the wires of the changed nets by layer."""
+in black, and the wires of the changed nets by layer (with --start, only those that the start layout lacks)."""
 
 import argparse
 import json
 import re
+from collections import defaultdict
 import sys
 from pathlib import Path
 
@@ -18,6 +19,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--record", required=True, help="record of the change, eco_record.json")
 parser.add_argument("--nets", required=True, help="changed_nets.txt")
+parser.add_argument("--start", help="DEF of the start layout, whose wires are left out of the picture")
 parser.add_argument("--title", default="")
 parser.add_argument("--margin", type=float, default=60.0, help="um around the used spares")
 parser.add_argument("--out", required=True)
@@ -73,7 +75,19 @@ for name, (master, x, y, orient) in cells.items():
     top.shapes(layer).insert(box)
 
 # wires of the changed nets, points and vias of each ROUTED or NEW statement
+def statements(entry):
+    return [" ".join(statement.split()) for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]]
+
+
 nets = text[text.index("\nNETS"):text.index("END NETS")]
+kept = defaultdict(set)
+if args.start:
+    start_text = Path(args.start).read_text()
+    start_nets = start_text[start_text.index("\nNETS"):start_text.index("END NETS")]
+    for entry in re.split(r"\n    - ", start_nets)[1:]:
+        name = entry.split()[0].replace("\\", "")
+        if name in changed:
+            kept[name] = set(statements(entry.split(";")[0]))
 wire_layers = {name: layout.layer(10 + number, 0) for number, name in enumerate(LAYERS)}
 layer_via = layout.layer(20, 0)
 width = round(0.5 * dbu)
@@ -82,7 +96,9 @@ for entry in re.split(r"\n    - ", nets)[1:]:
     name = entry.split()[0].replace("\\", "")
     if name not in changed:
         continue
-    for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+    for statement in statements(entry):
+        if statement in kept[name]:
+            continue
         words = statement.split()
         if not words or words[0] not in LAYERS:
             continue
