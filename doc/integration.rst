@@ -384,17 +384,20 @@ workload's figure therefore stands for the base revision on either workload.
 revision        workload         window of the run       power     clock
 ==============  ===============  ======================  ========  ========
 base            base             whole run, 482,134 ns   82.30 mW  18.71 mW
-rate            base, enable 0   0 to 483,413 ns         84.38 mW  19.68 mW
-rate            rate, enable 1   483,413 to 969,416 ns   84.60 mW  19.69 mW
+rate            base, enable 0   0 to 483,413 ns         84.92 mW  20.09 mW
+rate            rate, enable 1   483,413 to 969,416 ns   85.14 mW  20.09 mW
 ==============  ===============  ======================  ========  ========
 
-These figures come from ``make power-split`` on the build of the release 1.1
-run (commit 6891e5b). The base revision's figure equals its sign-off figure.
-The rate revision draws 2.1 mW more than the base on the base workload, 1.0 mW
-of it in its clock tree, and 0.2 mW more again on the rate workload. Its
-sign-off figure for the whole run is 84.16 mW. Release 1.0 gave 78.17, 81.48
-and 81.70 mW, before the clock tree was built to the slew limit and the spare
-flops joined it. The energies of the two parts add up to slightly more than
+These figures come from ``make power-split`` on the base layout of release
+1.1 and the rate layout rebuilt for release 1.3 (commit a5bf0f3, built with
+the flow of that commit, byte for byte the layout of the release 1.3 run). The
+base revision's figure equals its sign-off figure. The rate revision draws
+2.6 mW more than the base on the base workload, 1.4 mW of it in its clock
+tree, and 0.2 mW more again on the rate workload. In release 1.1 its figures
+were 84.38 and 84.60 mW (clock 19.68 and 19.69 mW): the rebuilt tree keeps
+the drivers of its upper branches at their size, which costs 0.4 mW.
+Release 1.0 gave 78.17, 81.48 and 81.70 mW, before the clock tree was built
+to the slew limit and the spare flops joined it. The energies of the two parts add up to slightly more than
 that of the whole run, because the internal power of a cell weighs each of its
 states by the product of its pins' average probabilities, and each window
 averages them over a different stretch of the run.
