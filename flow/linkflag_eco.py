@@ -20,8 +20,10 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 EXHAUSTIVE_LIMIT = 20
 CANDIDATES = 32
-# nets with more loads are not read, so that a patch input keeps them within the fanout limit of 8
-FANOUT_LEFT = 7
+FANOUT_LEFT = 5
+# A register output that the cut must read may already have up to seven loads (the read data of ID bit 0 reads
+# such registers); logic nets keep to five, since a far load on a small driver's net is slow.
+FANOUT_LEFT_REGISTER = 7
 FANOUT_LIMIT = 8
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N"}
 SPARE_TYPES = {
@@ -563,9 +565,11 @@ class Comparison:
             return None
         signature = self.new.net(net)
         ones = bin(signature).count("1")
+        key = self.changed.source_key(net)
+        left = FANOUT_LEFT_REGISTER if key is not None and key.startswith("state:") else FANOUT_LEFT
         for inverted, wanted in ((False, signature), (True, ~signature & MASK)):
             nearest = sorted((candidate for candidate in self.signatures.get(wanted, [])
-                              if len(self.layout.loads.get(candidate, [])) <= FANOUT_LEFT), key=self.distance_to_patch)
+                              if len(self.layout.loads.get(candidate, [])) <= left), key=self.distance_to_patch)
             for candidate in nearest[:CANDIDATES]:
                 keys_new = support(self.changed, net, EXHAUSTIVE_LIMIT, self.new_support)
                 keys_old = support(self.layout, candidate, EXHAUSTIVE_LIMIT, self.old_support)
