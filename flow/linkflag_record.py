@@ -76,4 +76,4 @@ for key in sorted(first, key=lambda key: (key[0], key[1], ("slow" not in key[2],
     if key not in second:
         raise SystemExit(f"{args.name}: {'/'.join(key)} is missing after the change")
     rows.append(("/".join(key), f"{first[key]:+.3f}", f"{second[key]:+.3f}", f"{second[key] - first[key]:+.3f}"))
-print(table(("slack (ns)", "release 1.1", "after", "change"), rows))
+print(table(("slack (ns)", "first stepping", "after", "change"), rows))
