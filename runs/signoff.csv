@@ -19,43 +19,43 @@ msel-linkflag,core_area_um2,3.07441e+06
 msel-linkflag,die_area_um2,3.15059e+06
 msel-linkflag,excepted_endpoints,2910
 msel-linkflag,exceptions,8
-msel-linkflag,hold_slack_ns,0.09775
+msel-linkflag,hold_slack_ns,0.095671
 msel-linkflag,max_delays_ns,7.2727
 msel-linkflag,period_ns,7.2727
-msel-linkflag,power_mw,82.2946
-msel-linkflag,setup_slack_ns,0.265518
-msel-linkflag,synth_cells,58243
+msel-linkflag,power_mw,82.3009
+msel-linkflag,setup_slack_ns,0.265551
+msel-linkflag,synth_cells,58831
 msel-linkflag,timed_endpoints,37826
-msel-linkflag,wire_length_um,4.12549e+06
+msel-linkflag,wire_length_um,4.13272e+06
 msel-rate,bench_rate_start_ns,483413
 msel-rate,bench_resolve_cycles,12289
-msel-rate,cell_area_um2,1.15657e+06
-msel-rate,cell_utilization_pct,51.9685
+msel-rate,cell_area_um2,1.15939e+06
+msel-rate,cell_utilization_pct,52.0954
 msel-rate,core_area_um2,3.07441e+06
 msel-rate,die_area_um2,3.15059e+06
 msel-rate,excepted_endpoints,3000
 msel-rate,exceptions,8
-msel-rate,hold_slack_ns,0.09312
+msel-rate,hold_slack_ns,0.092239
 msel-rate,max_delays_ns,7.2727
 msel-rate,period_ns,7.2727
-msel-rate,power_mw,84.1558
-msel-rate,setup_slack_ns,0.248936
+msel-rate,power_mw,84.6976
+msel-rate,setup_slack_ns,0.268315
 msel-rate,synth_cells,61981
 msel-rate,timed_endpoints,38972
-msel-rate,wire_length_um,4.21118e+06
+msel-rate,wire_length_um,4.20378e+06
 msel-rate-linkflag,bench_rate_start_ns,483413
 msel-rate-linkflag,bench_resolve_cycles,12289
-msel-rate-linkflag,cell_area_um2,1.15657e+06
-msel-rate-linkflag,cell_utilization_pct,51.9685
+msel-rate-linkflag,cell_area_um2,1.15939e+06
+msel-rate-linkflag,cell_utilization_pct,52.0954
 msel-rate-linkflag,core_area_um2,3.07441e+06
 msel-rate-linkflag,die_area_um2,3.15059e+06
 msel-rate-linkflag,excepted_endpoints,3008
 msel-rate-linkflag,exceptions,8
-msel-rate-linkflag,hold_slack_ns,0.087198
+msel-rate-linkflag,hold_slack_ns,0.092239
 msel-rate-linkflag,max_delays_ns,7.2727
 msel-rate-linkflag,period_ns,7.2727
-msel-rate-linkflag,power_mw,84.1507
-msel-rate-linkflag,setup_slack_ns,0.247073
-msel-rate-linkflag,synth_cells,61652
+msel-rate-linkflag,power_mw,84.6979
+msel-rate-linkflag,setup_slack_ns,-0.101036
+msel-rate-linkflag,synth_cells,61770
 msel-rate-linkflag,timed_endpoints,38978
-msel-rate-linkflag,wire_length_um,4.21554e+06
+msel-rate-linkflag,wire_length_um,4.22224e+06
