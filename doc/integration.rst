@@ -389,8 +389,8 @@ rate            rate, enable 1   483,413 to 969,416 ns   85.14 mW  20.09 mW
 ==============  ===============  ======================  ========  ========
 
 These figures come from ``make power-split`` on the base layout of release
-1.1 and the rate layout rebuilt for release 1.3 (commit a5bf0f3, built with
-the flow of that commit, byte for byte the layout of the release 1.3 run). The
+1.1 and the rate layout rebuilt for release 1.3 (built at commit a5bf0f3;
+its DEF and GDS are byte for byte those of the release 1.3 run at 17f0cdf). The
 base revision's figure equals its sign-off figure. The rate revision draws
 2.6 mW more than the base on the base workload, 1.4 mW of it in its clock
 tree, and 0.2 mW more again on the rate workload. In release 1.1 its figures

@@ -1,27 +1,32 @@
 Release 1.3
 ===========
 
-Commit a5bf0f3 takes up the findings of the review of release 1.2 (design
-review, rows W1 to W6). The base revision's first stepping is in silicon and
-stays release 1.1's layout. The rate revision's first-stepping layout is
-rebuilt in the same outline, pin positions and macro placement, with a VDD
-strap more in the east strip, a VDD stack more in the column gap and a clock
-tree held to 0.140 ns of slew at the slow corner. The link-mode flag stepping
-of both revisions also sets ``ID``\ [7:0] to 0x01, and is made again by metal
-only on each first-stepping layout, with an incremental route on Metal1 to
-Metal3.
+Release 1.3 is commit 17f0cdf. It takes up the findings of the review of
+release 1.2 (design review, rows W1 to W6). The base revision's first
+stepping is in silicon and stays release 1.1's layout. The rate revision's
+first-stepping layout is rebuilt in the same outline, pin positions and macro
+placement, with a VDD strap more in the east strip, a VDD stack more in the
+column gap and a clock tree held to 0.140 ns of slew at the slow corner. The
+link-mode flag stepping of both revisions also sets ``ID``\ [7:0] to 0x01,
+and is made again by metal only on each first-stepping layout, with an
+incremental route on Metal1 to Metal3.
 
-The run was ``make -k THREADS=8 RECORD=1 signoff`` in a clean checkout of
-that commit, with a build folder of its own, started by a script in a
+Two release runs were made, each ``make -k THREADS=8 RECORD=1 signoff`` in a
+clean checkout with a build folder of its own, started by a script in a
 session of its own (``setsid``) so that no shell of the working session held
-it. It took 9,396 s and ended with exit 2, which the script recorded: the
-rate revision's stepping failed sign-off's slack check, so its judge failed.
-Every other sign-off, own check and proof passed. The base stepping's first
-route attempt also shows as an error line of a sub-make; the attempt loop
-handled it and does not count in the exit status. ``signoff run --release`` on each of the four layouts of the same
-build followed, in the order ``msel``, ``msel-rate``, ``msel-linkflag``,
-``msel-rate-linkflag``, and each verdict below was read before the release
-was landed.
+it, and followed by ``signoff run --release`` on each of the four layouts of
+the same build, in the order ``msel``, ``msel-rate``, ``msel-linkflag``,
+``msel-rate-linkflag``. The script recorded make's exit status and each
+verdict.
+
+* The first, at commit a5bf0f3, took 9,396 s and ended with exit 2: the rate
+  revision's stepping missed setup by 0.101 ns at one endpoint (section The
+  first run's miss). It did not make the release.
+* The second, at commit 17f0cdf, holds the fix of that miss (commit 880ab04)
+  and the record of the first run. It took 10,292 s and ended with exit 0:
+  all four configurations gave ``SIGNOFF PASS``, every own check passed and
+  every proof passed or found its planted fault. This run is release 1.3, and
+  the figures below are its own unless a section names the first run.
 
 Verdicts
 --------
@@ -33,27 +38,33 @@ Verdicts
    msel-rate           SIGNOFF PASS msel-rate: 31 passed; not applicable: levels, faults, record
    rate-equiv          PROVED
    msel-linkflag       SIGNOFF PASS msel-linkflag: 31 passed; not applicable: levels, faults, record
-   msel-rate-linkflag  SIGNOFF FAIL msel-rate-linkflag (not signed off): 30 passed; failed: slack; not applicable: levels, faults, record
-                       fail setup/func/slow_1p08V_125C: -0.10104 ns (at least 0), s_axi_arvalid to regs.s_axi_rdata[20]$_DFFE_PP0P_/D
+   msel-rate-linkflag  SIGNOFF PASS msel-rate-linkflag: 31 passed; not applicable: levels, faults, record
    linkflag-equiv                   PROVED
    linkflag-equiv-leak              leak found
    linkflag-masked-equiv            PROVED
    linkflag-masked-equiv-fault      difference found
    linkflag-masked-equiv-id-fault   difference found
-   make signoff                     exit 2, 9,396 s
+   make signoff                     exit 0, 10,292 s
 
-So release 1.3 is not made by this run: three of the four configurations are
-signed off, and the rate revision's stepping misses by one path (section The
-metal-only change). Its own checks pass: clock-path slew 0.103 ns at the slow
-corner, worst VDD stack 76.8%, utilization 52.1%, coverage 99.6% of lines
-and 99.2% of branches, mutants 97% and 85%. Each stepping's equivalence check
-proves the patched layout against the synthesized changed RTL, so the ``ID``
-field is built in both.
+The own checks of every configuration pass; those of the rate revision's
+first stepping give clock-path slew 0.103 ns at the slow corner, worst VDD
+stack 76.8%, utilization 52.1%. Sign-off's equivalence check of each stepping
+proves the patched layout against the synthesized changed RTL (7,752 of 7,752
+registers' next states in the base stepping, 8,040 of 8,040 in the rate
+stepping, 67 outputs and 4,230 macro inputs in each), so the ``ID`` field is
+built in both. The base stepping's first two route attempts show as error
+lines of a sub-make; the attempt loop handled them (section The metal-only
+change) and they do not count in the exit status.
+
+The base revision's layout and the rate revision's first-stepping layout came
+out the same in both runs: every figure that the two runs recorded for
+``msel`` and ``msel-rate`` in ``runs/signoff.csv`` is equal, and so are the
+own checks' lines quoted in the next three sections.
 
 Base revision
 -------------
 
-The base revision's ECO layout came out byte for byte as release 1.1's DEF,
+In both runs the base revision's ECO layout came out byte for byte as release 1.1's DEF,
 and its GDS equal to release 1.1's in every record but the dates of writing
 (``make check-base-layout``, which compares both with
 ``doc/base_layout.sha256``)::
@@ -124,9 +135,10 @@ worst VSS Metal1 rail segment           54.6 uA, 12.4%            53.5 uA, 12.2%
 VDD stacks over 80%                     8 via arrays              0
 ======================================  ========================  =====================
 
-The figures of release 1.3 are those of ``make check-current`` in this run,
-and the four named stacks come from the same IR currents of the run's
-sign-off, read with the check's ``--list`` option. Release 1.2's come from
+The figures of release 1.3 are those of ``make check-current`` in the
+release run, and the four named stacks come from the same IR currents of the
+run's sign-off, read with the check's ``--list`` option; the first run gave
+the same figures. Release 1.2's come from
 its run (``runs/release_1_2.rst``).
 
 Rate revision: clock slew
@@ -197,11 +209,13 @@ an ``ID`` read alone. Release 1.2's simulation never read address 0x000 and
 missed that bit; patterns in which a whole input bus is zero in about a
 quarter of the cases find it. The read logic of bit 0 has to decode the
 address, and the register outputs that it reads already drive six loads, so
-nets with up to seven loads may now be cut at. Where the
-mapped patch would load such a net past the fanout limit of eight, the net
-is left out and the cones are cut again: twice in the base revision (net15505
-and net18381, then net24589), four times in the rate revision (net6829,
-_016021_, net6833, net6839).
+register outputs with up to seven loads may now be cut at
+(``FANOUT_LEFT_REGISTER``); other nets of the layout are cut at only with at
+most five, as in release 1.2 (section The first run's miss). Where the
+mapped patch would load a net past the fanout limit of eight, the net is
+left out and the cones are cut again; in the release run no net needed that.
+The base revision's cones have 37 gates cut at 42 nets of the layout, the
+rate revision's 36 gates cut at 54 nets.
 
 The route keeps every wire of a touched net that still serves one of its
 pins (``flow/linkflag_wires.py trim``). At a pin that left the net, the Metal1
@@ -213,44 +227,48 @@ result is compared with the start line by line outside the changed nets, and
 checked for opens, shorts, antennas and dead ends, which may stand only on a
 recorded stub.
 
-In the base revision the first route was not clean: a new net shorted to a
-clock wire that passes over a spare's pin, a via pad kept on a spare flop's
-old clock net shorted to its new clock branch, and a trimmed tie wire left a
-sliver. The three used spares on those nets (``spare_lane_5_aoi22_0``,
-``spare_regs_1_oai21_0``, ``spare_sinr_1_flop_0``) were left out
-(``flow/linkflag_avoid.py``) and the change was made again on the next
-nearest spares, which routed clean on Metal1 to Metal3. The rate revision
-routed clean at the first attempt. Building both steppings with four and
-with eight threads gave the same DEF.
+In the base revision the route was clean at the third attempt. The first
+left two routing violations on Metal1 to Metal3 (and on Metal1 to Metal4 and
+Metal1 to Metal5, which the attempt tries next), on the nets
+``clknet_leaf_1133_clock_trunk_7``, ``linkflag_n54`` and
+``spare_lane_5_tielo_1_net``; the used spares ``spare_lane_5_aoi22_0`` and
+``spare_regs_2_oai21_0`` on them were left out (``flow/linkflag_avoid.py``)
+and the change was made again on the next nearest spares. The second left one
+violation, on ``clknet_leaf_1435_clock_trunk_7`` and
+``clknet_leaf_23__001081_``, and ``spare_sinr_1_flop_0`` was left out. The
+third routed clean on Metal1 to Metal3. The rate revision routed clean at the
+first attempt. Both steppings' spare lists are those written at commit
+880ab04 from builds with two and four threads, and sign-off's rebuilt check
+passes them on this build of eight threads.
 
 Base revision (``msel-linkflag``), start: release 1.1's layout:
 
 ==============  ====
 spare cell      used
 ==============  ====
-sg13g2_a21oi_1  5
+sg13g2_a21oi_1  4
 sg13g2_a22oi_1  6
 sg13g2_dfrbp_1  3
-sg13g2_inv_1    7
-sg13g2_nand2_1  7
-sg13g2_nor2_1   4
-sg13g2_o21ai_1  3
+sg13g2_inv_1    8
+sg13g2_nand2_1  5
+sg13g2_nor2_1   6
+sg13g2_o21ai_1  4
 sg13g2_xor2_1   2
-total           37
+total           38
 ==============  ====
 
 ==================================================  ======================================
 route                                               figure
 ==================================================  ======================================
 masks changed                                       5 (Metal1, Via1, Metal2, Via2, Metal3)
-nets touched                                        100
-nets with changed wires (sign-off's nets_rerouted)  100
+nets touched                                        98
+nets with changed wires (sign-off's nets_rerouted)  98
 cells added, removed, resized, moved                0, 0, 0, 0
-wire on Metal1, added / removed                     53.7 / 0.0 um
-wire on Metal2, added / removed                     5862.2 / 258.6 um
-wire on Metal3, added / removed                     5726.9 / 128.4 um
-Via1, added / removed                               136 / 95
-Via2, added / removed                               434 / 53
+wire on Metal1, added / removed                     56.3 / 0.0 um
+wire on Metal2, added / removed                     5442.5 / 256.8 um
+wire on Metal3, added / removed                     6557.5 / 176.4 um
+Via1, added / removed                               136 / 99
+Via2, added / removed                               434 / 52
 ==================================================  ======================================
 
 ===========================  ==============  ======  ======
@@ -258,24 +276,22 @@ slack (ns)                   first stepping  after   change
 ===========================  ==============  ======  ======
 hold/func/slow_1p08V_125C    +0.356          +0.356  +0.000
 hold/func/typ_1p20V_25C      +0.195          +0.195  +0.000
-hold/func/fast_1p32V_m40C    +0.099          +0.096  -0.003
-hold/shift/slow_1p08V_125C   +0.356          +0.356  +0.000
-hold/shift/typ_1p20V_25C     +0.188          +0.188  -0.000
-hold/shift/fast_1p32V_m40C   +0.099          +0.096  -0.003
+hold/func/fast_1p32V_m40C    +0.099          +0.099  +0.000
+hold/shift/slow_1p08V_125C   +0.356          +0.357  +0.000
+hold/shift/typ_1p20V_25C     +0.188          +0.188  +0.000
+hold/shift/fast_1p32V_m40C   +0.099          +0.099  +0.000
 setup/func/slow_1p08V_125C   +0.266          +0.266  +0.000
 setup/func/typ_1p20V_25C     +2.307          +2.307  -0.000
 setup/func/fast_1p32V_m40C   +2.836          +2.836  -0.000
-setup/shift/slow_1p08V_125C  +2.067          +0.853  -1.214
-setup/shift/typ_1p20V_25C    +4.126          +3.570  -0.556
-setup/shift/fast_1p32V_m40C  +5.291          +5.027  -0.264
+setup/shift/slow_1p08V_125C  +2.067          +2.067  +0.000
+setup/shift/typ_1p20V_25C    +4.126          +4.126  +0.000
+setup/shift/fast_1p32V_m40C  +5.291          +5.291  +0.000
 ===========================  ==============  ======  ======
 
-The worst setup path in shift mode at the slow corner now runs from
-``rst_n`` (the reset synchronizer is bypassed in test mode, so the port
-drives ``srst_n`` there) through three spare gates of the change into
-``regs.s_axi_rdata[20]``. The spares drive new wires of 44 to 88 fF with
-slews up to 1.0 ns, and the path meets its 7.27 ns bound by 0.853 ns, where
-release 1.1's worst shift path had 2.067 ns. Functional mode is unchanged.
+The base stepping keeps one stub of an upper layer: a Via3 with its Metal3
+and Metal4 pads (0.2 by 0.29 um of Metal4) on the core clock leaf
+``clknet_leaf_1435_clock_trunk_7``, which lost a spare flop. Sign-off's
+routing and antenna checks pass with it.
 
 Rate revision (``msel-rate-linkflag``), start: the rebuilt rate layout:
 
@@ -285,27 +301,27 @@ spare cell      used
 sg13g2_a21oi_1  4
 sg13g2_a22oi_1  4
 sg13g2_dfrbp_1  3
-sg13g2_inv_1    11
+sg13g2_inv_1    14
 sg13g2_mux2_1   1
-sg13g2_nand2_1  17
+sg13g2_nand2_1  14
 sg13g2_nor2_1   7
-sg13g2_o21ai_1  6
+sg13g2_o21ai_1  7
 sg13g2_xor2_1   2
-total           55
+total           56
 ==============  ====
 
 ==================================================  ======================================
 route                                               figure
 ==================================================  ======================================
 masks changed                                       5 (Metal1, Via1, Metal2, Via2, Metal3)
-nets touched                                        138
-nets with changed wires (sign-off's nets_rerouted)  138
+nets touched                                        139
+nets with changed wires (sign-off's nets_rerouted)  139
 cells added, removed, resized, moved                0, 0, 0, 0
-wire on Metal1, added / removed                     227.4 / 0.0 um
-wire on Metal2, added / removed                     8147.9 / 325.9 um
-wire on Metal3, added / removed                     10650.3 / 243.2 um
-Via1, added / removed                               197 / 127
-Via2, added / removed                               628 / 77
+wire on Metal1, added / removed                     69.2 / 0.0 um
+wire on Metal2, added / removed                     6822.7 / 338.9 um
+wire on Metal3, added / removed                     10286.1 / 235.0 um
+Via1, added / removed                               186 / 126
+Via2, added / removed                               546 / 78
 ==================================================  ======================================
 
 ===========================  ==============  ======  ======
@@ -317,62 +333,142 @@ hold/func/fast_1p32V_m40C    +0.092          +0.092  +0.000
 hold/shift/slow_1p08V_125C   +0.356          +0.356  +0.000
 hold/shift/typ_1p20V_25C     +0.196          +0.196  +0.000
 hold/shift/fast_1p32V_m40C   +0.092          +0.092  +0.000
-setup/func/slow_1p08V_125C   +0.268          -0.101  -0.369
+setup/func/slow_1p08V_125C   +0.268          +0.268  +0.000
 setup/func/typ_1p20V_25C     +2.323          +2.323  -0.000
 setup/func/fast_1p32V_m40C   +2.844          +2.844  -0.000
 setup/shift/slow_1p08V_125C  +1.810          +1.810  +0.000
 setup/shift/typ_1p20V_25C    +3.919          +3.919  +0.000
-setup/shift/fast_1p32V_m40C  +5.129          +5.129  +0.000
+setup/shift/fast_1p32V_m40C  +5.129          +5.127  -0.002
 ===========================  ==============  ======  ======
 
-The rate stepping misses setup in functional mode at the slow corner by
-0.101 ns, at one endpoint, ``regs.s_axi_rdata[20]``, and sign-off's slack
-check fails it. The path runs from ``s_axi_arvalid`` through an existing
-``sg13g2_buf_1`` (``rebuffer7625``) that drove six loads, to which the patch
-added a seventh in the spare cluster ``sinr_0``: its net then carries 217 fF
-with a slew of 1.1 ns. Four spare gates in four clusters follow, each driving
-46 to 100 fF of new wire. Release 1.2's patch could not read that net, since
-logic nets with more than five loads were not cut at. Nets with up to seven
-loads were allowed for the ``ID`` bit, whose read logic must read register
-outputs that already drive six.
+The rate stepping keeps no stub. The tables come from
+``flow/linkflag_record.py`` on the release run's reports and logs; the slack
+columns are sign-off's worst slack per check, mode and corner on the first
+stepping and on the stepping.
 
-The fix, committed after this run, allows seven loads for register outputs
-only and keeps logic nets at five (``FANOUT_LEFT_REGISTER`` in
-``flow/linkflag_eco.py``). On the same start layouts, built at that commit
-with two and four threads, sign-off's parasitics, slack, equiv, frozen,
-routing, antenna, electrical, DRC and LVS checks pass on both steppings, and the rate stepping's
-worst setup is +0.268 ns, that of the first stepping (commit 880ab04). It has not
-had a release run: the next ``make signoff`` on a clean checkout carries it.
-A timing-blind local improvement of the spare placement was tried first and
-gave -0.119 ns, so it was not kept.
+The first run's miss
+--------------------
+
+In the first run (commit a5bf0f3) nets of the layout with up to seven loads
+could be cut at, whatever drove them, so that the ``ID`` bit's read logic
+could read register outputs that already drive six. The rate stepping then
+missed setup in functional mode at the slow corner by 0.101 ns, at one
+endpoint, ``regs.s_axi_rdata[20]``, and sign-off's slack check failed it:
+
+.. code-block:: text
+
+   msel-rate-linkflag  SIGNOFF FAIL msel-rate-linkflag (not signed off): 30 passed; failed: slack; not applicable: levels, faults, record
+                       fail setup/func/slow_1p08V_125C: -0.10104 ns (at least 0), s_axi_arvalid to regs.s_axi_rdata[20]$_DFFE_PP0P_/D
+
+The path ran from ``s_axi_arvalid`` through an existing ``sg13g2_buf_1``
+(``rebuffer7625``) that drove six loads, to which the patch added a seventh in
+the spare cluster ``sinr_0``: its net then carried 217 fF with a slew of
+1.1 ns. Four spare gates in four clusters followed, each driving 46 to 100 fF
+of new wire. Release 1.2's patch could not read that net, since logic nets
+with more than five loads were not cut at. The base stepping of that run met
+timing, but its worst shift path (from ``rst_n``, which drives ``srst_n``
+in test mode, through three spare gates into ``regs.s_axi_rdata[20]``) met
+its 7.27 ns bound by 0.853 ns, where release 1.1's had 2.067 ns.
+
+The fix (commit 880ab04) allows seven loads for register outputs only
+(``FANOUT_LEFT_REGISTER``) and keeps every other net at five. A timing-blind
+local improvement of the spare placement was tried first and gave -0.119 ns,
+so it was not kept. The steppings of the two runs compare as follows (worst
+setup and hold over modes and corners, in ns):
+
+================================  ====================  =====================
+figure                            first run (a5bf0f3)   release run (17f0cdf)
+================================  ====================  =====================
+base stepping: spares used        37                    38
+base stepping: nets touched       100                   98
+base stepping: route attempts     2                     3
+base stepping: setup func slow    +0.266                +0.266
+base stepping: setup shift slow   +0.853                +2.067
+base stepping: hold               +0.096 (fast)         +0.099 (fast)
+base stepping: upper stub         4.4 um of Metal4      one Via3 with its
+                                  with Via3 and Via4    pads on
+                                  on                    ``clknet_leaf_1435``
+                                  ``clknet_leaf_1306``
+rate stepping: spares used        55                    56
+rate stepping: nets touched       138                   139
+rate stepping: setup func slow    -0.101                +0.268
+rate stepping: hold               +0.092 (fast)         +0.092 (fast)
+masks changed, each stepping      5                     5
+================================  ====================  =====================
+
+The first run's tables per stepping (spares by type, wire and vias per layer,
+slack per mode and corner) are in the version of this record at commit
+17f0cdf.
 
 What failed or went unchecked
 -----------------------------
 
-* The rate revision's stepping failed setup in this run. The fix (commit
-  880ab04) passed sign-off's parasitics, slack, equiv, frozen, routing,
-  antenna and electrical checks, and its DRC and LVS, on both steppings,
-  built with two and four threads. It has had no whole sign-off and no
-  release run.
-* The spare lists of the steppings at 880ab04 come from those builds. Earlier
-  builds of both steppings gave the same DEF with four and eight threads, but
-  the release run at eight threads has not confirmed these.
+* The first release run (a5bf0f3) failed the rate stepping's setup, and so
+  did not make the release (section The first run's miss).
+* The base stepping's route needed three attempts in the release run and two
+  in the first; each attempt that is not clean leaves the used spares of the
+  violating nets out, and the loop allows four.
 * The scratch route's own violation report is not used. It holds marks on the
   held pieces of routed nets by design; the final check of the whole layout
   (the router's DRC, antennas, opens, shorts and dead ends) and sign-off
   decide.
-* The base stepping keeps one upper stub: 4.4 um of Metal4 with its Via3 on
-  the core clock leaf ``clknet_leaf_1306_clock_trunk_7``, which lost a spare
-  flop. Sign-off's routing and antenna checks pass with it.
+* The base stepping keeps one upper stub, a Via3 with its Metal3 and Metal4
+  pads on the core clock leaf ``clknet_leaf_1435_clock_trunk_7``. Sign-off's
+  routing and antenna checks pass with it.
+* The stepping with the ``ID`` bit uses more spares than release 1.2's flag
+  alone: 38 against 27 in the base stepping, and 56 against 27 in the rate
+  stepping, which now starts from the rebuilt rate layout. 772 of the 828
+  spares of the rate layout stay free.
 * The flag's three flops are outside the scan chains.
 * The planted take fault is caught by ``random_start`` alone, and
   ``reset_axi`` holds exactly the one qualifying AXI reset that it requires.
+* The base revision keeps its clock tree with 0.143 ns of clock-path slew at
+  the slow corner, and its grid, since its layout is in silicon.
 
 Release runs
 ------------
 
-``signoff run --release`` on each of the four layouts of the a5bf0f3 build,
-one after another:
+``signoff run --release`` on each of the four layouts of the release run's
+build (17f0cdf), one after another, each verdict read before the release was
+landed:
+
+.. code-block:: text
+
+   msel                SIGNOFF PASS msel: 31 passed; not applicable: frozen, levels, faults (770 s)
+   msel-rate           SIGNOFF PASS msel-rate: 32 passed; not applicable: levels, faults (1,100 s)
+   msel-linkflag       SIGNOFF PASS msel-linkflag: 32 passed; not applicable: levels, faults (735 s)
+   msel-rate-linkflag  SIGNOFF PASS msel-rate-linkflag: 32 passed; not applicable: levels, faults (1,082 s)
+
+The release run of ``msel-rate`` gives the verdict that release 1.2's record
+lacked for that configuration, now on the rebuilt layout. Release 1.2's own
+run of it was stopped by the end of its working session and gave none.
+``runs/signoff.csv`` holds the figures that the release run's ``make
+signoff`` recorded, and each ``--release`` run compared them.
+
+The first run (a5bf0f3)
+-----------------------
+
+Its ``make signoff`` took 9,396 s and ended with exit 2 (its base stepping's
+first route attempt also showed as an error line of a sub-make, which the
+attempt loop handled):
+
+.. code-block:: text
+
+   msel                SIGNOFF PASS msel: 30 passed; not applicable: frozen, levels, faults, record
+   check-base-layout   base layout: DEF and GDS (dates aside) equal to release 1.1's, doc/base_layout.sha256
+   msel-rate           SIGNOFF PASS msel-rate: 31 passed; not applicable: levels, faults, record
+   rate-equiv          PROVED
+   msel-linkflag       SIGNOFF PASS msel-linkflag: 31 passed; not applicable: levels, faults, record
+   msel-rate-linkflag  SIGNOFF FAIL msel-rate-linkflag (not signed off): 30 passed; failed: slack; not applicable: levels, faults, record
+                       fail setup/func/slow_1p08V_125C: -0.10104 ns (at least 0), s_axi_arvalid to regs.s_axi_rdata[20]$_DFFE_PP0P_/D
+   linkflag-equiv                   PROVED
+   linkflag-equiv-leak              leak found
+   linkflag-masked-equiv            PROVED
+   linkflag-masked-equiv-fault      difference found
+   linkflag-masked-equiv-id-fault   difference found
+   make signoff                     exit 2, 9,396 s
+
+``signoff run --release`` on each of its four layouts:
 
 .. code-block:: text
 
@@ -381,7 +477,6 @@ one after another:
    msel-linkflag       SIGNOFF PASS msel-linkflag: 32 passed; not applicable: levels, faults (697 s)
    msel-rate-linkflag  SIGNOFF FAIL msel-rate-linkflag (not signed off): 31 passed; failed: slack; not applicable: levels, faults (1,172 s)
 
-The release run of ``msel-rate`` shows the verdict that release 1.2's record
-lacked for that configuration, now on the rebuilt layout. Release 1.2's own
-run of it was stopped by the end of its working session and gave none.
-``runs/signoff.csv`` holds the figures that this ``make signoff`` recorded.
+CI passed on both commits: ``make ci`` on a clean clone of a5bf0f3 with an
+empty ``HOME`` (1,143 s on two threads), and ``.ci/run`` on 17f0cdf
+(1,263 s).

@@ -19,14 +19,14 @@ msel-linkflag,core_area_um2,3.07441e+06
 msel-linkflag,die_area_um2,3.15059e+06
 msel-linkflag,excepted_endpoints,2910
 msel-linkflag,exceptions,8
-msel-linkflag,hold_slack_ns,0.095671
+msel-linkflag,hold_slack_ns,0.098866
 msel-linkflag,max_delays_ns,7.2727
 msel-linkflag,period_ns,7.2727
-msel-linkflag,power_mw,82.3009
-msel-linkflag,setup_slack_ns,0.265551
+msel-linkflag,power_mw,82.3023
+msel-linkflag,setup_slack_ns,0.265685
 msel-linkflag,synth_cells,58831
 msel-linkflag,timed_endpoints,37826
-msel-linkflag,wire_length_um,4.13272e+06
+msel-linkflag,wire_length_um,4.13308e+06
 msel-rate,bench_rate_start_ns,483413
 msel-rate,bench_resolve_cycles,12289
 msel-rate,cell_area_um2,1.15939e+06
@@ -54,8 +54,8 @@ msel-rate-linkflag,exceptions,8
 msel-rate-linkflag,hold_slack_ns,0.092239
 msel-rate-linkflag,max_delays_ns,7.2727
 msel-rate-linkflag,period_ns,7.2727
-msel-rate-linkflag,power_mw,84.6979
-msel-rate-linkflag,setup_slack_ns,-0.101036
+msel-rate-linkflag,power_mw,84.7027
+msel-rate-linkflag,setup_slack_ns,0.268315
 msel-rate-linkflag,synth_cells,61770
 msel-rate-linkflag,timed_endpoints,38978
-msel-rate-linkflag,wire_length_um,4.22224e+06
+msel-rate-linkflag,wire_length_um,4.22038e+06
