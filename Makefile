@@ -226,3 +226,4 @@ FORCE:
 
 # proofs of the link-mode-changed stepping against the rate revision and release 1.1
 -include flow/linkflag_proof.mk
+-include flow/compact.mk
