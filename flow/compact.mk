@@ -13,3 +13,6 @@ compact-src:
 
 compact-rate-src:
 	$(call patched_copy,$(COMPACT_RATE_BUILD),$(RATE_PATCHES) $(LINKFLAG_PATCHES) $(COMPACT_PATCHES),$(RATE_ADDED) $(COMPACT_ADDED))
+
+# proofs of the derivative's RTL
+-include flow/compact_proof.mk
