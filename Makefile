@@ -36,7 +36,9 @@ CTS_GAP_STACKS ?=
 CLOCK_ROUTED_SLEW ?=
 CLOCK_SLEW_TARGET ?=
 FEEDS ?= signoff/msel.feeds.toml
-export PDN_EAST_VDD CTS_GAP_STACKS CLOCK_ROUTED_SLEW
+# outline: empty for the first one, compact for the derivative's
+OUTLINE ?=
+export PDN_EAST_VDD CTS_GAP_STACKS CLOCK_ROUTED_SLEW OUTLINE
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 SYNTH_NETLIST := $(BUILD)/synth/synth.v
@@ -59,9 +61,9 @@ endef
 FLOW_COMMON := flow/common.tcl flow/corners.tcl tools/layout.tcl
 VIEWS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 $(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(SDC),LANES=$(LANES) $(SYNTH_DONT_USE) $(VIEWS)))
-$(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC),$(VIEWS)))
-$(eval $(call inputs,macros,$(BUILD)/1_floorplan.odb flow/macros.tcl flow/check_macros.tcl $(FLOW_COMMON)))
-$(eval $(call inputs,pins,$(BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC),$(VIEWS) OUTLINE=$(OUTLINE)))
+$(eval $(call inputs,macros,$(BUILD)/1_floorplan.odb flow/macros.tcl flow/check_macros.tcl $(FLOW_COMMON),OUTLINE=$(OUTLINE)))
+$(eval $(call inputs,pins,$(BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON),OUTLINE=$(OUTLINE)))
 $(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON),PDN_EAST_VDD=$(PDN_EAST_VDD)))
 $(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/bank_regions.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
 

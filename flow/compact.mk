@@ -14,5 +14,56 @@ compact-src:
 compact-rate-src:
 	$(call patched_copy,$(COMPACT_RATE_BUILD),$(RATE_PATCHES) $(LINKFLAG_PATCHES) $(COMPACT_PATCHES),$(RATE_ADDED) $(COMPACT_ADDED))
 
+# layout of each revision in its own folder, the rate revision in the base revision's outline, pins and macro places
+COMPACT_SIGNOFF := signoff/msel-compact.toml
+COMPACT_RATE_SIGNOFF := signoff/msel-compact-rate.toml
+COMPACT_SETTINGS := OUTLINE=compact
+COMPACT_UTILIZATION := --target 0.63 --band 0.55 0.66
+COMPACT_RATE_UTILIZATION := --target 0.66 --band 0.55 0.68
+COMPACT_RATE_FROM ?= $(COMPACT_BUILD)/eco
+
+compact_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))")
+COMPACT_MAKE = test -n "$(call compact_rtl,$(COMPACT_BUILD))" && $(MAKE) BUILD=$(COMPACT_BUILD) \
+	RTL_FILES="$(call compact_rtl,$(COMPACT_BUILD))" SIGNOFF=$(COMPACT_SIGNOFF) FEEDS=signoff/msel-compact.feeds.toml \
+	UTILIZATION_ARGS="$(COMPACT_UTILIZATION)" PICTURE=$(COMPACT_BUILD)/layout.png RECORD=$(RECORD) $(COMPACT_SETTINGS)
+COMPACT_RATE_MAKE = test -n "$(call compact_rtl,$(COMPACT_RATE_BUILD))" && $(MAKE) BUILD=$(COMPACT_RATE_BUILD) \
+	RTL_FILES="$(call compact_rtl,$(COMPACT_RATE_BUILD))" SIGNOFF=$(COMPACT_RATE_SIGNOFF) \
+	FEEDS=signoff/msel-compact-rate.feeds.toml UTILIZATION_ARGS="$(COMPACT_RATE_UTILIZATION)" \
+	FROZEN_DEF=$(COMPACT_RATE_FROM)/6_final.def PICTURE=$(COMPACT_RATE_BUILD)/layout.png RECORD=$(RECORD) \
+	$(COMPACT_SETTINGS) -o $(COMPACT_RATE_BUILD)/3_pins.odb
+
+.PHONY: compact-place compact-layout compact-eco compact-judge compact-signoff
+.PHONY: compact-rate-place compact-rate-layout compact-rate-eco compact-rate-judge compact-rate-signoff
+
+compact-place: compact-src
+	$(COMPACT_MAKE) place
+
+compact-layout: compact-src
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/6_final.gds
+
+compact-eco: compact-src
+	$(COMPACT_MAKE) eco
+
+compact-judge: compact-src
+	$(COMPACT_MAKE) -k BUILD=$(COMPACT_BUILD)/eco -o $(COMPACT_BUILD)/eco/6_final.gds judge
+
+compact-signoff: compact-eco
+	@status=0; $(COMPACT_MAKE) views || status=1; $(MAKE) compact-judge || status=1; exit $$status
+
+compact-rate-place: compact-rate-src
+	$(COMPACT_RATE_MAKE) place
+
+compact-rate-layout: compact-rate-src
+	$(COMPACT_RATE_MAKE) $(COMPACT_RATE_BUILD)/6_final.gds
+
+compact-rate-eco: compact-rate-src
+	$(COMPACT_RATE_MAKE) eco
+
+compact-rate-judge: compact-rate-src
+	$(COMPACT_RATE_MAKE) -k BUILD=$(COMPACT_RATE_BUILD)/eco -o $(COMPACT_RATE_BUILD)/eco/6_final.gds judge check-macro-placement
+
+compact-rate-signoff: compact-rate-eco
+	@status=0; $(COMPACT_RATE_MAKE) views || status=1; $(MAKE) compact-rate-judge || status=1; exit $$status
+
 # proofs of the derivative's RTL
 -include flow/compact_proof.mk

@@ -1,5 +1,6 @@
 import argparse
 import json
+import os
 import re
 from pathlib import Path
 
@@ -22,6 +23,10 @@ MAX_ASPECT = 1.5
 # Outline fixed at RTL freeze from the base netlist (1,900.32 x 1,617.84 um core). Both revisions
 # use it, so the derivation below only reports what the netlist alone would ask for.
 FROZEN_CORE = (1900.32, 1617.84)
+
+# The compact derivative keeps the width, which the macros set, and takes 365 rows (the specification, section
+# Compact outline).
+COMPACT_CORE = (1900.32, 1379.70)
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -76,7 +81,7 @@ def main():
     least_width = 2 * COVARIANCE_MACRO_WIDTH + COLUMN_GAP + 2 * LEAST_STRIP
     derived_width = snap(max(CORE_WIDTH, least_width), SITE_WIDTH)
     derived_height = snap(max(core_area / derived_width, derived_width / MAX_ASPECT), ROW_HEIGHT)
-    width, height = FROZEN_CORE
+    width, height = COMPACT_CORE if os.environ.get("OUTLINE") == "compact" else FROZEN_CORE
 
     die = (0.0, 0.0, round(width + 2 * MARGIN_X, 3), round(height + 2 * MARGIN_Y, 3))
     core = (MARGIN_X, MARGIN_Y, round(MARGIN_X + width, 3), round(MARGIN_Y + height, 3))

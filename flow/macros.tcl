@@ -83,8 +83,17 @@ lappend placements [lindex $sinr 0] $east_x $column_top(east) MX
 set working_width 702.83
 set working_height 136.97
 set north_y [expr {round(($core_y1 - $working_height) * 200) / 200.0}]
-lappend placements [dict get $working 0] $core_x0 $north_y R0
-lappend placements [dict get $working 1] [expr {round(($core_x1 - $working_width) * 200) / 200.0}] $north_y R0
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+    # side by side at the middle of the north edge, over the lane, with a channel between them
+    set store_gap 40.32
+    set store_x0 [snap_down [expr {($core_x0 + $core_x1 - $store_gap) / 2 - $working_width}] $core_x0 $site_width]
+    set store_x1 [expr {round(($store_x0 + $working_width + $store_gap) * 200) / 200.0}]
+    lappend placements [dict get $working 0] $store_x0 $north_y R0
+    lappend placements [dict get $working 1] $store_x1 $north_y R0
+} else {
+    lappend placements [dict get $working 0] $core_x0 $north_y R0
+    lappend placements [dict get $working 1] [expr {round(($core_x1 - $working_width) * 200) / 200.0}] $north_y R0
+}
 
 foreach {name x y orientation} $placements {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact

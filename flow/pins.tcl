@@ -58,8 +58,19 @@ set middle "[expr {$covariance_top + 10}]-[expr {$lowest_working - 10}]"
 set_io_pin_constraint -region left:$middle -pin_names [ports est_*]
 set_io_pin_constraint -region right:$middle -pin_names [ports dec_*]
 
-# AXI4-Lite between the working stores
-set_io_pin_constraint -region top:[expr {$working_west_end + 10}]-[expr {$working_east_start - 10}] -pin_names [ports s_axi_*]
+# AXI4-Lite between the working stores, or east of them where they stand side by side
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+    set axi_east_end [microns [$die xMax]]
+    set working_east_end 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+            set working_east_end [expr {max($working_east_end, [microns [[$inst getBBox] xMax]])}]
+        }
+    }
+    set_io_pin_constraint -region top:[expr {$working_east_end + 10}]-[expr {$axi_east_end - 20}] -pin_names [ports s_axi_*]
+} else {
+    set_io_pin_constraint -region top:[expr {$working_west_end + 10}]-[expr {$working_east_start - 10}] -pin_names [ports s_axi_*]
+}
 
 # scan, memory test and test mode in the gap between the covariance columns
 set_io_pin_constraint -region bottom:[expr {$west_column_end + 5}]-[expr {$east_column_start - 5}] -pin_names [ports scan_* bist_* test_mode]
