@@ -38,7 +38,8 @@ CLOCK_SLEW_TARGET ?=
 FEEDS ?= signoff/msel.feeds.toml
 # outline: empty for the first one, compact for the derivative's
 OUTLINE ?=
-export PDN_EAST_VDD CTS_GAP_STACKS CLOCK_ROUTED_SLEW OUTLINE
+PDN_PITCH ?=
+export PDN_EAST_VDD CTS_GAP_STACKS CLOCK_ROUTED_SLEW OUTLINE PDN_PITCH
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 SYNTH_NETLIST := $(BUILD)/synth/synth.v
@@ -64,7 +65,7 @@ $(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(SDC),LANES=$(LANES) $(
 $(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC),$(VIEWS) OUTLINE=$(OUTLINE)))
 $(eval $(call inputs,macros,$(BUILD)/1_floorplan.odb flow/macros.tcl flow/check_macros.tcl $(FLOW_COMMON),OUTLINE=$(OUTLINE)))
 $(eval $(call inputs,pins,$(BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON),OUTLINE=$(OUTLINE)))
-$(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON),PDN_EAST_VDD=$(PDN_EAST_VDD)))
+$(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON),PDN_EAST_VDD=$(PDN_EAST_VDD) PDN_PITCH=$(PDN_PITCH)))
 $(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/bank_regions.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
 
 # synthesis

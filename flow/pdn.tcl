@@ -11,6 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core: rails, and upright TopMetal1 straps that are the block's supply pins
 set pitch 75.6
+if {[info exists ::env(PDN_PITCH)] && $::env(PDN_PITCH) ne ""} {
+    set pitch $::env(PDN_PITCH)
+}
 set offset 13.6
 set width 2.2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
