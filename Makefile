@@ -39,6 +39,8 @@ FEEDS ?= signoff/msel.feeds.toml
 # outline: empty for the first one, compact for the derivative's
 OUTLINE ?=
 PDN_PITCH ?=
+# folders of a configuration whose sources or start layout lie apart from its layout, as -D NAME=FOLDER
+SIGNOFF_DEFS ?=
 export PDN_EAST_VDD CTS_GAP_STACKS CLOCK_ROUTED_SLEW OUTLINE PDN_PITCH
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
@@ -176,7 +178,7 @@ BASE_SPEF := $(BUILD)/signoff-base/parasitics
 .PHONY: eco signoff-base
 signoff-base: $(BASE_SPEF)/slow_1p08V_125C.spef
 $(BASE_SPEF)/slow_1p08V_125C.spef: $(BUILD)/6_final.gds
-	$(PIN) signoff run $(SIGNOFF) -D build=$(BUILD) --only parasitics,slack --out $(BUILD)/signoff-base \
+	$(PIN) signoff run $(SIGNOFF) -D build=$(BUILD) $(SIGNOFF_DEFS) --only parasitics,slack --out $(BUILD)/signoff-base \
 		> $(BUILD)/logs/signoff-base.log 2>&1 || true
 	grep -E '^(fail|SIGNOFF)' $(BUILD)/logs/signoff-base.log || { tail -20 $(BUILD)/logs/signoff-base.log; exit 1; }
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -s $(BASE_SPEF)/$$corner.spef || exit 1; done

@@ -25,10 +25,12 @@ COMPACT_RATE_FROM ?= $(COMPACT_BUILD)/eco
 compact_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))")
 COMPACT_MAKE = test -n "$(call compact_rtl,$(COMPACT_BUILD))" && $(MAKE) BUILD=$(COMPACT_BUILD) \
 	RTL_FILES="$(call compact_rtl,$(COMPACT_BUILD))" SIGNOFF=$(COMPACT_SIGNOFF) FEEDS=signoff/msel-compact.feeds.toml \
+	SIGNOFF_DEFS="-D src=$(COMPACT_BUILD)" \
 	UTILIZATION_ARGS="$(COMPACT_UTILIZATION)" PICTURE=$(COMPACT_BUILD)/layout.png RECORD=$(RECORD) $(COMPACT_SETTINGS)
 COMPACT_RATE_MAKE = test -n "$(call compact_rtl,$(COMPACT_RATE_BUILD))" && $(MAKE) BUILD=$(COMPACT_RATE_BUILD) \
 	RTL_FILES="$(call compact_rtl,$(COMPACT_RATE_BUILD))" SIGNOFF=$(COMPACT_RATE_SIGNOFF) \
 	FEEDS=signoff/msel-compact-rate.feeds.toml UTILIZATION_ARGS="$(COMPACT_RATE_UTILIZATION)" \
+	SIGNOFF_DEFS="-D src=$(COMPACT_RATE_BUILD) -D base=$(COMPACT_RATE_FROM)" \
 	FROZEN_DEF=$(COMPACT_RATE_FROM)/6_final.def PICTURE=$(COMPACT_RATE_BUILD)/layout.png RECORD=$(RECORD) \
 	$(COMPACT_SETTINGS) -o $(COMPACT_RATE_BUILD)/3_pins.odb
 
