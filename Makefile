@@ -209,9 +209,29 @@ picture: $(ECO)/6_final.gds flow/unit_picture.py
 # where the base fails. The link-mode-changed stepping of each revision follows by metal only on those two ECO
 # layouts (flow/linkflag.mk), then the proofs of the changed RTL with their planted faults. make judge runs the
 # base's checks on $(BUILD) as it stands, make rate-judge the rate revision's.
-.PHONY: signoff signoff-msel
-signoff: signoff-msel check-base-layout rate-signoff rate-equiv linkflag-signoff rate-linkflag-signoff \
+.PHONY: signoff signoff-first signoff-msel
+signoff-first: signoff-msel check-base-layout rate-signoff rate-equiv linkflag-signoff rate-linkflag-signoff \
 	linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault linkflag-masked-equiv-id-fault
+
+# make signoff runs the first outline's configurations and the compact derivative's (flow/compact.mk) as two
+# streams side by side, each on cores of its own, and fails if either fails. RELEASE=1 runs every configuration's
+# sign-off with the release bars.
+FIRST_CPUS ?= 0-7
+COMPACT_CPUS ?= 8-14
+cpu_count = $(shell echo $$(( $(lastword $(subst -, ,$(1))) - $(firstword $(subst -, ,$(1))) + 1 )))
+signoff:
+	@mkdir -p build/logs
+	@echo "signoff: first outline on cores $(FIRST_CPUS), compact derivative on cores $(COMPACT_CPUS)"
+	@$(MAKE) --no-print-directory -k THREADS=$(call cpu_count,$(FIRST_CPUS)) PIN="taskset -c $(FIRST_CPUS)" \
+		PROOF_CPUS=$(firstword $(subst -, ,$(FIRST_CPUS))) SIGNOFF_PIN="taskset -c $(FIRST_CPUS)" signoff-first \
+		> build/logs/signoff-first.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory -k THREADS=$(call cpu_count,$(COMPACT_CPUS)) PIN="taskset -c $(COMPACT_CPUS)" \
+		PROOF_CPUS=$(firstword $(subst -, ,$(COMPACT_CPUS))) SIGNOFF_PIN="taskset -c $(COMPACT_CPUS)" signoff-compact \
+		> build/logs/signoff-compact.log 2>&1 & compact=$$!; \
+	wait $$first; first_status=$$?; wait $$compact; compact_status=$$?; \
+	grep -h '^SIGNOFF\|PROVED\|found\|FAIL\|base layout' build/logs/signoff-first.log build/logs/signoff-compact.log; \
+	echo "signoff: first outline exit $$first_status, compact derivative exit $$compact_status"; \
+	test $$first_status = 0 && test $$compact_status = 0
 # The base revision's first stepping is in silicon, so every rebuild of its layout must give release 1.1's.
 BASE_DIGESTS := doc/base_layout.sha256
 .PHONY: check-base-layout

@@ -95,7 +95,7 @@ check-current: signoff-command
 # RECORD=1 writes its figures to runs/signoff.csv for the check record.
 .PHONY: signoff-command
 signoff-command: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF) -D build=$(BUILD) $(SIGNOFF_DEFS) $(if $(RECORD),--record) --out $(BUILD)/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF) -D build=$(BUILD) $(SIGNOFF_DEFS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(BUILD)/signoff-full > $(BUILD)/logs/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -20 $(BUILD)/logs/signoff.log
 
 judge: signoff-command check-clock check-tm2 check-util scan-sim check-current

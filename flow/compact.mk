@@ -67,5 +67,9 @@ compact-rate-judge: compact-rate-src
 compact-rate-signoff: compact-rate-eco
 	@status=0; $(COMPACT_RATE_MAKE) views || status=1; $(MAKE) compact-rate-judge || status=1; exit $$status
 
+# the derivative's stream of make signoff: both layouts with their sign-off and own checks, then the proofs
+.PHONY: signoff-compact
+signoff-compact: compact-signoff compact-rate-signoff
+
 # proofs of the derivative's RTL
 -include flow/compact_proof.mk
