@@ -74,12 +74,13 @@ set tap_y [microns [expr {$sum_y / $count}]]
 set die [$block getDieArea]
 set south_top 0
 set north_bottom [microns [$die yMax]]
+# the working stores stand in the north row, every other macro in the south band
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set box [$inst getBBox]
-    if {[microns [$box yMin]] < [microns [$die yMax]] / 2} {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
         set south_top [expr {max($south_top, [microns [$box yMax]])}]
     } else {
         set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
