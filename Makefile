@@ -133,6 +133,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) ci-rate
 	$(MAKE) ci-linkflag
+	$(MAKE) ci-compact
 
 # rate revision: its sources and bench, the decision unit test, the four-state simulation and the proof against
 # the base RTL with its planted leak

@@ -69,7 +69,8 @@ compact-rate-signoff: compact-rate-eco
 
 # the derivative's stream of make signoff: both layouts with their sign-off and own checks, then the proofs
 .PHONY: signoff-compact
-signoff-compact: compact-signoff compact-rate-signoff
+signoff-compact: compact-signoff compact-rate-signoff compact-equiv compact-equiv-fault compact-rate-equiv \
+	compact-rate-equiv-fault compact-rate-base-equiv compact-rate-base-equiv-fault
 
 # proofs of the derivative's RTL
 -include flow/compact_proof.mk
