@@ -124,6 +124,34 @@ foreach flop $flops {
 }
 puts "scan: $total flops on clock branches $branches"
 
+# In the compact outline the spare flops lead the chains, in eight groups by x, each run from north to south. At
+# the head their scan nets join no functional net, so the ECO, which holds every net of a spare, holds only chain
+# wiring, and a spare keeps its place in the chain in both revisions.
+set leaders {}
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+    set spares {}
+    set others {}
+    foreach flop $flops {
+        if {[string match spare_* [[lindex $flop 0] getName]]} {
+            lappend spares $flop
+        } else {
+            lappend others $flop
+        }
+    }
+    if {![llength $spares]} {
+        error "scan: the compact outline has no spare scan flops"
+    }
+    set flops $others
+    set spares [lsort -integer -index 1 $spares]
+    set start 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set count [expr {[llength $spares] / $chains + ($chain < [llength $spares] % $chains ? 1 : 0)}]
+        set group [lrange $spares $start [expr {$start + $count - 1}]]
+        incr start $count
+        lappend leaders [lmap flop [lsort -integer -decreasing -index 2 $group] {lindex $flop 0}]
+    }
+}
+
 # chains by location: eight upright strips of equal count, each run north on its west half and back south on its east half
 set by_x [lsort -integer -index 1 $flops]
 set base [expr {$total / $chains}]
@@ -132,7 +160,7 @@ set start 0
 set order {}
 set row [expr {round(3.78 * 8 * $dbu)}]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set length [expr {$base + ($chain < $extra ? 1 : 0) - [llength [lindex $leaders $chain]]}]
     set strip [lrange $by_x $start [expr {$start + $length - 1}]]
     incr start $length
     set half [expr {$length / 2}]
@@ -172,7 +200,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         error "scan: chain $chain has no flop that may end it"
     }
     set last [lindex $list $index]
-    set list [concat [lreplace $list $index $index] [list $last]]
+    set list [concat [lindex $leaders $chain] [lreplace $list $index $index] [list $last]]
     lappend order $list
 }
 
@@ -256,9 +284,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     set names [lmap inst $list {string map {\\ ""} [$inst getName]}]
     set quoted [lmap name $names {format "\"%s\"" $name}]
-    puts $json "    \{\"scan_in\": \"scan_in\[$chain\]\", \"scan_out\": \"scan_out\[$chain\]\", \"length\": [llength $list],"
+    set spare_count [llength [lindex $leaders $chain]]
+    puts $json "    \{\"scan_in\": \"scan_in\[$chain\]\", \"scan_out\": \"scan_out\[$chain\]\", \"length\": [llength $list],[expr {[llength $leaders] ? " \"spares\": $spare_count," : ""}]"
     puts $json "     \"flops\": \[[join $quoted {, }]\]\}[expr {$chain < $chains - 1 ? {,} : {}}]"
-    puts "scan: chain $chain has [llength $list] flops, ends on [lindex $names end]"
+    puts "scan: chain $chain has [llength $list] flops[expr {[llength $leaders] ? ", $spare_count spares first" : ""}], ends on [lindex $names end]"
 }
 puts $json "  \]\n\}"
 close $json
@@ -402,10 +431,24 @@ proc build_tree {items} {
     return [$buffer findITerm A]
 }
 set port_box [[lindex [$scan_net getBTerms] 0] getBBox]
+# The spare flops of the compact outline get a tree of their own, so that the nets that the ECO holds for them
+# carry no other flop.
+set spare_loads {}
+if {[llength $leaders]} {
+    set spare_loads [lmap iterm $loads {expr {[string match spare_* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+    set loads [lmap iterm $loads {expr {[string match spare_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+}
 set items [lmap iterm $loads {concat [list $iterm] [pin_place $iterm]}]
 set root [build_tree $items]
 $root connect $scan_net
 [$root getInst] setLocation [$port_box xMin] [expr {[$port_box yMin] + round(10 * $dbu)}]
+if {[llength $spare_loads]} {
+    set items [lmap iterm $spare_loads {concat [list $iterm] [pin_place $iterm]}]
+    set root [build_tree $items]
+    $root connect $scan_net
+    [$root getInst] setLocation [$port_box xMin] [expr {[$port_box yMin] + round(30 * $dbu)}]
+    set loads [concat $loads $spare_loads]
+}
 
 # loads that took scan_en inverted get a tree behind one inverter at the pin
 if {[llength $inverted_loads]} {

@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -25,6 +26,12 @@ MASTERS = {
     "tiehi": "sg13g2_tiehi",
 }
 TIE_LOADS = 8
+# In the compact outline the spare flops are scan flops in the chains, with their data inputs tied.
+COMPACT = os.environ.get("OUTLINE") == "compact"
+if COMPACT:
+    MASTERS["flop"] = "sg13g2_sdfrbp_1"
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d")
+REPEATERS = (("sg13g2_buf_", "X", False), ("sg13g2_dlygate", "X", False), ("sg13g2_inv_", "Y", True))
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", nargs="+", required=True)
@@ -45,6 +52,73 @@ design.readDef(args.layout)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
+
+def repeater(inst):
+    master = inst.getMaster().getName()
+    for prefix, output, flip in REPEATERS:
+        if master.startswith(prefix):
+            return inst.findITerm(output), flip
+    return None, False
+
+
+def source(net):
+    """The net at the head of a chain of buffers and inverters, and whether it arrives inverted."""
+    inverted = False
+    for _ in range(64):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        output, flip = repeater(drivers[0].getInst())
+        given = drivers[0].getInst().findITerm("A").getNet() if output is not None else None
+        if given is None:
+            break
+        net, inverted = given, inverted ^ flip
+    return net, inverted
+
+
+def sinks(net, depth=0):
+    """Pins and ports that a net reaches through buffers and inverters."""
+    found = [bterm.getName() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        output, _ = repeater(iterm.getInst())
+        if output is not None and output.getNet() is not None and depth < 64:
+            found += sinks(output.getNet(), depth + 1)
+        else:
+            found.append(iterm)
+    return found
+
+
+def chain_links():
+    """Chain and place in it, from scan_in, of every scan flop of the stitched chains."""
+    following = {}
+    for inst in block.getInsts():
+        if not SCAN_FLOP.fullmatch(inst.getMaster().getName()):
+            continue
+        data = inst.findITerm("SCD").getNet()
+        if data is not None:
+            head, inverted = source(data)
+            if not inverted:
+                following.setdefault(head.getName(), []).append(inst)
+    links = {}
+    for chain in range(64):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None:
+            break
+        net = port.getNet()
+        for place in range(1, 100000):
+            nexts = [] if net is None else following.get(net.getName(), [])
+            nexts = [inst for inst in nexts if inst.findITerm("Q").getNet() is not None and inst.getName() not in links]
+            if len(nexts) != 1:
+                break
+            links[nexts[0].getName()] = (chain, place)
+            net = nexts[0].findITerm("Q").getNet()
+    return links
+
+
+links = chain_links() if COMPACT else {}
+
 faults = []
 rows = []
 for inst in block.getInsts():
@@ -62,13 +136,30 @@ for inst in block.getInsts():
     if inst.getPlacementStatus() != "FIRM":
         faults.append(f"{name} is {inst.getPlacementStatus()}, not FIXED")
     prefix = f"spare_{region}_{cluster}_"
+    if COMPACT and kind == "flop" and name not in used and name not in links:
+        faults.append(f"{name} is on no chain from scan_in")
 
     for iterm in [] if name in used else inst.getITerms():
         net = iterm.getNet()
         if iterm.getSigType() in ("POWER", "GROUND"):
             continue
         pin = f"{name}/{iterm.getMTerm().getName()}"
-        if iterm.isOutputSignal():
+        if COMPACT and kind == "flop" and iterm.getMTerm().getName() in ("SCE", "SCD", "Q"):
+            if net is None:
+                faults.append(f"{pin} is not connected")
+                continue
+            role = iterm.getMTerm().getName()
+            if role == "SCE":
+                head, inverted = source(net)
+                if head.getName() != "scan_en" or inverted:
+                    faults.append(f"{pin} is on {net.getName()}, not behind scan_en")
+            elif role == "Q":
+                reached = sinks(net)
+                chained = [sink for sink in reached if isinstance(sink, str) and sink.startswith("scan_out[")
+                           or not isinstance(sink, str) and sink.getMTerm().getName() == "SCD"]
+                if len(reached) != 1 or len(chained) != 1:
+                    faults.append(f"{pin} reaches {len(reached)} pins, not the next scan input alone")
+            continue
             loads = [] if net is None else [other for other in net.getITerms() if other.isInputSignal()]
             if kind.startswith("tie"):
                 strangers = [other.getInst().getName() for other in loads if not other.getInst().getName().startswith(prefix)]
@@ -92,7 +183,7 @@ for inst in block.getInsts():
 
     box = inst.getBBox()
     rows.append((region, int(cluster), name, master, kind, (box.xMin() + box.xMax()) / 2 / dbu,
-                 (box.yMin() + box.yMax()) / 2 / dbu))
+                 (box.yMin() + box.yMax()) / 2 / dbu, links.get(name)))
 
 if not rows:
     faults.append(f"{args.layout} has no spare cells")
@@ -103,14 +194,20 @@ if faults:
 
 with open(args.out, "w") as out:
     out.write(HEADER + "\n")
-    out.write("instance,master,type,x_um,y_um,region,cluster" + (",state" if args.used else "") + "\n")
-    for region, cluster, name, master, kind, x, y in sorted(rows):
+    out.write("instance,master,type,x_um,y_um,region,cluster" + (",chain,link" if COMPACT else "")
+              + (",state" if args.used else "") + "\n")
+    for region, cluster, name, master, kind, x, y, link in sorted(rows):
         state = ("," + ("used" if name in used else "free")) if args.used else ""
-        out.write(f"{name},{master},{kind},{x:.2f},{y:.2f},{region},{cluster}{state}\n")
+        scan = (",{},{}".format(*link) if link else ",,") if COMPACT else ""
+        out.write(f"{name},{master},{kind},{x:.2f},{y:.2f},{region},{cluster}{scan}{state}\n")
 regions = sorted({row[0] for row in rows})
 clusters = len({(row[0], row[1]) for row in rows})
 missing = used - {row[2] for row in rows}
 if missing:
     sys.exit(f"spare list: the change's record names cells that are no spares: {sorted(missing)[:5]}")
+if COMPACT:
+    chained = sorted(link for *_, link in rows if link)
+    counts = [sum(1 for chain, _ in chained if chain == index) for index in sorted({chain for chain, _ in chained})]
+    print(f"spares: {len(chained)} spare flops in {len(counts)} chains ({', '.join(map(str, counts))})")
 print(f"spares: {len(rows)} cells in {clusters} clusters of {len(regions)} regions, {len(used)} used by the change, "
-      f"every other one fixed, tied and open")
+      f"every other one fixed, tied and " + ("open but for the scan pins of the flops" if COMPACT else "open"))

@@ -42,6 +42,14 @@ set rich_mix {
 }
 set tie_loads 8
 
+# In the compact outline the spare flops are scan flops, stitched into the chains with their data inputs tied, so
+# that a change that uses one stays testable.
+set compact [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"}]
+if {$compact} {
+    set standard_mix [string map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1} $standard_mix]
+    set rich_mix [string map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1} $rich_mix]
+}
+
 # floorplan anchors
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
@@ -79,8 +87,7 @@ proc in_band {u v} {
 }
 
 # region, mix and cluster centres
-set clusters {}
-foreach {region mix places} {
+set band_places {
     lane standard {{0.40 0.45} {0.52 0.45} {0.64 0.45} {0.40 0.82} {0.52 0.82} {0.64 0.82}}
     eig standard {{0.30 0.22} {0.58 0.30}}
     sinr standard {{0.78 0.25} {0.87 0.45} {0.80 0.58}}
@@ -90,15 +97,39 @@ foreach {region mix places} {
     ingest standard {{0.06 0.12} {0.06 0.45}}
     est standard {{0.015 0.30}}
     dec standard {{0.985 0.25}}
-} {
+}
+# The compact outline's band holds the lane under the working stores, SINR and decision in the east, the
+# covariance control west of the centre and ingest in the west strip. Its register block sits beside the AXI pins.
+if {$compact} {
+    set band_places {
+        lane standard {{0.30 0.75} {0.45 0.75} {0.60 0.75} {0.35 0.35} {0.50 0.35} {0.65 0.35}}
+        eig standard {{0.38 0.08} {0.78 0.25}}
+        sinr standard {{0.85 0.30} {0.92 0.50} {0.85 0.70}}
+        decide rich {{0.965 0.08} {0.96 0.40} {0.95 0.80}}
+        cov standard {{0.19 0.30} {0.25 0.12}}
+        ingest standard {{0.06 0.25} {0.06 0.75}}
+        est standard {{0.015 0.60}}
+        dec standard {{0.985 0.45}}
+    }
+}
+set clusters {}
+foreach {region mix places} $band_places {
     foreach place $places {
         lappend clusters [list $region $mix {*}[in_band {*}$place]]
     }
 }
 
-# AXI pins on the north edge between the working stores
+# AXI pins on the north edge between the working stores, or east of them in the compact outline
 set gap_x0 [lindex $working(0) 2]
 set gap_x1 [lindex $working(1) 0]
+if {$compact} {
+    set gap_x0 [lindex $working(1) 2]
+    set gap_x1 $core_x1
+    foreach fraction {0.2 0.5 0.8} {
+        lappend clusters [list regs rich [expr {$gap_x0 + $fraction * ($gap_x1 - $gap_x0)}] \
+            [expr {[lindex $working(1) 1] + 40}]]
+    }
+}
 foreach fraction {0.3 0.7} {
     lappend clusters [list axi standard [expr {$gap_x0 + $fraction * ($gap_x1 - $gap_x0)}] [expr {$core_y1 - 25}]]
 }
@@ -190,6 +221,7 @@ proc make_cluster {region index x y mix} {
                 switch [$mterm getName] {
                     D {incr low}
                     RESET_B {incr high}
+                    SCD - SCE {}
                     default {incr free}
                 }
             }
@@ -253,7 +285,7 @@ proc make_cluster {region index x y mix} {
         }
     }
     set clock [[$block findBTerm clk] getNet]
-    set levels {D low RESET_B high CLK clock}
+    set levels {D low RESET_B high CLK clock SCE scan SCD chain}
     foreach order {fixed free} {
         foreach cell $cells {
             set inst [$block findInst [lindex $cell 0]]
@@ -270,6 +302,21 @@ proc make_cluster {region index x y mix} {
                 if {$want eq "clock"} {
                     if {$order eq "fixed"} {
                         $iterm connect $clock
+                    }
+                    continue
+                }
+                # scan enable on its port, and scan data on the flop's own output until the chains are stitched
+                if {$want eq "scan"} {
+                    if {$order eq "fixed"} {
+                        $iterm connect [$block findNet scan_en]
+                    }
+                    continue
+                }
+                if {$want eq "chain"} {
+                    if {$order eq "fixed"} {
+                        set output [odb::dbNet_create $block "[$inst getName]_scan"]
+                        [$inst findITerm Q] connect $output
+                        $iterm connect $output
                     }
                     continue
                 }
