@@ -77,6 +77,12 @@ foreach net [dict values $spare_nets] {
         }
     }
 }
+
+# stepping pairs, their nets and the cells on them, as routed
+source $::env(FLOW_DIR)/stepping.tcl
+foreach inst [stepping_hold] {
+    dict set anchored [$inst getName] $inst
+}
 if {[llength $spares]} {
     set_dont_touch [get_cells $spares]
     set_dont_touch [get_nets [dict keys $spare_nets]]
@@ -159,6 +165,7 @@ puts "eco: $changed cells new, resized or moved, [dict size $touched] nets route
 # sign-off judge the touched nets.
 global_route -end_incremental
 detailed_route -output_drc $results/6_final_drc.rpt -verbose 1
+stepping_release
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

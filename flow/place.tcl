@@ -4,6 +4,10 @@ read_db $results/4_pdn.odb
 # spare cells, fixed before global placement
 source $::env(FLOW_DIR)/spares.tcl
 
+# pairs of the stepping field, fixed and dont_touch before any repair
+source $::env(FLOW_DIR)/stepping.tcl
+stepping_place
+
 read_constraints $::env(SDC)
 check_constraints
 

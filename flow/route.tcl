@@ -24,6 +24,10 @@ set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
+# jumpers of the stepping field, held until the last repair
+source $::env(FLOW_DIR)/stepping.tcl
+stepping_reserve
+
 global_route_clean $results/5_3_congestion.rpt
 
 # repair on global routes, shift paths included
@@ -90,6 +94,8 @@ if {[info exists ::env(CLOCK_ROUTED_SLEW)] && $::env(CLOCK_ROUTED_SLEW) ne ""} {
     puts "route: $branch_drivers clock branch drivers keep their size"
 }
 even_clock_tree -max_skew 0.3 {*}$even_args -extract_args [list -ext_model_file $rules]
+
+stepping_release
 
 # Fill goes in last, and none of it is decap, whose Metal1 breaks spacing rules beside wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
