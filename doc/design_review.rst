@@ -10,8 +10,9 @@ plan and the specification carry every fix. Rows R1 to R11 come from the first
 review, rows S1 to S4 from a second review of the revised plan, row L1 from a
 review of the signed-off base layout, rows T1 to T8 from the review of the
 rate revision's plan before its RTL was written, rows V1 to V9 from a
-review of release 1.0 before its hand-off, and rows W1 to W6 from a review of
-release 1.2.
+review of release 1.0 before its hand-off, rows W1 to W6 from a review of
+release 1.2, and rows C1 to C5 from a review of the compact derivative's
+plan.
 
 Severity is high where the selector gives a wrong decision or breaks a port
 protocol, medium where a budget or a rule fails without a wrong output in the
@@ -442,6 +443,70 @@ normal case, and "not changed" where the finding was kept as written.
      - bench ``test=reset_axi`` and ``test=random_start`` of the flag
        stepping in both revisions, the patches in ``eco/linkflag/faults/``,
        ``tests/linkflag_bench.rst``
+   * - C1
+     - The tie fanout repair after placement would undo the derivative's
+       stepping cells. It puts a new tie cell beside each load of a tie net
+       and removes the original cell and net unless they are dont_touch. The
+       eight ``ID`` bits would then be driven by new tie cells at the read
+       multiplexer, the pairs would be left open and no jumper would exist,
+       so a later change of the field would need new wiring on any layer. The
+       function stays the same, so no proof would notice.
+     - high
+     - The sixteen cells and their eight nets are dont_touch before any
+       repair, each pair is placed side by side and fixed before global
+       placement, and each jumper is fixed Metal2 and Via1 wiring held through
+       routing and the timing ECO (specification, section Compact derivative,
+       Stepping cells).
+     - ``make check-jumpers`` on both routed derivative layouts, its failing
+       copy ``make check-jumpers-fault``, and ``make compact-stepping-trial``
+       (only Metal2 and Via1 differ, the proof reads the new bit)
+   * - C2
+     - The stepping wrapper had no place in the sources. In ``rtl/`` it would
+       change the base revision's first stepping, which must stay byte for
+       byte, and in ``eco/linkflag/rtl.patch`` the released flag steppings.
+       Without it the proof against the flag stepping would compare a copy
+       with itself. A proof that reads the tie cells as boxes turns
+       ``ID``\ [7:0] into free inputs and fails at the first ``ID`` read.
+     - medium
+     - The derivative has a patch of its own, ``eco/compact/``, applied after
+       the rate and flag patches in the derivative's builds only. The proofs
+       read the kit's functional models of the tie cells and fail if a tie
+       cell is left as a box.
+     - ``make compact-equiv``, ``make compact-rate-equiv``,
+       ``make compact-rate-base-equiv`` and their ``-fault`` targets,
+       ``tests/equiv/compact.rst``, and ``make check-base-layout`` in
+       ``make signoff``
+   * - C3
+     - The two derivative revisions were not held to one outline. Both
+       limits files bound the die only from above, at 2.70 mm2, so a base
+       derivative of 1,920.48 x 1,402.38 um and a rate derivative of
+       1,920.48 x 1,398.60 um, each with pins of its own, would both pass.
+     - medium
+     - ``msel-compact-rate`` has a frozen table against the ``msel-compact``
+       layout that keeps its outline, pins and pin order, and the rate
+       derivative is laid out from the base derivative's layout with the same
+       macro places.
+     - sign-off's frozen check of ``msel-compact-rate``
+   * - C4
+     - A clock-path slew limit of 0.140 ns for the derivative in the shared
+       constraints would fail the first outline's base layout, which reads
+       0.143 ns at the slow corner and may not change.
+     - low
+     - The shared constraints keep 0.15 ns. The project's clock check holds
+       both derivative configurations to 0.140 ns at the slow corner in both
+       modes (``CLOCK_SLEW_TARGET``), and their routed trees are retuned to
+       0.125 ns.
+     - ``make check-clock`` on both derivative layouts at 0.140 ns
+   * - C5
+     - Spare count and share disagreed. The 828 spares are 0.372% of the
+       first outline's core, and the same share of the compact core is about
+       708 cells, while the derivative's areas assume 828.
+     - low
+     - The 828 spares are kept, 0.44% of the compact core, in the same mix
+       and clusters.
+     - ``doc/spare_cells_compact.csv``, compared by sign-off with the list
+       of both derivative layouts, and the own spare check of
+       ``make spare-list`` on both
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
 tests and the twelve bench runs (on the complete RTL with one lane) exist and
