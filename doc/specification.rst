@@ -74,6 +74,9 @@ first             placed and routed from the RTL  ``msel``, ``msel-rate``     0x
                   rebuilt in release 1.3)
 link-mode flag    first-stepping layout with      ``msel-linkflag``,          0x4D530101      link mode changed
                   new metal and via masks         ``msel-rate-linkflag``
+link-mode flag,   placed and routed from the      ``msel-compact``,           0x4D530101      link mode changed
+compact outline   flag stepping's RTL in the      ``msel-compact-rate``
+                  compact outline
 ================  ==============================  ==========================  ==============  =====================
 
 ``ID``\ [7:0] is the stepping field and ``ID``\ [31:8] stays 0x4D5301
@@ -82,7 +85,10 @@ one status flag, sets the stepping field to 0x01 and changes nothing else that
 software sees (section Link-mode flag stepping). Software reads ``ID`` to learn
 whether ``STATUS`` bit 20 exists. Release 1.2 made the link-mode flag stepping
 without the stepping field, so its layouts read 0x4D530100 like the first
-stepping and are replaced by those of release 1.3.
+stepping and are replaced by those of release 1.3. The compact derivative
+(section Compact derivative) lays out both revisions at the function of the
+link-mode flag stepping in a smaller outline of its own, with the stepping
+field on metal-programmable cells.
 
 
 Units and pipeline
@@ -1530,6 +1536,459 @@ list the spares of each stepping with the used ones marked, and sign-off
 compares them with the layouts.
 
 
+Compact derivative
+==================
+
+The compact derivative is the block in a smaller outline, for a modem that has
+no room for the first one. It holds both revisions, each with the function of
+its link-mode flag stepping (``STATUS`` bit 20, ``ID`` 0x4D530101), so the
+testbench of that stepping runs on it unchanged. It keeps the 15 macros, the
+pin sides and the pin order, and its die is at most 2.70 mm2 with an aspect of
+at most 1.5, the same rectangle for both revisions. The first outline and its
+four configurations stay as they are.
+
+Its one change to the logic is the source of ``ID``\ [7:0], which eight
+metal-programmable constant cells drive (section Stepping cells), so that a
+later stepping of the derivative changes the field on Metal2 and Via1 alone.
+
+Outline
+-------
+
+The outline is derived from the standard-cell areas measured on the first
+outline's layouts, scan, clock tree, repair and spares included. They are the
+figure ``cell_area_um2`` of release 1.3's ``make signoff``
+(``runs/signoff.csv``, ``runs/release_1_3.rst``), 1,108,580 um2 for the base
+revision and 1,159,390 um2 for the rate revision. The derivative adds sixteen
+tie cells to these, which is negligible.
+
+The macros set the width. The two covariance columns of 784.48 um, the gap of
+120 um and two strips of at least 100 um need 1,889 um, as in the first
+outline, and the two working stores side by side with their channel need
+2 x 702.83 + 40.32 = 1,446 um, so the core keeps the first outline's width of
+1,900.32 um. The height follows from the die ceiling of 2,700,000 um2. With the
+first outline's margins of 21 sites (10.08 um) at the west and east edges and
+3 rows (11.34 um) at the south and north edges, the die is 1,920.48 um wide and
+at most 2,700,000 / 1,920.48 = 1,405.90 um tall, which leaves at most
+1,383.22 um of core. That is 365 whole rows of 3.78 um, since 366 rows would
+make a die of 2,700,502 um2.
+
+==================================  =======================  =======================
+figure                              first outline            compact derivative
+==================================  =======================  =======================
+core (um)                           1,900.32 x 1,617.84      1,900.32 x 1,379.70
+rows                                428                      365
+die (um)                            1,920.48 x 1,640.52      1,920.48 x 1,402.38
+die area (um2)                      3,150,586                2,693,243
+aspect of the die                   1.17                     1.37
+core less the macros (um2)          2,225,522                1,772,980
+utilization, base revision          49.8%                    62.5%
+utilization, rate revision          52.1%                    65.4%
+==================================  =======================  =======================
+
+Utilization is the measured standard-cell area over the core less the
+848,892 um2 of macros. The die is 14.5% smaller than the first outline's. The
+utilization check of each derivative layout (``make check-util``) holds the
+base revision between 55% and 66% and the rate revision between 55% and 68%
+(``flow/compact.mk``).
+
+The macros fit the height as follows. Each covariance column stacks three
+face-to-face pairs, a pair being two macros of 64.36 um with a channel of 95 um
+between them (98.18 um on the rows) and pairs standing 10 um apart (11.24 um on
+the rows), so the west column reaches y 703.18 um in the core. The SINR store
+stands back to back on the east column and reaches y 778.78 um. The working
+stores, 136.97 um tall, stand at the north edge with their feet at y 1,242.73
+um. Between them lies the lane band, 464 um tall over the SINR store and
+530 um over the west column's blockage, against about 702 um and 768 um in the
+first outline. The stores side by side leave strips of 227.04 um (west) and
+227.30 um (east) beside them at the north edge.
+
+The outline takes the whole ceiling. The bank regions keep their size in any
+outline of this width, so every row less comes out of the lane band, 7,183 um2
+of core a row. Outside the six bank regions of 80,700 um2 the core less the
+macros offers at most 1,288,780 um2 of rows. The measured areas less six banks
+of about 43,000 um2 leave about 850,000 um2 of base cells and 900,000 um2 of
+rate cells for it, at least 66% and 70% on average, where the first outline's
+middle band was filled to 50% and its densest 100 um bins to 0.55 to 0.70.
+Each further row less raises both by about 0.4 points.
+
+Floorplan
+---------
+
+The data still flows west to east. The estimator's pins are on the west edge
+along the lane band, with the ingest and the covariance update (CMACs and bank
+control) west of the centre. The covariance pairs stand as in the first
+outline, with each bank's logic in its channel and the mouths of the column
+gap carrying the bank buses. The eigen engine's scheduler sits in the middle
+of the band over the column tops, the lane under the two working stores, and
+the SINR and decision units in the east of the band over the SINR store, next
+to the decision pins. ``msel_regs`` sits in the northeast corner beside the
+AXI4-Lite pins.
+
+The working stores move from the north corners of the first outline to the
+middle of the north edge, side by side with their pins down, over the lane
+that reads them. In the first outline every read of a store crossed 0.9 to
+1.1 mm of the die to the lane, and the store's read path into the element
+rotation was the worst path set by the floorplan (section Limiting paths). In
+the derivative both stores' pin edges face the lane directly. The whitespace
+of the first outline's middle band and of the north corners is what the
+smaller outline recovers, and the column gap and the pair channels keep their
+width, because a narrower gap or channel made the global route overflow in
+the first outline (``runs/route_overflow.rst``).
+
+The macros block Metal1 to Metal4, so north-south signals need vertical
+channels. They are the column gap (120 um), the strips beside the columns
+(105.6 um) and beside the working stores (227 um), and the 40.32 um channel
+between the stores.
+
+The drawing shows the core to scale, one character 24 um wide and one line
+34 um tall. ``#`` is a macro, ``=`` its pin edge and ``*`` the clock tap.
+
+.. code-block:: text
+
+                                                                              s_axi_ pins
+        +-------------------------------------------------------------------------------+
+        |         ############################## ##############################         |
+        |         #### working store 0, R0 ##### #### working store 1, R0 #####         |
+        | ingest  ############################## ##############################msel_regs|
+        |         ============================== ==============================         |
+    est_|                                                                               | dec_
+    est_|                                                                               | dec_
+    est_|                                                                               | dec_
+    est_|                                     lane                                      | dec_
+    est_|                                                                               | dec_
+    est_|                                                                               | dec_
+    est_|                                                                               | dec_
+    est_|                                                            SINR, decision     | dec_
+    est_|                                                                               | dec_
+    est_|  CMACs, covariance control                                                    | dec_
+    est_|                                                                               | dec_
+    est_|                         eigen engine                                          | dec_
+    est_|                                      * clock tap                              | dec_
+    est_|                                                                               | dec_
+        |                                          =================================    |
+        |                                          ######## SINR store, MX #########    |
+        |    ####### bank 0 upper, R0 ########     ####### bank 3 upper, R0 ########    |
+        |    =================================     =================================    |
+        |                                                                               |
+        |              bank 0 logic                          bank 3 logic               |
+        |                                                                               |
+        |    =================================     =================================    |
+        |    ####### bank 0 lower, MX ########     ####### bank 3 lower, MX ########    |
+        |    ####### bank 1 upper, R0 ########     ####### bank 4 upper, R0 ########    |
+        |    =================================     =================================    |
+        |                                                                               |
+        |              bank 1 logic                          bank 4 logic               |
+        |                                                                               |
+        |    =================================     =================================    |
+        |    ####### bank 1 lower, MX ########     ####### bank 4 lower, MX ########    |
+        |    ####### bank 2 upper, R0 ########     ####### bank 5 upper, R0 ########    |
+        |    =================================     =================================    |
+        |                                                                               |
+        |              bank 2 logic                          bank 5 logic               |
+        |                                                                               |
+        |    =================================     =================================    |
+        |    ####### bank 2 lower, MX ########     ####### bank 5 lower, MX ########    |
+        +-------------------------------------------------------------------------------+
+         clk                                   scan, bist_
+
+Macro placement
+---------------
+
+Orientations are R0 and MX only, and the keep-outs are the first outline's:
+rows stay 10 um from the pinless ends of every macro and 4 um from its long
+edges, and a 10 um blockage covers the pinless top edge of the west column.
+The covariance pairs and the SINR store keep their places in the first
+outline's core coordinates. Only the working stores move (``flow/macros.tcl``
+with ``OUTLINE=compact``). They stand side by side at the middle of the north
+edge with a channel of 40.32 um between them.
+
+Lower-left corners in core coordinates (core height 1,379.70 um), as
+``flow/macros.tcl`` places them with ``OUTLINE=compact``:
+
+===================  ======  ========  ========  =============
+macro                orient  x (um)    y (um)    top (um)
+===================  ======  ========  ========  =============
+bank 2 lower         MX      105.60    0.00      64.36
+bank 2 upper         R0      105.60    162.54    226.90
+bank 1 lower         MX      105.60    238.14    302.50
+bank 1 upper         R0      105.60    400.68    465.04
+bank 0 lower         MX      105.60    476.28    540.64
+bank 0 upper         R0      105.60    638.82    703.18
+banks 5, 4, 3        as 2-0  1010.40   as 2-0    as 2-0
+SINR store           MX      1010.40   714.42    778.78
+working store 0      R0      227.04    1242.73   1379.70
+working store 1      R0      970.19    1242.73   1379.70
+===================  ======  ========  ========  =============
+
+==================================  ==========  ===============================================
+space                               size (um)   use
+==================================  ==========  ===============================================
+pair channel                        98.2        bank logic, as in the first outline
+gap between the columns             120.3       vertical signals to the banks, clock to the
+                                                macro pins, scan and BIST pins
+west and east strips                105.6       vertical signals, clock trunk in the west (east
+                                                105.4)
+lane band over the Gram column      about 530   ingest, CMACs, eigen engine, lane
+lane band over the SINR store       464         lane, SINR, decision
+strips beside the working stores    227.0       ingest in the west, ``msel_regs`` and the
+                                                AXI4-Lite pins in the east (227.3)
+channel between the working stores  40.3        vertical signals
+==================================  ==========  ===============================================
+
+Pins
+----
+
+The pins keep their sides, layers and order. Their positions follow the new
+edges (``flow/pins.tcl`` with ``OUTLINE=compact``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 45 15
+
+   * - pins
+     - count
+     - position
+     - layer
+   * - ``axi_phase``, ``clk``, ``rst_n``
+     - 3
+     - south edge, at 57.12, 58.08 and 59.04 um from the southwest corner, as
+       in the first outline
+     - Metal2
+   * - ``est_``
+     - 107
+     - west edge, from 10 um above the SINR store to 10 um below the working
+       stores (die y 800.12 to 1,244.07 um)
+     - Metal3
+   * - ``dec_``
+     - 24
+     - east edge, over the same span as ``est_``
+     - Metal3
+   * - ``s_axi_``
+     - 113
+     - north edge, from 10 um east of working store 1 to 20 um from the
+       northeast corner (die x 1,693.10 to 1,900.48 um)
+     - Metal2
+   * - ``scan_``, ``test_mode``, ``bist_``
+     - 21
+     - south edge, in the column gap
+     - Metal2
+
+The 113 AXI4-Lite pins stand at a pitch of about 1.8 um, and the estimator
+pins at about 4.1 um. The pin order file ``doc/msel_compact_pins.csv`` lists
+every signal pin counterclockwise from the southwest corner with its side,
+layer and position. ``flow/pin_order.py`` writes it from the base derivative's
+ECO layout in ``make views``, and sign-off compares it with each build's. The
+rate derivative's frozen table holds its outline, pins and pin order to the
+base derivative's layout, so the modem's top takes either revision.
+
+Clock tree
+----------
+
+The tree is built as in the first outline (section Clock tree): a trunk of
+``sg13g2_buf_16`` every 250 um on Metal4 and Metal5 with the double-width rule,
+from the ``clk`` pin at the southwest corner up the west strip and east to a
+tap, and the tree builder below the tap. The tap stands at the mean of all
+register, macro and gate clock pins, held at least 30 um clear of the macro
+rows. The rows are told apart by kind, the working stores forming the north
+row and every other macro the south band. The first outline told them apart
+by the die's middle, which lies below the SINR store's foot in the compact
+outline, so that the SINR store would count as the north row and the tap would
+be held down at the column tops.
+
+The sinks' mean lies below the SINR store's top, so the tap is held 30 um
+above it, at y 820.1 um in die coordinates, and the trunk climbs 793.8 um from
+15 um inside the core's south edge before it turns east to the tap.
+
+The targets are those of the first outline: insertion delay at most 3.0 ns and
+skew at most 0.6 ns over every flop and macro clock pin at every corner. The
+shared constraints keep their clock-path slew limit of 0.15 ns, which the
+base layout of the first outline meets with 0.143 ns. The project's clock
+check holds both derivative configurations to 0.140 ns at the slow corner in
+both modes (``CLOCK_SLEW_TARGET``), as it holds the rate revision of the
+first outline. The routed retune keeps every driver of clock buffers at its
+size and is judged by 0.125 ns (``CLOCK_ROUTED_SLEW``) in both revisions
+(``COMPACT_SETTINGS`` in ``flow/compact.mk``).
+
+Power grid
+----------
+
+The grid keeps the first outline's layers and bars: Metal1 rails, Metal5
+straps over the macros, TopMetal1 straps as the supply pins, TopMetal2 left to
+the modem, at most 3% static drop per rail and no via array, rail or strap
+segment above 80% of its stricter current limit (section Power grid). It is
+derived again from the rate revision's current, since the same power in a
+smaller core raises the current per strap.
+
+The current that a via stack carries scales with the pitch of the TopMetal1
+straps, which sets the length of rail that drains to it, and with the local
+current density. The rate revision's worst VDD stack of release 1.3 carries
+55.5 uA (76.8% of the area reading of 72.2 uA) at a pitch of 75.6 um
+(``runs/release_1_3.rst``). Its 84.7 mW spread over a die 1.170 times smaller
+would put that stack at about 64.9 uA (89.9%) at the same pitch, over the
+margin of 57.8 uA. The pitch that keeps it at 80% is at most
+75.6 x 57.8 / 64.9 = 67.3 um.
+
+Spare cells
+-----------
+
+The derivative carries the first outline's 828 spare cells in the same mix
+and the same 44 clusters per region (section Spare cells). They take
+11,450 um2, 0.44% of the compact core (0.65% of the core less the macros),
+where the same share as in the first outline (0.37% of its core) would give
+about 708 cells. The count is kept, because a later change needs the same
+spares whatever the outline.
+
+``flow/spares.tcl`` places the clusters by the regions of the compact
+placement with ``OUTLINE=compact``:
+
+=============  ====================================================  ========  =====
+region         over                                                  clusters  cells
+=============  ====================================================  ========  =====
+``lane``       rotation lane, under the working stores               6         108
+``eig``        eigen engine outside the lane                         2         36
+``sinr``       SINR unit, east of the band                           3         54
+``decide``     decision unit, beside the east edge                   3         72
+``regs``       register unit, 40 um above the working stores' feet   3         72
+               in the northeast strip
+``cov``        covariance update, west of the centre                 2         36
+``ingest``     ingest, west strip                                    2         36
+``est``        ``est_`` pins, west edge                              1         18
+``dec``        ``dec_`` pins, east edge                              1         18
+``axi``        ``s_axi_`` pins, north edge east of the stores        2         36
+``south``      scan, BIST and test pins, column gap                  1         18
+``bank0`` to   logic of each covariance bank, in its pair channel    3 each    54 each
+``bank5``
+total                                                                44        828
+=============  ====================================================  ========  =====
+
+In the derivative the 94 spare flops are scan flops (``sg13g2_sdfrbp_1``)
+with the data input tied low and the reset pin tied high, and they are
+stitched into the scan chains, so that a later change that uses one stays
+testable. They stand at the head of the eight chains, 12 or 11 to a chain,
+ordered by place, and their scan enables hang on a tree of their own under
+``scan_en``, so that the nets that the timing ECO holds for the spares carry
+no functional flop. Every other rule of the first outline's spares holds.
+
+``doc/spare_cells_compact.csv`` lists the spares of the derivative, one list
+for both revisions, written by ``make spare-list`` from each layout and
+compared by sign-off. In the derivative ``flow/spare_list.py`` also finds
+every spare flop on a chain from a ``scan_in`` port, its scan enable behind
+``scan_en`` and its output on the next scan input alone.
+
+Stepping cells
+--------------
+
+``ID``\ [7:0] is read from the wrapper ``msel_stepping``
+(``eco/compact/msel_stepping.sv``, instance ``regs.stepping``), which
+``eco/compact/rtl.patch`` places in ``msel_regs``. ``ID``\ [31:8] stays
+``ID_VALUE``. The wrapper holds a tie-high cell (``sg13g2_tiehi``,
+``bit_N_high``) and a tie-low cell (``sg13g2_tielo``, ``bit_N_low``) for each
+bit N. The bit's net ``regs.stepping.field[N]`` is joined to one of them and
+the other is left open. For 0x01 bit 0 is on its tie-high cell and bits 7 to
+1 on their tie-low cells. Keep attributes hold all sixteen cells through
+synthesis, the open ones included.
+
+The tie fanout repair after placement would replace each tie cell by a new one
+at its load and delete the original with its net. The sixteen cells and their
+eight nets are therefore set dont_touch before any repair, and each pair is
+placed before global placement, side by side, and fixed (``flow/stepping.tcl``
+from ``flow/place.tcl``). The pairs stand 40 um inside the north edge below the
+mean of the ``s_axi_rdata[7:0]`` pins, where the read multiplexer is placed,
+two pairs a row in four rows, with the tie-low cell mirrored so that both
+outputs face the border of the pair.
+
+A jumper is a ``Via1_YY`` on the chosen output and a Metal2 wire across to the
+border of the pair and along it to a landing, drawn as fixed wiring of the bit
+net before the global route. The router takes fixed wiring as part of its net
+and would join it anywhere, so Metal2 and Via2 obstructions hold each pair
+until the last repair after routing and leave only the landing open. The bit's
+route thus ends with a Via2 on the landing, and the other arm keeps free room.
+The route stage then finds a Via2 on every landing and removes the
+obstructions. The timing ECO keeps the bit nets and every cell on them as
+routed and holds the pairs again while it routes.
+
+A later stepping moves a jumper to the other cell of its pair. The Via2 on the
+landing and everything above it stay, so only the Metal2 and Via1 masks
+change.
+
+``make check-jumpers`` (``flow/check_jumpers.py``) reads a routed layout and
+finds each pair fixed, abutted and mirrored, the bit net joined to one output
+and the other open, the net's fixed wiring equal to the jumper with its Via1
+inside the pin, one Via2 of the route on the landing and no other wire of the
+route on the pair, and no other net's Metal2 or Via1 within spacing of the
+free arm. It prints the field value that the jumpers give and fails on any
+fault, and ``make check-jumpers-fault`` holds it to fail on a copy of a routed
+layout without the jumper of bit 3. ``make compact-stepping-trial`` moves
+bit 1 to its tie-high cell on a copy of the ECO layout (field 0x03), compares
+the GDS of both layer by layer, where only Metal2 and Via1 may differ, and
+proves the copy's netlist equal to the RTL with bit 1 changed, while the proof
+against the unchanged RTL must fail at ``s_axi_rdata[1]``.
+
+Build and sign-off
+------------------
+
+Each revision of the derivative is built from a copy of the sources. The copy
+takes ``rtl/``, then ``eco/rate/rtl.patch`` with
+``eco/rate/msel_rate_table.sv`` for the rate revision, then
+``eco/linkflag/rtl.patch``, then the patches and sources of ``eco/compact/``.
+The sources of the first outline and their patches do not change.
+
+=====================  ========  ============================================  ====================================
+configuration          revision  sources                                       frozen table
+=====================  ========  ============================================  ====================================
+``msel-compact``       base      ``rtl/``, ``eco/linkflag/``,                  none
+                                 ``eco/compact/``
+``msel-compact-rate``  rate      ``rtl/``, ``eco/rate/``, ``eco/linkflag/``,   outline, pins and pin order of the
+                                 ``eco/compact/``                              ``msel-compact`` layout
+=====================  ========  ============================================  ====================================
+
+Each configuration includes the limits file of its own name
+(``signoff/msel-compact.limits.toml``, ``signoff/msel-compact-rate.limits.toml``),
+which holds the limits of ``msel`` with a die of at most 2,700,000 um2, and
+the feed points of its layout. The rate derivative is laid out from the base
+derivative's ECO layout, so the two share outline, pins and macro places.
+
+The derivative's targets are in ``flow/compact.mk``, ``flow/compact_proof.mk``
+and ``flow/compact_stepping.mk``:
+
+==========================================  ==================================================================
+target                                      result
+==========================================  ==================================================================
+``compact-src``, ``compact-rate-src``       the patched copy in ``build/msel-compact``, ``build/msel-compact-rate``
+``compact-place``, ``compact-layout``       placed and routed layout of the base derivative
+``compact-eco``                             its timing ECO
+``compact-signoff``                         hand-off views, sign-off and own checks of the ECO layout
+``compact-rate-place`` to                   the same for the rate derivative, in the base derivative's outline
+``compact-rate-signoff``
+``compact-equiv``, ``compact-rate-equiv``   each derivative revision's RTL against its flag stepping's RTL,
+                                            unbounded
+``compact-rate-base-equiv``                 rate derivative against base derivative with the rate selector
+                                            disabled, unbounded
+``compact-equiv-fault``,                    the same proofs with a jumper moved in the RTL, which must find
+``compact-rate-equiv-fault``,               the difference at ``s_axi_rdata``
+``compact-rate-base-equiv-fault``
+``check-jumpers``                           every pair fixed side by side and every jumper intact on a routed
+                                            layout, with the field value it gives
+``check-jumpers-fault``                     the jumper check on a copy without the jumper of bit 3, which must
+                                            fail
+``compact-stepping-trial``                  a jumper moved on a copy of the routed layout, see above
+``ci-compact``                              both copies' design and bench checks, the four-state simulation
+                                            and the two short proofs
+==========================================  ==================================================================
+
+The proofs read the kit's functional models of the tie cells and fail if a
+tie cell is left as a box (``tests/equiv/compact.rst``).
+
+``make signoff`` runs the first outline's configurations and proofs and the
+derivative's as two streams side by side on cores of their own,
+``FIRST_CPUS`` (0-7, eight threads) for the four configurations of the first
+outline with ``make check-base-layout`` and their proofs, and
+``COMPACT_CPUS`` (8-14, seven threads) for the derivative's two configurations
+and proofs (``signoff-compact``). It fails if either stream fails. With
+``RELEASE=1`` the sign-off command of every configuration runs with the
+release bars (``--release``) in the same pass.
+
+
 Names
 =====
 
@@ -1540,6 +1999,8 @@ level and top module             ``msel``, ``msel_top``
 sign-off configuration           ``signoff/msel.toml``, ``signoff/msel.limits.toml``
 revisions                        ``base``, ``rate`` (sign-off variant ``msel-rate``)
 link-mode flag stepping          ``msel-linkflag``, ``msel-rate-linkflag``, patch ``eco/linkflag/``
+compact derivative               ``msel-compact``, ``msel-compact-rate``, patch ``eco/compact/``,
+                                 ``OUTLINE=compact``
 modes                            ``func``, ``shift``
 clocks                           ``clk``, ``axi_clk``
 throughput figure                ``resolve_cycles``
