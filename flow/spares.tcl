@@ -102,7 +102,7 @@ set band_places {
 # covariance control west of the centre and ingest in the west strip. Its register block sits beside the AXI pins.
 if {$compact} {
     set band_places {
-        lane standard {{0.30 0.75} {0.45 0.75} {0.60 0.75} {0.35 0.35} {0.50 0.35} {0.65 0.35}}
+        lane standard {{0.30 0.75} {0.45 0.75} {0.60 0.75} {0.30 0.35} {0.42 0.35} {0.62 0.35}}
         eig standard {{0.38 0.08} {0.78 0.25}}
         sinr standard {{0.85 0.30} {0.92 0.50} {0.85 0.70}}
         decide rich {{0.965 0.08} {0.96 0.40} {0.95 0.80}}
