@@ -4,8 +4,6 @@ COMPACT_PROOF ?= build/proof/compact
 COMPACT_TIMEOUT ?= 900
 COMPACT_BASE_FAULT := eco/compact/faults/bit_0_low.patch
 COMPACT_RATE_FAULT := eco/compact/faults/bit_1_high.patch
-COMPACT_SIGNOFF ?= signoff/msel-compact.toml
-COMPACT_RATE_SIGNOFF ?= signoff/msel-compact-rate.toml
 
 # The tie cells are elaborated from the kit's own models, read in place. The proof's clock gate model in
 # tests/equiv/cells.sv comes first, so that the kit's definition of that cell is the one discarded.
