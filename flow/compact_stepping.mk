@@ -14,17 +14,17 @@ check-jumpers: $(BUILD)/6_final.gds
 
 # The check must fail on a copy of the routed DEF whose bit 3 has lost its jumper.
 STEPPING_FROM ?= $(COMPACT_BUILD)/eco
-STEPPING_TRIAL ?= $(COMPACT_BUILD)/stepping-trial
+STEPPING_FAULT ?= $(COMPACT_BUILD)/stepping-fault
 check-jumpers-fault:
 	@test -s $(STEPPING_FROM)/6_final.def || { echo "no routed layout in $(STEPPING_FROM)"; exit 1; }
-	@mkdir -p $(STEPPING_TRIAL)
+	@mkdir -p $(STEPPING_FAULT)
 	sed '/^    - regs\.stepping\.field\\\[3\\\]/,/;$$/s/+ FIXED Metal1 ( [0-9]* [0-9]* ) Via1_YY ( [0-9]* \* ) ( \* [0-9]* )//' \
-		$(STEPPING_FROM)/6_final.def > $(STEPPING_TRIAL)/no_jumper.def
-	@! cmp -s $(STEPPING_FROM)/6_final.def $(STEPPING_TRIAL)/no_jumper.def || { echo "the copy still has every jumper"; exit 1; }
-	@if $(PYTHON) flow/check_jumpers.py --def $(STEPPING_TRIAL)/no_jumper.def --lef $(STEPPING_LEFS) \
-		> $(STEPPING_TRIAL)/no_jumper.log 2>&1; then cat $(STEPPING_TRIAL)/no_jumper.log; \
+		$(STEPPING_FROM)/6_final.def > $(STEPPING_FAULT)/no_jumper.def
+	@! cmp -s $(STEPPING_FROM)/6_final.def $(STEPPING_FAULT)/no_jumper.def || { echo "the copy still has every jumper"; exit 1; }
+	@if $(PYTHON) flow/check_jumpers.py --def $(STEPPING_FAULT)/no_jumper.def --lef $(STEPPING_LEFS) \
+		> $(STEPPING_FAULT)/no_jumper.log 2>&1; then cat $(STEPPING_FAULT)/no_jumper.log; \
 		echo "check-jumpers-fault: the check passed a layout without the jumper of bit 3"; exit 1; fi
-	@grep -E '^(FAIL|jumpers:)' $(STEPPING_TRIAL)/no_jumper.log
+	@grep -E '^(FAIL|jumpers:)' $(STEPPING_FAULT)/no_jumper.log
 	@echo "check-jumpers-fault: the missing jumper is found"
 
 # Trial stepping on a copy of a routed layout: bit 1 moves to its tie-high cell (field 0x03). It passes only when
@@ -32,6 +32,7 @@ check-jumpers-fault:
 # copy's netlist is proven equal to the RTL with bit 1 changed and fails against the unchanged RTL at the read
 # data's bit 1 alone. The proofs use the equivalence recipe of the placed netlist, each in a folder that holds the
 # copy's netlist with its scan outputs at zero and the synthesis stages as hints.
+STEPPING_TRIAL ?= $(COMPACT_BUILD)/stepping-trial
 STEPPING_BIT ?= 1
 STEPPING_TO ?= high
 STEPPING_VALUE ?= 0x03

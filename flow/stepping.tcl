@@ -43,9 +43,9 @@ proc stepping_net {bit pair} {
     return $joined
 }
 
-# Pairs are placed before global placement and fixed: the read data ports of the AXI4-Lite interface set the
-# place, so the pairs stand 40 um inside the north edge below the mean of s_axi_rdata[7:0], where the read mux
-# is placed. Two pairs a row in four rows, the tie-low cell mirrored so that both outputs face the pair's middle.
+# Pairs are placed before global placement and fixed. The read data ports of the AXI4-Lite interface set the
+# place: 40 um inside the north edge below the mean of s_axi_rdata[7:0], near the read mux. Two pairs a row in
+# four rows, the tie-low cell mirrored so that both outputs face the pair's middle.
 proc stepping_place {} {
     set pairs [stepping_pairs]
     if {![dict size $pairs]} {
@@ -190,7 +190,7 @@ proc stepping_geometry {pair} {
 }
 
 # jumper of one side: Via1 on the pin, Metal2 across to the border and along it to the landing
-proc stepping_draw {net places side {type FIXED}} {
+proc stepping_draw {net places side} {
     set tech [ord::get_db_tech]
     lassign [dict get $places $side] x y
     lassign [dict get $places landing] landing_x landing_y
@@ -202,7 +202,7 @@ proc stepping_draw {net places side {type FIXED}} {
     } else {
         $encoder append $wire
     }
-    $encoder newPath [$tech findLayer Metal1] $type
+    $encoder newPath [$tech findLayer Metal1] FIXED
     $encoder addPoint $x $y
     $encoder addTechVia [$tech findVia Via1_YY]
     $encoder addPoint $landing_x $y
@@ -270,7 +270,7 @@ proc stepping_keepout {places side} {
     concat [lmap box $metal {list Metal2 $box}] [lmap box $cuts {list Via2 $box}]
 }
 
-proc stepping_obstruct {pair places side} {
+proc stepping_obstruct {places side} {
     set tech [ord::get_db_tech]
     foreach item [stepping_keepout $places $side] {
         lassign $item layer box
@@ -295,7 +295,7 @@ proc stepping_reserve {} {
         }
         set places [stepping_geometry $pair]
         stepping_draw $net $places $side
-        stepping_obstruct $pair $places $side
+        stepping_obstruct $places $side
     }
     puts "stepping: [dict size $pairs] jumpers drawn, their arms held for the route"
 }
@@ -318,7 +318,7 @@ proc stepping_hold {} {
                 lappend cells $inst
             }
         }
-        stepping_obstruct $pair [stepping_geometry $pair] $side
+        stepping_obstruct [stepping_geometry $pair] $side
     }
     puts "stepping: [dict size $pairs] bit nets and [llength $cells] cells on them held"
     return $cells
