@@ -46,11 +46,14 @@ set core_west [[$block getCoreArea] xMin]
 set gap_centre [expr {(($west_edge + $east_edge) / 2.0 - $core_west) / $dbu}]
 set first_vdd [expr {$offset + $pitch / 2}]
 set gap_vdd [expr {$first_vdd + round(($gap_centre - $first_vdd) / $pitch) * $pitch}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch [expr {$pitch / 2}] \
-    -offset [expr {$gap_vdd - $pitch / 4}] -number_of_straps 2 -nets VDD -extend_to_boundary
+set compact [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"}]
 set gap_straps {}
-foreach shift {-0.25 0.25} {
-    lappend gap_straps [expr {$core_west + round(($gap_vdd + $shift * $pitch) * $dbu)}]
+if {!$compact} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch [expr {$pitch / 2}] \
+        -offset [expr {$gap_vdd - $pitch / 4}] -number_of_straps 2 -nets VDD -extend_to_boundary
+    foreach shift {-0.25 0.25} {
+        lappend gap_straps [expr {$core_west + round(($gap_vdd + $shift * $pitch) * $dbu)}]
+    }
 }
 
 # one more strap in each side strip, of the net that crosses the strip only once
@@ -86,9 +89,23 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
 
+# The compact outline's pitch puts three straps across the gap and needs no extra ones there. Below the columns'
+# top only the VDD strap at the gap's centre and the VSS strap nearest to it keep their stacks, since the gap's
+# vertical tracks carry the buses of all six banks and overflowed with every stack in place.
+set gap_vss {}
+if {$compact} {
+    set centre [expr {$core_west + $gap_centre * $dbu}]
+    set west_vss [expr {$core_west + round(($gap_vdd - $pitch / 2) * $dbu)}]
+    set east_vss_gap [expr {$core_west + round(($gap_vdd + $pitch / 2) * $dbu)}]
+    set far [expr {abs($west_vss - $centre) > abs($east_vss_gap - $centre) ? $west_vss : $east_vss_gap}]
+    if {$far > $west_edge && $far < $east_edge} {
+        lappend gap_vss $far
+    }
+}
+
 # stacks of the gap straps between the columns, their vias and the Metal5 pads that pdngen adds to them
 set removed 0
-foreach {supply extra} [list VDD $gap_straps VSS [list $east_strap]] {
+foreach {supply extra} [list VDD $gap_straps VSS [concat [list $east_strap] $gap_vss]] {
     foreach wire [[$block findNet $supply] getSWires] {
         foreach box [$wire getWires] {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -103,11 +120,18 @@ foreach {supply extra} [list VDD $gap_straps VSS [list $east_strap]] {
         }
     }
 }
-puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f, %.2f and %.2f um, VSS at %.2f um, %d of their shapes below y %.2f um removed" \
-    [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
-    [expr {double([lindex $gap_straps 0]) / $dbu}] [expr {double([lindex $gap_straps 1]) / $dbu}] \
-    [expr {double([lindex $gap_straps 2]) / $dbu}] [expr {double($east_strap) / $dbu}] \
-    $removed [expr {double($column_top) / $dbu}]]
+if {$compact} {
+    puts [format "pdn: column gap %.2f to %.2f um, extra VDD strap at x %.2f um, VSS at %.2f um, gap VSS without stacks at x %s um, %d shapes below y %.2f um removed" \
+        [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
+        [expr {double([lindex $gap_straps 0]) / $dbu}] [expr {double($east_strap) / $dbu}] \
+        [join [lmap x $gap_vss {format %.2f [expr {double($x) / $dbu}]}] ", "] $removed [expr {double($column_top) / $dbu}]]
+} else {
+    puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f, %.2f and %.2f um, VSS at %.2f um, %d of their shapes below y %.2f um removed" \
+        [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
+        [expr {double([lindex $gap_straps 0]) / $dbu}] [expr {double([lindex $gap_straps 1]) / $dbu}] \
+        [expr {double([lindex $gap_straps 2]) / $dbu}] [expr {double($east_strap) / $dbu}] \
+        $removed [expr {double($column_top) / $dbu}]]
+}
 
 check_supplies
 check_power_grid -net VDD -floorplanning
