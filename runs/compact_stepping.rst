@@ -11,8 +11,8 @@ layout.
 
 The layouts of this record were built with ``make compact-layout`` and ``make
 compact-eco`` at 0648ac1 with the stepping scripts as committed with this record, base revision
-(``build/cstep/c2``), and ``make compact-rate-layout`` from its ECO layout
-(``build/cstep/cr``). The router experiments ran on an earlier placed layout
+(``build/cstep/c2``), and ``make compact-rate-layout`` and ``make
+compact-rate-eco`` from its ECO layout (``build/cstep/cr``). The router experiments ran on an earlier placed layout
 (``build/cstep/c``). The first outline's base was built once with the hooks
 on a copy of the flow at eeebb98 (``build/cstep/tree/build/base``): ``make
 eco`` and ``make check-base-layout`` gave ``base layout: DEF and GDS (dates
@@ -153,6 +153,9 @@ Layouts
      - the same pair places; route stage with every net on its landing,
        finish 0 routing violations, 0 antenna violations, 0 wiring faults;
        the jumper check passes with field 0x01
+   * - rate revision's timing ECO, ``build/cstep/cr/eco``
+     - 8 bit nets and 8 cells on them held, every net still on its landing,
+       0 routing violations; the jumper check passes with field 0x01
 
 Check after routing
 -------------------
