@@ -39,9 +39,10 @@ FEEDS ?= signoff/msel.feeds.toml
 # outline: empty for the first one, compact for the derivative's
 OUTLINE ?=
 PDN_PITCH ?=
+CTS_STACK_BUDGET ?=
 # folders of a configuration whose sources or start layout lie apart from its layout, as -D NAME=FOLDER
 SIGNOFF_DEFS ?=
-export PDN_EAST_VDD CTS_GAP_STACKS CLOCK_ROUTED_SLEW OUTLINE PDN_PITCH
+export PDN_EAST_VDD CTS_GAP_STACKS CLOCK_ROUTED_SLEW OUTLINE PDN_PITCH CTS_STACK_BUDGET
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 SYNTH_NETLIST := $(BUILD)/synth/synth.v
@@ -68,7 +69,7 @@ $(eval $(call inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan
 $(eval $(call inputs,macros,$(BUILD)/1_floorplan.odb flow/macros.tcl flow/check_macros.tcl $(FLOW_COMMON),OUTLINE=$(OUTLINE)))
 $(eval $(call inputs,pins,$(BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON),OUTLINE=$(OUTLINE)))
 $(eval $(call inputs,pdn,$(BUILD)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON),PDN_EAST_VDD=$(PDN_EAST_VDD) PDN_PITCH=$(PDN_PITCH)))
-$(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/bank_regions.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
+$(eval $(call inputs,place,$(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/stepping.tcl flow/bank_regions.tcl $(FLOW_COMMON) $(SDC),PLACE_DENSITY=$(PLACE_DENSITY)))
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -186,7 +187,7 @@ $(BASE_SPEF)/slow_1p08V_125C.spef: $(BUILD)/6_final.gds
 
 # The ECO times sign-off's two modes at its three corners and prints the worst slack of each before and after.
 eco: $(ECO)/6_final.gds
-$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC)
+$(ECO)/6_final.gds: $(BUILD)/6_final.gds $(BASE_SPEF)/slow_1p08V_125C.spef flow/eco.tcl flow/stepping.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC)
 	@mkdir -p $(ECO)/logs
 	ln -sfn ../synth $(ECO)/synth
 	cp $(BUILD)/scan_chains.json $(ECO)/scan_chains.json

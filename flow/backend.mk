@@ -15,8 +15,8 @@ export FAST_LIB TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS SHIFT_SDC
 
 BACKEND_VIEWS := $(FAST_LIB) $(TYP_LIB) $(MACRO_FAST_LIBS) $(MACRO_TYP_LIBS)
 $(eval $(call inputs,stitch,$(BUILD)/5_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC)))
-$(eval $(call inputs,cts,$(BUILD)/5_1_stitch.odb flow/cts.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC),$(BACKEND_VIEWS) CTS_GAP_STACKS=$(CTS_GAP_STACKS)))
-$(eval $(call inputs,route,$(BUILD)/5_2_cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC),CLOCK_ROUTED_SLEW=$(CLOCK_ROUTED_SLEW)))
+$(eval $(call inputs,cts,$(BUILD)/5_1_stitch.odb flow/cts.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC),$(BACKEND_VIEWS) CTS_GAP_STACKS=$(CTS_GAP_STACKS) CTS_STACK_BUDGET=$(CTS_STACK_BUDGET)))
+$(eval $(call inputs,route,$(BUILD)/5_2_cts.odb flow/route.tcl flow/stepping.tcl $(FLOW_COMMON) $(SDC) $(SHIFT_SDC),CLOCK_ROUTED_SLEW=$(CLOCK_ROUTED_SLEW)))
 $(eval $(call inputs,finish,$(BUILD)/5_3_route.odb flow/finish.tcl flow/gds.py $(FLOW_COMMON) $(SDC),$(SC_GDS) $(MACRO_GDS)))
 
 .PHONY: stitch cts route finish gds check-clock check-tm2 check-util scan-sim judge

@@ -17,7 +17,7 @@ compact-rate-src:
 # layout of each revision in its own folder, the rate revision in the base revision's outline, pins and macro places
 COMPACT_SIGNOFF := signoff/msel-compact.toml
 COMPACT_RATE_SIGNOFF := signoff/msel-compact-rate.toml
-COMPACT_SETTINGS := OUTLINE=compact PDN_PITCH=60.48 CLOCK_ROUTED_SLEW=0.125 CLOCK_SLEW_TARGET=0.140
+COMPACT_SETTINGS := OUTLINE=compact PDN_PITCH=60.48 CTS_STACK_BUDGET=25 CLOCK_ROUTED_SLEW=0.125 CLOCK_SLEW_TARGET=0.140
 COMPACT_UTILIZATION := --target 0.63 --band 0.55 0.66
 COMPACT_RATE_UTILIZATION := --target 0.66 --band 0.55 0.68
 COMPACT_RATE_FROM ?= $(COMPACT_BUILD)/eco
@@ -47,7 +47,7 @@ compact-eco: compact-src
 	$(COMPACT_MAKE) eco
 
 compact-judge: compact-src
-	$(COMPACT_MAKE) -k BUILD=$(COMPACT_BUILD)/eco -o $(COMPACT_BUILD)/eco/6_final.gds judge
+	$(COMPACT_MAKE) -k BUILD=$(COMPACT_BUILD)/eco -o $(COMPACT_BUILD)/eco/6_final.gds judge check-jumpers
 
 compact-signoff: compact-eco
 	@status=0; $(COMPACT_MAKE) views || status=1; $(MAKE) compact-judge || status=1; exit $$status
@@ -62,15 +62,18 @@ compact-rate-eco: compact-rate-src
 	$(COMPACT_RATE_MAKE) eco
 
 compact-rate-judge: compact-rate-src
-	$(COMPACT_RATE_MAKE) -k BUILD=$(COMPACT_RATE_BUILD)/eco -o $(COMPACT_RATE_BUILD)/eco/6_final.gds judge check-macro-placement
+	$(COMPACT_RATE_MAKE) -k BUILD=$(COMPACT_RATE_BUILD)/eco -o $(COMPACT_RATE_BUILD)/eco/6_final.gds judge check-macro-placement check-jumpers
 
 compact-rate-signoff: compact-rate-eco
 	@status=0; $(COMPACT_RATE_MAKE) views || status=1; $(MAKE) compact-rate-judge || status=1; exit $$status
 
 # the derivative's stream of make signoff: both layouts with their sign-off and own checks, then the proofs
 .PHONY: signoff-compact
-signoff-compact: compact-signoff compact-rate-signoff compact-equiv compact-equiv-fault compact-rate-equiv \
+signoff-compact: compact-signoff compact-rate-signoff check-jumpers-fault compact-stepping-trial compact-equiv compact-equiv-fault compact-rate-equiv \
 	compact-rate-equiv-fault compact-rate-base-equiv compact-rate-base-equiv-fault
 
 # proofs of the derivative's RTL
 -include flow/compact_proof.mk
+
+# the stepping field's pairs and jumpers: the check after routing, its failing copy and the trial change
+-include flow/compact_stepping.mk

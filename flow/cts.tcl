@@ -483,6 +483,9 @@ detailed_placement
 # to the nearest place within about 60 um and six rows where its rails have room.
 set clock_current {sg13g2_buf_16 45 sg13g2_buf_8 25 sg13g2_buf_4 12 sg13g2_buf_2 6 sg13g2_buf_1 3}
 set stack_budget 35.0
+if {[info exists ::env(CTS_STACK_BUDGET)] && $::env(CTS_STACK_BUDGET) ne ""} {
+    set stack_budget $::env(CTS_STACK_BUDGET)
+}
 set topmetal [[$block getTech] findLayer TopMetal1]
 set stacks [dict create]
 set stack_boxes [dict create]

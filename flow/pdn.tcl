@@ -63,7 +63,11 @@ if {!$compact} {
 set west_vdd [expr {$first_vdd + $pitch / 4}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $west_vdd -number_of_straps 1 \
     -nets VDD -extend_to_boundary
-lappend gap_straps [expr {$core_west + round($west_vdd * $dbu)}]
+# In the compact outline the west strip's rails have no other VDD strap to drain to, so this one keeps its stacks.
+set west_strap [expr {$core_west + round($west_vdd * $dbu)}]
+if {!$compact} {
+    lappend gap_straps $west_strap
+}
 set core_width [expr {double([[$block getCoreArea] xMax] - $core_west) / $dbu}]
 set east_vss [expr {$offset + floor(($core_width - $offset) / $pitch) * $pitch - $pitch / 4}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $east_vss -number_of_straps 1 \
@@ -123,7 +127,7 @@ foreach {supply extra} [list VDD $gap_straps VSS [concat [list $east_strap] $gap
 if {$compact} {
     puts [format "pdn: column gap %.2f to %.2f um, extra VDD strap at x %.2f um, VSS at %.2f um, gap VSS without stacks at x %s um, %d shapes below y %.2f um removed" \
         [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
-        [expr {double([lindex $gap_straps 0]) / $dbu}] [expr {double($east_strap) / $dbu}] \
+        [expr {double($west_strap) / $dbu}] [expr {double($east_strap) / $dbu}] \
         [join [lmap x $gap_vss {format %.2f [expr {double($x) / $dbu}]}] ", "] $removed [expr {double($column_top) / $dbu}]]
 } else {
     puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f, %.2f and %.2f um, VSS at %.2f um, %d of their shapes below y %.2f um removed" \
