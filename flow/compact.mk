@@ -72,6 +72,27 @@ compact-rate-signoff: compact-rate-eco
 signoff-compact: compact-signoff compact-rate-signoff check-jumpers-fault compact-stepping-trial compact-equiv compact-equiv-fault compact-rate-equiv \
 	compact-rate-equiv-fault compact-rate-base-equiv compact-rate-base-equiv-fault
 
+# power of each derivative revision on each workload, as make power-split does for the first outline
+COMPACT_POWER_OUT ?= $(COMPACT_BUILD)/power-split
+.PHONY: compact-power-split
+compact-power-split:
+	@test -s $(COMPACT_BUILD)/eco/6_final.def || { echo "compact-power-split: no base layout in $(COMPACT_BUILD)/eco"; exit 1; }
+	@test -s $(COMPACT_RATE_BUILD)/eco/6_final.def || { echo "compact-power-split: no rate layout in $(COMPACT_RATE_BUILD)/eco"; exit 1; }
+	@mkdir -p $(COMPACT_POWER_OUT)
+	printf 'include = ["$(COMPACT_RATE_SIGNOFF)"]\n\n[power]\nto_ns = "rate_start_ns"\n' > $(COMPACT_POWER_OUT)/rate_base_part.toml
+	printf 'include = ["$(COMPACT_RATE_SIGNOFF)"]\n\n[power]\nfrom_ns = "rate_start_ns"\n' > $(COMPACT_POWER_OUT)/rate_rate_part.toml
+	$(POWER_RUN) $(COMPACT_SIGNOFF) -D build=$(COMPACT_BUILD)/eco -D src=$(COMPACT_BUILD) --out $(COMPACT_POWER_OUT)/base \
+		> $(COMPACT_POWER_OUT)/base.log 2>&1 || true
+	for part in base rate; do \
+		$(POWER_RUN) $(COMPACT_POWER_OUT)/rate_$${part}_part.toml -D build=$(COMPACT_RATE_BUILD)/eco -D src=$(COMPACT_RATE_BUILD) \
+			-D base=$(COMPACT_RATE_FROM) --out $(COMPACT_POWER_OUT)/rate_$${part}_part > $(COMPACT_POWER_OUT)/rate_$${part}_part.log 2>&1 || true; \
+	done
+	$(PYTHON) flow/power_table.py --build $(COMPACT_BUILD) \
+		"base revision, base workload=$(COMPACT_POWER_OUT)/base" \
+		"rate revision, base workload=$(COMPACT_POWER_OUT)/rate_base_part" \
+		"rate revision, rate workload=$(COMPACT_POWER_OUT)/rate_rate_part" > $(COMPACT_POWER_OUT)/power.txt
+	cat $(COMPACT_POWER_OUT)/power.txt
+
 # proofs of the derivative's RTL
 -include flow/compact_proof.mk
 
