@@ -502,11 +502,12 @@ normal case, and "not changed" where the finding was kept as written.
        first outline's core, and the same share of the compact core is about
        708 cells, while the derivative's areas assume 828.
      - low
-     - The 828 spares are kept, 0.44% of the compact core, in the same mix
-       and clusters.
+     - The 828 spares are kept in the same mix and clusters. With their
+       flops as scan flops they take 12,988 um2, 0.50% of the compact core
+       (the 0.44% of the plan assumed plain flops).
      - ``doc/spare_cells_compact.csv``, compared by sign-off with the list
-       of both derivative layouts, and the own spare check of
-       ``make spare-list`` on both
+       of both derivative layouts, the own spare check of
+       ``make spare-list`` on both, ``runs/compact_spares.rst``
 
 The model self-test, the Jacobi error measurement, the lane and covariance unit
 tests and the twelve bench runs (on the complete RTL with one lane) exist and
