@@ -1611,6 +1611,16 @@ rate cells for it, at least 66% and 70% on average, where the first outline's
 middle band was filled to 50% and its densest 100 um bins to 0.55 to 0.70.
 Each further row less raises both by about 0.4 points.
 
+The layouts at this outline already stand near the router's limit and
+close to the clock period (``runs/compact_spares.rst``). Of nine base layouts
+built with different spare places, five stopped on a global route overflow of
+1 to 5 tracks, below the working stores' feet near their channel, in the west
+strip beside bank 0's upper macro or in the column gap beside the upper
+macros of banks 1 and 4. After the timing ECO the worst setup slack in
+function mode at the slow corner is 0.056 ns in the base revision and
+0.093 ns in the rate revision. A smaller outline would take that margin and
+the last free tracks.
+
 Floorplan
 ---------
 
@@ -1828,15 +1838,34 @@ would put that stack at about 64.9 uA (89.9%) at the same pitch, over the
 margin of 57.8 uA. The pitch that keeps it at 80% is at most
 75.6 x 57.8 / 64.9 = 67.3 um.
 
+The derivative's straps therefore stand every 60.48 um (16 rows,
+``PDN_PITCH`` in ``flow/compact.mk``), 0.8 of the first outline's pitch,
+which brings the scaled stack to about 51.9 uA (71.9%) and leaves room for
+the local load of the clock buffers, which the scaling does not see. The grid
+differs from the first outline's in three more places.
+
+* At this pitch three straps cross the column gap, so the gap gets no extra
+  VDD straps. Below the columns' top only the VDD strap at the gap's centre
+  and the VSS strap nearest to it keep their stacks, because the gap's
+  vertical tracks carry the buses of all six banks, and with every stack in
+  place the rate revision's global route overflowed there.
+* The extra VDD strap of the west strip keeps its stacks below the columns'
+  top, since the strip's rails have no other VDD strap to drain to.
+* The clock tree gives each stack at most 25 uA of clock buffers
+  (``CTS_STACK_BUDGET``) instead of 35 uA, because the denser logic leaves
+  less of the margin to them.
+
 Spare cells
 -----------
 
 The derivative carries the first outline's 828 spare cells in the same mix
-and the same 44 clusters per region (section Spare cells). They take
-11,450 um2, 0.44% of the compact core (0.65% of the core less the macros),
-where the same share as in the first outline (0.37% of its core) would give
-about 708 cells. The count is kept, because a later change needs the same
-spares whatever the outline.
+and the same 44 clusters per region (section Spare cells). The count is kept,
+because a later change needs the same spares whatever the outline, although
+the first outline's share of its core (0.37%) would give only about 708 cells
+in the compact core. Because the spare flops are scan flops here, each
+4.32 um wider than a plain flop, the spares take 12,988 um2, 0.50% of the
+compact core, where plain flops would take 11,452 um2 (0.44%)
+(``runs/compact_spares.rst``).
 
 ``flow/spares.tcl`` places the clusters by the regions of the compact
 placement with ``OUTLINE=compact``:
@@ -1867,7 +1896,10 @@ stitched into the scan chains, so that a later change that uses one stays
 testable. They stand at the head of the eight chains, 12 or 11 to a chain,
 ordered by place, and their scan enables hang on a tree of their own under
 ``scan_en``, so that the nets that the timing ECO holds for the spares carry
-no functional flop. Every other rule of the first outline's spares holds.
+no functional flop. Every other rule of the first outline's spares holds. The
+chains hold 981 or 980 flops in the base revision and 1,017 or 1,016 in the
+rate revision, and the scan flush of both ECO layouts reads no wrong bit
+(``runs/compact_spares.rst``).
 
 ``doc/spare_cells_compact.csv`` lists the spares of the derivative, one list
 for both revisions, written by ``make spare-list`` from each layout and
@@ -1922,7 +1954,11 @@ layout without the jumper of bit 3. ``make compact-stepping-trial`` moves
 bit 1 to its tie-high cell on a copy of the ECO layout (field 0x03), compares
 the GDS of both layer by layer, where only Metal2 and Via1 may differ, and
 proves the copy's netlist equal to the RTL with bit 1 changed, while the proof
-against the unchanged RTL must fail at ``s_axi_rdata[1]``.
+against the unchanged RTL must fail at ``s_axi_rdata[1]``. On the base
+derivative's ECO layout the trial changed 0.546 um2 of Metal2 and 0.072 um2
+of Via1 and nothing on any other layer, and the proof against the unchanged
+RTL failed at that bit alone. Both revisions' ECO layouts read 0x01
+(``runs/compact_stepping.rst``).
 
 Build and sign-off
 ------------------
