@@ -17,7 +17,7 @@ compact-rate-src:
 # layout of each revision in its own folder, the rate revision in the base revision's outline, pins and macro places
 COMPACT_SIGNOFF := signoff/msel-compact.toml
 COMPACT_RATE_SIGNOFF := signoff/msel-compact-rate.toml
-COMPACT_SETTINGS := OUTLINE=compact PDN_PITCH=60.48 CTS_STACK_BUDGET=25 CLOCK_ROUTED_SLEW=0.125 CLOCK_SLEW_TARGET=0.140
+COMPACT_SETTINGS := OUTLINE=compact PDN_PITCH=60.48 CLOCK_ROUTED_SLEW=0.125 CLOCK_SLEW_TARGET=0.140
 COMPACT_UTILIZATION := --target 0.63 --band 0.55 0.66
 COMPACT_RATE_UTILIZATION := --target 0.66 --band 0.55 0.68
 COMPACT_RATE_FROM ?= $(COMPACT_BUILD)/eco

@@ -48,6 +48,12 @@ set first_vdd [expr {$offset + $pitch / 2}]
 set gap_vdd [expr {$first_vdd + round(($gap_centre - $first_vdd) / $pitch) * $pitch}]
 set compact [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"}]
 set gap_straps {}
+# The compact gap takes a second VDD strap a quarter pitch east of the middle one, with its stacks, since the gap's
+# rails beside the macros reach one VDD strap only at its pitch and its stacks read up to 93% of their limit.
+if {$compact} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch \
+        -offset [expr {$gap_vdd + $pitch / 4}] -number_of_straps 1 -nets VDD -extend_to_boundary
+}
 if {!$compact} {
     add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch [expr {$pitch / 2}] \
         -offset [expr {$gap_vdd - $pitch / 4}] -number_of_straps 2 -nets VDD -extend_to_boundary
@@ -93,23 +99,9 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
 
-# The compact outline's pitch puts three straps across the gap and needs no extra ones there. Below the columns'
-# top only the VDD strap at the gap's centre and the VSS strap nearest to it keep their stacks, since the gap's
-# vertical tracks carry the buses of all six banks and overflowed with every stack in place.
-set gap_vss {}
-if {$compact} {
-    set centre [expr {$core_west + $gap_centre * $dbu}]
-    set west_vss [expr {$core_west + round(($gap_vdd - $pitch / 2) * $dbu)}]
-    set east_vss_gap [expr {$core_west + round(($gap_vdd + $pitch / 2) * $dbu)}]
-    set far [expr {abs($west_vss - $centre) > abs($east_vss_gap - $centre) ? $west_vss : $east_vss_gap}]
-    if {$far > $west_edge && $far < $east_edge} {
-        lappend gap_vss $far
-    }
-}
-
 # stacks of the gap straps between the columns, their vias and the Metal5 pads that pdngen adds to them
 set removed 0
-foreach {supply extra} [list VDD $gap_straps VSS [concat [list $east_strap] $gap_vss]] {
+foreach {supply extra} [list VDD $gap_straps VSS [list $east_strap]] {
     foreach wire [[$block findNet $supply] getSWires] {
         foreach box [$wire getWires] {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -125,10 +117,10 @@ foreach {supply extra} [list VDD $gap_straps VSS [concat [list $east_strap] $gap
     }
 }
 if {$compact} {
-    puts [format "pdn: column gap %.2f to %.2f um, extra VDD strap at x %.2f um, VSS at %.2f um, gap VSS without stacks at x %s um, %d shapes below y %.2f um removed" \
+    puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f (gap) and %.2f um (west strip), VSS at %.2f um, %d shapes below y %.2f um removed" \
         [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
-        [expr {double($west_strap) / $dbu}] [expr {double($east_strap) / $dbu}] \
-        [join [lmap x $gap_vss {format %.2f [expr {double($x) / $dbu}]}] ", "] $removed [expr {double($column_top) / $dbu}]]
+        [expr {double($core_west) / $dbu + $gap_vdd + $pitch / 4}] [expr {double($west_strap) / $dbu}] \
+        [expr {double($east_strap) / $dbu}] $removed [expr {double($column_top) / $dbu}]]
 } else {
     puts [format "pdn: column gap %.2f to %.2f um, extra VDD straps at x %.2f, %.2f and %.2f um, VSS at %.2f um, %d of their shapes below y %.2f um removed" \
         [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
