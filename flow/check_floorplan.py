@@ -6,6 +6,8 @@ from pathlib import Path
 from openroad import Design, Tech
 
 UTILIZATION = (0.40, 0.58)
+COMPACT_UTILIZATION = (0.55, 0.68)
+COMPACT = False
 HALO = 10.0
 STRIP = 100.0
 COLUMN_GAP = (110.0, 130.0)
@@ -85,13 +87,21 @@ def check_macros(macros, core):
     if max(m["box"][3] for m in covariance) > core[1] + (core[3] - core[1]) * 0.6:
         fault("the covariance band reaches beyond the south of the block")
 
-    # working stores at the north corners, pins down
+    # working stores at the north corners, pins down; side by side at the middle in the compact outline
     for store in working:
         if store["orientation"] != "R0":
             fault(f"{store['name']} does not face south")
         if core[3] - store["box"][3] > 1.0:
             fault(f"{store['name']} is not at the north edge")
-    if sorted(round(abs(s["box"][0] - core[0]) * abs(s["box"][2] - core[2])) for s in working)[0] != 0:
+    if COMPACT:
+        west, east = sorted(working, key=lambda store: store["box"][0])
+        channel = east["box"][0] - west["box"][2]
+        middle = (west["box"][2] + east["box"][0]) / 2
+        if not 2 * HALO <= channel <= 60.0:
+            fault(f"channel between the working stores is {channel:.1f} um")
+        if abs(middle - (core[0] + core[2]) / 2) > 1.0:
+            fault(f"working stores stand {middle - (core[0] + core[2]) / 2:.1f} um off the middle")
+    elif sorted(round(abs(s["box"][0] - core[0]) * abs(s["box"][2] - core[2])) for s in working)[0] != 0:
         fault("working stores are not at the north corners")
 
 
@@ -216,7 +226,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--outline", choices=("first", "compact"), default="first")
     args = parser.parse_args()
+    global COMPACT, UTILIZATION
+    COMPACT = args.outline == "compact"
+    if COMPACT:
+        UTILIZATION = COMPACT_UTILIZATION
 
     tech = Tech()
     for lef in args.lef:

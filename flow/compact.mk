@@ -46,8 +46,15 @@ compact-layout: compact-src
 compact-eco: compact-src
 	$(COMPACT_MAKE) eco
 
+# the floorplan check of the routed layout, with the derivative's own macro rows and utilization band
+.PHONY: check-compact-floorplan
+check-compact-floorplan: $(BUILD)/6_final.gds
+	@openroad -python -exit -no_splash flow/check_floorplan.py --outline compact --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+		--def $(BUILD)/6_final.def > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+		grep -v INFO $(BUILD)/logs/check_floorplan.log | tail -12; exit $$status
+
 compact-judge: compact-src
-	$(COMPACT_MAKE) -k BUILD=$(COMPACT_BUILD)/eco -o $(COMPACT_BUILD)/eco/6_final.gds judge check-jumpers
+	$(COMPACT_MAKE) -k BUILD=$(COMPACT_BUILD)/eco -o $(COMPACT_BUILD)/eco/6_final.gds judge check-jumpers check-compact-floorplan
 
 compact-signoff: compact-eco
 	@status=0; $(COMPACT_MAKE) views || status=1; $(MAKE) compact-judge || status=1; exit $$status
@@ -62,7 +69,7 @@ compact-rate-eco: compact-rate-src
 	$(COMPACT_RATE_MAKE) eco
 
 compact-rate-judge: compact-rate-src
-	$(COMPACT_RATE_MAKE) -k BUILD=$(COMPACT_RATE_BUILD)/eco -o $(COMPACT_RATE_BUILD)/eco/6_final.gds judge check-macro-placement check-jumpers
+	$(COMPACT_RATE_MAKE) -k BUILD=$(COMPACT_RATE_BUILD)/eco -o $(COMPACT_RATE_BUILD)/eco/6_final.gds judge check-macro-placement check-jumpers check-compact-floorplan
 
 compact-rate-signoff: compact-rate-eco
 	@status=0; $(COMPACT_RATE_MAKE) views || status=1; $(MAKE) compact-rate-judge || status=1; exit $$status
