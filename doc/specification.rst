@@ -1586,7 +1586,9 @@ utilization, rate revision          52.1%                    65.4%
 ==================================  =======================  =======================
 
 Utilization is the measured standard-cell area over the core less the
-848,892 um2 of macros. The die is 14.5% smaller than the first outline's. The
+848,892 um2 of macros. The derivative's first routed layouts read 63.0%
+(base) and 65.2% (rate) (``runs/compact_floorplan.rst``). The die is 14.5%
+smaller than the first outline's. The
 utilization check of each derivative layout (``make check-util``) holds the
 base revision between 55% and 66% and the rate revision between 55% and 68%
 (``flow/compact.mk``).
@@ -1611,14 +1613,18 @@ rate cells for it, at least 66% and 70% on average, where the first outline's
 middle band was filled to 50% and its densest 100 um bins to 0.55 to 0.70.
 Each further row less raises both by about 0.4 points.
 
-The layouts at this outline already stand near the router's limit and
-close to the clock period (``runs/compact_spares.rst``). Of nine base layouts
-built with different spare places, five stopped on a global route overflow of
-1 to 5 tracks, below the working stores' feet near their channel, in the west
-strip beside bank 0's upper macro or in the column gap beside the upper
-macros of banks 1 and 4. After the timing ECO the worst setup slack in
-function mode at the slow corner is 0.056 ns in the base revision and
-0.093 ns in the rate revision. A smaller outline would take that margin and
+The layouts at this outline already stand near the router's limit and the
+clock period. The first layouts of both revisions routed without overflow,
+with 26.9% (base) and 27.9% (rate) of the global route's capacity used, but
+their tightest areas, at the mouth of the working stores' channel and at the
+west column's top corner, asked for 110% to 115% of what detailed routing can
+fill. On the derivative's grid the timing ECO leaves a worst setup slack of
+0.194 ns (base) and 0.047 ns (rate) at the slow corner
+(``runs/compact_floorplan.rst``). Of nine base layouts built with different
+spare places, five stopped on a global route overflow of 1 to 5 tracks, below
+the working stores' feet near their channel, in the west strip beside bank
+0's upper macro or in the column gap beside the upper macros of banks 1 and 4
+(``runs/compact_spares.rst``). A smaller outline would take that margin and
 the last free tracks.
 
 Floorplan
@@ -1639,7 +1645,11 @@ middle of the north edge, side by side with their pins down, over the lane
 that reads them. In the first outline every read of a store crossed 0.9 to
 1.1 mm of the die to the lane, and the store's read path into the element
 rotation was the worst path set by the floorplan (section Limiting paths). In
-the derivative both stores' pin edges face the lane directly. The whitespace
+the derivative both stores' pin edges face the lane directly, and on its first
+layout the worst setup path runs from a store's read register into the lane
+through 27 logic cells and 3 repeaters, with 0.363 ns to spare at the slow
+corner, where the first outline's ran through 34 cells from the northwest
+corner (``runs/compact_floorplan.rst``). The whitespace
 of the first outline's middle band and of the north corners is what the
 smaller outline recovers, and the column gap and the pair channels keep their
 width, because a narrower gap or channel made the global route overflow in
@@ -1806,8 +1816,21 @@ outline, so that the SINR store would count as the north row and the tap would
 be held down at the column tops.
 
 The sinks' mean lies below the SINR store's top, so the tap is held 30 um
-above it, at y 820.1 um in die coordinates, and the trunk climbs 793.8 um from
-15 um inside the core's south edge before it turns east to the tap.
+above it, at y 820.1 um in die coordinates. The trunk climbs 793.8 um from
+15 um inside the core's south edge and runs 871.4 um east to the tap at the
+sinks' mean x of 929.5 um, 1,665 um in all with 8 buffers, against about
+2.0 mm in the first outline. The tree stage of the layouts in
+``runs/compact_floorplan.rst`` reports::
+
+    clock: tap at (929.5, 820.1) um
+    clock: trunk of 8 buffers over 1665 um
+
+On the first compact layout the tap stood at (929.5, 695.8 um), at the top of
+the column gap. The leaves at the column tops were then early, the routed
+retune delayed a bank 4 macro's clock with seven repeaters, and the rate
+revision's skew reached 0.800 ns at the slow corner. With the tap in the
+middle band the base revision read 2.538 ns of insertion, 0.350 ns of skew and
+0.109 ns of clock-path slew at the slow corner.
 
 The targets are those of the first outline: insertion delay at most 3.0 ns and
 skew at most 0.6 ns over every flop and macro clock pin at every corner. The
@@ -1833,27 +1856,49 @@ The current that a via stack carries scales with the pitch of the TopMetal1
 straps, which sets the length of rail that drains to it, and with the local
 current density. The rate revision's worst VDD stack of release 1.3 carries
 55.5 uA (76.8% of the area reading of 72.2 uA) at a pitch of 75.6 um
-(``runs/release_1_3.rst``). Its 84.7 mW spread over a die 1.170 times smaller
-would put that stack at about 64.9 uA (89.9%) at the same pitch, over the
+(``runs/release_1_3.rst``). Its 84.7 mW spread over a die smaller by a factor of
+1.170 would put that stack at about 64.9 uA (89.9%) at the same pitch, over the
 margin of 57.8 uA. The pitch that keeps it at 80% is at most
 75.6 x 57.8 / 64.9 = 67.3 um.
 
 The derivative's straps therefore stand every 60.48 um (16 rows,
 ``PDN_PITCH`` in ``flow/compact.mk``), 0.8 of the first outline's pitch,
 which brings the scaled stack to about 51.9 uA (71.9%) and leaves room for
-the local load of the clock buffers, which the scaling does not see. The grid
-differs from the first outline's in three more places.
+the local load of the clock buffers, which the scaling does not see. The
+extra straps differ from the first outline's.
 
-* At this pitch three straps cross the column gap, so the gap gets no extra
-  VDD straps. Below the columns' top only the VDD strap at the gap's centre
-  and the VSS strap nearest to it keep their stacks, because the gap's
-  vertical tracks carry the buses of all six banks, and with every stack in
-  place the rate revision's global route overflowed there.
-* The extra VDD strap of the west strip keeps its stacks below the columns'
-  top, since the strip's rails have no other VDD strap to drain to.
-* The clock tree gives each stack at most 25 uA of clock buffers
-  (``CTS_STACK_BUDGET``) instead of 35 uA, because the denser logic leaves
-  less of the margin to them.
+* At this pitch two VSS straps and one VDD strap cross the column gap, and
+  the gap's rails beside the macros, about 100 um long, reach that one VDD
+  strap alone. The gap therefore takes one extra VDD strap a quarter pitch
+  east of it (x 976.24 um in die coordinates) instead of the first outline's
+  two at its head, and every strap of the gap keeps its stacks over the whole
+  height.
+* The extra VDD strap of the west strip (x 69.04 um) keeps its stacks below
+  the columns' top as well, since the strip's rails have no other VDD strap
+  to drain to.
+* The extra VSS strap of the east strip (x 1,883.44 um) connects below the
+  columns' top only where the clock tree needs a stack, as in the first
+  outline.
+
+The clock tree keeps the first outline's budget of 35 uA of clock buffers a
+stack. A budget of 25 uA moved more clock buffers, whose longer nets were then
+sized up to ``sg13g2_buf_16``, and put 128.9 uA (178.5%) on a rail in the
+channel of bank 1 (``runs/compact_floorplan.rst``).
+
+On the derivative's grid both revisions pass the current check after the
+timing ECO, with no stack over 80% of the stricter reading and no Metal1 rail
+segment over 15% of its limit:
+
+=====================================  ==========================  ==========================
+worst via stack, area reading          base                        rate
+=====================================  ==========================  ==========================
+pitch 75.6 um, first compact layout    69.3 uA (96.0%)             81.5 uA (112.9%)
+pitch 60.48 um, derivative's grid      54.5 uA (75.5%), VDD at     50.9 uA (70.5%), VSS at
+                                       (1,868.32, 763.56 um)       (1,354.24, 563.22 um)
+=====================================  ==========================  ==========================
+
+The figures are the trial builds' of ``runs/compact_floorplan.rst``.
+
 
 Spare cells
 -----------
@@ -1993,9 +2038,10 @@ target                                      result
 ``compact-src``, ``compact-rate-src``       the patched copy in ``build/msel-compact``, ``build/msel-compact-rate``
 ``compact-place``, ``compact-layout``       placed and routed layout of the base derivative
 ``compact-eco``                             its timing ECO
-``compact-signoff``                         hand-off views, sign-off and own checks of the ECO layout
-``compact-rate-place`` to                   the same for the rate derivative, in the base derivative's outline
-``compact-rate-signoff``
+``compact-signoff``                         hand-off views, sign-off and own checks of the ECO layout, the
+                                            jumper check included
+``compact-rate-place`` to                   the same for the rate derivative, in the base derivative's outline,
+``compact-rate-signoff``                    with the macro placement check
 ``compact-equiv``, ``compact-rate-equiv``   each derivative revision's RTL against its flag stepping's RTL,
                                             unbounded
 ``compact-rate-base-equiv``                 rate derivative against base derivative with the rate selector
@@ -2008,6 +2054,8 @@ target                                      result
 ``check-jumpers-fault``                     the jumper check on a copy without the jumper of bit 3, which must
                                             fail
 ``compact-stepping-trial``                  a jumper moved on a copy of the routed layout, see above
+``compact-power-split``                     power of each derivative revision on the base and the rate
+                                            workload
 ``ci-compact``                              both copies' design and bench checks, the four-state simulation
                                             and the two short proofs
 ==========================================  ==================================================================
@@ -2019,8 +2067,9 @@ tie cell is left as a box (``tests/equiv/compact.rst``).
 derivative's as two streams side by side on cores of their own,
 ``FIRST_CPUS`` (0-7, eight threads) for the four configurations of the first
 outline with ``make check-base-layout`` and their proofs, and
-``COMPACT_CPUS`` (8-14, seven threads) for the derivative's two configurations
-and proofs (``signoff-compact``). It fails if either stream fails. With
+``COMPACT_CPUS`` (8-14, seven threads) for the derivative's two configurations,
+the jumper check's failing copy, the trial stepping and the six proofs
+(``signoff-compact``). It fails if either stream fails. With
 ``RELEASE=1`` the sign-off command of every configuration runs with the
 release bars (``--release``) in the same pass.
 
