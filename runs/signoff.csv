@@ -13,6 +13,20 @@ msel,setup_slack_ns,0.265518
 msel,synth_cells,58432
 msel,timed_endpoints,37820
 msel,wire_length_um,4.12146e+06
+msel-compact,bench_resolve_cycles,12289
+msel-compact,cell_area_um2,1.11666e+06
+msel-compact,core_area_um2,2.62187e+06
+msel-compact,die_area_um2,2.69324e+06
+msel-compact,excepted_endpoints,2910
+msel-compact,exceptions,8
+msel-compact,hold_slack_ns,0.095142
+msel-compact,max_delays_ns,7.2727
+msel-compact,period_ns,7.2727
+msel-compact,power_mw,82.5833
+msel-compact,setup_slack_ns,0.309206
+msel-compact,synth_cells,58599
+msel-compact,timed_endpoints,38020
+msel-compact,wire_length_um,3.95315e+06
 msel-linkflag,bench_resolve_cycles,12289
 msel-linkflag,cell_area_um2,1.10858e+06
 msel-linkflag,core_area_um2,3.07441e+06
