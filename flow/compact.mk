@@ -79,6 +79,12 @@ compact-rate-signoff: compact-rate-eco
 signoff-compact: compact-signoff compact-rate-signoff check-jumpers-fault compact-stepping-trial compact-equiv compact-equiv-fault compact-rate-equiv \
 	compact-rate-equiv-fault compact-rate-base-equiv compact-rate-base-equiv-fault
 
+# layout picture of the base derivative's ECO layout for the README, its cells coloured by unit
+.PHONY: compact-picture
+compact-picture:
+	$(GDS_MERGE) flow/unit_picture.py --def $(COMPACT_BUILD)/eco/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+		--out doc/figures/msel_compact_layout.png
+
 # power of each derivative revision on each workload, as make power-split does for the first outline
 COMPACT_POWER_OUT ?= $(COMPACT_BUILD)/power-split
 .PHONY: compact-power-split
