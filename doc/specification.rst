@@ -1660,7 +1660,9 @@ channels. They are the column gap (120 um), the strips beside the columns
 (105.6 um) and beside the working stores (227 um), and the 40.32 um channel
 between the stores.
 
-The drawing shows the core to scale, one character 24 um wide and one line
+``doc/figures/msel_compact_layout.png`` shows the base derivative's ECO
+layout with its cells coloured by unit (``make compact-picture``). The drawing
+below shows the core to scale, one character 24 um wide and one line
 34 um tall. ``#`` is a macro, ``=`` its pin edge and ``*`` the clock tap.
 
 .. code-block:: text
@@ -1793,13 +1795,15 @@ edges (``flow/pins.tcl`` with ``OUTLINE=compact``):
      - south edge, in the column gap
      - Metal2
 
-The 113 AXI4-Lite pins stand at a pitch of about 1.8 um, and the estimator
-pins at about 4.1 um. The pin order file ``doc/msel_compact_pins.csv`` lists
-every signal pin counterclockwise from the southwest corner with its side,
-layer and position. ``flow/pin_order.py`` writes it from the base derivative's
-ECO layout in ``make views``, and sign-off compares it with each build's. The
-rate derivative's frozen table holds its outline, pins and pin order to the
-base derivative's layout, so the modem's top takes either revision.
+The pin order file ``doc/msel_compact_pins.csv`` lists every signal pin
+counterclockwise from the southwest corner with its side, layer and position.
+``flow/pin_order.py`` writes it from the base derivative's ECO layout in
+``make views``, and sign-off compares it with each build's. In it the 113
+AXI4-Lite pins stand from x 1,693.92 to 1,891.68 um at a pitch of about
+1.8 um, and the 107 estimator pins from y 889.98 to 1,243.62 um at about
+3.3 um. The rate derivative's frozen table holds its outline, pins and pin
+order to the base derivative's layout, so the modem's top takes either
+revision.
 
 Clock tree
 ----------
