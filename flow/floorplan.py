@@ -25,7 +25,7 @@ MAX_ASPECT = 1.5
 FROZEN_CORE = (1900.32, 1617.84)
 
 # The compact derivative keeps the width, which the macros set, and takes 365 rows (the specification, section
-# Compact outline).
+# Compact derivative).
 COMPACT_CORE = (1900.32, 1379.70)
 
 SITE_WIDTH = 0.48
