@@ -1820,21 +1820,26 @@ outline, so that the SINR store would count as the north row and the tap would
 be held down at the column tops.
 
 The sinks' mean lies below the SINR store's top, so the tap is held 30 um
-above it, at y 820.1 um in die coordinates. The trunk climbs 793.8 um from
-15 um inside the core's south edge and runs 871.4 um east to the tap at the
-sinks' mean x of 929.5 um, 1,665 um in all with 8 buffers, against about
-2.0 mm in the first outline. The tree stage of the layouts in
-``runs/compact_floorplan.rst`` reports::
+above it, at y 820.1 um in die coordinates, and stands at the sinks' mean x,
+which the rate revision's logic moves east. The trunk climbs the west strip
+from 15 um inside the core's south edge and runs east to the tap, about
+1.7 mm with 8 buffers, against about 2.0 mm in the first outline. The tree
+stage of the sign-off layouts in ``runs/compact_floorplan.rst`` reports, for
+the base and the rate revision::
 
-    clock: tap at (929.5, 820.1) um
-    clock: trunk of 8 buffers over 1665 um
+    clock: tap at (941.3, 820.1) um
+    clock: trunk of 8 buffers over 1677 um
+
+    clock: tap at (962.7, 820.1) um
+    clock: trunk of 8 buffers over 1698 um
 
 On the first compact layout the tap stood at (929.5, 695.8 um), at the top of
 the column gap. The leaves at the column tops were then early, the routed
 retune delayed a bank 4 macro's clock with seven repeaters, and the rate
 revision's skew reached 0.800 ns at the slow corner. With the tap in the
-middle band the base revision read 2.538 ns of insertion, 0.350 ns of skew and
-0.109 ns of clock-path slew at the slow corner.
+middle band the sign-off layouts read 2.418 ns of insertion, 0.277 ns of skew
+and 0.109 ns of clock-path slew (base) and 2.610 ns, 0.435 ns and 0.131 ns
+(rate) at the slow corner.
 
 The targets are those of the first outline: insertion delay at most 3.0 ns and
 skew at most 0.6 ns over every flop and macro clock pin at every corner. The
