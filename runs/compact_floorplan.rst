@@ -175,5 +175,13 @@ paths). The tree stage placed the tap at (941.3, 820.1 um) with a trunk of 8
 buffers over 1,677 um in the base layout, and at (962.7, 820.1 um) over
 1,698 um in the rate layout, whose own sinks have their mean further east.
 
-Not run: ``signoff run --release`` on the rate layout, and the whole
-``make signoff`` with both streams; both belong to the release run.
+``signoff run --release`` then judged the same two layouts with the release
+bars, at 8e51279 with the pin order and both configurations' figures
+committed: ``SIGNOFF PASS msel-compact: 31 passed`` (11 min 13 s) and
+``SIGNOFF PASS msel-compact-rate: 32 passed`` (17 min 59 s). The first
+outline's base layout built at 24a6f6e equals release 1.1's (``make
+check-base-layout``), and the grid and tree changes for the derivative leave
+it as it was.
+
+Not run: the whole ``make signoff`` with both streams, which is the release
+run of release 1.4.
