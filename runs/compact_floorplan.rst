@@ -176,8 +176,8 @@ buffers over 1,677 um in the base layout, and at (962.7, 820.1 um) over
 1,698 um in the rate layout, whose own sinks have their mean further east.
 
 ``signoff run --release`` then judged the same two layouts with the release
-bars, at 8e51279 with the pin order and both configurations' figures
-committed: ``SIGNOFF PASS msel-compact: 31 passed`` (11 min 13 s) and
+bars, with the pin order and each configuration's figures committed (base
+at 8e51279, rate at 24a6f6e): ``SIGNOFF PASS msel-compact: 31 passed`` (11 min 13 s) and
 ``SIGNOFF PASS msel-compact-rate: 32 passed`` (17 min 59 s). The first
 outline's base layout built at 24a6f6e equals release 1.1's (``make
 check-base-layout``), and the grid and tree changes for the derivative leave
