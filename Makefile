@@ -216,8 +216,8 @@ signoff-first: signoff-msel check-base-layout rate-signoff rate-equiv linkflag-s
 	linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault linkflag-masked-equiv-id-fault
 
 # make signoff runs the first outline's configurations and the compact derivative's (flow/compact.mk) as two
-# streams side by side, each on cores of its own, and fails if either fails. RELEASE=1 runs every configuration's
-# sign-off with the release bars.
+# streams side by side, each on cores of its own, and fails if either fails. RELEASE=1 judges every configuration
+# with the release bars as well (flow/backend.mk, signoff-command).
 FIRST_CPUS ?= 0-7
 COMPACT_CPUS ?= 8-14
 cpu_count = $(shell echo $$(( $(lastword $(subst -, ,$(1))) - $(firstword $(subst -, ,$(1))) + 1 )))
