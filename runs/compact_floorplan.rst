@@ -183,5 +183,21 @@ outline's base layout built at 24a6f6e equals release 1.1's (``make
 check-base-layout``), and the grid and tree changes for the derivative leave
 it as it was.
 
+The derivative's stream of ``make signoff`` was then run alone at 38a6195
+on the same layouts (``make -k THREADS=7 PIN="taskset -c 8-14" PROOF_CPUS=8
+SIGNOFF_PIN="taskset -c 8-14" RECORD=1 RELEASE=1 signoff-compact``, 14 min,
+exit 2). The jumper check passed on both layouts, ``check-jumpers-fault``
+found the missing jumper of bit 3, the trial stepping passed, and the three
+proofs were proved and their three planted faults found. Both sign-offs ended
+at once in ``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``: the sign-off command refuses ``--record``
+and ``--release`` in one run. Since 6bd2347 the release run follows the
+recording one on the same layout (``flow/backend.mk``, ``signoff-command``).
+At 6bd2347, ``make -k compact-judge RECORD=1 RELEASE=1`` on the base layout
+gave ``SIGNOFF PASS msel-compact: 30 passed`` for the recording run,
+``SIGNOFF PASS msel-compact: 31 passed`` for the release run and every own
+check passing, and exited with 0 (37 min on 8 threads). The figures that it
+wrote to ``runs/signoff.csv`` equal the committed ones.
+
 Not run: the whole ``make signoff`` with both streams, which is the release
 run of release 1.4.
