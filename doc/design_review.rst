@@ -518,6 +518,12 @@ between the revisions passes, and fails on its planted leak
 (``runs/rate_equivalence.rst``), which closes R9. The rate revision's decision
 unit test and its bench runs pass on the patched RTL.
 
+Every test and run named in rows C1 to C5 ran in release 1.4's run (commit
+baff25d) and passed: the jumper check on both derivative layouts, its failing
+copy, the trial stepping, the six derivative proofs with their planted
+faults, the base layout comparison, the frozen check, the clock check at
+0.140 ns and the spare list of both layouts (``runs/release_1_4.rst``).
+
 Two figures of the plan were corrected from the kit's Liberty files in the
 course of the review: read data leaves a macro up to 5.57 ns after its clock
 at the slow corner, and the macro inputs need up to 1.38 ns of hold.

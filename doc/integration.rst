@@ -4,7 +4,9 @@ Integration notes
 
 The selector is a hard block of the modem, about 1,920 x 1,625 um (fixed at
 RTL freeze), delivered in two revisions (base and rate) with the same outline,
-pins and macro placement. It takes its clock from the modem's clock root at the southwest corner, its
+pins and macro placement. A compact derivative of both revisions, about
+1,920 x 1,402 um, serves a modem with less room (section Compact
+derivative). It takes its clock from the modem's clock root at the southwest corner, its
 supply from the modem's TopMetal2 grid, and leaves TopMetal2 free for the
 modem over its whole area. The ports and registers are specified in the
 interface specification, and the implementation in the specification.
@@ -486,3 +488,106 @@ Clearing the enable returns to the thresholds in the same way. Decided flags,
 stored modes and the vote carry over in both directions. An AXI reset clears
 the enable and the losses, and a core reset keeps them. The rules are in the
 interface specification, sections Registers and Rate decisions.
+
+
+Compact derivative
+==================
+
+The compact derivative is the same block in a smaller outline, for a modem
+that has no room for the first one: 1,920.48 x 1,402.38 um of die (2.69 mm2),
+configurations ``msel-compact`` (base) and ``msel-compact-rate`` (rate). Both
+revisions have the function of their link-mode flag stepping (``STATUS`` bit
+20, ``ID`` 0x4D530101) and share outline, pins, pin order and macro
+placement, so the modem top takes either without change. Ports, registers,
+port budgets, resets, the ``axi_clk`` scheme, memory test, scan and the rate
+selector's enable are those of the sections above. What differs is given
+here. The figures are those of release 1.4's run (``runs/release_1_4.rst``).
+
+Views
+-----
+
+``make compact-signoff`` and ``make compact-rate-signoff`` write the views of
+each revision into ``build/msel-compact/eco/views`` and
+``build/msel-compact-rate/eco/views``: the files of section Views, made the
+same way from the layout after its timing ECO, and checked by the view check.
+The pin order file is ``msel_pins.csv`` in each folder and equals
+``doc/msel_compact_pins.csv``.
+
+Pins and keep-outs
+------------------
+
+The pins keep their sides, layers and order (section Pins). Their positions
+follow the new edges: the estimator pins stand on the west edge from
+y 889.98 to 1,243.62 um, the decision pins on the east edge from y 800.94 to
+1,228.50 um, and the 113 AXI4-Lite pins on the
+north edge from x 1,693.92 to 1,891.68 um, east of the two working stores,
+which stand side by side at the middle of the north edge. ``clk``, ``rst_n``
+and ``axi_phase`` stay at the southwest corner, and the scan and memory-test
+pins in the column gap on the south edge. ``doc/msel_compact_pins.csv`` gives
+every pin's position, and sign-off holds both revisions to it. The keep-outs
+are those of section Keep-outs on the compact die: the core stands 10.08 um
+from the west and east edges and 11.34 um from the south and north edges.
+
+Clocking
+--------
+
+The tree is built as in the first outline, with its tap in the middle band,
+and the project's clock check holds both revisions to 0.140 ns of clock-path
+slew at the slow corner. The base revision's tree has 7,880 clock pins (34 on
+macros), the rate revision's 8,168.
+
+=======  =========  ==============  ==========  ============================
+corner   revision   insertion (ns)  skew (ns)   worst clock-path slew (ns)
+=======  =========  ==============  ==========  ============================
+slow     base       2.418           0.277       0.109
+typ      base       1.559           0.191       0.072
+fast     base       1.083           0.140       0.059
+slow     rate       2.610           0.435       0.131
+typ      rate       1.659           0.270       0.099
+fast     rate       1.129           0.184       0.081
+=======  =========  ==============  ==========  ============================
+
+A top that takes either revision of the derivative can balance to the later
+of the two (2.61 ns at the slow corner). The two modes share the tree and give
+the same figures.
+
+Power
+-----
+
+The supply pins are TopMetal1 straps, 2.2 um wide, a VDD and a VSS strap every
+60.48 um across the whole width, with one more VDD strap in the column gap
+(x 976.24 um), one more VDD strap in the west strip (x 69.04 um) and one more
+VSS strap in the east strip (x 1,883.44 um): 33 VDD and 34 VSS straps, the
+same in both revisions. Signals use Metal1 to Metal5 only, and the block has
+no TopMetal2 shapes, so the TopMetal2 rules of section Power hold over the
+compact die as well. The static IR analysis takes the same TopMetal2 grid of
+the modem (horizontal straps of each net every 100 um, VDD from 50 um above
+the south edge); the feed points are in ``signoff/msel-compact.feeds.toml``
+and ``signoff/msel-compact-rate.feeds.toml``, which are equal.
+
+From those feed points the worst rail of the base revision drops 1.03 mV
+(0.086%) at 82.6 mW, and that of the rate revision 1.13 mV (0.094%) at
+84.7 mW, against 3% per rail. Power per workload, at sign-off's power corner
+as in section Power per workload (``make compact-power-split``):
+
+==============  ===============  ======================  ========  ========
+revision        workload         window of the run       power     clock
+==============  ===============  ======================  ========  ========
+base            base             whole run, 482,134 ns   82.58 mW  19.38 mW
+rate            base, enable 0   0 to 483,413 ns         84.90 mW  20.02 mW
+rate            rate, enable 1   483,413 to 969,416 ns   85.12 mW  20.02 mW
+==============  ===============  ======================  ========  ========
+
+Against the first outline (section Power per workload) the derivative draws
+0.28 mW more in the base revision and 0.02 mW less in the rate revision on
+either workload. Its clock tree draws 0.67 mW more in the base revision and
+0.07 mW less in the rate revision.
+
+Stepping field
+--------------
+
+``ID``\ [7:0] reads 0x01 in both revisions. It is driven by eight pairs of
+tie cells with a Metal2 jumper each, so that a later stepping of the
+derivative can change the field on Metal2 and Via1 alone (specification,
+section Stepping cells). Software tells the revisions apart by reading
+``RATE_CTRL`` back, as in section Revisions.

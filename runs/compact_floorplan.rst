@@ -199,5 +199,6 @@ gave ``SIGNOFF PASS msel-compact: 30 passed`` for the recording run,
 check passing, and exited with 0 (37 min on 8 threads). The figures that it
 wrote to ``runs/signoff.csv`` equal the committed ones.
 
-Not run: the whole ``make signoff`` with both streams, which is the release
-run of release 1.4.
+The whole ``make signoff`` with both streams was not run in this record's
+work. It ran as release 1.4's run at baff25d, which rebuilt both derivative
+layouts byte for byte (DEF) with the same figures (``runs/release_1_4.rst``).

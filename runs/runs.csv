@@ -29,3 +29,5 @@ release_1_0_rate_eco_lanes1,1,signoff,59762,0.12,0.00,0.01,0,0,3074414
 tree_slew_limit_e64d6c1_base_eco_lanes1,1,signoff,56155,0.31,0.00,0.10,0,,3074414
 release_1_1_base_eco_lanes1,1,signoff,56155,0.27,0.00,0.10,0,0,3074414
 release_1_1_rate_eco_lanes1,1,signoff,59762,0.25,0.00,0.09,0,0,3074414
+release_1_4_compact_base_eco_lanes1,1,signoff,56403,0.31,0.00,0.10,0,0,2621872
+release_1_4_compact_rate_eco_lanes1,1,signoff,59462,0.07,0.00,0.10,0,0,2621872
