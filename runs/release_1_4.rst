@@ -245,4 +245,8 @@ What failed or went unchecked
 CI
 --
 
-CI_LINE
+``.ci/run`` (``make ci``) passed on a clean clone of b840f9a, the commit of
+this record, with an empty ``HOME`` in 1,608 s. It ran the lock, design,
+bench, coverage and mutant checks, the unit tests, the flow through global
+placement with its proof and early sign-off, the rate and flag steppings'
+checks and proofs, and the derivative's (``make ci-compact``).
