@@ -446,7 +446,9 @@ Memory test
 Memory test runs March C- at speed on all 15 macros. A 0-to-1 change of
 ``bist_start`` starts it, ``bist_done`` rises when it ends, and ``bist_fail``
 is then valid. It is normally run after the power-up reset and before the
-estimator starts. If it is run in service, the estimator is held off for the
+estimator starts. The change counts only after ``bist_start`` has been sampled
+low at or after the third ``clk`` edge after ``rst_n`` rises, the edge at which
+``est_ready`` rises. If it is run in service, the estimator is held off for the
 length of the test (``est_ready`` is 0), no new decision is offered, and all
 averages and decided flags start afresh afterwards, so the first decisions
 after it come from single sets. A decision already offered when the test

@@ -209,10 +209,12 @@ a discarded beat.
 A set that is cut in half by a core reset or by the start of memory test is
 discarded without being counted. So is a complete set that is still in the
 ingest buffer or in the covariance update at that moment, because
-``SET_COUNT`` counts only sets whose fold has been written. After a core reset and after memory test the
-ingest waits for a row-0 channel beat. Discarded sets and beats count in
-``DROP_COUNT``, and complete sets in ``SET_COUNT`` once their fold has been
-written.
+``SET_COUNT`` counts only sets whose fold has been written. A fold whose last
+write falls on the edge at which memory test takes effect is kept and counted.
+After a core reset and after memory test the ingest waits for a row-0 channel
+beat. Discarded sets and beats count in ``DROP_COUNT``, and complete sets in
+``SET_COUNT`` once their fold has been written. ``DROP_COUNT`` and ``STATUS``
+bit 3 change at the second ``clk`` edge after the edge that transfers the beat.
 
 Flow control
 ------------
@@ -221,10 +223,12 @@ Flow control
 cycle after it ends. Otherwise it falls only when the two-set buffer is full,
 or one beat early when the beat being accepted may complete a set that has no
 free place, and it rises again once the covariance update has taken a set.
-The covariance update takes one set every 25 core cycles at most, so the
-sustained input rate is one set per 25 cycles, while the beats of one set are
-taken at full rate. Only transferred beats count, so the estimator may change
-or withdraw a beat that has not been taken.
+From idle two sets are taken at full rate. ``est_ready`` then rises at the end
+of the 25-cycle frame in which the covariance update uses the first set, at
+most 46 cycles after it fell. The covariance update takes one set every 25
+core cycles at most, so the sustained input rate is one set per 25 cycles,
+while the beats of one set are taken at full rate. Only transferred beats
+count, so the estimator may change or withdraw a beat that has not been taken.
 
 
 Formats
@@ -438,7 +442,9 @@ Decisions leave in the order their subbands finish, which need not be subband
 order, and each carries its subband. Two decisions of one subband leave in the
 order of their sets. A decision is built from the averages as they stood when
 its subband was picked, and a set that lands later makes the subband eligible
-again.
+again. When the eigen engine is idle and no decision waits at the output, the
+decision that includes a set is offered (``dec_valid`` rises) at most 993
+``clk`` cycles after the edge that transfers the set's residual beat.
 
 Once ``dec_valid`` is 1, it stays 1 and the payload stays unchanged until the
 decision is taken, also when memory test starts. Only a core reset withdraws an
@@ -474,14 +480,16 @@ OKAY (0) or SLVERR (2).
      - RO
      - 0x00000008
      - [0] memory test busy, [1] memory test done, [2] memory test failed,
-       [3] ingest waiting for a row-0 beat, [14:8] decided subbands (0 to 64),
+       [3] ingest waiting for a row-0 beat (1 during memory test), [14:8]
+       decided subbands (0 to 64),
        [17:16] link mode, [20] link mode changed (``LINK_CHANGED``, link-mode
        flag stepping only, cleared by a read of ``STATUS``)
    * - 0x008
      - ``AVG``
      - RW
      - 0x00000604
-     - [3:0] ``k_gram``, [11:8] ``k_res``, values above 10 act as 10
+     - [3:0] ``k_gram``, [11:8] ``k_res``, values above 10 are kept as written
+       and act as 10
    * - 0x00C
      - ``NOISE_FLOOR``
      - RW
@@ -516,7 +524,12 @@ OKAY (0) or SLVERR (2).
      - ``SET_COUNT``
      - RO
      - 0
-     - sets folded into the averages, wraps at 2^32
+     - sets folded into the averages, wraps at 2^32. A set is counted at the
+       ``clk`` edge after the one that writes its fold's last word. With the
+       covariance update idle this is 38 to 62 edges after the edge that
+       transfers its residual beat, because the set waits for the update's
+       next 25-cycle frame, is multiplied in that frame and written in the
+       next.
    * - 0x028
      - ``DROP_COUNT``
      - RO
@@ -711,8 +724,10 @@ has been accepted. ``wready`` behaves the same for the write data and
 ``arready`` for the read address, which it holds off until the read data has
 been accepted. The write address and data may come in either order or in the
 same cycle. A write takes effect at the ``axi_clk`` edge that accepts the
-later of the two, and the response follows after that edge. A read returns the
-register contents as they stood just before the edge that accepts its address.
+later of the two. ``bvalid`` rises at the ``axi_clk`` edge at which the write
+takes effect, and ``rvalid`` at the edge that accepts the read address. A read
+returns the register contents as they stood just before the edge that accepts
+its address.
 Read data and the write response stay unchanged until accepted.
 
 
@@ -777,6 +792,10 @@ Where requests meet
    * - memory test starts while a set is half received
      - the open set is discarded without a count, no beat is accepted during
        the test, afterwards the ingest waits for a row-0 channel beat
+   * - memory test takes effect at the edge that writes the last word of a
+       fold
+     - the fold is kept and counted in ``SET_COUNT``, and no fold is written
+       after that edge
    * - memory test starts while a decision is offered
      - the decision stays valid and unchanged until taken, and no new
        decision is offered until the test ends and new sets have been
@@ -827,8 +846,11 @@ of each subband after the reset then uses the rate rule without hysteresis,
 because its decided flag is clear. The status and counter registers take their
 reset values at the third ``clk`` edge after ``rst_n`` falls (the fourth if it
 falls too close to an edge), when the synchronous reset reaches them, and a
-read accepted from then until ``rst_n`` rises returns the reset values.
-``STATUS`` bit 20 is cleared as given in section Link mode changed.
+read accepted after that edge until ``rst_n`` rises returns the reset values. A
+read accepted at that edge returns the values before it, with ``STATUS`` bit
+20 at 0. ``STATUS`` bit 3 reads 1 from the second ``clk`` edge after ``rst_n``
+falls (the third if it falls too close to an edge). ``STATUS`` bit 20 is
+cleared as given in section Link mode changed.
 
 AXI reset alone
 ---------------
@@ -878,8 +900,12 @@ Memory test
 
 A 0-to-1 change of ``bist_start`` between two ``clk`` cycles starts memory
 test when no test runs and the core is out of reset. ``bist_start`` held high
-through a core reset starts nothing until it has been seen low. Memory test
-is a mode change of the whole datapath.
+through a core reset starts nothing until it has been seen low. A rise counts
+only after ``bist_start`` has been sampled low at or after the third ``clk``
+edge after ``rst_n`` rises, the edge at which ``est_ready`` rises. A rise
+sampled at the edge at which ``bist_done`` rises, or later, starts a new test.
+One sampled earlier is ignored. Memory test is a mode change of the whole
+datapath.
 
 * The test takes effect at most three ``clk`` edges after the edge at which
   ``bist_start`` is first sampled high. ``bist_done`` falls to 0 and

@@ -786,9 +786,9 @@ each change of its BIST enable, where the datasheet requires one. The March
 runs first on the 13 single-port macros in parallel, then on port A and then
 port B of both working stores. March C- takes 10 operations a word, so the
 passes take 640 and twice 2,560 cycles. With entry and exit the sequencer
-raises ``bist_done`` at the 5,779th ``clk`` edge counted from the edge that
-first samples ``bist_start`` high, for every lane count, within the
-interface's bound of 20,000. At the end every
+raises ``bist_done`` at the 5,778th ``clk`` edge after the edge that first
+samples ``bist_start`` high, for every lane count, within the interface's
+bound of 20,000. At the end every
 valid, updated and decided flag is cleared, the dither registers return to
 their seeds, the vote counters clear and the ingest waits for a row-0 beat, so
 the datapath restarts as after a core reset with the configuration kept. What
