@@ -247,7 +247,7 @@ check-base-layout: $(ECO)/6_final.gds
 
 signoff-msel: $(ECO)/6_final.gds
 	@status=0; $(MAKE) views || status=1; \
-		$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge || status=1; exit $$status
+		$(MAKE) -k BUILD=$(ECO) -o $(ECO)/6_final.gds RECORD=$(RECORD) judge check-clock-fault || status=1; exit $$status
 
 FORCE:
 

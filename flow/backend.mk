@@ -63,15 +63,47 @@ spare-list: $(BUILD)/6_final.gds
 	grep '^spares:' $(BUILD)/logs/spare_list.log
 signoff-command: spare-list
 
+# Sign-off's parasitics of a routed layout at each corner, which the clock check and the hand-off views read. Sign-off
+# scales the nominal extraction's capacitance per corner (1.12 at slow, 0.88 at fast), so nominal wires would show
+# the slow corner too fast.
+SPEF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+spef_dir = $(1)/signoff-spef/parasitics
+%/signoff-spef/parasitics/slow_1p08V_125C.spef: %/6_final.gds
+	@mkdir -p $*/logs
+	$(PIN) signoff run $(SIGNOFF) -D build=$* $(SIGNOFF_DEFS) --only parasitics --out $*/signoff-spef \
+		> $*/logs/signoff-spef.log 2>&1 || { tail -20 $*/logs/signoff-spef.log; exit 1; }
+	tail -1 $*/logs/signoff-spef.log
+	for pair in $(SPEF_CORNERS); do test -s $*/signoff-spef/parasitics/$${pair#*:}.spef || exit 1; done
+
 # own checks of the routed layout
-# one session for each mode and corner
-check-clock: $(BUILD)/6_final.gds
-	@status=0; for mode in func shift; do for corner in slow typ fast; do \
-		log=$(BUILD)/logs/check_clock_$${mode}_$$corner.log; \
-		CLOCK_MODE=$$mode CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=$$corner CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
+# one session for each mode and corner, on that corner's parasitics
+check-clock: $(call spef_dir,$(BUILD))/slow_1p08V_125C.spef
+	@status=0; for mode in func shift; do for pair in $(SPEF_CORNERS); do \
+		corner=$${pair%%:*}; log=$(BUILD)/logs/check_clock_$${mode}_$$corner.log; \
+		CLOCK_MODE=$$mode CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=$$corner \
+			CLOCK_SPEF=$(call spef_dir,$(BUILD))/$${pair#*:}.spef CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
 			$(PIN) $(LAYOUT) flow/check_clock.tcl > $$log 2>&1 || { status=1; tail -3 $$log; }; \
 		grep -E '^(clock|FAIL)' $$log; \
 	done; done; exit $$status
+
+# The clock check must fail on the slow corner's parasitics with every capacitance doubled, and without parasitics.
+CLOCK_FAULT := $(BUILD)/clock-fault
+.PHONY: check-clock-fault
+check-clock-fault: $(call spef_dir,$(BUILD))/slow_1p08V_125C.spef
+	rm -rf $(CLOCK_FAULT) && mkdir -p $(CLOCK_FAULT)
+	awk '!done && /^\*C_UNIT / { $$2 = $$2 * 2; done = 1 } { print }' $< > $(CLOCK_FAULT)/doubled.spef
+	! cmp -s $< $(CLOCK_FAULT)/doubled.spef || { echo "clock fault: nothing planted"; exit 1; }
+	CLOCK_MODE=func CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=slow CLOCK_SPEF=$(CURDIR)/$(CLOCK_FAULT)/doubled.spef \
+		CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) $(PIN) $(LAYOUT) flow/check_clock.tcl > $(CLOCK_FAULT)/doubled.log 2>&1; \
+		status=$$?; grep -E '^(clock|FAIL)' $(CLOCK_FAULT)/doubled.log | head -8; \
+		test $$status = 1 && grep -q '^FAIL clock func slow: slew ' $(CLOCK_FAULT)/doubled.log \
+		|| { echo "clock fault: the check passed the doubled capacitance"; exit 1; }
+	CLOCK_MODE=func CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=slow CLOCK_SPEF=$(CURDIR)/$(CLOCK_FAULT)/missing.spef \
+		$(PIN) $(LAYOUT) flow/check_clock.tcl > $(CLOCK_FAULT)/missing.log 2>&1; \
+		status=$$?; grep '^FAIL' $(CLOCK_FAULT)/missing.log; \
+		test $$status = 1 && grep -q '^FAIL clock func slow: no parasitics' $(CLOCK_FAULT)/missing.log \
+		|| { echo "clock fault: the check ran without parasitics"; exit 1; }
+	@echo "clock fault: the check failed on doubled capacitance and on missing parasitics"
 
 check-tm2: $(BUILD)/6_final.gds
 	$(GDS_MERGE) flow/check_topmetal2.py $(BUILD)/6_final.gds

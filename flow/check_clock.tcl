@@ -23,23 +23,29 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# routed wires are extracted, placed ones estimated
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
+# sign-off's parasitics of this corner, whose capacitance carries the corner's scale
+set spef $::env(CLOCK_SPEF)
+if {![file isfile $spef] || [file size $spef] == 0} {
+    puts "FAIL clock $mode $corner: no parasitics in $spef"
+    exit 1
+}
+set divider ""
+set unit ""
+set file [open $spef]
+while {[gets $file line] >= 0} {
+    regexp {^\*DIVIDER\s+(\S)} $line -> divider
+    if {[regexp {^\*C_UNIT\s+(\S+\s+\S+)} $line -> unit]} {
         break
     }
 }
-if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-    set parasitics extracted
-} else {
-    estimate_parasitics -placement
-    set parasitics estimated
+close $file
+if {$divider ne "/" || $unit eq ""} {
+    puts "FAIL clock $mode $corner: $spef has no *DIVIDER / or no *C_UNIT line"
+    exit 1
 }
+read_spef $spef
+set parasitics "[file tail $spef] (C_UNIT $unit)"
 
 # every register and macro clock pin
 set pins [all_registers -clock_pins]

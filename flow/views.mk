@@ -5,8 +5,8 @@ VIEWS_DIR := $(VIEWS_FROM)/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_TOLERANCE := 0.05
-# the flow's extraction rules at every corner; the kit's min and max sets put the slow insertion delay 0.9 ns higher
-VIEWS_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# each corner's SPEF is sign-off's parasitics of that corner (flow/backend.mk)
+VIEWS_SPEF_DIR := $(call spef_dir,$(VIEWS_FROM))
 VIEWS_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 VIEWS_LIBS_typ := $(TYP_LIB) $(MACRO_TYP_LIBS)
 VIEWS_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
@@ -46,16 +46,18 @@ $(VIEWS_DIR)/model_func.sdc $(VIEWS_DIR)/model_shift.sdc:
 	grep -v '^set_driving_cell' $< > $@
 
 # One session a corner and mode, so that no corner's clock-to-output leaks into another's model. The func session
-# extracts the corner's SPEF and measures the arrivals, and at slow writes the LEF; the shift session reads that SPEF.
+# delivers the corner's SPEF and measures the arrivals, and at slow writes the LEF; the shift session reads that SPEF.
 # $(call views_session,mode,corner)
 define views_session
 	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_FROM=$(CURDIR)/$(VIEWS_FROM) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) \
-		VIEWS_SDC=$(VIEWS_DIR)/model_$(1).sdc VIEWS_RULES=$(VIEWS_RULES) $(PIN) $(LAYOUT) flow/views.tcl \
+		VIEWS_SDC=$(VIEWS_DIR)/model_$(1).sdc VIEWS_SPEF=$(CURDIR)/$(VIEWS_SPEF_DIR)/$(patsubst $(2):%,%,$(filter $(2):%,$(SPEF_CORNERS))).spef \
+		$(PIN) $(LAYOUT) flow/views.tcl \
 		> $(VIEWS_DIR)/logs/views_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/views_$(1)_$(2).log; exit 1; }
 	grep '^views:' $(VIEWS_DIR)/logs/views_$(1)_$(2).log
 endef
 
-$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_FROM)/6_final.odb $(VIEWS_DIR)/model_func.sdc flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_FROM)/6_final.odb $(VIEWS_SPEF_DIR)/slow_1p08V_125C.spef $(VIEWS_DIR)/model_func.sdc \
+		flow/views.tcl $(FLOW_COMMON)
 	$(call views_session,func,$*)
 
 $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/arrival_%.txt: $(VIEWS_DIR)/$(TOP)_func_%.lib

@@ -19,11 +19,20 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics of the corner, read back so that the models rest on the delivered file
+# sign-off's parasitics of the corner, delivered as they are and read back so that the models rest on that file
 set spef $out/$::env(TOP)_$corner.spef
 if {$mode eq "func"} {
-    extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-    write_spef $spef
+    file copy -force $::env(VIEWS_SPEF) $spef
+}
+set divider ""
+set file [open $spef]
+while {$divider eq "" && [gets $file line] >= 0} {
+    regexp {^\*DIVIDER\s+(\S)} $line -> divider
+}
+close $file
+if {$divider ne "/"} {
+    puts "views: $spef has no *DIVIDER /"
+    exit 1
 }
 read_spef $spef
 
