@@ -68,7 +68,7 @@ signoff-command: spare-list
 # the slow corner too fast.
 SPEF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 spef_dir = $(1)/signoff-spef/parasitics
-%/signoff-spef/parasitics/slow_1p08V_125C.spef: %/6_final.gds
+%/signoff-spef/parasitics/slow_1p08V_125C.spef: %/6_final.def
 	@mkdir -p $*/logs
 	$(PIN) signoff run $(SIGNOFF) -D build=$* $(SIGNOFF_DEFS) --only parasitics --out $*/signoff-spef \
 		> $*/logs/signoff-spef.log 2>&1 || { tail -20 $*/logs/signoff-spef.log; exit 1; }

@@ -89,6 +89,130 @@ if {[llength $spares]} {
 }
 puts "eco: [llength $spares] spare cells and [dict size $spare_nets] spare nets held, [dict size $anchored] cells on them kept in place"
 
+# Clock slew at the slow corner, on sign-off's parasitics. Where a revision holds its tree to a slew
+# (CLOCK_SLEW_TARGET), a clock buffer whose input comes within 0.01 ns of it moves to the nearest branch net of
+# the same level that has room, since a stub of 175 um to two far leaf buffers read 0.166 ns there and under
+# 0.14 on the router's own extraction. The buffer keeps its place and its level, so the tree keeps its shape.
+set clock_nets_moved [dict create]
+if {[info exists ::env(CLOCK_SLEW_TARGET)] && $::env(CLOCK_SLEW_TARGET) ne ""} {
+    set clock_aim [expr {$::env(CLOCK_SLEW_TARGET) - 0.01}]
+    set net_level [dict create]
+    set net_domain [dict create]
+    set branch_loads [dict create]
+    set level_nets [dict create]
+    set nets [list [list [get_nets -of_objects [get_ports clk]] ""]]
+    for {set depth 0} {[llength $nets]} {incr depth} {
+        set next {}
+        foreach item $nets {
+            lassign $item net domain
+            set name [get_full_name $net]
+            if {[dict exists $net_level $name]} {
+                continue
+            }
+            dict set net_level $name $depth
+            dict set net_domain $name $domain
+            dict lappend level_nets $depth $name
+            set loads 0
+            foreach pin [get_pins -of_objects $net] {
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                incr loads
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {![regexp {^sg13g2_(buf|inv|.*lgcp|mux2)_} $master]} {
+                    continue
+                }
+                # a gate or mux starts a branch of its own, which no buffer of another branch may join
+                set below [expr {[regexp {^sg13g2_(buf|inv)_} $master] ? $domain : "$domain/[get_full_name $cell]"}]
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    foreach child [get_nets -quiet -of_objects $output] {
+                        lappend next [list $child $below]
+                    }
+                }
+            }
+            dict set branch_loads $name $loads
+        }
+        set nets $next
+    }
+    proc clock_net_driver {name} {
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return $iterm
+            }
+        }
+        return ""
+    }
+    proc clock_distance {first second} {
+        lassign [$first getAvgXY] found x1 y1
+        lassign [$second getAvgXY] found x2 y2
+        return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    }
+    # the pins over the aim are listed first, since a net that changes loses its parasitics
+    set over {}
+    dict for {name depth} $net_level {
+        if {[string match clock_trunk_* $name] || [dict exists $spare_nets $name]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $clock_aim} {
+                lappend over [list [get_full_name $pin] [get_property $pin slew_max] $name $depth]
+            }
+        }
+    }
+    set moved 0
+    set left {}
+    foreach item $over {
+        lassign $item pin_name slew name depth
+        set driver [clock_net_driver $name]
+        set pin [get_pins $pin_name]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] || $driver eq ""} {
+            lappend left [get_full_name $pin]
+            continue
+        }
+        set best ""
+        set nearest [clock_distance $driver $iterm]
+        foreach other [dict get $level_nets $depth] {
+            set other_driver [clock_net_driver $other]
+            if {$other eq $name || [string match clock_trunk_* $other] || [dict exists $spare_nets $other]
+                || [dict get $net_domain $other] ne [dict get $net_domain $name]
+                || [dict get $branch_loads $other] >= 8 || $other_driver eq ""
+                || ![string match sg13g2_buf_* [[[$other_driver getInst] getMaster] getName]]} {
+                continue
+            }
+            if {[clock_distance $other_driver $iterm] < $nearest} {
+                set nearest [clock_distance $other_driver $iterm]
+                set best $other
+            }
+        }
+        if {$best eq ""} {
+            lappend left [get_full_name $pin]
+            continue
+        }
+        puts [format "eco: clock pin %s at %.3f ns moves from %s to %s, %.0f um from its driver" \
+            $pin_name $slew $name $best [expr {$nearest / 1000.0}]]
+        # the tree's slew repair holds its buffers and nets, and the hold is put back after the move
+        set held [list [$iterm getInst] [$block findNet $name] [$block findNet $best]]
+        set flags [lmap object $held {$object isDoNotTouch}]
+        foreach object $held {
+            $object setDoNotTouch 0
+        }
+        $iterm disconnect
+        $iterm connect [$block findNet $best]
+        foreach object $held flag $flags {
+            $object setDoNotTouch $flag
+        }
+        dict incr branch_loads $best
+        dict incr branch_loads $name -1
+        dict set clock_nets_moved $name [$block findNet $name]
+        dict set clock_nets_moved $best [$block findNet $best]
+        incr moved
+    }
+    puts "eco: $moved clock buffer inputs over $clock_aim ns at the slow corner moved to a nearer branch,\
+        [llength $left] left: $left"
+}
+
 # cells as routed, to find the nets that the repair touches
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -146,6 +270,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+dict for {name net} $clock_nets_moved {
+    dict set touched $name $net
 }
 foreach name [dict keys $touched] {
     if {[dict exists $spare_nets $name]} {
