@@ -215,25 +215,15 @@ picture: $(ECO)/6_final.gds flow/unit_picture.py
 signoff-first: signoff-msel check-base-layout rate-signoff rate-equiv linkflag-signoff rate-linkflag-signoff \
 	linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault linkflag-masked-equiv-id-fault
 
-# make signoff runs the first outline's configurations and the compact derivative's (flow/compact.mk) as two
-# streams side by side, each on cores of its own, and fails if either fails. RELEASE=1 judges every configuration
-# with the release bars as well (flow/backend.mk, signoff-command).
+# make signoff builds the first outline's layouts and the compact derivative's as two streams side by side, each on
+# cores of its own, and runs each configuration's sign-off and own checks once its layout is there, in four lanes
+# on all cores (flow/signoff_streams.sh). It fails if any step fails. RELEASE=1 judges every configuration with the
+# release bars (flow/backend.mk, signoff-command). signoff-first and signoff-compact run each part on its own.
 FIRST_CPUS ?= 0-7
 COMPACT_CPUS ?= 8-14
-cpu_count = $(shell echo $$(( $(lastword $(subst -, ,$(1))) - $(firstword $(subst -, ,$(1))) + 1 )))
 signoff:
-	@mkdir -p build/logs
-	@echo "signoff: first outline on cores $(FIRST_CPUS), compact derivative on cores $(COMPACT_CPUS)"
-	@$(MAKE) --no-print-directory -k THREADS=$(call cpu_count,$(FIRST_CPUS)) PIN="taskset -c $(FIRST_CPUS)" \
-		PROOF_CPUS=$(firstword $(subst -, ,$(FIRST_CPUS))) SIGNOFF_PIN="taskset -c $(FIRST_CPUS)" signoff-first \
-		> build/logs/signoff-first.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory -k THREADS=$(call cpu_count,$(COMPACT_CPUS)) PIN="taskset -c $(COMPACT_CPUS)" \
-		PROOF_CPUS=$(firstword $(subst -, ,$(COMPACT_CPUS))) SIGNOFF_PIN="taskset -c $(COMPACT_CPUS)" signoff-compact \
-		> build/logs/signoff-compact.log 2>&1 & compact=$$!; \
-	wait $$first; first_status=$$?; wait $$compact; compact_status=$$?; \
-	grep -h '^SIGNOFF\|PROVED\|found\|FAIL\|base layout' build/logs/signoff-first.log build/logs/signoff-compact.log; \
-	echo "signoff: first outline exit $$first_status, compact derivative exit $$compact_status"; \
-	test $$first_status = 0 && test $$compact_status = 0
+	FIRST_CPUS=$(FIRST_CPUS) COMPACT_CPUS=$(COMPACT_CPUS) bash flow/signoff_streams.sh
+
 # The base revision's first stepping is in silicon, so every rebuild of its layout must give release 1.1's.
 BASE_DIGESTS := doc/base_layout.sha256
 .PHONY: check-base-layout
