@@ -388,7 +388,8 @@ normal case, and "not changed" where the finding was kept as written.
      - In the rate revision the routed rounds keep the size of every driver
        that drives clock buffers and are judged by 0.125 ns, and the own clock
        check holds every pin of the tree to 0.140 ns at the slow corner in
-       both modes. The base keeps 0.143 ns, since its layout is in silicon.
+       both modes. The base keeps its tree, since its layout is in silicon,
+       and reads 0.150 ns (0.1499 ns) on sign-off's slow parasitics.
      - ``make check-clock`` with the rate revision's target,
        ``runs/release_1_3.rst``
    * - W3
@@ -490,7 +491,7 @@ normal case, and "not changed" where the finding was kept as written.
    * - C4
      - A clock-path slew limit of 0.140 ns for the derivative in the shared
        constraints would fail the first outline's base layout, which reads
-       0.143 ns at the slow corner and may not change.
+       0.150 ns at the slow corner and may not change.
      - low
      - The shared constraints keep 0.15 ns. The project's clock check holds
        both derivative configurations to 0.140 ns at the slow corner in both

@@ -38,7 +38,7 @@ LEF            ``msel_top.lef``                  abstract with the outline, 268 
 Liberty        ``msel_top_MODE_CORNER.lib``      timing model of func or shift, one cell
                                                  ``msel_top``
 netlist        ``msel_top.v``                    routed Verilog netlist, scan chains stitched
-SPEF           ``msel_top_CORNER.spef``          extracted parasitics of the routed layout
+SPEF           ``msel_top_CORNER.spef``          sign-off's parasitics of the routed layout
 SDC            ``msel_top_MODE_CORNER.sdc``      constraints of func or shift, standing alone
 pin order      ``msel_pins.csv``                 name, edge, layer and position of each
                                                  signal pin
@@ -157,17 +157,16 @@ to spare.
 Parasitics
 ----------
 
-The SPEF files come from OpenROAD's ``extract_parasitics`` in the func
-session of each corner. That session and the shift session read the written
-file back, so both models rest on the delivered parasitics. The extraction uses the flow's rules
-(``rcx_patterns.rules`` of the platform, the kit's calibrated OpenRCX rules)
-at every corner, as the route, ECO and clock check of the flow do, so the
-three files carry the same resistance and capacitance. The kit's minimum and
-maximum rule sets are not used, because they raise the slow corner's clock
-tree path from 2.05 to 2.99 ns, far from sign-off's figures. Sign-off
-extracts its own parasitics at each corner (about 11% from nominal at slow and
-fast), and those are not part of the views. The slow model is therefore a
-little faster than sign-off's timing of the block.
+Each corner's SPEF is sign-off's own parasitics of that corner. The sign-off
+command extracts the routed layout once with the platform's OpenRCX rules and
+the kit's via resistances, and writes a file for each corner in which the
+capacitance is scaled by 1.12 at slow and 0.88 at fast. The scale stands in
+the ``*C_UNIT`` line (1.12 PF, 1 PF and 0.88 PF), so a reader of the files
+must apply that multiplier. ``make views`` runs the sign-off command's
+parasitics check alone on the layout and delivers its three files unchanged.
+The func and shift sessions of a corner read that corner's file, so both
+models rest on the parasitics of sign-off's timing, and the clock figures in
+section Clocking come from the same files.
 
 Constraints
 -----------
@@ -273,32 +272,37 @@ the centre of the sinks, and a tree below it serves every flop and macro
 clock pin. The insertion delay from the pin is at most 3.0 ns at every corner
 and mode, and the skew at most 0.6 ns. Both are measured by the project's clock
 script on the routed layout after its timing ECO, over every flop and every
-macro clock pin, with extracted parasitics. The slew on every pin of the tree
-is at most 0.15 ns at every corner and mode, the limit that both modes' SDC
-carry to the top (``set_max_transition -clock_path``). The rate revision's
-tree is held to 0.140 ns at the slow corner as well. The base revision's
-figures below come from the release 1.1 run, ``make signoff`` in a clean
-checkout of commit 6891e5b, since its first stepping keeps that layout. The
-rate revision's come from its rebuilt layout of release 1.3
-(``runs/release_1_3.rst``). The base revision's tree has 7,877 clock pins (34
-on macros, 94 on spare flops), the rate revision's 8,165.
+macro clock pin, on sign-off's parasitics of each corner (section Parasitics).
+The slew on every pin of the tree is at most 0.15 ns at every corner and mode,
+the limit that both modes' SDC carry to the top (``set_max_transition
+-clock_path``). The rate revision's tree is held to 0.140 ns at the slow corner
+as well. The figures below come from a build of commit 8263cb3
+(``runs/clock_corners.rst``), whose layouts are those of release 1.4. The base
+revision's tree has 7,877 clock pins (34 on macros, 94 on spare flops), the
+rate revision's 8,165.
 
 =======  =========  ====================  ==========  =============================
 corner   revision   insertion (ns)        skew (ns)   worst clock-path slew (ns)
 =======  =========  ====================  ==========  =============================
-slow     base       2.363                 0.235       0.143
-typ      base       1.510                 0.157       0.095
-fast     base       1.036                 0.110       0.064
-slow     rate       2.448                 0.233       0.103
-typ      rate       1.566                 0.164       0.069
-fast     rate       1.078                 0.122       0.055
+slow     base       2.494                 0.278       0.150
+typ      base       1.594                 0.184       0.094
+fast     base       1.102                 0.129       0.066
+slow     rate       2.590                 0.291       0.114
+typ      rate       1.663                 0.206       0.084
+fast     rate       1.168                 0.166       0.067
 =======  =========  ====================  ==========  =============================
 
 Both revisions are inside the limits of 3.0 ns and 0.6 ns, with at least
-0.55 ns of insertion and 0.36 ns of skew in hand at the slow corner. The two
-modes share the tree and its timing, so they give the same figures. A top that
-takes either revision can balance to the later of the two (2.45 ns at the slow
-corner). The modem's clock tree is balanced against these insertion delays.
+0.41 ns of insertion and 0.30 ns of skew in hand at the slow corner. The base
+revision's worst pin at the slow corner (the clock pin of a working store's
+output register, ``eig.store[1].macro.b_dout[5]``) reads 0.1499 ns, so it
+meets the 0.15 ns limit with no margin. Its layout is in silicon and keeps
+that tree. The flag stepping of each revision gives the same insertion and
+slew as its first stepping and a skew within 0.005 ns of it. The two modes
+share the tree and its timing, so they give the same figures. A top that
+takes either revision can balance to the later of the two (2.59 ns at the
+slow corner). The modem's clock tree is balanced against these insertion
+delays.
 
 ``axi_clk`` is made inside the block by a clock gate at the end of the trunk, which
 passes the ``clk`` pulse after each cycle in which ``axi_phase`` is high. The
@@ -536,21 +540,23 @@ Clocking
 The tree is built as in the first outline, with its tap in the middle band,
 and the project's clock check holds both revisions to 0.140 ns of clock-path
 slew at the slow corner. The base revision's tree has 7,880 clock pins (34 on
-macros), the rate revision's 8,168.
+macros), the rate revision's 8,168. The figures come from the same build as
+those of the first outline, with the rate revision's layout as its timing ECO
+gives it at commit 8263cb3.
 
 =======  =========  ==============  ==========  ============================
 corner   revision   insertion (ns)  skew (ns)   worst clock-path slew (ns)
 =======  =========  ==============  ==========  ============================
-slow     base       2.418           0.277       0.109
-typ      base       1.559           0.191       0.072
-fast     base       1.083           0.140       0.059
-slow     rate       2.610           0.435       0.131
-typ      rate       1.659           0.270       0.099
-fast     rate       1.129           0.184       0.081
+slow     base       2.574           0.315       0.119
+typ      base       1.672           0.222       0.088
+fast     base       1.170           0.176       0.073
+slow     rate       2.690           0.400       0.125
+typ      rate       1.717           0.264       0.094
+fast     rate       1.183           0.186       0.077
 =======  =========  ==============  ==========  ============================
 
 A top that takes either revision of the derivative can balance to the later
-of the two (2.61 ns at the slow corner). The two modes share the tree and give
+of the two (2.69 ns at the slow corner). The two modes share the tree and give
 the same figures.
 
 Power

@@ -1018,29 +1018,20 @@ sized the drivers of upper branch nets (``clkbuf_8_*__f``) down from
 them read up to 0.149 ns at the slow corner. In the rate revision every clock
 driver that drives clock buffers (288 drivers) therefore keeps its size
 through the retune, and the rounds are judged by 0.125 ns
-(``CLOCK_ROUTED_SLEW`` in ``flow/rate.mk``). The base revision keeps the tree
-of its first stepping, which is in silicon, with 0.143 ns at the slow corner.
+(``CLOCK_ROUTED_SLEW`` in ``flow/rate.mk``). The router's extraction has no
+via resistance and nominal capacitance, so the timing ECO checks the routed
+tree again on sign-off's parasitics of the slow corner. A clock buffer whose
+input reads within 0.01 ns of the revision's target there moves to the nearest
+branch net of the same level and gated branch that has fewer than eight loads,
+and both nets are routed again. The base revision keeps the tree of its first
+stepping, which is in silicon, with 0.150 ns (0.1499 ns) at the slow corner.
 
-=====================================  ============  ============  ============  ============
-figure                                 release 1.0   release 1.1   release 1.1   release 1.3
-                                       base          base          rate          rate
-=====================================  ============  ============  ============  ============
-worst clock-path slew, slow corner     0.233 ns      0.143 ns      0.149 ns      0.103 ns
-worst clock-path slew, typical corner  0.167 ns      0.095 ns      0.099 ns      0.069 ns
-worst clock-path slew, fast corner     0.128 ns      0.064 ns      0.066 ns      0.055 ns
-skew, slow corner                      0.252 ns      0.235 ns      0.249 ns      0.233 ns
-insertion delay, slow corner           2.216 ns      2.363 ns      2.477 ns      2.448 ns
-=====================================  ============  ============  ============  ============
-
-The figures are the clock script's on the ECO layouts of release 1.0
-(75c9082) and release 1.1 (6891e5b) and on the rebuilt rate layout of
-release 1.3 (``runs/release_1_3.rst``), in both modes alike. Release 1.2 and
-release 1.3 keep release 1.1's base layout. The script reads the limit from
-each mode's constraints and fails where any pin of the tree is over it at any
-corner. At the slow corner it takes the revision's own target where that is
-lower (``CLOCK_SLEW_TARGET``, 0.140 ns for the rate revision). The rebuilt
-rate layout's worst pin at the slow corner is the input of a leaf buffer
-(``clkbuf_leaf_621_clock_trunk_7/A``).
+The clock script measures every layout on sign-off's parasitics of each
+corner, reads the limit from each mode's constraints and fails where any pin
+of the tree is over it at any corner. At the slow corner it takes the
+revision's own target where that is lower (``CLOCK_SLEW_TARGET``, 0.140 ns for
+the rate revision). The figures of each revision at each corner are given in
+the integration notes, section Clocking.
 
 
 Power grid
@@ -1837,14 +1828,16 @@ On the first compact layout the tap stood at (929.5, 695.8 um), at the top of
 the column gap. The leaves at the column tops were then early, the routed
 retune delayed a bank 4 macro's clock with seven repeaters, and the rate
 revision's skew reached 0.800 ns at the slow corner. With the tap in the
-middle band the sign-off layouts read 2.418 ns of insertion, 0.277 ns of skew
-and 0.109 ns of clock-path slew (base) and 2.610 ns, 0.435 ns and 0.131 ns
-(rate) at the slow corner.
+middle band the layouts read 2.574 ns of insertion, 0.315 ns of skew and
+0.119 ns of clock-path slew (base) and 2.690 ns, 0.400 ns and 0.125 ns (rate)
+at the slow corner, on sign-off's parasitics. In the rate derivative the
+timing ECO moved three leaf buffer inputs to nearer branch nets, two of which
+had read 0.166 ns at the end of a 175 um stub.
 
 The targets are those of the first outline: insertion delay at most 3.0 ns and
 skew at most 0.6 ns over every flop and macro clock pin at every corner. The
 shared constraints keep their clock-path slew limit of 0.15 ns, which the
-base layout of the first outline meets with 0.143 ns. The project's clock
+base layout of the first outline meets with 0.150 ns (0.1499 ns). The project's clock
 check holds both derivative configurations to 0.140 ns at the slow corner in
 both modes (``CLOCK_SLEW_TARGET``), as it holds the rate revision of the
 first outline. The routed retune keeps every driver of clock buffers at its
