@@ -216,7 +216,7 @@ signoff-first: signoff-msel check-base-layout rate-signoff rate-equiv linkflag-s
 	linkflag-equiv linkflag-equiv-leak linkflag-masked-equiv linkflag-masked-equiv-fault linkflag-masked-equiv-id-fault
 
 # make signoff builds the first outline's layouts and the compact derivative's as two streams side by side, each on
-# cores of its own, and runs each configuration's sign-off and own checks once its layout is there, in four lanes
+# cores of its own, and runs each configuration's sign-off and own checks once its layout is there, in two lanes
 # on all cores (flow/signoff_streams.sh). It fails if any step fails. RELEASE=1 judges every configuration with the
 # release bars (flow/backend.mk, signoff-command). signoff-first and signoff-compact run each part on its own.
 FIRST_CPUS ?= 0-7

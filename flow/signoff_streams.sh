@@ -1,8 +1,9 @@
 #!/bin/bash
 # Layouts of the first outline and of the derivative are built in two streams on cores of their own, with the
 # thread counts that made the released layouts. Each configuration's sign-off starts once its layout is there, in
-# one of four lanes on all cores, since a sign-off takes over an hour, most of it in the DRC decks, and six of them
-# one after another would outlast a working day.
+# one of two lanes on all cores. A sign-off takes about 95 minutes, most of it in one DRC deck on one thread, and
+# holds up to 16 GB while its DRC decks run, so two side by side fit in memory and six in a row would not fit in
+# a working day.
 set -u
 first_cpus=${FIRST_CPUS:-0-7}
 compact_cpus=${COMPACT_CPUS:-8-14}
@@ -56,17 +57,13 @@ after() {
 # sign-off lanes: views, the sign-off command and the own checks of each layout, the layout taken as built
 {
     after msel-layout && step msel-signoff "${first_judge[@]}" -o build/msel/eco/6_final.gds signoff-msel check-base-layout
+    after rate-layout && step rate-signoff "${first_judge[@]}" -o rate-eco rate-signoff
     after linkflag-layout && step linkflag-signoff "${first_judge[@]}" -o linkflag-layout linkflag-signoff
 } &
 {
-    after rate-layout && step rate-signoff "${first_judge[@]}" -o rate-eco rate-signoff
-    after rate-linkflag-layout && step rate-linkflag-signoff "${first_judge[@]}" -o rate-linkflag-layout rate-linkflag-signoff
-} &
-{
     after compact-layout && step compact-signoff "${compact_judge[@]}" -o compact-eco compact-signoff
-} &
-{
     after compact-rate-layout && step compact-rate-signoff "${compact_judge[@]}" -o compact-rate-eco compact-rate-signoff
+    after rate-linkflag-layout && step rate-linkflag-signoff "${first_judge[@]}" -o rate-linkflag-layout rate-linkflag-signoff
 } &
 wait
 
