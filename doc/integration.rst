@@ -574,22 +574,23 @@ the south edge); the feed points are in ``signoff/msel-compact.feeds.toml``
 and ``signoff/msel-compact-rate.feeds.toml``, which are equal.
 
 From those feed points the worst rail of the base revision drops 1.03 mV
-(0.086%) at 82.6 mW, and that of the rate revision 1.13 mV (0.094%) at
-84.7 mW, against 3% per rail. Power per workload, at sign-off's power corner
+(0.086%) at 82.6 mW, and that of the rate revision 1.06 mV (0.089%) at
+84.6 mW, against 3% per rail. Power per workload, at sign-off's power corner
 as in section Power per workload (``make compact-power-split``):
 
 ==============  ===============  ======================  ========  ========
 revision        workload         window of the run       power     clock
 ==============  ===============  ======================  ========  ========
 base            base             whole run, 482,134 ns   82.58 mW  19.38 mW
-rate            base, enable 0   0 to 483,413 ns         84.90 mW  20.02 mW
-rate            rate, enable 1   483,413 to 969,416 ns   85.12 mW  20.02 mW
+rate            base, enable 0   0 to 483,413 ns         84.84 mW  19.97 mW
+rate            rate, enable 1   483,413 to 969,416 ns   85.07 mW  19.97 mW
 ==============  ===============  ======================  ========  ========
 
 Against the first outline (section Power per workload) the derivative draws
-0.28 mW more in the base revision and 0.02 mW less in the rate revision on
-either workload. Its clock tree draws 0.67 mW more in the base revision and
-0.07 mW less in the rate revision.
+0.28 mW more in the base revision and 0.07 to 0.08 mW less in the rate
+revision. Its clock tree draws 0.67 mW more in the base revision and 0.12 mW
+less in the rate revision. The rate revision's figures are those of its
+layout at commit 8263cb3 (``runs/clock_corners.rst``).
 
 Stepping field
 --------------

@@ -99,8 +99,39 @@ ends again with the ECO's other nets:
 The worst slew at slow is now 0.125 ns at ``clkbuf_leaf_1020``, and the
 skew fell from 0.477 to 0.400 ns. No input of the other five layouts reads
 over 0.13 ns, so their ECO layouts came out byte for byte as before. The
-``after`` setup figure is the ECO's own estimate; sign-off's figures of the
-changed layout are in runs/signoff.csv.
+incremental route of the ECO first left an overflow of 3 on 22 nets, which
+the reroute passes removed, and detailed routing ended with no violation.
+
+The changed layout then had its recording sign-off and own checks at
+8263cb3 (``make -k RECORD=1 compact-rate-signoff``), which wrote its figures
+to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS msel-compact-rate: 30 passed; not applicable: lock, levels, faults, record
+   PASS  drc          3 of 3 items passed, 4728 s
+   macros: 15 in build/msel-compact-rate/eco/6_final.def, 15 in build/msel-compact/eco/6_final.def, 0 differ
+   jumpers: 8 pairs fixed side by side, 8 jumpers intact, ..., field 0x01
+   utilization: 0.657 of the core less the macros (1164651 um2 in 1772980 um2)
+   floorplan check: PASS (0 faults)
+
+==============================  ====================  ====================
+figure                          release 1.4 layout    8263cb3 layout
+==============================  ====================  ====================
+setup, slow corner              +0.065 ns             +0.054 ns
+hold, fast corner               +0.100 ns             +0.100 ns
+scan shift setup, slow corner   +1.314 ns             +1.325 ns
+wire length                     4.096 m               4.094 m
+worst via stack, area reading   70.5%                 67.9%
+power, base / rate workload     84.90 / 85.12 mW      84.84 / 85.07 mW
+==============================  ====================  ====================
+
+The worst setup path is still the memory-test compare from
+``bist.bist_sp[10]`` to ``cov.banks[4].bank.lower.fail_flag``. The lock check
+was not applicable in that checkout, which has no lock folder beside it; the
+lock comparison of every configuration at e4ac109 passed in a checkout that
+has one. The power per workload is from ``make compact-power-split`` on the
+same build.
 
 The check and its fault
 -----------------------
@@ -122,7 +153,9 @@ What went unchecked
 * ``msel`` and ``msel-compact`` were measured in func mode only here; the
   two modes share the tree, and the four layouts measured in both modes gave
   equal figures.
-* The figures of this record are not yet those of a release run.
+* The figures of this record are not yet those of a release run, and the
+  release run of e4ac109 was stopped after two of its twelve sign-offs, since
+  a sign-off takes about 95 minutes here.
 * The base revision meets the slew limit at the slow corner by 0.07 ps, and
   that margin cannot grow without a change of its layout, which is in
   silicon.

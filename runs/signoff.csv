@@ -29,19 +29,19 @@ msel-compact,timed_endpoints,38020
 msel-compact,wire_length_um,3.95315e+06
 msel-compact-rate,bench_rate_start_ns,483413
 msel-compact-rate,bench_resolve_cycles,12289
-msel-compact-rate,cell_area_um2,1.16464e+06
+msel-compact-rate,cell_area_um2,1.16465e+06
 msel-compact-rate,core_area_um2,2.62187e+06
 msel-compact-rate,die_area_um2,2.69324e+06
 msel-compact-rate,excepted_endpoints,3008
 msel-compact-rate,exceptions,8
-msel-compact-rate,hold_slack_ns,0.099688
+msel-compact-rate,hold_slack_ns,0.100062
 msel-compact-rate,max_delays_ns,7.2727
 msel-compact-rate,period_ns,7.2727
-msel-compact-rate,power_mw,84.6731
-msel-compact-rate,setup_slack_ns,0.065268
+msel-compact-rate,power_mw,84.6203
+msel-compact-rate,setup_slack_ns,0.054437
 msel-compact-rate,synth_cells,61737
 msel-compact-rate,timed_endpoints,39172
-msel-compact-rate,wire_length_um,4.09579e+06
+msel-compact-rate,wire_length_um,4.09392e+06
 msel-linkflag,bench_resolve_cycles,12289
 msel-linkflag,cell_area_um2,1.10858e+06
 msel-linkflag,core_area_um2,3.07441e+06
