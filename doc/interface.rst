@@ -480,8 +480,9 @@ OKAY (0) or SLVERR (2).
      - RO
      - 0x00000008
      - [0] memory test busy, [1] memory test done, [2] memory test failed,
-       [3] ingest waiting for a row-0 beat (1 during memory test), [14:8]
-       decided subbands (0 to 64),
+       [3] ingest waiting for a row-0 beat (reads 1 from the third ``clk``
+       edge after memory test takes effect), [14:8] decided subbands (0 to
+       64),
        [17:16] link mode, [20] link mode changed (``LINK_CHANGED``, link-mode
        flag stepping only, cleared by a read of ``STATUS``)
    * - 0x008
