@@ -524,6 +524,11 @@ baff25d) and passed: the jumper check on both derivative layouts, its failing
 copy, the trial stepping, the six derivative proofs with their planted
 faults, the base layout comparison, the frozen check, the clock check at
 0.140 ns and the spare list of both layouts (``runs/release_1_4.rst``).
+In release 1.5's run (commit 411aa73) the clock check ran again on all six
+layouts on sign-off's parasitics of each corner, in both modes, and passed,
+with both derivative layouts under 0.140 ns at slow (0.119 and 0.125 ns),
+and so did every other test and run named in those rows
+(``runs/release_1_5.rst``).
 
 Two figures of the plan were corrected from the kit's Liberty files in the
 course of the review: read data leaves a macro up to 5.57 ns after its clock

@@ -276,8 +276,9 @@ macro clock pin, on sign-off's parasitics of each corner (section Parasitics).
 The slew on every pin of the tree is at most 0.15 ns at every corner and mode,
 the limit that both modes' SDC carry to the top (``set_max_transition
 -clock_path``). The rate revision's tree is held to 0.140 ns at the slow corner
-as well. The figures below come from a build of commit 8263cb3
-(``runs/clock_corners.rst``), whose layouts are those of release 1.4. The base
+as well. The figures below come from release 1.5's run
+(``runs/release_1_5.rst``), in which func and shift gave the same figures.
+The base
 revision's tree has 7,877 clock pins (34 on macros, 94 on spare flops), the
 rate revision's 8,165.
 
@@ -507,7 +508,8 @@ revisions have the function of their link-mode flag stepping (``STATUS`` bit
 placement, so the modem top takes either without change. Ports, registers,
 port budgets, resets, the ``axi_clk`` scheme, memory test, scan and the rate
 selector's enable are those of the sections above. What differs is given
-here. The figures are those of release 1.4's run (``runs/release_1_4.rst``).
+here. The figures are those of release 1.5's run (``runs/release_1_5.rst``),
+but for the power per workload, whose source is named where it is given.
 
 Views
 -----
@@ -540,9 +542,9 @@ Clocking
 The tree is built as in the first outline, with its tap in the middle band,
 and the project's clock check holds both revisions to 0.140 ns of clock-path
 slew at the slow corner. The base revision's tree has 7,880 clock pins (34 on
-macros), the rate revision's 8,168. The figures come from the same build as
-those of the first outline, with the rate revision's layout as its timing ECO
-gives it at commit 8263cb3.
+macros), the rate revision's 8,168. The figures come from release 1.5's run
+(``runs/release_1_5.rst``), with the rate revision's layout as its timing ECO
+gives it since commit 8263cb3.
 
 =======  =========  ==============  ==========  ============================
 corner   revision   insertion (ns)  skew (ns)   worst clock-path slew (ns)
@@ -589,8 +591,11 @@ rate            rate, enable 1   483,413 to 969,416 ns   85.07 mW  19.97 mW
 Against the first outline (section Power per workload) the derivative draws
 0.28 mW more in the base revision and 0.07 to 0.08 mW less in the rate
 revision. Its clock tree draws 0.67 mW more in the base revision and 0.12 mW
-less in the rate revision. The rate revision's figures are those of its
-layout at commit 8263cb3 (``runs/clock_corners.rst``).
+less in the rate revision. The base revision's figures come from ``make
+compact-power-split`` on release 1.4's build (``runs/release_1_4.rst``), the
+rate revision's from the same on a build of commit 8263cb3
+(``runs/clock_corners.rst``); release 1.5's run gave both layouts again byte
+for byte.
 
 Stepping field
 --------------

@@ -32,3 +32,4 @@ release_1_1_rate_eco_lanes1,1,signoff,59762,0.25,0.00,0.09,0,0,3074414
 release_1_4_compact_base_eco_lanes1,1,signoff,56403,0.31,0.00,0.10,0,0,2621872
 release_1_4_compact_rate_eco_lanes1,1,signoff,59462,0.07,0.00,0.10,0,0,2621872
 clock_corners_8263cb3_compact_rate_eco_lanes1,1,signoff,59462,0.05,0.00,0.10,0,0,2621872
+release_1_5_compact_rate_eco_lanes1,1,signoff,59462,0.05,0.00,0.10,0,0,2621872
