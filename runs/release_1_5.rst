@@ -127,20 +127,32 @@ and mode ran in a session of its own, and shift gave the figures of func
 in every configuration. Insertion delay, skew and the worst clock-path slew
 over every pin of the tree, in ns. The limits are 3.0 ns, 0.6 ns and
 0.15 ns at every corner and mode, with 0.140 ns of slew at slow for the
-rate revision and the derivative. "Release 1.4" is the slow corner of the
-nominal check of commit 45bed16 on the same layouts, as
+rate revision and the derivative. "Before" is the nominal check of commit
+45bed16 on the same layouts in func mode, each corner in a session of its own, as
 ``runs/clock_corners.rst`` gives it (for ``msel-compact-rate``, on its
-release 1.4 tree).
+release 1.4 tree); "after" is this run's.
 
 .. code-block:: text
 
-   configuration        release 1.4, slow         this run: slow           typ                      fast
-   msel                 2.363 / 0.235 / 0.143     2.494 / 0.278 / 0.150    1.594 / 0.184 / 0.094    1.102 / 0.129 / 0.066
-   msel-linkflag        2.363 / 0.233 / 0.143     2.494 / 0.273 / 0.150    1.594 / 0.181 / 0.094    1.102 / 0.127 / 0.066
-   msel-rate            2.448 / 0.233 / 0.103     2.590 / 0.291 / 0.114    1.663 / 0.206 / 0.084    1.168 / 0.166 / 0.067
-   msel-rate-linkflag   2.448 / 0.233 / 0.103     2.590 / 0.291 / 0.114    1.663 / 0.206 / 0.084    1.168 / 0.166 / 0.067
-   msel-compact         2.418 / 0.277 / 0.109     2.574 / 0.315 / 0.119    1.672 / 0.222 / 0.088    1.170 / 0.176 / 0.073
-   msel-compact-rate    2.610 / 0.435 / 0.131     2.690 / 0.400 / 0.125    1.717 / 0.264 / 0.094    1.183 / 0.186 / 0.077
+   configuration        corner   before: insertion / skew / slew   after (this run): insertion / skew / slew
+   msel                 slow     2.363 / 0.235 / 0.143             2.494 / 0.278 / 0.150
+                        typ      1.510 / 0.157 / 0.095             1.594 / 0.184 / 0.094
+                        fast     1.036 / 0.110 / 0.064             1.102 / 0.129 / 0.066
+   msel-linkflag        slow     2.363 / 0.233 / 0.143             2.494 / 0.273 / 0.150
+                        typ      1.510 / 0.155 / 0.095             1.594 / 0.181 / 0.094
+                        fast     1.036 / 0.109 / 0.064             1.102 / 0.127 / 0.066
+   msel-rate            slow     2.448 / 0.233 / 0.103             2.590 / 0.291 / 0.114
+                        typ      1.566 / 0.164 / 0.069             1.663 / 0.206 / 0.084
+                        fast     1.078 / 0.122 / 0.055             1.168 / 0.166 / 0.067
+   msel-rate-linkflag   slow     2.448 / 0.233 / 0.103             2.590 / 0.291 / 0.114
+                        typ      1.566 / 0.164 / 0.069             1.663 / 0.206 / 0.084
+                        fast     1.078 / 0.122 / 0.055             1.168 / 0.166 / 0.067
+   msel-compact         slow     2.418 / 0.277 / 0.109             2.574 / 0.315 / 0.119
+                        typ      1.559 / 0.191 / 0.072             1.672 / 0.222 / 0.088
+                        fast     1.083 / 0.140 / 0.059             1.170 / 0.176 / 0.073
+   msel-compact-rate    slow     2.610 / 0.435 / 0.131             2.690 / 0.400 / 0.125
+                        typ      1.659 / 0.270 / 0.099             1.717 / 0.264 / 0.094
+                        fast     1.129 / 0.184 / 0.081             1.183 / 0.186 / 0.077
 
 The worst pins at slow:
 
